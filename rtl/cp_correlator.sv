@@ -53,22 +53,39 @@ module cp_correlator
     end
   end
 
-  // half-word delay line
-  logic        line_clk;
-  logic [31:0] line [LINE_HALVES];
+  // Half-word delay line. One clock gate serves three entries (96 flops), because a single gate on all
+  // 1,056 flops made the deepest gated subtree of the clock tree, about 50 ps later than the plain registers.
+  localparam int LINE_GROUP = 3;
+  localparam int LINE_GATES = (LINE_HALVES + LINE_GROUP - 1) / LINE_GROUP;
 
-  clock_gate u_line_gate (
-    .clk         (clk),
-    .enable      (load),
-    .test_enable (scan_en),
-    .gated_clk   (line_clk)
-  );
+  logic [LINE_GATES-1:0] line_clk;
+  logic [31:0]           line [LINE_HALVES];
 
-  always_ff @(posedge line_clk) begin
-    line[0] <= half_word;
-    for (int k = 1; k < LINE_HALVES; k++) begin
-      line[k] <= line[k - 1];
+  for (genvar g = 0; g < LINE_GATES; g++) begin : g_line_gate
+    clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk[g])
+    );
+  end
+
+  for (genvar k = 0; k < LINE_HALVES; k++) begin : g_line
+    logic [31:0] shift_in;
+
+    if (k == 0) begin : g_head
+      assign shift_in = half_word;
+    end else begin : g_tail
+      assign shift_in = line[k - 1];
     end
+
+    logic [31:0] entry;
+
+    always_ff @(posedge line_clk[k / LINE_GROUP]) begin
+      entry <= shift_in;
+    end
+
+    assign line[k] = entry;
   end
 
   // partial products, x(n) from the old half and x(n + 64) from the new one. An 8x8 product does not fit
@@ -307,8 +324,10 @@ module cp_correlator
   // every other cycle, so the add into the ring is split over two stages, lower 12 bits first, and the ring
   // shifts after the second one, before the next metric reads its end.
   localparam int LOW_BITS = 12;
+  localparam int RING_GROUP = 5;
+  localparam int RING_GATES = (SYMBOL_WORDS + RING_GROUP - 1) / RING_GROUP;
 
-  logic                          ring_clk;
+  logic [RING_GATES-1:0]         ring_clk;
   logic [FOLD_BITS-1:0]          ring [SYMBOL_WORDS];
   logic [COUNT_BITS-1:0]         metric_count;
   logic                          first_round;
@@ -348,18 +367,32 @@ module cp_correlator
 
   assign ring_next = {carry_ring_high + carry_metric_high + carry_low[LOW_BITS], carry_low[LOW_BITS-1:0]};
 
-  clock_gate u_ring_gate (
-    .clk         (clk),
-    .enable      (carry_valid),
-    .test_enable (scan_en),
-    .gated_clk   (ring_clk)
-  );
+  // one clock gate for five ring entries (120 flops), for the same reason as the delay line
+  for (genvar g = 0; g < RING_GATES; g++) begin : g_ring_gate
+    clock_gate u_ring_gate (
+      .clk         (clk),
+      .enable      (carry_valid),
+      .test_enable (scan_en),
+      .gated_clk   (ring_clk[g])
+    );
+  end
 
-  always_ff @(posedge ring_clk) begin
-    ring[0] <= ring_next;
-    for (int k = 1; k < SYMBOL_WORDS; k++) begin
-      ring[k] <= ring[k - 1];
+  for (genvar k = 0; k < SYMBOL_WORDS; k++) begin : g_ring
+    logic [FOLD_BITS-1:0] shift_in;
+
+    if (k == 0) begin : g_head
+      assign shift_in = ring_next;
+    end else begin : g_tail
+      assign shift_in = ring[k - 1];
     end
+
+    logic [FOLD_BITS-1:0] entry;
+
+    always_ff @(posedge ring_clk[k / RING_GROUP]) begin
+      entry <= shift_in;
+    end
+
+    assign ring[k] = entry;
   end
 
   metric_spacing: assert property (@(posedge clk) disable iff (!rst_n) !(metric_valid && carry_valid));

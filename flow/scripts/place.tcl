@@ -31,14 +31,20 @@ if {$findings} {
 }
 
 # port buffers
-# buffer_ports leaves out inputs held by case analysis, so the scan enable gets its buffer here.
-# Without it repair_design has no cell to build the enable's tree from, and every SE pin hangs on the
-# port's driver.
+# buffer_ports leaves out inputs held by case analysis and clock inputs, so the scan enable and the scan
+# clock get theirs here. Without the first, repair_design has no cell to build the enable's tree from,
+# and every SE pin hangs on the port's driver. The scan clock port drives the clock muxes directly
+# otherwise, and sign-off wants a buffer at every port that switches.
 buffer_ports -inputs -outputs
 set vt_tag [string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
 set scan_enable [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
 insert_buffer -net [get_nets [$scan_enable getName]] -buffer_cell BUFx4_ASAP7_75t_$vt_tag \
   -buffer_name scan_enable_root
+if {[info exists ::env(SCAN_CLOCK_PORT)]} {
+  set scan_clock [[$block findBTerm $::env(SCAN_CLOCK_PORT)] getNet]
+  insert_buffer -net [get_nets [$scan_clock getName]] -buffer_cell BUFx4_ASAP7_75t_$vt_tag \
+    -buffer_name scan_clock_root
+}
 
 # global placement
 set placement_mode {}
