@@ -3,17 +3,21 @@
 BUILD = build
 PYTHON ?= python3
 SIGNOFF ?= signoff
+# cores for each sign-off run
+SIGNOFF_JOBS ?= 4
 
 export PROJECT_ROOT := $(CURDIR)
 
 include flow/common.mk
 include flow/band.mk
 include flow/top.mk
+include flow/handoff.mk
 include flow/checks.mk
 include flow/sim.mk
 include flow/report.mk
 
-.PHONY: all tables cases place signoff check mutants early ci images clean
+.PHONY: all tables cases place signoff check check-band check-top coverage coverage-band coverage-top
+.PHONY: mutants mutants-band mutants-top early early-band early-top ci ci-early-top images clean
 
 all: place
 
@@ -34,21 +38,50 @@ signoff: band-gds top-place xcheck scan-shift-band report-targets
 	$(SIGNOFF) run signoff/ofdmrx.toml --out $(BUILD)/signoff/ofdmrx.full
 
 # function checks of both levels on the RTL
-check:
-	$(SIGNOFF) run signoff/ofdmrx_band.toml --only lock,design,bench --out $(BUILD)/signoff/ofdmrx_band.check
-	$(SIGNOFF) run signoff/ofdmrx.toml --only lock,design,bench --out $(BUILD)/signoff/ofdmrx.check
+check: check-band check-top
+
+check-band:
+	$(SIGNOFF) run signoff/ofdmrx_band.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ofdmrx_band.check
+
+check-top:
+	$(SIGNOFF) run signoff/ofdmrx.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ofdmrx.check
+
+# line and branch coverage of all bench runs
+coverage: coverage-band coverage-top
+
+coverage-band:
+	$(SIGNOFF) run signoff/ofdmrx_band.toml --only coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ofdmrx_band.coverage
+
+coverage-top:
+	$(SIGNOFF) run signoff/ofdmrx.toml --only coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ofdmrx.coverage
 
 # error-injection runs of both benches
-mutants:
-	$(SIGNOFF) run signoff/ofdmrx_band.toml --only mutants -j 4 --out $(BUILD)/signoff/ofdmrx_band.mutants
-	$(SIGNOFF) run signoff/ofdmrx.toml --only mutants -j 4 --out $(BUILD)/signoff/ofdmrx.mutants
+mutants: mutants-band mutants-top
+
+mutants-band:
+	$(SIGNOFF) run signoff/ofdmrx_band.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ofdmrx_band.mutants
+
+mutants-top:
+	$(SIGNOFF) run signoff/ofdmrx.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ofdmrx.mutants
 
 # constraints and taps of every level before routing: the placed partition, the top's synthesized netlist
-early: band-place top-synth $(TOP_BAND_LEF)
-	$(SIGNOFF) run signoff/ofdmrx_band.toml --early $(BUILD)/ofdmrx_band/5_place.odb --out $(BUILD)/signoff/ofdmrx_band.early
-	$(SIGNOFF) run signoff/ofdmrx.toml --early $(BUILD)/ofdmrx/1_synth.v --out $(BUILD)/signoff/ofdmrx.early
+early: early-band early-top
 
-ci: check mutants band-place check-floorplan-band early
+early-band: band-place
+	$(SIGNOFF) run signoff/ofdmrx_band.toml --early $(BUILD)/ofdmrx_band/5_place.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ofdmrx_band.early
+
+early-top: top-synth $(TOP_BAND_LEF)
+	$(SIGNOFF) run signoff/ofdmrx.toml --early $(BUILD)/ofdmrx/1_synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ofdmrx.early
+
+# The partition's chain through placement is the longest, so it comes first, and it is placed without
+# setup repair.
+ci: BAND_PLACE_REPAIR_SETUP = 0
+ci: band-place mutants-top mutants-band check coverage check-floorplan-band early-band ci-early-top
+
+# CI does not route the partition, so the top's early run takes views of the placed one.
+ci-early-top: band-place top-synth
+	$(MAKE) --no-print-directory early-top BAND_VIEW_ODB=$(BUILD)/ofdmrx_band/5_place.odb BAND_CLOCK_TREE=0 \
+	  BAND_PLACE_REPAIR_SETUP=$(BAND_PLACE_REPAIR_SETUP)
 
 # the README's layout pictures, reduced from the placement stages' own images
 images:

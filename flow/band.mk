@@ -18,8 +18,11 @@ BAND_ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # rebuffering of every net) had not finished after 13 minutes, where the whole stage takes four without.
 # BAND_PLACE_TIMING_DRIVEN=1 turns it back on.
 BAND_PLACE_TIMING_DRIVEN ?= 0
+# Setup repair in placement takes two thirds of the stage. CI, which needs the placed database only for
+# its constraint, tap and floorplan checks, turns it off.
+BAND_PLACE_REPAIR_SETUP ?= 1
 BAND_STAGE_ENV = ASAP7_USE_VT="$(FLOW_VT)" DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE_CELLS)" \
-  SETUP_REPAIR_CELLS="$(FLOW_SLVT_CELLS)" PLACE_REPAIR_SETUP=1 SCAN_CHAINS="core_clk smp_clk" \
+  SETUP_REPAIR_CELLS="$(FLOW_SLVT_CELLS)" PLACE_REPAIR_SETUP=$(BAND_PLACE_REPAIR_SETUP) SCAN_CHAINS="core_clk smp_clk" \
   TOP_ROUTING_LAYER=M6 CORE_UTILIZATION=0.58 PLACE_DENSITY=0.66 PLACE_TIMING_DRIVEN=$(BAND_PLACE_TIMING_DRIVEN) \
   SCAN_ENABLE_PORT=scan_en SCAN_CLOCK_PORT=scan_clk \
   STAGE_SDC=$(BAND_SDC) STAGE_REPORTS=$(BAND_DIR)/reports

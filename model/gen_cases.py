@@ -718,12 +718,14 @@ def top_runs():
     runs.append(Run("ppm_slow", 72, standard_plans(ppm=-200.0), seed=6, config=edge_config(), ramp=0.01,
                     description="All four converters -200 ppm against twice the core period."))
 
+    # Band 1's first gap falls after its acquisition, while it drops words before symbol 0, as in band_align_gap.
     plans = standard_plans()
     plans[2].lost = [(word_index(20), 12 * model.SYMBOL_WORDS)]
-    plans[1].lost = [(word_index(50, 3), 24)]
+    plans[1].lost = [(word_index(7, 7), model.SYMBOL_WORDS), (word_index(50, 3), 24)]
     runs.append(Run("stop_gap", 84, plans, seed=7, config=edge_config(), ramp=0.01,
-                    description="Converter 2 stopped for 12 symbols from a symbol boundary, later a valid gap "
-                                "of 24 smp cycles inside a symbol of band 1 (loss of sync and new acquisition)."))
+                    description="Converter 2 stopped for 12 symbols from a symbol boundary, band 1 losing a "
+                                "symbol's worth of words before its symbol 0, later a valid gap of 24 smp cycles "
+                                "inside a symbol of band 1 (each a loss of sync and new acquisition)."))
 
     plans = standard_plans(offsets=(0, 0, 0, 0))
     for band, skew in enumerate((0, 3, 5, 8)):
