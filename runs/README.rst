@@ -160,6 +160,17 @@ SRAM view, so every top figure is an estimate.
      - 9,167
      - 66,476
      - Partition to GDS
+   * - band-12
+     - partition
+     - detailed route, fill, GDS, sign-off
+     - +15.0
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 9,186
+     - 66,571
+     - Partition clock gates and scan clock buffer
    * - cordic-3
      - CORDIC
      - synthesis
@@ -248,5 +259,5 @@ run. Area and cells are placed figures, or synthesis figures where marked
 band-4 decided nothing. ``place.tcl`` was edited while OpenROAD was still
 reading it, the run stopped on STA-0341 and was repeated as band-5.
 
-No run has reached clock tree synthesis or routing yet, and no level has had a
-full sign-off run.
+band-12's hold figure is sign-off's worst over both modes at FF (the flow's own
+report reads +3.8 ps).
