@@ -17,6 +17,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 # Shift mode: the functional clocks are stopped, and with test_mode at 1 they reach no register.
 set_case_analysis 0 [get_ports {core_clk smp_clk* ring_clk}]
+# Shift mode: each partition's own clock mux selects its scan_clk pin, so its core_clk pin, which the top's
+# mux drives with scan_clk in this mode, reaches no partition register. Held here so that the func arcs
+# of the partition's view are not timed against scan_clk as well.
+set_case_analysis 0 [get_pins u_band*/core_clk]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

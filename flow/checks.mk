@@ -3,9 +3,9 @@
 BUILD ?= build
 CHECK_OPENROAD = openroad -exit -no_init -threads 1
 
-# 1 where the checked stage has stitched chains, so that open chains fail; the partition stitches at placement.
+# 1 where the checked stage has stitched chains, so that open chains fail; both levels stitch at placement.
 BAND_CHAINS_STITCHED ?= 1
-TOP_CHAINS_STITCHED ?= 0
+TOP_CHAINS_STITCHED ?= 1
 
 # One check run: the design, the placed database and the flow's own stage settings. The report is
 # kept beside the stage reports, and the exit status is the check's.

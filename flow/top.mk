@@ -9,9 +9,12 @@ TOP_RTL = rtl/ofdmrx_pkg.sv $(filter-out rtl/ofdmrx_pkg.sv,$(sort $(wildcard rtl
 TOP_SDC = constraints/ofdmrx_func.sdc
 TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-# The placed partition is the source of the views that the top is built with.
-BAND_PLACED_ODB ?= $(BUILD)/ofdmrx_band/5_place.odb
-BAND_VIEW_SDC ?= constraints/ofdmrx_band_func.sdc
+# The routed partition is the source of the views that the top is built with. A top that starts before
+# the partition is routed takes views of the placed one, by BAND_VIEW_ODB=$(BUILD)/ofdmrx_band/5_place.odb
+# BAND_CLOCK_TREE=0 on make's command line.
+BAND_VIEW_ODB ?= $(BUILD)/ofdmrx_band/6_final.odb
+BAND_CLOCK_TREE ?= 1
+BAND_VIEW_SDC = constraints/ofdmrx_band_func.sdc constraints/ofdmrx_band_shift.sdc
 TOP_VIEWS = $(TOP_DIR)/views
 TOP_BAND_LEF = $(TOP_VIEWS)/ofdmrx_band.lef
 TOP_SRAM_LIB = $(TOP_VIEWS)/fakeregfile_128x64.lib
@@ -25,9 +28,9 @@ TOP_ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Settings of the own stages, read by the scripts from the environment
 # The M7 strap pair (two 0.544 um straps 0.16 um apart) repeats every 10.8 um over the whole die, and the
 # floorplan keeps the M7 converter pins out of its way.
-TOP_FLOORPLAN_ENV = EDGE_MARGIN=1.08 CHANNEL_WIDTH=10.0 MACRO_HALO=1.0 TOP_UTILIZATION=0.60 \
+TOP_FLOORPLAN_ENV = DIE_OUTLINE="342.144 267.300" EDGE_MARGIN=1.08 CHANNEL_WIDTH=10.0 MACRO_HALO=1.0 TOP_UTILIZATION=0.60 \
   M7_STRAP_WIDTH=0.544 M7_STRAP_SPACING=0.16 M7_STRAP_PITCH=10.8 M7_STRAP_OFFSET=2.0
-TOP_PLACE_ENV = TOP_ROUTING_LAYER=M7 PLACE_DENSITY=0.60 PLACE_TIMING_DRIVEN=1
+TOP_PLACE_ENV = SCAN_CHAINS="core_clk ring_clk" TOP_ROUTING_LAYER=M7 PLACE_DENSITY=0.60 PLACE_TIMING_DRIVEN=1
 TOP_STAGE_ENV = ASAP7_USE_VT="$(FLOW_VT)" DONT_USE_CELLS="$(FLOW_DONT_USE_CELLS)" \
   PLATFORM_DIR=$(TOP_PLATFORM) SCRIPTS_DIR=$(abspath flow/scripts) \
   TOP_NETLIST=$(TOP_DIR)/1_synth.v BAND_LEF=$(TOP_BAND_LEF) SRAM_LEF=$(TOP_SRAM_LEF) \
@@ -72,13 +75,17 @@ top-place: $(TOP_DIR)/5_place.odb
 
 # partition and SRAM views
 # The SRAM view drops the kit's power tables, because IR analysis counts 4 mW a macro as the whole figure.
-# The partition views come from its placed database, one session a corner, because with several corners
-# loaded every view would get the slow clock to output.
-# The placed partition has no clock tree yet.
-TOP_VIEW_ENV = BAND_CLOCK_TREE=0
+# The partition views are written one session a corner, because with several corners loaded every view
+# would get the slow clock to output. Each corner is written once a mode, and the shift view's scan_clk
+# arcs are then added to the func view, so that one view serves both modes. A view from one SDC with
+# both clocks would time the reset bypass and the scan inputs on the functional clocks.
+TOP_VIEW_ENV = BAND_CLOCK_TREE=$(BAND_CLOCK_TREE)
+TOP_VIEW_FILES = $(BAND_VIEW_SDC) /opt/signoff/sdc.tcl flow/scripts/abstract_band.tcl \
+  flow/scripts/merge_band_views.tcl flow/scripts/level_views.tcl
+TOP_BAND_LIBS = $(foreach corner,slow typical fast,$(TOP_VIEWS)/ofdmrx_band_$(corner).lib)
 
-$(TOP_DIR)/0_views.key: $(BAND_PLACED_ODB) top-force
-	$(call top_key,$(BAND_PLACED_ODB) $(BAND_VIEW_SDC) flow/scripts/abstract_band.tcl,echo "$(TOP_VIEW_ENV)")
+$(TOP_DIR)/0_views.key: $(BAND_VIEW_ODB) top-force
+	$(call top_key,$(BAND_VIEW_ODB) $(TOP_VIEW_FILES),echo "$(TOP_VIEW_ENV)")
 
 $(TOP_SRAM_LIB): $(TOP_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 	@mkdir -p $(@D)
@@ -87,15 +94,28 @@ $(TOP_SRAM_LIB): $(TOP_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 	  /cell_leakage_power/ { sub(/:.*;/, ": 0;") } { print }' $< > $@.partial
 	@mv -f $@.partial $@
 
-$(TOP_BAND_LEF): $(TOP_DIR)/0_views.key
-	@mkdir -p $(TOP_DIR)/logs
-	for corner in slow typical fast; do \
-	  PLATFORM_DIR=$(TOP_PLATFORM) ABSTRACT_CORNER=$$corner BAND_ODB=$(BAND_PLACED_ODB) $(TOP_VIEW_ENV) \
-	    BAND_SDC=$(BAND_VIEW_SDC) ABSTRACT_LIB=$(TOP_VIEWS)/ofdmrx_band_$$corner.lib \
-	    ABSTRACT_LEF=$@.partial \
-	    $(TOP_OPENROAD) -log $(TOP_DIR)/logs/0_views_$$corner.log flow/scripts/abstract_band.tcl > /dev/null \
-	    || { tail -n 25 $(TOP_DIR)/logs/0_views_$$corner.log; exit 1; }; \
-	done
+# One view session of the corner in $*: the mode, then settings of its own
+define band_view
+	PLATFORM_DIR=$(TOP_PLATFORM) ABSTRACT_CORNER=$* BAND_ODB=$(BAND_VIEW_ODB) $(TOP_VIEW_ENV) $(2) \
+	  BAND_SDC=constraints/ofdmrx_band_$(1).sdc ABSTRACT_LIB=$(TOP_VIEWS)/modes/ofdmrx_band_$*_$(1).lib \
+	  ABSTRACT_SPEF=$(TOP_VIEWS)/ofdmrx_band_$*.spef \
+	  $(TOP_OPENROAD) -log $(TOP_DIR)/logs/0_views_$*_$(1).log flow/scripts/abstract_band.tcl > /dev/null \
+	  || { tail -n 25 $(TOP_DIR)/logs/0_views_$*_$(1).log; exit 1; }
+endef
+
+# The func session extracts the routed partition, and the shift session reads the same SPEF.
+$(TOP_VIEWS)/ofdmrx_band_%.lib: $(TOP_DIR)/0_views.key
+	@mkdir -p $(TOP_DIR)/logs $(TOP_VIEWS)/modes
+	$(call band_view,func,ABSTRACT_EXTRACT=1)
+	$(call band_view,shift,ABSTRACT_EXTRACT=0)
+	VIEW_FUNC=$(TOP_VIEWS)/modes/ofdmrx_band_$*_func.lib VIEW_SHIFT=$(TOP_VIEWS)/modes/ofdmrx_band_$*_shift.lib \
+	  VIEW_OUTPUT=$@ $(TOP_OPENROAD) -log $(TOP_DIR)/logs/0_views_$*.log flow/scripts/merge_band_views.tcl > /dev/null \
+	  || { tail -n 25 $(TOP_DIR)/logs/0_views_$*.log; exit 1; }
+
+$(TOP_BAND_LEF): $(TOP_BAND_LIBS)
+	VIEW_DB=$(BAND_VIEW_ODB) VIEW_LEF=$@.partial \
+	  $(TOP_OPENROAD) -log $(TOP_DIR)/logs/0_views_lef.log flow/scripts/level_views.tcl > /dev/null \
+	  || { tail -n 25 $(TOP_DIR)/logs/0_views_lef.log; exit 1; }
 	@mv -f $@.partial $@
 
 # synthesis
@@ -133,7 +153,7 @@ $(TOP_DIR)/4_scan.odb: $(TOP_DIR)/3_pdn.odb $(TOP_DIR)/4_scan.key
 
 # placement
 $(TOP_DIR)/5_place.key: $(TOP_DIR)/4_scan.odb top-force
-	$(call top_key,$(TOP_DIR)/4_scan.key flow/scripts/place_top.tcl flow/scripts/load_timing.tcl \
+	$(call top_key,$(TOP_DIR)/4_scan.key flow/scripts/place_top.tcl flow/scripts/scan_stitch.tcl flow/scripts/load_timing.tcl \
 	  flow/scripts/layout_image.tcl $(TOP_SDC), \
 	  echo "$(FLOW_VT) $(FLOW_DONT_USE_CELLS) $(TOP_PLACE_ENV) $(TOP_IMAGE_GROUPS)")
 

@@ -135,6 +135,13 @@ check "die rectangular" {
   list [verdict {[llength $corners] == 4 && $on_box && [$die xMin] == 0 && [$die yMin] == 0}] \
     [format "%d corners, %.3f x %.3f um from the origin" [llength $corners] $die_width $die_height]
 }
+if {[dict exists $goal die_um]} {
+  check "die outline" {
+    lassign [dict get $goal die_um] width height
+    list [verdict {abs($die_width - $width) < 0.001 && abs($die_height - $height) < 0.001}] \
+      [format "%.3f x %.3f um, fixed at %.3f x %.3f um" $die_width $die_height $width $height]
+  }
+}
 
 # utilization
 # Utilization counts standard cells without taps against the rows, which leave out the keep-out and

@@ -27,6 +27,8 @@ dict set targets ofdmrx pin_sides {
   west {core_clk core_rst_n ring_* scan_* test_mode}
 }
 dict set targets ofdmrx chains 10
+# the outline fixed at RTL freeze
+dict set targets ofdmrx die_um {342.144 267.300}
 dict set targets ofdmrx keepout_width 0.25
 dict set targets ofdmrx keepout_height [expr {1.0 / 3.0}]
 dict set targets ofdmrx keepout_layers {M1 M2 M3 M4 M5 M6 M7}

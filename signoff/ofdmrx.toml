@@ -19,7 +19,8 @@ sdc = ["constraints/ofdmrx_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.v"]
 
-# The partition, hardened once and placed four times; its views are written from its own build.
+# The partition, hardened once and placed four times. Its views are written from its routed database,
+# and each corner's Liberty holds the arcs of both modes.
 [[macro]]
 name = "ofdmrx_band"
 lef = "build/ofdmrx/views/ofdmrx_band.lef"

@@ -1,15 +1,14 @@
-# Abstract and timing view of the placed band partition, one corner a session
+# Timing view of the band partition, one corner and one mode a session
 
 set platform $::env(PLATFORM_DIR)
 set corner $::env(ABSTRACT_CORNER)
 set process [dict get {slow SS fast FF typical TT} $corner]
 
 # libraries of this corner only
+# The release dates are the platform's own, so the view times with the cells that every stage used.
 foreach vt {LVT RVT SLVT} {
-  foreach family {AO INVBUF OA SEQ SIMPLE} {
-    foreach lib [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${process}_nldm_*.lib*] {
-      read_liberty $lib
-    }
+  foreach {family release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${process}_nldm_$release
   }
 }
 read_db $::env(BAND_ODB)
@@ -22,8 +21,20 @@ read_sdc $::env(BAND_SDC)
 rename set_driving_cell ""
 rename set_driving_cell_unused set_driving_cell
 
-source $platform/setRC.tcl
-estimate_parasitics -placement
+# parasitics
+# The routed partition is timed on its extracted wires and its built tree. The extraction reaches the
+# timer only through a SPEF, so it is written beside the view and read back.
+if {$::env(BAND_CLOCK_TREE)} {
+  set_propagated_clock [all_clocks]
+  if {$::env(ABSTRACT_EXTRACT)} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(ABSTRACT_SPEF)
+  }
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # The view holds the block's boundary paths only, so source latency stays with the top.
 set_clock_latency -source 0 [all_clocks]
@@ -48,8 +59,4 @@ if {!$::env(BAND_CLOCK_TREE)} {
   puts -nonewline $view $text
   close $view
   puts "clock tree paths set to zero: $arcs arcs"
-}
-
-if {[info exists ::env(ABSTRACT_LEF)]} {
-  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
 }

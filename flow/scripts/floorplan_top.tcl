@@ -54,6 +54,16 @@ set top_needed [expr {(1.2 * $cell_area + $sram_area) / $::env(TOP_UTILIZATION)}
 set width_needed [expr {($top_needed + $band_area) / ($die_height * 11.0 / 12.0)}]
 set die_width [snap_up [expr {max($block_width * 4.0 / 3.0, $width_needed)}] [expr {2 * $site_width}]]
 
+# fixed outline
+# The outline was fixed at RTL freeze and is never grown, so a floorplan that needs more stops here.
+lassign $::env(DIE_OUTLINE) outline_width outline_height
+if {$die_width > $outline_width + 1e-6 || $die_height > $outline_height + 1e-6} {
+  utl::error FLW 520 [format "the floorplan needs %.3f x %.3f um, more than the fixed outline of %.3f x %.3f um" \
+    $die_width $die_height $outline_width $outline_height]
+}
+set die_width $outline_width
+set die_height $outline_height
+
 # keep-out for the sampling-clock PLL
 # The core is an L around the keep-out, so no row, tap or filler ever lands in it. The rows above it
 # start one row higher, because the M1 rail on a row's lower edge would otherwise lie half in the

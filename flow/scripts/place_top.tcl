@@ -17,9 +17,33 @@ proc unstitched_partition_output {name} {
   }
   return 0
 }
+
+# The partition's view holds the arcs of both modes, so in each mode the arcs on the other mode's clock
+# pin, which the mode holds constant, show as unclocked pins and unconstrained endpoints. Such a pin is
+# let through when it is that held clock pin, or an input whose setup arcs all come from held or clocked
+# partition clock pins, at least one of them clocked.
+proc held_partition_clock {pin} {
+  return [expr {[get_property [get_cells -of_objects $pin] ref_name] eq "ofdmrx_band"
+                && [sta::pin_sim_logic_value $pin] in {0 1}}]
+}
+proc other_mode_partition_pin {pin} {
+  if {[held_partition_clock $pin]} { return 1 }
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "ofdmrx_band"} { return 0 }
+  set clocked 0
+  foreach edge [get_timing_edges -to $pin] {
+    if {[$edge role] ne "setup"} continue
+    set clock_pin [$edge from_pin]
+    if {[held_partition_clock $clock_pin]} continue
+    if {![sta::is_clock $clock_pin]} { return 0 }
+    incr clocked
+  }
+  return [expr {$clocked > 0}]
+}
+
 set findings 0
 set open_scan_inputs 0
 set unstitched_outputs 0
+set other_mode_pins 0
 foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
   if {[llength $error] == 1} {
     utl::warn FLW 500 [lindex $error 0]
@@ -33,6 +57,8 @@ foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
       incr open_scan_inputs
     } elseif {[unstitched_partition_output $name]} {
       incr unstitched_outputs
+    } elseif {$pin ne "NULL" && [other_mode_partition_pin $pin]} {
+      incr other_mode_pins
     } else {
       utl::warn FLW 500 "[lindex $error 0] $name"
       incr findings
@@ -40,13 +66,18 @@ foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
   }
 }
 utl::info FLW 505 "check_setup: $open_scan_inputs open scan inputs, $unstitched_outputs unstitched partition\
-  scan outputs, $findings other findings"
+  scan outputs, $other_mode_pins partition pins of the other mode, $findings other findings"
 if {$findings} {
   utl::error FLW 501 "check_setup found $findings unconstrained or unclocked items"
 }
 
 # global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# scan chains of the top's own flops; the partitions' chains run straight between their scan ports
+if {[info exists ::env(SCAN_CHAINS)]} {
+  source [file join [file dirname [info script]] scan_stitch.tcl]
+}
 
 # design repair
 # The functional constraints hold scan_en, test_mode and scan_clk at 0, and repair_design passes over a

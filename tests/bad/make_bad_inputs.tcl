@@ -225,7 +225,7 @@ odb::dbDatabase_destroy $base_db
 set cases {}
 lappend cases [list missing_database database {} {}]
 lappend cases [list routing_layer_setting_raised "setting routing layer" [list TOP_ROUTING_LAYER $layer_above] {}]
-lappend cases [list placement_density_low "utilization placed" {PLACE_DENSITY 0.30} {}]
+lappend cases [list placement_density_low "utilization placed" {PLACE_DENSITY 0.15} {}]
 lappend cases [list die_notched "die rectangular" {} {
   set points [odb::new_Points]
   set width [[$block getDieArea] dx]
@@ -268,6 +268,9 @@ if {$design eq "ofdmrx_band"} {
   lappend cases [list dm_pin_south "pins north" {} { move_pin {dm_data[0]} south }]
   lappend cases [list core_clk_pin_north "pins west" {} { move_pin core_clk north }]
   lappend cases [list pin_raised "signal pins" {} [list move_pin {dm_data[1]} keep $layer_above]]
+  lappend cases [list die_grown "die outline" {} {
+    $block setDieArea [odb::new_Rect 0 0 [um_to_dbu [expr {$die_width + 0.432}]] [um_to_dbu $die_height]]
+  }]
   lappend cases [list keepout_blockage_removed "keep-out blockage" {} {
     foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
   }]
@@ -309,7 +312,12 @@ if {$design eq "ofdmrx_band"} {
 lappend cases [list plain_flop "scan flops" {} {
   set inst [odb::dbInst_create $block [[$block getDataBase] findMaster DFFHQNx1_ASAP7_75t_R] spare_plain_flop]
 }]
-lappend cases [list chains_claimed_open chains {CHECK_STITCHED 1} {}]
+lappend cases [list chains_claimed_open chains {CHECK_STITCHED 1} {
+  foreach inst [$block getInsts] {
+    set scan_input [$inst findITerm SI]
+    if {$scan_input ne "NULL"} { $scan_input disconnect }
+  }
+}]
 lappend cases [list chain_flop_left_out "chains stitched" {} [list stitch $chain_clocks open] stitched]
 lappend cases [list chain_mixed_clocks "chain clocks" {} [list stitch $chain_clocks mixed] stitched]
 lappend cases [list chain_ends_on_first_stage "chain ends" {} [list stitch $chain_clocks first_stage_end] stitched]
