@@ -11,6 +11,7 @@ export PROJECT_ROOT := $(CURDIR)
 include flow/common.mk
 include flow/band.mk
 include flow/top.mk
+include flow/top_route.mk
 include flow/handoff.mk
 include flow/checks.mk
 include flow/sim.mk

@@ -81,6 +81,13 @@ foreach row $rows {
     result FAIL "offset $name" "planned and not built, so there is nothing to judge yet; $spread \[$run\]"
     continue
   }
+  # A row that the paths turned out not to need stays in the table with its reason, and its sinks must
+  # still sit on the nominal tree.
+  if {[dict get $row status] eq "not needed"} {
+    set worst [expr {max(abs($low), abs($high))}]
+    result [expr {$worst <= $nominal_limit ? "N/A" : "FAIL"}] "offset $name" "not needed, not built; $spread \[$run\]"
+    continue
+  }
 
   set target [dict get $row target_ps]
   set worst [expr {max(abs($low), abs($high), abs($target))}]

@@ -314,8 +314,8 @@ proc read_offsets {path} {
     }
     set row [dict create]
     foreach key $header value $fields { dict set row $key [string trim $value] }
-    if {[dict get $row status] ni {planned built}} {
-      stop offsets "$path line $number: status must be planned or built"
+    if {[dict get $row status] ni {planned built "not needed"}} {
+      stop offsets "$path line $number: status must be planned, built or not needed"
     }
     if {[dict get $row status] eq "built" && ![string is double -strict [dict get $row target_ps]]} {
       stop offsets "$path line $number: a built offset needs its target in ps"

@@ -1,0 +1,374 @@
+# Top-level clock tree and timing repair in the functional mode
+
+source [file join [file dirname [info script]] load_timing.tcl]
+source [file join [file dirname [info script]] slack_band.tcl]
+source [file join [file dirname [info script]] clock_tree_top.tcl]
+set block [ord::get_db_block]
+set reports $::env(STAGE_REPORTS)
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set vt_tag [string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
+
+# clock muxes and gates
+# As in the partition, each mux is pulled to its clock pin at the west edge, and the muxes and clock
+# gates become x2 SLVT cells, because their delay sits in front of whole subtrees.
+set core [$block getCoreArea]
+foreach {mux port} {u_core_clk_mux core_clk u_ring_clk_mux ring_clk} {
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$pin_box xMin], [$core xMax] - round(2.0 * $dbu)))}]
+  set y [expr {max([$core yMin], min([$pin_box yMin], [$core yMax] - round(0.27 * $dbu)))}]
+  foreach inst [$block getInsts] {
+    if {[string match $mux/* [$inst getName]]} {
+      $inst setLocation $x $y
+    }
+  }
+}
+# Placement's repair left a buffer between each clock port and its mux, where the mux now stands.
+# It is taken out, so that the port drives the mux directly.
+foreach mux {u_core_clk_mux u_ring_clk_mux} {
+  set clock_input [[$block findInst $mux/u_mux] findITerm B1]
+  set driver [[$clock_input getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set buffer [$driver getInst]
+  set port_net [[$buffer findITerm A] getNet]
+  set buffer_net [$clock_input getNet]
+  foreach iterm [$buffer_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+  }
+  utl::info FLW 607 "[$buffer getName] taken out between [$port_net getName] and $mux"
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $buffer_net
+}
+
+set swaps {AO22x1_ASAP7_75t_R AO22x2_ASAP7_75t_SL ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_SL}
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![dict exists $swaps $name]} continue
+  if {[string match AO22* $name] && ![string match *clk_mux/* [$inst getName]]} continue
+  $inst swapMaster [$db findMaster [dict get $swaps $name]]
+  incr swapped
+}
+utl::info FLW 603 "$swapped clock muxes and clock gates swapped to x2 SLVT"
+
+# scan clock port buffer
+# scan_clk reaches both clock muxes and the four partitions' scan_clk pins, and every port that
+# switches needs a buffer of its own.
+set scan_clock [[$block findBTerm scan_clk] getNet]
+set scan_pin [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+insert_buffer -net [get_nets [$scan_clock getName]] -buffer_cell BUFx4_ASAP7_75t_$vt_tag \
+  -buffer_name scan_clock_root \
+  -location [list [ord::dbu_to_microns [expr {max([$core xMin], [$scan_pin xMin])}]] \
+                  [ord::dbu_to_microns [$scan_pin yMin]]]
+detailed_placement
+
+# core clock root
+# The mux drives one strong buffer beside it instead of the wire to the middle of the tree.
+set mux_output [[$block findInst u_core_clk_mux/u_mux] findITerm Y]
+set mux_box [[$mux_output getInst] getBBox]
+insert_buffer -net [get_nets [[$mux_output getNet] getName]] -buffer_cell BUFx16f_ASAP7_75t_SL \
+  -buffer_name core_clock_root \
+  -location [list [ord::dbu_to_microns [$mux_box xMax]] [ord::dbu_to_microns [$mux_box yMin]]]
+foreach iterm [[$mux_output getNet] getITerms] {
+  if {[$iterm isInputSignal]} { set root_net [[[$iterm getInst] findITerm Y] getNet] }
+}
+detailed_placement
+
+# macros off the tree
+# The tree builder puts the SRAMs and the partitions on a macro tree of their own, with the clock gates,
+# and then delays whole branches by long buffer chains to balance it against the registers. Their clock
+# pins are taken off now. Each SRAM is hung on the register tree once it is built, and each partition
+# gets a branch of its own from the root.
+set sram_clock_pins {}
+set band_clock_pins {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeregfile_128x64 {
+      foreach name {wclk rclk} {
+        set iterm [$inst findITerm $name]
+        lappend sram_clock_pins $iterm
+        $iterm disconnect
+      }
+    }
+    ofdmrx_band {
+      set iterm [$inst findITerm core_clk]
+      lappend band_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+utl::info FLW 604 "[llength $sram_clock_pins] SRAM and [llength $band_clock_pins] partition clock pins taken off the tree"
+
+# tree
+set_wire_rc -clock -layer M5
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf [lindex $tree_buffers end] -buf_list $tree_buffers \
+  -sink_clustering_enable -apply_ndr none
+
+# SRAM clock pins onto the register tree
+# A macro's two clock pins load a leaf as much as 80 registers do, so each macro gets a leaf buffer of
+# its own, driven from the parent of the nearest register leaf that no clock gate feeds. Its arrival
+# then matches that of the leaves around it.
+proc ungated_leaf {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {[string match *clk_mux/u_mux [$inst getName]]} { return 1 }
+    if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+set leaf_points [dict create]
+set gated [dict create]
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [dict exists $gated [$net getName]]} continue
+  if {![dict exists $leaf_points [$net getName]] && ![ungated_leaf $net]} {
+    dict set gated [$net getName] 1
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  dict lappend leaf_points [$net getName] [list $x $y]
+}
+foreach {write_clock read_clock} $sram_clock_pins {
+  set macro [[$read_clock getInst] getName]
+  lassign [$read_clock getAvgXY] found x y
+  set best_net ""
+  set best_distance 1e18
+  dict for {name points} $leaf_points {
+    foreach point $points {
+      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best_net $name
+      }
+    }
+  }
+  if {$best_net eq ""} {
+    utl::error FLW 605 "no ungated leaf of core_clk near $macro"
+  }
+  set leaf_buffer [[[$block findNet $best_net] getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  $write_clock connect $parent
+  $read_clock connect $parent
+  insert_buffer -net [get_nets [$parent getName]] -load_pins [get_pins [list $macro/wclk $macro/rclk]] \
+    -buffer_cell [lindex $tree_buffers end] -buffer_name [string map {/ _} $macro]_clock \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  utl::info FLW 606 "$macro clock pins on a leaf of their own beside [$leaf_buffer getName]"
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+
+# register tree balance
+# The tree builder leaves the top's registers spread over about 150 ps, with the leaves near the root
+# early and the clock gates' branches late. Every branch whose sinks are all early gets LVT buffers at
+# its top, as high in the tree as the latest sink below allows, until the sinks come within a buffer
+# delay of the latest one. Three passes, because a buffer's delay depends on the load it is given.
+proc tree_children {net} {
+  set children {}
+  set sinks {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    set output {}
+    if {[string match BUF* $master]} {
+      set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    } elseif {[string match ICG* $master] && [get_property $pin lib_pin_name] eq "CLK"} {
+      set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]]
+    }
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      # The tree builder's dummy loads are buffers with nothing on their output.
+      if {[llength $output] && $output ne "NULL"} { lappend children $output }
+    } elseif {[get_property $pin is_clock]} {
+      lappend sinks $pin
+    }
+  }
+  return [list $children $sinks]
+}
+
+proc latest_sink {net} {
+  lassign [tree_children $net] children sinks
+  set latest -1e9
+  foreach pin $sinks {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  foreach child $children {
+    set latest [expr {max($latest, [latest_sink $child])}]
+  }
+  dict set ::latest_sinks [get_full_name $net] $latest
+  return $latest
+}
+
+# The padding buffer takes the drive of the net's own driver in LVT, so that it meets the same load.
+proc padding_master {net} {
+  set master [get_property [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]] ref_name]
+  if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_} $master -> drive]} { set drive BUFx12f }
+  return ${drive}_ASAP7_75t_L
+}
+
+proc pad_branch {net target added} {
+  global tree_pads
+  lassign [tree_children $net] children sinks
+  set room [expr {$target - [dict get $::latest_sinks [get_full_name $net]] - $added}]
+  set count [expr {int(floor($room / 25.0))}]
+  set master [padding_master $net]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -net $net -buffer_cell $master -buffer_name clock_balance
+  }
+  incr tree_pads [expr {max($count, 0)}]
+  set added [expr {$added + 25.0 * max($count, 0)}]
+
+  # Registers that share a net with a late clock gate are delayed on their own.
+  set early {}
+  set least_room 1e9
+  foreach pin $sinks {
+    set pin_room [expr {$target - [get_property $pin arrival_max_rise] - $added}]
+    if {$pin_room >= 25.0} {
+      lappend early $pin
+      set least_room [expr {min($least_room, $pin_room)}]
+    }
+  }
+  if {[llength $early] && [llength $early] < [llength $sinks] + [llength $children]} {
+    set count [expr {int(floor($least_room / 25.0))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set early_net [get_nets -of_objects [lindex $early 0]]
+      if {$index == 0} {
+        insert_buffer -net $early_net -load_pins $early -buffer_cell $master -buffer_name clock_balance
+      } else {
+        insert_buffer -net $early_net -buffer_cell $master -buffer_name clock_balance
+      }
+    }
+    incr tree_pads $count
+  }
+
+  foreach child $children {
+    pad_branch $child $target $added
+  }
+}
+
+set tree_root [get_nets [$root_net getName]]
+set ::latest_sinks [dict create]
+set target [latest_sink $tree_root]
+foreach pass {1 2 3} {
+  set ::latest_sinks [dict create]
+  latest_sink $tree_root
+  set tree_pads 0
+  pad_branch $tree_root $target 0.0
+  estimate_parasitics -placement
+  utl::info FLW 609 [format "balance pass %d: %d buffers toward %.1f ps" $pass $tree_pads $target]
+}
+
+# partition branches
+# Each partition's core_clk pin gets a buffer at the root and a wire of its own, and then enough delay
+# ahead of that buffer for the pin to arrive earlier than the mean of the top's registers by the mean
+# insertion that the partition's view gives for its own tree.
+foreach iterm $band_clock_pins {
+  $iterm connect $root_net
+}
+estimate_parasitics -placement
+set band_branches [build_branches [get_nets [$root_net getName]] \
+  [lmap iterm $band_clock_pins { string cat [[$iterm getInst] getName] /core_clk }]]
+repair_clock_nets
+estimate_parasitics -placement
+lassign [view_tree_latency core_clk] inside_min inside_max
+delay_branches $band_branches [expr {[register_mean core_clk] - ($inside_min + $inside_max) / 2.0}]
+detailed_placement
+
+# constraints against the built tree
+# The port budgets use at_mean_arrival, which gives each delay a reference pin once the tree exists,
+# so the constraints are read again now.
+set ::clock_tree_built 1
+rename ::sta::sta_warn ::sta::sta_warn_lenient
+proc ::sta::sta_warn {id msg} {
+  utl::error STA $id "$msg (warnings are errors while the constraints are read)"
+}
+set sdc_failed [catch {read_sdc $::env(STAGE_SDC)} sdc_message]
+rename ::sta::sta_warn ""
+rename ::sta::sta_warn_lenient ::sta::sta_warn
+if {$sdc_failed} {
+  utl::error FLW 601 "constraints $::env(STAGE_SDC) rejected after the tree: $sdc_message"
+}
+estimate_parasitics -placement
+
+# tree report
+report_clock_latency > $reports/cts_latency.rpt
+report_clock_skew -setup > $reports/cts_skew.rpt
+report_clock_skew -hold >> $reports/cts_skew.rpt
+write_clock_summary $reports/cts_clock.txt
+puts [exec cat $reports/cts_clock.txt]
+
+# paths that a scheduled offset would serve, before repair
+set sram_cells [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]
+set read_address [get_pins -of_objects $sram_cells -filter "direction == input && name =~ raddr_in*"]
+set read_data [get_pins -of_objects $sram_cells -filter "direction == output"]
+report_checks -path_delay max -corner slow -to $read_address -format full_clock_expanded -digits 1 \
+  > $reports/cts_read_address.rpt
+report_checks -path_delay max -corner slow -through $read_data -format full_clock_expanded -digits 1 \
+  > $reports/cts_read_data.rpt
+report_checks -path_delay max -corner slow -to [get_cells u_joint_phase/*] -group_path_count 5 \
+  -format full_clock_expanded -digits 1 > $reports/cts_joint_phase.rpt
+report_checks -path_delay min -corner fast -to [get_pins -of_objects $sram_cells -filter "direction == input"] \
+  -group_path_count 5 -digits 1 > $reports/cts_sram_hold.rpt
+
+# setup and hold repair
+# The fastest Vt is kept out of hold repair, as in the partition.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
+set_dont_use $::env(SETUP_REPAIR_CELLS)
+set cells_before_hold [dict create]
+foreach inst [$block getInsts] { dict set cells_before_hold [$inst getName] 1 }
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} {
+  utl::error FLW 602 "illegal placement after the tree: $message"
+}
+global_connect
+
+# hold buffer share
+set cell_area 0.0
+set hold_area 0.0
+set hold_cells 0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set cell_area [expr {$cell_area + $area}]
+  incr cells
+  if {[string match *_SL [$master getName]]} { incr slvt }
+  if {![dict exists $cells_before_hold [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_cells
+  }
+}
+
+# timing summary
+estimate_parasitics -placement
+set summary [open $reports/cts_summary.txt w]
+foreach clock [get_clocks *] {
+  puts $summary "clock [get_name $clock] setup slow: [clock_slack $clock slow max]"
+  puts $summary "clock [get_name $clock] hold fast: [clock_slack $clock fast min]"
+  puts $summary "clock [get_name $clock] hold slow: [clock_slack $clock slow min]"
+}
+puts $summary [format "cells %d, cell area %.1f um2, SLVT %.1f%%" $cells $cell_area [expr {100.0 * $slvt / $cells}]]
+puts $summary [format "hold repair: %d cells, %.1f um2, %.2f%% of standard-cell area (at most 8%%)" \
+  $hold_cells $hold_area [expr {100 * $hold_area / $cell_area}]]
+close $summary
+puts [exec cat $reports/cts_summary.txt]
+write_clock_summary $reports/cts_clock_repaired.txt
+
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+  -fields {fanout cap slew} -digits 1 > $reports/cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_drv.rpt
+
+write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,56 @@
+# Top-level global route, antenna check and timing at route estimates
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load_timing.tcl]
+source [file join [file dirname [info script]] slack_band.tcl]
+set block [ord::get_db_block]
+set reports $::env(STAGE_REPORTS)
+set_wire_rc -clock -layer M5
+
+# routing
+# Signals route M2 to M7 and M1 serves pin access only. Over the partitions only M7 is free, since
+# their views block M1 to M6. M8 and M9 carry power. global_route stops on any overflow that its
+# congestion iterations leave.
+set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+global_route -congestion_iterations 50 -congestion_report_file $reports/groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# antennas
+# The kit's technology LEF has no antenna rules and the kit has no diode cell, so this check must
+# find nothing and there is nothing to repair with.
+if {[check_antennas -report_file $reports/groute_antenna.rpt] > 0} {
+  utl::error FLW 701 "antenna violations at global route, see $reports/groute_antenna.rpt"
+}
+
+# timing at route estimates
+# A repair here changes cells and nets, so the routes of the touched nets are redone incrementally.
+set setup_worst [sta::worst_slack_cmd max]
+set hold_worst [sta::worst_slack_cmd min]
+utl::info FLW 702 [format "global route estimates: setup %.1f ps, hold %.1f ps" \
+  [sta::time_sta_ui $setup_worst] [sta::time_sta_ui $hold_worst]]
+if {$setup_worst < 0 || $hold_worst < 0} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  set_dont_use $::env(SETUP_REPAIR_CELLS)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
+  global_connect
+  estimate_parasitics -global_routing
+}
+
+# reports
+set summary [open $reports/groute_summary.txt w]
+foreach clock [get_clocks *] {
+  puts $summary "clock [get_name $clock] setup slow: [clock_slack $clock slow max]"
+  puts $summary "clock [get_name $clock] hold fast: [clock_slack $clock fast min]"
+}
+close $summary
+puts [exec cat $reports/groute_summary.txt]
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} -digits 1 \
+  > $reports/groute_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports/groute_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_drv.rpt
+
+write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,85 @@
+# ofdmrx top level after placement: clock tree, routing, fill and GDS
+
+TOP_SHIFT_SDC = constraints/ofdmrx_shift.sdc
+TOP_OFFSETS = constraints/offsets.csv
+TOP_BAND_GDS ?= $(BAND_DIR)/6_final.gds
+
+# Settings of the stages after placement, as in the partition
+TOP_REPAIR_ENV = SETUP_MARGIN=10 HOLD_MARGIN=10 ROUTE_ADJUSTMENT=0.25 CLOCK_OFFSETS=$(TOP_OFFSETS) \
+  SETUP_REPAIR_CELLS="$(FLOW_SLVT_CELLS)"
+TOP_TIMING_FILES = flow/scripts/load_timing.tcl flow/scripts/slack_band.tcl flow/scripts/clock_tree_top.tcl /opt/signoff/sdc.tcl
+
+# One stage script with settings of its own
+define top_route_stage
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	$(TOP_STAGE_ENV) $(2) STAGE_INPUT=$< STAGE_OUTPUT=$@.partial \
+	  $(TOP_OPENROAD) -log $(TOP_DIR)/logs/$(basename $(@F)).log $(1) > /dev/null \
+	  || { tail -n 25 $(TOP_DIR)/logs/$(basename $(@F)).log; exit 1; }
+	@mv -f $@.partial $@
+endef
+
+.PHONY: top-cts top-shift top-groute top-droute top-route top-gds top-report
+top-cts: $(TOP_DIR)/6_1_cts.odb
+top-shift: $(TOP_DIR)/6_2_shift.odb
+top-groute: $(TOP_DIR)/6_3_groute.odb
+top-droute: $(TOP_DIR)/6_4_droute.odb
+top-route: $(TOP_DIR)/6_final.odb
+top-gds: $(TOP_DIR)/6_final.gds
+
+# clock tree and repair, functional mode
+# No scheduled offset is built: the paths that the offset table planned them for had hundreds of ps to
+# spare after the tree (see the table's reasons). The clock summary leaves the sinks of built rows out.
+$(TOP_DIR)/6_1_cts.key: $(TOP_DIR)/5_place.odb top-force
+	$(call top_key,$(TOP_DIR)/5_place.key flow/scripts/cts_top.tcl $(TOP_TIMING_FILES) $(TOP_SDC) $(TOP_OFFSETS), \
+	  echo "$(TOP_REPAIR_ENV)")
+
+$(TOP_DIR)/6_1_cts.odb: $(TOP_DIR)/5_place.odb $(TOP_DIR)/6_1_cts.key
+	$(call top_route_stage,flow/scripts/cts_top.tcl,$(TOP_REPAIR_ENV))
+
+# hold repair in scan shift
+$(TOP_DIR)/6_2_shift.key: $(TOP_DIR)/6_1_cts.odb top-force
+	$(call top_key,$(TOP_DIR)/6_1_cts.key flow/scripts/shift_top.tcl $(TOP_TIMING_FILES) $(TOP_SHIFT_SDC), \
+	  echo "$(TOP_REPAIR_ENV)")
+
+$(TOP_DIR)/6_2_shift.odb: $(TOP_DIR)/6_1_cts.odb $(TOP_DIR)/6_2_shift.key
+	$(call top_route_stage,flow/scripts/shift_top.tcl,$(TOP_REPAIR_ENV) STAGE_SDC=$(TOP_SHIFT_SDC))
+
+# global route
+$(TOP_DIR)/6_3_groute.key: $(TOP_DIR)/6_2_shift.odb top-force
+	$(call top_key,$(TOP_DIR)/6_2_shift.key flow/scripts/global_route_top.tcl $(TOP_TIMING_FILES) $(TOP_SDC), \
+	  echo "$(TOP_REPAIR_ENV)")
+
+$(TOP_DIR)/6_3_groute.odb: $(TOP_DIR)/6_2_shift.odb $(TOP_DIR)/6_3_groute.key
+	$(call top_route_stage,flow/scripts/global_route_top.tcl,$(TOP_REPAIR_ENV))
+
+# detailed route
+$(TOP_DIR)/6_4_droute.key: $(TOP_DIR)/6_3_groute.odb top-force
+	$(call top_key,$(TOP_DIR)/6_3_groute.key flow/scripts/detail_route_top.tcl,true)
+
+$(TOP_DIR)/6_4_droute.odb: $(TOP_DIR)/6_3_groute.odb $(TOP_DIR)/6_4_droute.key
+	$(call top_route_stage,flow/scripts/detail_route_top.tcl)
+
+# fill and final views; the final names are the ones that sign-off reads
+$(TOP_DIR)/6_final.key: $(TOP_DIR)/6_4_droute.odb top-force
+	$(call top_key,$(TOP_DIR)/6_4_droute.key flow/scripts/fill_top.tcl,true)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_4_droute.odb $(TOP_DIR)/6_final.key
+	$(call top_route_stage,flow/scripts/fill_top.tcl)
+
+# GDS
+# Streamed by the ORFS recipe from the ORFS results folder, where its layer setup finds the LEFs. The
+# partition's GDS is merged in, and the buffer SRAM, which the kit ships without layout, stays an empty cell.
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_BAND_GDS) $(TOP_BAND_LEF)
+	cp $(TOP_DIR)/6_final.def $(TOP_ORFS_RESULTS)/6_final.def
+	$(TOP_ORFS_MAKE) ADDITIONAL_LEFS="$(TOP_SRAM_LEF) $(abspath $(TOP_BAND_LEF))" \
+	  ADDITIONAL_GDS=$(abspath $(TOP_BAND_GDS)) GDS_ALLOW_EMPTY='fakeregfile_.*' \
+	  do-gds > $(TOP_DIR)/logs/6_gds.log 2>&1 || { tail -n 25 $(TOP_DIR)/logs/6_gds.log; exit 1; }
+	cp $(TOP_ORFS_RESULTS)/6_final.gds $@
+
+# timing on extracted parasitics, both modes
+top-report: $(TOP_DIR)/6_final.odb
+	$(TOP_STAGE_ENV) STAGE_INPUT=$< REPORT_MODE=func CLOCK_OFFSETS=$(TOP_OFFSETS) \
+	  $(TOP_OPENROAD) -log $(TOP_DIR)/logs/6_report_func.log flow/scripts/report_top.tcl > /dev/null
+	$(TOP_STAGE_ENV) STAGE_INPUT=$< REPORT_MODE=shift STAGE_SDC=$(TOP_SHIFT_SDC) \
+	  $(TOP_OPENROAD) -log $(TOP_DIR)/logs/6_report_shift.log flow/scripts/report_top.tcl > /dev/null
+	cat $(TOP_DIR)/reports/final_func_summary.txt $(TOP_DIR)/reports/final_shift_summary.txt
