@@ -37,22 +37,28 @@ committed.
    * - View
      - Content
    * - GDS
-     - the routed top with the partitions and SRAMs merged
+     - the routed top with the partitions and SRAMs merged, and the
+       partition alone
    * - LEF
-     - abstract of the top with its pins and obstructions
+     - abstracts of the top and of ``ofdmrx_band`` with their pins and
+       obstructions
    * - Liberty
-     - timing model of the top at SS (0.63 V, 100 C), TT and FF
+     - timing models of ``ofdmrx_band`` at SS (0.63 V, 100 C), TT and FF,
+       each holding the arcs of both modes; the top has no timing model yet
    * - netlist
      - the final Verilog netlist of the top and of ``ofdmrx_band``
    * - SPEF
-     - parasitics of each level at the slow and fast extraction corners
+     - parasitics of each level; the kit has one set of extraction rules, so
+       the slow and fast files come from one extraction
    * - SDC
-     - one file per mode, func and shift, with the port budgets below
+     - one file per mode, func and shift, for each level
    * - offset table
-     - every scheduled clock offset with its sinks, nominal target, reason
-       and measured routed arrival
+     - the planned scheduled offsets with their sinks and reasons; none is
+       built, since the paths they were planned for have hundreds of ps to
+       spare
 
-The routed partition abstracts and timing models are handed off as well.
+``make handoff`` collects them under ``build/handoff``. The top's entries need
+its routed database, which does not exist yet.
 
 Clocks
 ------

@@ -16,6 +16,12 @@ The planned size is about 121,000 placed cells: 26,000 in each partition and
 17,000 of the top's own. These are estimates until the trial netlist runs give
 the counts.
 
+The RTL is frozen at commit ``be2b068``, whose last change gave the
+correlator's delay line and fold ring several clock gates for the partition's
+clock tree. From then on an RTL change needs a reason from a report, a review
+or a failing test, and is listed with that reason in the run records. The die
+outline was fixed at the same point (see Floorplan).
+
 Data flow
 ---------
 
@@ -800,9 +806,11 @@ ends on a synchronizer's first stage.
 Floorplan
 ---------
 
-The outline is a rectangle, planned at about 230 by 180 um and placed at
-342.5 by 267.3 um in the trial netlist (see Partition and die below). It is
-fixed from the trial netlist cell counts at RTL freeze and never grown. The four partitions form a
+The outline is a rectangle of 342.144 by 267.300 um (91,455 um\ :sup:`2`),
+fixed at RTL freeze and never grown. It was planned at about 230 by 180 um
+and follows from the trial netlist's cell counts (see Partition and die
+below). The floorplan stage takes the die from this outline and stops if the
+partitions and the top's cells would need more. The four partitions form a
 2 x 2 block in the west, all in the same orientation: band 0 and band 1 along
 the south edge, band 2 above band 0 and band 3 above band 1. Inside each
 partition the data flows north, from the FIFO at its south edge through prefix
@@ -997,9 +1005,9 @@ utilization, which is a square of 73 to 82 um. We plan on about 78 um.
 The trial netlist did not hold to these sizes. The partition synthesized to
 59,998 cells and 7,848 um\ :sup:`2`, so at 58% utilization its core is 120.7 um
 square (122.85 um with its halo), and the top's floorplan run derived a die of
-342.5 by 267.3 um, about 0.092 mm\ :sup:`2`, with the keep-out at 85.6 by 89.1
-um. The plan's arrangement is kept and only the sizes follow the cells. The
-cell count and the FFT size that would shrink it are discussed in the run
+342.144 by 267.300 um, about 0.091 mm\ :sup:`2`, with the keep-out at 85.5 by
+89.1 um. That die is the outline fixed at RTL freeze. The plan's arrangement
+is kept and only the sizes follow the cells. The cell count and the FFT size that would shrink it are discussed in the run
 records (cell count and FFT size).
 
 A mirrored pair is two macros of 8.36 um and their channel, about 23 um wide,

@@ -14,7 +14,7 @@ handoff: $(BAND_DIR)/6_final.gds $(TOP_BAND_LEF) $(TOP_DIR)/6_final.gds $(HANDOF
 	cp constraints/ofdmrx_band_func.sdc constraints/ofdmrx_band_shift.sdc $(HANDOFF_BAND)
 	cp $(TOP_DIR)/6_final.gds $(HANDOFF_TOP)/ofdmrx.gds
 	cp $(TOP_DIR)/6_final.v $(HANDOFF_TOP)/ofdmrx.v
-	cp constraints/ofdmrx_func.sdc constraints/ofdmrx_shift.sdc $(HANDOFF_TOP)
+	cp constraints/ofdmrx_func.sdc constraints/ofdmrx_shift.sdc constraints/offsets.csv $(HANDOFF_TOP)
 
 # top abstract and parasitics
 # The kit has one set of extraction rules, so the slow and the fast corner share one extraction.

@@ -362,7 +362,9 @@ foreach entry $cases {
   }
   lassign [run_check $path $settings] code verdicts
   lassign [expr {[dict exists $verdicts $item] ? [dict get $verdicts $item] : {none "item not printed"}}] verdict figure
-  if {$base ni {PASS N/A}} {
+  # An item that the good database does not print at all (the unstitched chains item on a stitched
+  # database) counts as passing there.
+  if {$base ni {PASS N/A none}} {
     set outcome "not shown, the base already gives $base"
     incr misses
   } elseif {$verdict ne "FAIL" || $code == 0} {

@@ -1,0 +1,126 @@
+Top clock tree and routing
+==========================
+
+top-4 takes the top from its partition views to global route with
+``flow/top.mk`` and ``flow/top_route.mk`` at 8 threads. The partition is
+band-12, routed and signed off, and its views are written from that routed
+database with extracted parasitics and its clock tree. Timing is at SS with
+the 5% derate, hold at FF, with placement parasitics after the tree. The SRAMs
+have only a typical view, so every figure that involves them is an estimate.
+
+Views for both modes
+--------------------
+
+The first view written from the routed partition covered func only, so in
+shift the top saw the partition's converter, reset and chain-1 pins unclocked.
+One view from one SDC with both clocks and ``test_mode`` free was tried and
+dropped, because it timed arcs that exist in neither mode (``smp_rst_n``
+setup against ``smp_clk`` went from 17.7 to 280.4 ps through the reset
+bypass). Each corner is now written twice, from the func and the shift SDC,
+and the shift view's ``scan_clk`` arcs (375 a corner) are added to the func
+view. The view's ``core_clk`` tree arcs are 171 to 217 ps at SS, 114 to
+141 ps at FF, and its clock-to-output falls from 325 ps at SS to 193 ps at FF,
+so the fast view does not carry slow delays.
+
+With such a view, plain ``check_setup`` reports the arcs on the other mode's
+clock pin, which that mode holds constant::
+
+    [INFO FLW-0505] check_setup: 2955 open scan inputs, 0 unstitched partition scan outputs,
+      568 partition pins of the other mode, 0 other findings
+
+``place_top.tcl`` lets such a pin through only when every setup arc at it
+comes from a held or a clocked partition clock pin, with at least one clocked.
+With the func-only view the same rule keeps all 272 real findings in shift.
+
+Placement and chains
+--------------------
+
+The floorplan now takes the die from the outline fixed at RTL freeze,
+342.144 x 267.300 um, and stops if the partitions and the top's cells need
+more. The top's own flops are stitched after global placement, as in the
+partition: chain 0 holds 2,861 flops on ``core_clk`` and chain 1 94 on
+``ring_clk``, and chains 2 to 9 run through the partitions. The floorplan
+check passes all 25 items, among them the new die outline item, which fails on
+a copy of the database with the die grown by 0.432 um. Placement ended at
++3.5 ps on ``core_clk``.
+
+Clock tree
+----------
+
+The tree builder put the SRAM and partition clock pins and all 44 clock gates
+on one macro tree with long delay chains when they were left on (167 to
+257 ps of skew in a trial). ``cts_top.tcl`` takes the 16 SRAM and 4 partition
+clock pins off before building the register tree with M5 wire estimates, hangs
+each SRAM on a leaf buffer of its own, and gives each partition's ``core_clk``
+pin a branch delayed so that the pin arrival plus the view's mean insertion
+meets the mean of the top's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` at SS, after repair
+     - Figure
+     - Limit
+   * - top registers (2,863)
+     - 411.3 to 456.5 ps, mean 436.2 ps
+     -
+   * - SRAM clock pins (8 macros)
+     - 410.8 to 431.6 ps
+     -
+   * - block pin to partition pins
+     - 241.9 to 255.2 ps
+     - 200 ps nominal (missed)
+   * - partition registers, pin plus view
+     - 413.1 to 472.4 ps
+     -
+   * - insertion across the hierarchy
+     - 472.4 ps
+     - 600 ps
+   * - skew across the hierarchy
+     - 61.6 ps
+     - 100 ps
+
+The trunk from the west mux to the root of the register tree costs about
+200 ps, which sets the registers' mean near 440 ps, so the partition pins must
+sit near 250 ps for the partitions' registers to meet the top's. The plan's
+200 ps share to a partition pin is missed by up to 55 ps, while insertion and
+skew across the hierarchy are within their limits. ``smp_clk0`` and
+``smp_clk1`` reach their partition pins in 6.3 ps and ``smp_clk2`` and
+``smp_clk3``, which run over bands 0 and 1, in 89 to 90 ps.
+
+Repair and hold
+---------------
+
+Before repair the joint phase CORDIC (stage 1 to 2) missed by 45.9 ps, and
+setup repair closed ``core_clk`` to +10.8 ps. Hold ended at +6.7 ps at FF in
+func and for ``scan_clk`` in shift. Hold repair added 1,655 cells in func and
+2,314 in both modes, 4.31% of the top's cell area. SLVT is 24.3% of cells.
+
+The common read address had +660.4 ps and the SRAM read data +600.5 ps after
+the tree, before repair, so neither planned offset is built, and the offset
+table keeps both rows as not needed with these figures.
+
+Global route
+------------
+
+Global route does not converge. A diagnostic run on an earlier top database
+with the same floorplan gave 37,266 of overflow at 14% usage::
+
+    M3   753593   178767   23.72%   0 / 3 / 15127
+    M5   576393    66283   11.50%   0 / 3 / 18588
+    M7   392836     5273    1.34%   0 / 2 /  2601
+
+Nearly every vertical violation (9,998 of 10,000 in its congestion report)
+has zero capacity and lies over a partition, on the converter buses of bands
+2 and 3 (``adc2_data``, ``adc3_data``) and the ``cfg_*`` inputs. M7, which the
+partition leaves free, is 1.3% used. The placer had also put register-file
+cells in the 10 um channel between bands 2 and 3, and blocking that channel in
+a trial cut horizontal overflow from 2,790 to 171 but left the vertical
+overflow. The cause of the zero capacity over the partitions is not found yet,
+so the top has no detailed route, fill, GDS or sign-off run.
+
+Not run
+-------
+
+Detailed route, fill and GDS of the top, the top's full sign-off run, flat
+timing with both levels' parasitics, and the scan shift run at the top.
