@@ -248,6 +248,17 @@ SRAM view, so every top figure is an estimate.
      - 3,704
      - 26,788
      - Top placement
+   * - top-4
+     - top
+     - clock tree and shift hold repair; global route stopped on overflow
+     - +10.8
+     - 0
+     - +6.7
+     - 37,266
+     - \-
+     - 3,862
+     - 29,490
+     - Top clock tree and routing
 
 WNS and TNS are for ``core_clk``. Hold is the worst hold slack at the fast
 corner with ideal clocks, before any hold repair. Overflow is global-route
@@ -260,4 +271,6 @@ band-4 decided nothing. ``place.tcl`` was edited while OpenROAD was still
 reading it, the run stopped on STA-0341 and was repeated as band-5.
 
 band-12's hold figure is sign-off's worst over both modes at FF (the flow's own
-report reads +3.8 ps).
+report reads +3.8 ps). top-4's figures are after the tree and its repair, with
+placement parasitics, and its overflow is that of a diagnostic global route on
+an earlier database of the same floorplan; its hold figure is after repair.
