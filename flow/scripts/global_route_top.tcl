@@ -11,8 +11,15 @@ set_wire_rc -clock -layer M5
 # Signals route M2 to M7 and M1 serves pin access only. Over the partitions only M7 is free, since
 # their views block M1 to M6. M8 and M9 carry power. global_route stops on any overflow that its
 # congestion iterations leave.
-set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
+# The router closes its highest layer over every block that obstructs the layer below it, which would
+# leave no track at all over the partitions. Its range therefore reaches one layer above M7, and that
+# layer gets no capacity, so M7 stays open over the partitions and no guide is put on M8.
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $::env(TOP_ROUTING_LAYER)] getRoutingLevel]
+set closed_layer [[$tech findRoutingLayer [expr {$top_level + 1}]] getName]
+set_routing_layers -signal M2-$closed_layer -clock M4-$closed_layer
 set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment $closed_layer 1.0
 global_route -congestion_iterations 50 -congestion_report_file $reports/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
@@ -53,4 +60,6 @@ report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout c
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports/groute_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_drv.rpt
 
+# the database keeps the planned layer range
+set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
 write_db $::env(STAGE_OUTPUT)
