@@ -103,6 +103,16 @@ if {[dict size $bands] != 4} {
   error "expected four ofdmrx_band instances, found [dict size $bands]"
 }
 
+# channel between the partition columns
+# Over a partition only M7, which runs north, is free, so a cell in this channel reaches the top column
+# only around a partition. Global route of top-4 detoured such nets by hundreds of um (the register
+# file had been placed there), so the channel holds no cells beside each partition. Where it crosses
+# the channel between the rows it stays open.
+set column_gap_x [list [expr {[lindex $band_x 0] + $band_width}] [lindex $band_x 1]]
+foreach y $band_y {
+  create_blockage -region [list [lindex $column_gap_x 0] $y [lindex $column_gap_x 1] [expr {$y + $band_height}]]
+}
+
 # buffer SRAMs
 # Each band's A and B macros form a pair: A is flipped in x so that both pin edges face the channel
 # between them, where the pair's write registers and read capture registers are placed. The pairs
