@@ -106,11 +106,14 @@ if {[dict size $bands] != 4} {
 # channel between the partition columns
 # Over a partition only M7, which runs north, is free, so a cell in this channel reaches the top column
 # only around a partition. Global route of top-4 detoured such nets by hundreds of um (the register
-# file had been placed there), so the channel holds no cells beside each partition. Where it crosses
-# the channel between the rows it stays open.
+# file had been placed there), so global placement keeps logic out of the channel beside each
+# partition. The blockage is soft, because the buffers that repair puts on wires over the partitions
+# have no other legal place nearby (a hard one stopped legalization, DPL-0036). Where the channel
+# crosses the one between the rows it stays open.
 set column_gap_x [list [expr {[lindex $band_x 0] + $band_width}] [lindex $band_x 1]]
 foreach y $band_y {
-  create_blockage -region [list [lindex $column_gap_x 0] $y [lindex $column_gap_x 1] [expr {$y + $band_height}]]
+  create_blockage -soft \
+    -region [list [lindex $column_gap_x 0] $y [lindex $column_gap_x 1] [expr {$y + $band_height}]]
 }
 
 # buffer SRAMs
