@@ -238,6 +238,14 @@ module ofdmrx_band_tb;
     symbol_has_pilot = 0;
   endfunction
 
+  // The RTL assertions stay off until the core reset has reached the pin register, which has no
+  // value before its first edge and disables them.
+  initial begin
+    $assertoff;
+    repeat (3) @(posedge core_clk);
+    $asserton;
+  end
+
   always @(posedge core_clk) begin
     core_cycle++;
     reset_edges = core_rst_n ? 0 : reset_edges + 1;

@@ -215,6 +215,17 @@ module ofdmrx_tb;
   longint last_step_cycle [BANDS] = '{default: 0};
   bit outputs_checked = 0;
 
+  // The RTL assertions stay off until each reset has reached its registers. The registered resets
+  // that disable them (the partition pin register, top_rst_n) have no value before their first edge.
+  initial begin
+    $assertoff;
+    fork
+      repeat (RESET_GRACE + 2) @(posedge core_clk);
+      repeat (2) @(posedge ring_clk);
+    join
+    $asserton;
+  end
+
   always @(negedge core_rst_n) core_reset_age = 0;
 
   always @(posedge core_clk) begin
