@@ -32,11 +32,14 @@ cases:
 # both levels through placement, and the partition on to GDS
 place: band-place top-place
 
-# every level as far as the flow goes, then the sign-off runs and the project's own checks
-# (the top is not routed yet, so its full run fails on the missing final database)
-signoff: band-gds top-place xcheck scan-shift-band report-targets
-	$(SIGNOFF) run signoff/ofdmrx_band.toml --out $(BUILD)/signoff/ofdmrx_band.full
-	$(SIGNOFF) run signoff/ofdmrx.toml --out $(BUILD)/signoff/ofdmrx.full
+# every level to GDS with the hand-off views, the sign-off runs, then the own checks, which read the
+# runs' netlists and parasitics; every step runs even when an earlier one fails
+signoff: band-gds top-gds handoff xcheck scan-shift-band
+	@status=0; \
+	  $(SIGNOFF) run signoff/ofdmrx_band.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  $(SIGNOFF) run signoff/ofdmrx.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  $(MAKE) --no-print-directory report-targets || status=1; \
+	  exit $$status
 
 # function checks of both levels on the RTL
 check: check-band check-top

@@ -17,42 +17,47 @@ the clock tree. It is made by the placement stage and reduced by `make images`.
 
 ## State
 
-This is the trial netlist: the full-size RTL, its model and benches, constraints for both modes, both
-levels placed on the designed floorplan, and the partition taken through scan chains, clock tree,
-routing and GDS to a full `signoff` run. Nothing is signed off. Bench, mutant and flow figures come
-from commit `edf1a2f` and the runs named (records in runs/); band-11 was laid out before
-`scan_out[1]`'s constraint moved from `core_clk` to `smp_clk` in that commit.
+The partition is signed off: `signoff run signoff/ofdmrx_band.toml` gave SIGNOFF PASS with 26 checks on
+run band-12 (RTL and flow of commit `be2b068`). The top is placed against the routed partition's views,
+has its clock trees and its hold repair in both modes, and is being taken through routing; it has no
+routed database, GDS or full sign-off run yet, so the block as a whole is not signed off. The RTL is
+frozen at commit `be2b068`, and the die outline is fixed at 342.144 x 267.300 um (91,455 um2).
+Figures come from the runs named (records in runs/); bench, coverage and mutant figures from the CI run
+on commit `e58542f`.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Aligned symbol spacing, 64 points | at most 40 cycles | 40.0 cycles | bench run workload | met |
 | Joint phase loop, last pilot product to every band's table | at most 16 cycles | 16 cycles | RTL assertions, every bench run | met |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 and 18 partition, 26 and 14 top | `signoff --only mutants` | met |
-| Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | 25 checks pass, electrical fails (scan_clk port buffer) | band-11 sign-off | open, in signoff/pending |
-| Partition setup / hold, both modes, every corner, extracted | no negative slack | +15.4 ps at SS / +3.6 ps at FF | band-11 sign-off | met |
-| Top setup, core_clk at SS, placed, ideal clocks | within 5% of the period (-47 ps) | +1.1 ps | top-3 | met at placement; no tree, routing or sign-off yet |
-| core_clk insertion from the block pin, partitions included | at most 600 ps | partition alone: mean 256 ps at SS | band-11 sign-off | open at the top; over the plan's 250 ps share |
-| smp_clk insertion within its partition | at most 350 ps | 166 to 177 ps at SS | band-9 | met |
-| Skew, core_clk across the hierarchy / smp_clk | 100 ps / 80 ps | partition core_clk 54.6 ps, smp_clk 12.2 ps | band-11, own clock report | open across the hierarchy |
-| Scheduled offsets | within 150 ps of nominal, arrival within 15 ps | none built | - | open |
-| Hold buffers | under 8% of cell area per level | 3.4% partition | band-11, own hold-share check | met in the partition, open at the top |
-| SLVT share | at most 28% of cells | 4.9% partition, 23.4% top | band-11, top-3 | met |
-| Static IR drop | 1.0% partition, 2.0% top | 0.31% partition | band-11 sign-off | met in the partition, open at the top |
-| Partition DRC, LVS | no markers | clean | band-11 sign-off | met |
-| Partition cells | planned 26,000 (ceiling 52,000) | 59,932 at synthesis | band-8 | over plan, see the run record "Cell count and FFT size" |
-| Top's own cells | planned 17,000 (ceiling 34,000) | 27,115 at synthesis | top-3 | over plan |
-| Die | planned about 230 x 180 um | 342.0 x 267.3 um | top-3 | follows the cell count |
+| Line and branch coverage | 90% each | partition 99.3% and 98.4%, top 99.3% and 97.5% | `make coverage` | met |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 and 18, top 26 and 15 | `make mutants` | met; survivors in "Surviving mutants" |
+| Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, 26 checks | band-12 | met |
+| Partition setup / hold, both modes, every corner, extracted | no negative slack | +15.0 ps at SS / +1.7 ps | band-12 sign-off | met |
+| Top setup / hold after the tree, both modes (placement parasitics) | no negative slack | +10.8 ps at SS / +6.7 ps at FF | top-4 | met before routing; not extracted |
+| Top sign-off | SIGNOFF PASS | not run (no routed database) | - | open |
+| core_clk insertion from the block pin, partitions included | at most 600 ps | 472.4 ps (485.8 ps in the own clock report) | top-4 | met before routing |
+| core_clk block pin to partition pin, and inside a partition | plan: 200 ps and 250 ps nominal | 241.9 to 255.2 ps, and 209.0 to 244.5 ps | top-4, band-12 | top share missed by up to 55 ps |
+| Skew, core_clk across the hierarchy | 100 ps | 61.6 ps (76.4 ps in the own clock report) | top-4 | met before routing |
+| smp_clk insertion / skew within its partition | 350 ps / 80 ps | 189.2 ps / 16.3 ps | band-12, own clock report | met |
+| Scheduled offsets | within 150 ps of nominal, arrival within 15 ps | none needed: read address +660 ps, read data +601 ps after the tree | top-4, offset table | no offset built |
+| Hold buffers | under 8% of cell area per level | partition 3.41%, top 4.31% | band-12, top-4, own hold-share check | met |
+| SLVT share | at most 28% of cells | partition 4.7%, top 24.3% | band-12, top-4 | met |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.31% | band-12 sign-off | open at the top |
+| Partition DRC, LVS | no markers | clean | band-12 sign-off | met |
+| Partition cells | planned 26,000 (ceiling 52,000) | 60,007 at synthesis | band-12 | over plan, see the run record "Cell count and FFT size" |
+| Top's own cells | planned 17,000 (ceiling 34,000) | 27,115 at synthesis | top-4 | over plan |
+| Die | planned about 230 x 180 um | 342.144 x 267.300 um, fixed | top-4 | follows the cell count |
 
-Top figures rest on abstract views of the placed partition (no clock tree yet) and on the SRAM's
-typical-only view, so they are estimates.
+Top figures rest on the partition's timing views and on the SRAM's typical-only view, so they are
+estimates until the top is routed, extracted and signed off.
 
-What is open, in order: the cell count against the plan and the FFT size that would reduce it
-(run record "Cell count and FFT size": FFT_POINTS stays 64 because the 32-point FFT, pilot map, output order and
-acquisition are not built); the partition's remaining sign-off items (signoff/pending) and its
-core_clk tree against the plan's 250 ps share; the top's clock tree with the scheduled offsets,
-routing, GDS and its full `signoff` run; insertion, skew, offsets and flat timing across the
-hierarchy. Misses that a check reports stand in signoff/pending. Known design weaknesses are listed in the
-specification.
+What is open, in order: the top's routing, fill, GDS and full `signoff` run in both modes; flat timing
+across the hierarchy with both levels' parasitics, and the clock report, offset check and hold share on
+the routed top; the scan shift run at the top; the top's share of the core_clk tree (up to 255 ps to a
+partition pin against 200 ps); the cell count against the plan and the FFT size that would reduce it
+(FFT_POINTS stays 64, see "Cell count and FFT size"); three top mutants that no bench run reaches
+("Surviving mutants"). Misses that a check reports stand in signoff/pending. Known design weaknesses
+are listed in the specification.
 
 ## Tools
 
@@ -64,14 +69,16 @@ Icarus Verilog, KLayout, GNU make and Python 3 with NumPy (for the model and cas
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench` and mutants at both levels, the partition through placement, the floorplan check, and `signoff run --early` at both levels (from a clean checkout on this 15-core machine: 18 min 35 s on commit `f3933aa`, 22 min 53 s on commit `036df09` while a sign-off run shared the machine) |
+| `make ci` | the test command: `signoff run --only lock,design,bench`, coverage and mutants at both levels, the partition through placement (without setup repair), the floorplan check, and `signoff run --early` at both levels (from a clean checkout on this 15-core machine: 13 min 42 s on commit `e58542f`, beside a top flow run) |
 | `make place` | both levels through placement (synthesis, floorplan, power grid, scan swap, placement) |
 | `make check` | `signoff run --only lock,design,bench` at both levels |
 | `make cases` | regenerates tests/cases/ from the reference model (model/gen_cases.py) |
 | `make tables` | regenerates rtl/ofdmrx_tables_pkg.sv (model/gen_rtl_tables.py) |
 | `make check-floorplan-band`, `make check-floorplan-top` | the floorplan and scan targets on the placed databases |
 | `make xcheck`, `make scan-shift-band` | the four-state reset run and the scan shift run |
-| `make band-gds`, `make report-targets` | the partition to GDS; the own checks of insertion, skew, offsets, hold share and flat timing |
+| `make band-gds`, `make top-gds` | the partition and the top to GDS |
+| `make signoff`, `make handoff` | every level rebuilt and signed off with the own checks; the hand-off views under build/handoff |
+| `make report-targets` | the own checks of insertion, skew, offsets, hold share and flat timing |
 
 CI runs `.ci/run`, which installs what it needs and runs `make ci`. build/ is a link to a folder
 outside the checkout, made by hand, so that a release run starts empty.
