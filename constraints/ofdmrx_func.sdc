@@ -51,10 +51,26 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_out*]
 # scan_en holds off, so the scan ports get a share of the core clock's period to keep every port constrained.
 # The chain ends of the partitions cross up to 250 um of channel to the west edge, so the top leaves only
 # 200 ps outside.
-set_input_delay {*}$core_outside -max 200 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 30 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 200 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# Each scan port meets the first or last flop of its chain, so it counts against that chain's clock:
+# chain 1 runs on ring_clk, and the odd chains from 3 on pass through a partition's smp_clk chain.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8]}]
+set_input_delay {*}$core_outside -max 200 $core_scan_inputs
+set_input_delay {*}$core_outside -min 30 $core_scan_inputs
+set core_scan_outputs [get_ports {scan_out[0] scan_out[2] scan_out[4] scan_out[6] scan_out[8]}]
+set_output_delay {*}$core_outside -max 200 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$ring_outside -max 200 [get_ports {scan_in[1]}]
+set_input_delay {*}$ring_outside -min 30 [get_ports {scan_in[1]}]
+set_output_delay {*}$ring_outside -max 200 [get_ports {scan_out[1]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[1]}]
+foreach band {0 1 2 3} {
+  set smp_outside [at_mean_arrival smp_clk$band]
+  set chain [expr {2 * $band + 3}]
+  set_input_delay {*}$smp_outside -max 200 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$smp_outside -min 30 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$smp_outside -max 200 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$smp_outside -min 0 [get_ports "scan_out\[$chain\]"]
+}
 
 # resets
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
