@@ -259,6 +259,17 @@ SRAM view, so every top figure is an estimate.
      - 3,862
      - 29,490
      - Top clock tree and routing
+   * - top-5
+     - top
+     - clock tree and shift hold repair, global route
+     - -38.9
+     - -218.8
+     - -67.9
+     - \-
+     - \-
+     - 3,956
+     - 30,428
+     - Top clock tree and routing
 
 WNS and TNS are for ``core_clk``. Hold is the worst hold slack at the fast
 corner with ideal clocks, before any hold repair. Overflow is global-route

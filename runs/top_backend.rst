@@ -116,11 +116,77 @@ has zero capacity and lies over a partition, on the converter buses of bands
 partition leaves free, is 1.3% used. The placer had also put register-file
 cells in the 10 um channel between bands 2 and 3, and blocking that channel in
 a trial cut horizontal overflow from 2,790 to 171 but left the vertical
-overflow. The cause of the zero capacity over the partitions is not found yet,
-so the top has no detailed route, fill, GDS or sign-off run.
+overflow. The cause of the zero capacity is the subject of top-5 below.
+
+top-5: M7 over the partitions, the column channel closed
+---------------------------------------------------------
+
+The global router turned out to close its highest routing layer over any
+block that obstructs the layer below it (OpenROAD's handling of macro
+obstructions, ``extendObstructions``), so with M2 to M7 there was no track at
+all over the partitions. The GRT-0053 table did not show it, since its
+"Original" column already leaves the obstructions out. ``global_route_top.tcl``
+now routes with M8 in the range at no capacity and writes the database with
+M2 to M7. On top-4's database, with the same two iterations, overflow fell from
+41,692 to 2,733, and the full stage converged after 35 iterations:
+
+    Total          3777696        524108           13.87%             0 /  0 /  0
+
+Its repair then stopped at -1,273 ps on nets of the register file and the group
+tracker, which placement had put in the channel between bands 2 and 3: with
+only M7 (north) free over the partitions, their nets to the column detoured
+around them::
+
+    final |  8 | 1434 | 123 | 5 | 67 | +0.0% | -1273.096 | -244454.0 | -309140.6 | 1007 | u_register_file/read_data\[0\]$_SDFF_PN0_/D
+
+The floorplan now puts a blockage in that channel beside each partition. A
+hard one stopped legalization (DPL-0036, buffers on wires over the partitions
+with no legal place nearby), so it is soft. top-5 placed at +0.5 ps with no
+logic in the column channel (picture in the README).
+
+The clock tree of top-5 came out about 120 ps later than top-4's: the top's
+registers at 526 to 581 ps, the partition pins at 365 to 392 ps, and the tree
+builder added 56 delay buffers and the balancing pass 248 buffers toward
+572.5 ps. Insertion across the hierarchy is 608.7 ps, over the limit of 600 ps,
+and the cause is not found yet. After repair ``core_clk`` setup is -38.9 ps
+(band 0's pilot pin registers to the joint phase CORDIC's sampling registers,
+across the die) and hold -67.9 ps at FF. The worst hold path ran from band 0's
+``smp_clk0`` chain to ``scan_out[3]``, which the func constraints timed against
+``core_clk``; each scan port is now timed against its own chain's clock.
+Hold buffers are 6.56% of the top's cell area in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, after the tree and repair
+     - top-4
+     - top-5
+   * - ``core_clk`` setup at SS
+     - +10.8 ps
+     - -38.9 ps
+   * - hold at FF
+     - +6.7 ps
+     - -67.9 ps
+   * - insertion, skew across the hierarchy
+     - 472.4 ps, 61.6 ps
+     - 608.7 ps, 82.5 ps
+   * - block pin to partition pins
+     - 241.9 to 255.2 ps
+     - 365.0 to 391.5 ps
+   * - hold buffers, both modes
+     - 4.31%
+     - 6.56%
+   * - global route
+     - 41,692 after two iterations
+     - converges (on top-4's database with the M7 fix)
+
+The column utilization line of ``5_place_top.txt`` is wrong for top-5 (a
+negative free area), because the report takes the keep-out's height from the
+highest blockage, which is now a channel blockage.
 
 Not run
 -------
 
-Detailed route, fill and GDS of the top, the top's full sign-off run, flat
-timing with both levels' parasitics, and the scan shift run at the top.
+Detailed route, fill and GDS of the top, the top's full sign-off run on a
+routed database, flat timing with both levels' parasitics, and the scan shift
+run at the top.
