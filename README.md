@@ -12,15 +12,18 @@ phase loop over all four bands and carries an 8-bit register ring. It is hardene
 
 ![Top level after placement: the four partitions in the west, the SRAM pairs above the keep-out](doc/images/ofdmrx_place.png)
 
-The picture is the top placed against the placed partition's abstract (run top-3 in runs/), before
-the clock tree. It is made by the placement stage and reduced by `make images`.
+The picture is the top placed against the routed partition's views (run top-5 in runs/), before the
+clock tree. It is made by the placement stage and reduced by `make images`.
 
 ## State
 
 The partition is signed off: `signoff run signoff/ofdmrx_band.toml` gave SIGNOFF PASS with 26 checks on
-run band-12 (RTL and flow of commit `be2b068`). The top is placed against the routed partition's views,
-has its clock trees and its hold repair in both modes, and is being taken through routing; it has no
-routed database, GDS or full sign-off run yet, so the block as a whole is not signed off. The RTL is
+run band-12 (RTL and flow of commit `be2b068`). The top is placed against the routed partition's views
+and has its clock trees and hold repair in both modes. Its global route now converges, but it has no
+detailed route, GDS or sign-off run on a routed database yet, so the block as a whole is not signed
+off. top-4 met timing after the tree but its global route detoured nets from the column channel;
+top-5 keeps that channel clear and routes globally, but its clock tree came out 120 ps later, so it
+misses setup, hold and the 600 ps insertion limit (run record "Top clock tree and routing"). The RTL is
 frozen at commit `be2b068`, and the die outline is fixed at 342.144 x 267.300 um (91,455 um2).
 Figures come from the runs named (records in runs/); bench, coverage and mutant figures from the CI run
 on commit `e58542f`.
@@ -33,14 +36,14 @@ on commit `e58542f`.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 and 18, top 26 and 15 | `make mutants` | met; survivors in "Surviving mutants" |
 | Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, 26 checks | band-12 | met |
 | Partition setup / hold, both modes, every corner, extracted | no negative slack | +15.0 ps at SS / +1.7 ps | band-12 sign-off | met |
-| Top setup / hold after the tree, both modes (placement parasitics) | no negative slack | +10.8 ps at SS / +6.7 ps at FF | top-4 | met before routing; not extracted |
+| Top setup / hold after the tree, both modes (placement parasitics) | no negative slack | top-4: +10.8 ps at SS / +6.7 ps at FF; top-5: -38.9 ps / -67.9 ps | top-4, top-5 | open; not extracted |
 | Top sign-off | SIGNOFF PASS | not run (no routed database) | - | open |
-| core_clk insertion from the block pin, partitions included | at most 600 ps | 472.4 ps (485.8 ps in the own clock report) | top-4 | met before routing |
+| core_clk insertion from the block pin, partitions included | at most 600 ps | top-4: 472.4 ps (485.8 ps in the own clock report); top-5: 608.7 ps | top-4, top-5 | open |
 | core_clk block pin to partition pin, and inside a partition | plan: 200 ps and 250 ps nominal | 241.9 to 255.2 ps, and 209.0 to 244.5 ps | top-4, band-12 | top share missed by up to 55 ps |
-| Skew, core_clk across the hierarchy | 100 ps | 61.6 ps (76.4 ps in the own clock report) | top-4 | met before routing |
+| Skew, core_clk across the hierarchy | 100 ps | top-4: 61.6 ps (76.4 ps in the own clock report); top-5: 82.5 ps | top-4, top-5 | met before routing |
 | smp_clk insertion / skew within its partition | 350 ps / 80 ps | 189.2 ps / 16.3 ps | band-12, own clock report | met |
 | Scheduled offsets | within 150 ps of nominal, arrival within 15 ps | none needed: read address +660 ps, read data +601 ps after the tree | top-4, offset table | no offset built |
-| Hold buffers | under 8% of cell area per level | partition 3.41%, top 4.31% | band-12, top-4, own hold-share check | met |
+| Hold buffers | under 8% of cell area per level | partition 3.41%, top 4.31% (top-5: 6.56%) | band-12, top-4, own hold-share check | met before routing at the top |
 | SLVT share | at most 28% of cells | partition 4.7%, top 24.3% | band-12, top-4 | met |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.31% | band-12 sign-off | open at the top |
 | Partition DRC, LVS | no markers | clean | band-12 sign-off | met |
@@ -51,7 +54,9 @@ on commit `e58542f`.
 Top figures rest on the partition's timing views and on the SRAM's typical-only view, so they are
 estimates until the top is routed, extracted and signed off.
 
-What is open, in order: the top's routing, fill, GDS and full `signoff` run in both modes; flat timing
+What is open, in order: the top's clock tree of top-5 (120 ps later than top-4's, cause not found) and
+its setup miss on the joint phase inputs; the top's detailed routing, fill, GDS and full `signoff` run in
+both modes; flat timing
 across the hierarchy with both levels' parasitics, and the clock report, offset check and hold share on
 the routed top; the scan shift run at the top; the top's share of the core_clk tree (up to 255 ps to a
 partition pin against 200 ps); the cell count against the plan and the FFT size that would reduce it
