@@ -128,8 +128,10 @@ foreach inst [$block getInsts] {
   set column_x [expr {max($column_x, [[$inst getBBox] xMax])}]
   set bands_area [expr {$bands_area + [box_area [$inst getBBox]]}]
 }
+# The keep-out is the one hard blockage; the soft ones lie in the channel between the partition columns.
 set keepout_y 0
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
   set keepout_y [expr {max($keepout_y, [[$blockage getBBox] yMax])}]
 }
 set die [$block getDieArea]
