@@ -181,8 +181,9 @@ Hold buffers are 6.56% of the top's cell area in both modes.
      - converges (on top-4's database with the M7 fix)
 
 The column utilization line of ``5_place_top.txt`` is wrong for top-5 (a
-negative free area), because the report takes the keep-out's height from the
-highest blockage, which is now a channel blockage.
+negative free area), because the report took the keep-out's height from the
+highest blockage, which is now a channel blockage. The report now reads the
+hard blockage only, which gives 89.1 um on top-5's database.
 
 Not run
 -------
