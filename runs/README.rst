@@ -261,11 +261,11 @@ SRAM view, so every top figure is an estimate.
      - Top clock tree and routing
    * - top-5
      - top
-     - clock tree and shift hold repair, global route
+     - clock tree and shift hold repair, global route stopped on overflow
      - -38.9
      - -218.8
      - -67.9
-     - \-
+     - 258
      - \-
      - 3,956
      - 30,428

@@ -177,8 +177,19 @@ Hold buffers are 6.56% of the top's cell area in both modes.
      - 4.31%
      - 6.56%
    * - global route
-     - 41,692 after two iterations
-     - converges (on top-4's database with the M7 fix)
+     - 41,692 after two iterations; 0 after 35 with the M7 fix
+     - 258 after 50 iterations (M6)
+
+top-5's own global route, on the database with the column channel closed and
+the func constraints of before the scan port fix, did not converge. After 50
+congestion iterations 258 of overflow were left, nearly all horizontal on M6,
+now that every crossing between the partition columns goes through the channel
+between the rows or the strip under the north edge::
+
+    M6              398515         45030           11.30%             5 /  0 / 255
+    M7              858784         52609            6.13%             0 /  0 /  0
+    Total          3777837        590201           15.62%             6 /  0 / 258
+    [ERROR GRT-0116] Global routing finished with congestion.
 
 The column utilization line of ``5_place_top.txt`` is wrong for top-5 (a
 negative free area), because the report took the keep-out's height from the

@@ -19,11 +19,12 @@ clock tree. It is made by the placement stage and reduced by `make images`.
 
 The partition is signed off: `signoff run signoff/ofdmrx_band.toml` gave SIGNOFF PASS with 26 checks on
 run band-12 (RTL and flow of commit `be2b068`). The top is placed against the routed partition's views
-and has its clock trees and hold repair in both modes. Its global route now converges, but it has no
-detailed route, GDS or sign-off run on a routed database yet, so the block as a whole is not signed
-off. top-4 met timing after the tree but its global route detoured nets from the column channel;
-top-5 keeps that channel clear and routes globally, but its clock tree came out 120 ps later, so it
-misses setup, hold and the 600 ps insertion limit (run record "Top clock tree and routing"). The RTL is
+and has its clock trees and hold repair in both modes, but it has no detailed route, GDS or sign-off
+run on a routed database yet, so the block as a whole is not signed off. With the global router kept
+off M8, top-4's database routes globally with no overflow, but nets from the channel between the
+partition columns detour and miss timing by over 1 ns; top-5 keeps that channel clear, leaves 258 of
+overflow on M6 in the channel between the rows, and its clock tree came out 120 ps later, so it misses
+setup, hold and the 600 ps insertion limit (run record "Top clock tree and routing"). The RTL is
 frozen at commit `be2b068`, and the die outline is fixed at 342.144 x 267.300 um (91,455 um2).
 Figures come from the runs named (records in runs/); bench, coverage and mutant figures from the CI run
 on commit `e58542f`.
