@@ -116,6 +116,17 @@ foreach y $band_y {
     -region [list [lindex $column_gap_x 0] $y [lindex $column_gap_x 1] [expr {$y + $band_height}]]
 }
 
+# channel between the rows and strip under the north edge
+# These carry the core-side buses of all four partitions to the top column. In top-5 the placer filled
+# them with the register file, the ring node and part of joint phase estimation (2,900 cells, drawn to
+# the middle of the four partitions' cfg pins), and global route overflowed on M6 there. Only the west
+# end of the row channel, where the clock, reset and test pins are, stays open to placement.
+set row_channel_y [list [expr {[lindex $band_y 0] + $band_height}] [lindex $band_y 1]]
+set north_strip_y [list [expr {[lindex $band_y 1] + $band_height}] $core_top]
+set west_end [expr {$margin + $::env(WEST_END_WIDTH)}]
+create_blockage -soft -region [list $west_end [lindex $row_channel_y 0] $block_width [lindex $row_channel_y 1]]
+create_blockage -soft -region [list $margin [lindex $north_strip_y 0] $block_width [lindex $north_strip_y 1]]
+
 # buffer SRAMs
 # Each band's A and B macros form a pair: A is flipped in x so that both pin edges face the channel
 # between them, where the pair's write registers and read capture registers are placed. The pairs
