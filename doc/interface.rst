@@ -590,6 +590,51 @@ Where requests meet
    * - Word on a full FIFO
      - Dropped, counted, and the next accepted word carries the gap flag.
 
+FIFO overflow
+-------------
+
+A band's read side takes at most 20 words in 36 core cycles in sync and one
+word every two cycles in acquisition, and a converter at its nominal rate
+sends one word every two core cycles. The FIFO therefore fills only when a
+converter runs well beyond the 200 ppm of the integration notes, and an
+overflow means that the converter or its clock is faulty.
+
+A word that finds the FIFO full is dropped. The words already in the FIFO are
+kept, and the next word written carries the gap flag. Each drop toggles a line
+into the core domain, and every change of that line seen at ``core_clk``
+gives one ``stat_overflow`` pulse and one count in ``OVERFLOW_COUNT``. As long
+as ``smp_clk`` runs no faster than ``core_clk``, which is twice its nominal
+rate, drops are at least one core cycle apart and each is counted once. With
+a faster ``smp_clk`` two drops within one core cycle can cancel and go
+uncounted. A drop in the last three core cycles before the read side enters
+reset can also be lost from the count, because its toggle is still crossing.
+
+The flagged word is handled like the first word after a valid gap (see
+"Acquisition" and "Symbol timing in sync" in the specification). The band
+ignores it in acquisition, loses sync on it before symbol 0 and inside a
+symbol, and marks the symbol "after gap" when it is a first prefix word.
+Unlike a valid gap, a drop takes words out of the sample stream, so the band's
+word count no longer follows the converter. When the flagged word is a first
+prefix word, or when the drops fall inside an acquisition, the band can keep
+a framing that is off by the number of dropped words until its next loss of
+sync, and its symbols then carry wrong data into their groups.
+
+While the FIFO stays full, nearly every word written follows a drop. For
+example, with ``smp_clk`` at the ``core_clk`` frequency a band in acquisition
+pops one word every two cycles, so the words written meanwhile alternate with
+drops and each carries the gap flag. The band then loses sync on the first or
+second word that it pops after each acquisition, about every 300 cycles,
+completes no symbol and joins no group, so every group is discarded as for a
+band out of sync. Its ``OVERFLOW_COUNT`` grows by about half the words sent.
+The other bands, the ring and the register file are not affected.
+
+When the converter is back at its rate, the FIFO drains in sync by two words
+a symbol, but a clean framing is certain only after an acquisition that saw
+no drop. To recover a band whose ``OVERFLOW_COUNT`` has moved, hold its
+``smp_rst_n`` low for at least two ``smp_clk`` cycles. That empties the FIFO
+and starts a fresh acquisition, and the band rejoins as after any ``smp_rst_n``
+(see "Resets").
+
 Resets
 ------
 

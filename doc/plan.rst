@@ -1159,7 +1159,8 @@ every run.
        after it ends
    * - ``reset_smp``
      - one ``smp_rst_n`` alone in mid-traffic, with a word in the first cycle
-       after it ends
+       after it ends, then band 0's converter at twice its rate until its FIFO
+       overflows (see "FIFO overflow" in the interface), and a second reset
    * - ``reset_ring``
      - ``ring_rst_n`` alone with a frame in flight, and a frame right after
    * - ``ppm_fast``, ``ppm_slow``

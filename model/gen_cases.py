@@ -66,6 +66,8 @@ class BandPlan:
         self.first_position = FIRST_WORD_POSITION     # transmitted position of the first word sent
         self.tie_symbols = 0        # leading symbols replaced by a preamble on which every A[k] ties
         self.overrides = {}         # tx word: four (I, Q) samples sent in its place
+        self.over_rate = None       # (first tx word, tx words replaced, rate factor), see tx_edge()
+        self.fast_edges = None      # (first edge, edge count, rate factor) of the over-rate clock
         for name, value in settings.items():
             if not hasattr(self, name):
                 raise KeyError(name)
@@ -133,11 +135,41 @@ def transmit(rng, plan, symbols, ramp):
 # converter timing
 
 def smp_edge_ps(plan, edge):
-    return plan.smp_phase_ps + edge * plan.smp_period_ps
+    position = edge
+    if plan.fast_edges is not None:
+        first, count, factor = plan.fast_edges
+        if edge > first:
+            fast = min(edge, first + count) - first
+            position = first + fast / factor + max(0, edge - first - count)
+    return plan.smp_phase_ps + position * plan.smp_period_ps
 
 
 def first_edge_at(plan, time_ps):
-    return math.ceil((time_ps - plan.smp_phase_ps) / plan.smp_period_ps - 1e-9)
+    position = (time_ps - plan.smp_phase_ps) / plan.smp_period_ps
+    if plan.fast_edges is not None:
+        first, count, factor = plan.fast_edges
+        span = count / factor
+        if position > first:
+            position = first + min(position - first, span) * factor + max(0.0, position - first - span)
+    return math.ceil(position - 1e-9)
+
+
+# An over-rate stretch sends the replaced tx words' time as factor times as many edges, so the words
+# after it keep their nominal times.
+def tx_edge(plan, tx_word):
+    edge = plan.first_capture_edge + tx_word - plan.first_position
+    if plan.over_rate is not None:
+        first, replaced, factor = plan.over_rate
+        if first <= tx_word < first + replaced:
+            raise ValueError(f"tx word {tx_word} is not sent, it lies in the over-rate stretch")
+        if tx_word >= first + replaced:
+            edge += (factor - 1) * replaced
+    return edge
+
+
+def nominal_ps(plan, tx_word):
+    """Time at which tx_word would be sampled at the nominal rate, also inside an over-rate stretch."""
+    return plan.smp_phase_ps + (plan.first_capture_edge + tx_word - plan.first_position) * plan.smp_period_ps
 
 
 def core_time_ps(cycle):
@@ -159,6 +191,7 @@ class Run:
         self.description = description
         self.core_resets = []       # (assert_ps, release_ps)
         self.smp_resets = []        # (band, assert_ps, release_ps)
+        self.overflow_resets = []   # (band, (assert_ps, release_ps), (assert_ps, release_ps)) around a stretch
         self.ring_resets = []
         self.timed_ops = []
         self.setup_ops = None       # callable(registers) -> ring frames before the configuration
@@ -189,8 +222,16 @@ class Run:
                 lost.update(range(first, first + count))
             # A band that starts at another position starts earlier, so that its words stay in time with
             # the other bands.
+            plan.fast_edges = None
             plan.first_capture_edge = (first_edge_at(plan, traffic_start_ps) + plan.skew_smp
                                        - (FIRST_WORD_POSITION - plan.first_position))
+            stretch = range(0)
+            if plan.over_rate is not None:
+                first, replaced, factor = plan.over_rate
+                if lost or replaced % model.SYMBOL_WORDS:
+                    raise ValueError("an over-rate stretch replaces whole symbols in a band without lost words")
+                stretch = range(first, first + replaced)
+                plan.fast_edges = (plan.first_capture_edge + first - plan.first_position, replaced * factor, factor)
             words = []
             gaps = []
             pending_idle = 0
@@ -198,18 +239,26 @@ class Run:
                 if tx_word in lost:
                     pending_idle += 1
                     continue
+                if tx_word in stretch:
+                    # every replaced word is sent factor times, one per fast edge
+                    if tx_word == stretch.start:
+                        first_edge, count, factor = plan.fast_edges
+                        for step in range(count):
+                            data = tx_words[stretch.start + step // factor]
+                            edge = first_edge + step
+                            words.append(model.Word(len(words), edge, smp_edge_ps(plan, edge), data, -1))
+                    continue
                 index = len(words)
                 if pending_idle:
                     gaps.append([index, pending_idle])
                     pending_idle = 0
-                edge = plan.first_capture_edge + tx_word - plan.first_position
+                edge = tx_edge(plan, tx_word)
                 words.append(model.Word(index, edge, smp_edge_ps(plan, edge), tx_words[tx_word], tx_word))
             plan.gaps = gaps
             self.words.append(words)
 
     def capture_ps(self, band, tx_word):
-        plan = self.plans[band]
-        return smp_edge_ps(plan, plan.first_capture_edge + tx_word - plan.first_position)
+        return smp_edge_ps(self.plans[band], tx_edge(self.plans[band], tx_word))
 
     def reset_points(self, band, timing):
         """(assert cycle, first word after release, domain) for every reset that reaches this band."""
@@ -217,6 +266,8 @@ class Run:
         plan = self.plans[band]
         pulses = [(a, r, "core") for a, r in self.core_resets]
         pulses += [(a, r, "smp") for b, a, r in self.smp_resets if b == band]
+        # The model takes an over-rate stretch as one long reset, since the band completes no symbol in it.
+        pulses += [(first[0], second[1], "smp") for b, first, second in self.overflow_resets if b == band]
         for assert_ps, release_ps, domain in pulses:
             pin_edge = first_edge_at(plan, self.pin_rise_ps(release_ps, domain))
             release_edge = pin_edge + self.release_edge(domain) - 1 + timing.first_word_shift
@@ -367,6 +418,44 @@ def step_counts(simulation):
     return [sum(1 for step in side.steps if since_core_reset(simulation, step["time"])) for side in simulation.sides]
 
 
+# Bounds on what a band counts between the two resets of an over-rate stretch, where its FIFO stays full.
+# Acquisition pops one word every two cycles and needs 140 of them, the decision takes at most
+# DECIDE_LIMIT cycles (the longest timing variant), and the first word popped after it carries the gap
+# flag, so each acquisition ends in a loss of sync within two more pops. A drop is counted unless the read
+# side's reset comes while its toggle is still crossing.
+DECIDE_LIMIT = 16
+TOGGLE_IN_FLIGHT = 3
+
+
+def overflow_counts(run, band):
+    """([sync losses low, high], [counted drops low, high]) of the band's over-rate stretches."""
+    plan = run.plans[band]
+    losses = [0, 0]
+    drops = [0, 0]
+    for episode_band, first, second in run.overflow_resets:
+        if episode_band != band:
+            continue
+        pin_edge = first_edge_at(plan, first[1])
+        first_word = pin_edge + SMP_RELEASE_EDGE - 1
+        last_word = first_edge_at(plan, second[0]) - 1
+        fast_first, fast_count, _ = plan.fast_edges
+        if first_word < fast_first or last_word + RELEASE_SPREAD >= fast_first + fast_count:
+            raise RuntimeError(f"{run.name}: band {band} is out of reset outside its over-rate stretch")
+        cycles = core_cycle(second[0]) - core_cycle(smp_edge_ps(plan, first_word)) - VARIANTS[0].fifo
+        acquisition = 2 * model.ACQ_WORDS
+        loss_low = max(0, (cycles - 4) // (acquisition + DECIDE_LIMIT + 4))
+        loss_high = (cycles + 2) // acquisition
+        pops_low = (cycles - DECIDE_LIMIT * (loss_high + 1) - 4) // 2
+        pops_high = cycles // 2 + 2 * (loss_high + 1) + 2
+        offered_low = last_word - (first_word + RELEASE_SPREAD) + 1
+        offered_high = last_word - first_word + 1
+        losses[0] += loss_low
+        losses[1] += loss_high
+        drops[0] += offered_low - pops_high - model.FIFO_DEPTH - 1 - TOGGLE_IN_FLIGHT
+        drops[1] += offered_high - pops_low
+    return losses, drops
+
+
 def step_list(simulation):
     return {str(side.band): [step["direction"] for step in side.steps] for side in simulation.sides}
 
@@ -388,6 +477,14 @@ def write_readme(folder, text):
         handle.write(f"Generated by `{GENERATOR}`; do not edit.\n{text}\n")
 
 
+def clock_segments(plan):
+    """[first edge, period in ps] from which the converter clock changes its period."""
+    if plan.fast_edges is None:
+        return []
+    first, count, factor = plan.fast_edges
+    return [[first, plan.smp_period_ps / factor], [first + count, plan.smp_period_ps]]
+
+
 def band_entry(run, band, words_file):
     plan = run.plans[band]
     start_ps = smp_edge_ps(plan, plan.first_capture_edge)
@@ -402,6 +499,7 @@ def band_entry(run, band, words_file):
         "first_word_position": plan.first_position,
         "start_delay_cycles": round((start_ps - CORE_FIRST_EDGE_PS) / CORE_PERIOD_PS, 3),
         "gaps": plan.gaps,
+        "clock_segments": clock_segments(plan),
     }
 
 
@@ -448,6 +546,12 @@ def write_top_case(run, root):
     losses = loss_counts(nominal)
     if any(loss_counts(s) != losses for s in simulations):
         raise RuntimeError(f"{run.name}: sync losses differ between timing variants")
+    loss_ranges = []
+    overflow_ranges = []
+    for band, count in enumerate(losses):
+        extra, drops = overflow_counts(run, band)
+        loss_ranges.append([count + extra[0], count + extra[1]])
+        overflow_ranges.append(drops)
 
     # timed ring frames
     timed = []
@@ -464,14 +568,17 @@ def write_top_case(run, root):
     registers.set_status(0x32, nominal.refused)
     registers.set_status(0x40, nominal.common)
     for side, count, steps_issued in zip(nominal.sides, losses, step_counts(nominal)):
-        registers.set_status(0x34 + side.band, count)
-        registers.set_status(0x38 + side.band, 0)
+        registers.set_status(0x34 + side.band, loss_ranges[side.band][0])
+        registers.set_status(0x38 + side.band, overflow_ranges[side.band][0])
         registers.set_status(0x3C + side.band, steps_issued)
     final = []
     for address in (0x30, 0x31, 0x32, 0x34, 0x35, 0x36, 0x37, 0x38, 0x39, 0x3A, 0x3B,
                     0x3C, 0x3D, 0x3E, 0x3F, 0x40):
         op = read_op(registers, address)
-        if (address == 0x31 and discards[0] != discards[1]) or (address == 0x40 and final_phase is None):
+        ranged = (loss_ranges[address - 0x34] if 0x34 <= address < 0x38
+                  else overflow_ranges[address - 0x38] if 0x38 <= address < 0x3C else [0, 0])
+        if ((address == 0x31 and discards[0] != discards[1]) or (address == 0x40 and final_phase is None)
+                or ranged[0] != ranged[1]):
             op["expect_data"] = None
         final.append(op)
     for address, value in run.final_writes:
@@ -502,6 +609,8 @@ def write_top_case(run, root):
         "bands": [band_entry(run, band, f"adc{band}.hex") for band in range(model.BANDS)],
         "resets": ([{"domain": "core", "assert_ps": a, "release_ps": r} for a, r in run.core_resets]
                    + [{"domain": "smp", "band": b, "assert_ps": a, "release_ps": r} for b, a, r in run.smp_resets]
+                   + [{"domain": "smp", "band": b, "assert_ps": pulse[0], "release_ps": pulse[1]}
+                      for b, first, second in run.overflow_resets for pulse in (first, second)]
                    + [{"domain": "ring", "assert_ps": a, "release_ps": r} for a, r in run.ring_resets]),
         "ring": {"setup": setup, "timed": timed, "final": final},
     }
@@ -511,7 +620,8 @@ def write_top_case(run, root):
         "transmitted_symbols": [list(key) for key, _ in expected],
         "discards": discards,
         "refused": nominal.refused,
-        "sync_losses": losses,
+        "sync_losses": loss_ranges,
+        "overflows": overflow_ranges,
         "steps": steps,
         "step_symbols": {str(side.band): [[step["decided_tx_symbol"], step["issued_tx_symbol"]]
                                           for step in side.steps] for side in nominal.sides},
@@ -644,7 +754,7 @@ def edge_config(**settings):
 def release_for(run, band, tx_word, domain="smp"):
     """Release time that makes tx_word the nominal first word after a reset."""
     plan = run.plans[band]
-    edge = plan.first_capture_edge + tx_word - plan.first_position - (run.release_edge(domain) - 1)
+    edge = tx_edge(plan, tx_word) - (run.release_edge(domain) - 1)
     release_ps = smp_edge_ps(plan, edge) - 400.0
     if domain == "core" and run.single_band is not None:
         release_ps -= CORE_PERIOD_PS
@@ -676,9 +786,15 @@ def top_runs():
     run.prepare = prepare_core
     runs.append(run)
 
-    run = Run("reset_smp", 112, standard_plans(offsets=(0, 0, 0, 0), edges=((),) * 4), seed=3,
+    # Converter 0 runs at twice its rate for symbols 100 to 119, and band 0 is released into that stretch,
+    # so its FIFO stays full and every word accepted after a drop carries the gap flag.
+    plans = standard_plans(offsets=(0, 0, 0, 0), edges=((),) * 4)
+    plans[0].over_rate = (word_index(100), 20 * model.SYMBOL_WORDS, 2)
+    run = Run("reset_smp", 146, plans, seed=3,
               description="smp_rst_n of each band in turn, alone in mid-traffic while that band sends a symbol, "
-                          "and a converter word in the first smp cycle after each release.")
+                          "and a converter word in the first smp cycle after each release. Then band 0 is "
+                          "released into a converter at twice its rate, which overflows its FIFO, and is "
+                          "held in reset once more to recover.")
 
     def prepare_smp(run):
         run.smp_resets = []
@@ -686,6 +802,10 @@ def top_runs():
             assert_ps = run.capture_ps(band, word_index(symbol, 19)) + 30 * CORE_PERIOD_PS
             release_ps = release_for(run, band, word_index(symbol + 4, 3))
             run.smp_resets.append((band, assert_ps, release_ps))
+        plan = run.plans[0]
+        first = (run.capture_ps(0, word_index(98, 19)) + 30 * CORE_PERIOD_PS, nominal_ps(plan, word_index(102)))
+        second = (nominal_ps(plan, word_index(119)), release_for(run, 0, word_index(123, 3)))
+        run.overflow_resets = [(0, first, second)]
     run.prepare = prepare_smp
     runs.append(run)
 

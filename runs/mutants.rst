@@ -2,10 +2,14 @@ Surviving mutants
 =================
 
 ``signoff run --only mutants`` draws 30 faults a level from the RTL and runs
-each against that level's bench. These are the survivors of the runs on commit
-``be2b068`` with the case set of commit ``5f2b701``, and what we did about each.
-The reasons given for an equivalent mutant were worked through on the RTL and
-in the bench's waveforms, not proved.
+each against that level's bench. These are the survivors on the frozen RTL
+(commit ``be2b068``), and what we did about each. The partition figures come
+from the case set of commit ``5f2b701``. The top figures come from
+``signoff run signoff/ofdmrx.toml --only mutants -j 4`` with the present case
+set, in which ``reset_smp`` also overflows band 0's FIFO: 26 of 30 caught and
+15 of 20 in control logic, the same mutants as before that case. The reasons
+given for an equivalent mutant were worked through on the RTL and in the
+bench's waveforms, not proved.
 
 New test
 --------
@@ -15,6 +19,30 @@ lived because no case broke a band's words during alignment. The ``stop_gap``
 case now also drops a symbol's worth of band 1's words while band 1 aligns to
 its first symbol, and the bench then reports ``MISMATCH symbol 0 beat 0`` on
 the mutant. Control mutants at the top went from 14 of 20 to 15 of 20.
+
+Top survivors 20, 24 and 106 were listed as misses because no run reached
+them. We looked for a run for each. 24 needed a new one to be reached and then
+turned out to be equivalent. 106 is equivalent because no input reaches it
+(both in the table below). 20 stays a miss.
+
+For 24 no case had ever filled a FIFO, so the overflow path was not exercised
+and its branches in ``input_fifo`` were the ones that coverage missed. The
+``reset_smp`` case now ends with an over-rate stretch. Band 0 is held in
+reset while its converter switches to twice its rate, released into that
+stretch for about 680 core cycles, held once more while the converter returns
+to its rate, and released again. The generator gives the model the two pulses
+as one long reset, since the band completes no symbol in between, and bounds
+what the band counts there from the pop rates of "Acquisition". The bench
+reads ``OVERFLOW_COUNT(0)`` 332 against a bound of 310 to 365 and
+``SYNC_LOSS_COUNT(0)`` 2 against 2, and every output symbol before and after
+the stretch matches the model. With the bounds changed by hand to 0 and to 0
+to 1, the run fails on both counters. The mutant sits in band 0 and survives
+this run, as the reasoning below says it must. The case stays for the
+overflow path itself. Top coverage (``signoff run signoff/ofdmrx.toml --only
+coverage``) went from 99.3% to 99.6% of lines and from 97.5% to 98.0% of
+branches, and the two drop branches of ``input_fifo`` are now reached. The top
+bench takes 7.0 s for all twelve runs against 6.8 s before, ``reset_smp``
+alone 0.84 s.
 
 Equivalent, no test can see them
 --------------------------------
@@ -64,12 +92,33 @@ Equivalent, no test can see them
    * - top 104
      - correlator keeps loading
      - ``word_total`` stays at 140, above ``LAST_HEAD``, so no product is formed
+   * - top 24
+     - band 0's overflow synchronizer keeps its first stage in reset
+     - the stage matters only if the overflow toggle is 1 at the read side's
+       last reset edge. The write side is held whenever the read side is, from
+       the same instant for ``smp_rst_n`` and one core cycle later for
+       ``core_rst_n``, so the toggle is cleared at the next ``smp_clk`` edge,
+       at least two core edges before the read side is released (edge 6 after
+       a core reset). Only a ``smp_clk`` stopped through the whole reset would
+       leave it at 1, and the integration notes require every clock to run for
+       two cycles while its reset is low
+   * - top 106
+     - ``window_admitted`` stuck at 1
+     - it shows only after a refused group, which needs eight admitted groups
+       that the reader has not passed. Groups open at least 18 cycles apart. A
+       group with fewer than four members is discarded when its window closes.
+       A group with all four resolves within 77 cycles of opening (its last
+       member starts by cycle 17 and has 60 to finish), and no group opens in
+       the 36 cycles after it, because every band started in it. Complete
+       groups open at least 36 cycles apart and a read takes 32. The reader is
+       therefore never more than six groups behind, and every window that can
+       open is admitted
 
 Misses
 ------
 
-These survive because the bench does not reach the fault. They stay listed
-until a test catches them.
+These survive because no check of the bench can see the fault as the
+specification stands. They stay listed until a test catches them.
 
 .. list-table::
    :header-rows: 1
@@ -79,17 +128,12 @@ until a test catches them.
      - Fault
      - Why the bench misses it
    * - top 20
-     - band 2's smp_clk reset asserted up to one smp_clk cycle late
-     - the model allows a reset's effect a spread of one to three cycles, so
-       the output check cannot see it; a test needs the specification to fix
-       the cut to the cycle
-   * - top 24
-     - overflow synchronizer not reset
-     - needs a FIFO overflow, and within 200 ppm the FIFO cannot fill, so no
-       run reaches the overflow path (its branches are also the ones that
-       coverage misses at both levels)
-   * - top 106
-     - ``window_admitted`` stuck at 1
-     - needs a refused group, and no case refuses one; whether a refusal can
-       happen at these sizes is open (the specification lists refused groups
-       as not reachable)
+     - band 2's ``smp_rst_n`` acts up to one ``smp_clk`` cycle late
+     - the mutant moves the assertion to the next ``smp_clk`` edge, so band 2's
+       read side stops one to three core cycles after the pin falls instead of
+       at the first core edge, and a drop just before the fall may be counted.
+       "Resets" in the ports and registers document fixes the cycle of every
+       release but none for an assertion, so the model lets the read side stop
+       one to three cycles after the pin falls and keeps every symbol that the
+       difference could change optional. A run can pin the effect only after
+       the specification gives that cycle

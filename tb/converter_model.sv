@@ -17,10 +17,13 @@ module converter_model (
   int band = 0;
   int errors = 0;
 
-  // clock
+  // clock, with optional changes of period from given edges on
   real first_edge_ps = 0.0;
   real period_ps = 1882.0;
   bit clock_running = 0;
+  longint segment_edge[$];
+  real segment_period_ps[$];
+  longint clock_edge = -1;
 
   // words and their capture edges
   logic [255:0] words[$];
@@ -45,17 +48,34 @@ module converter_model (
     adc_data = '0;
   end
 
-  // Edge i is placed at first_edge_ps + i * period_ps from the real-valued
-  // figure, so that a ppm offset never accumulates rounding error.
+  // Edge times come from the real-valued figures, so that a ppm offset never
+  // accumulates rounding error.
+  function automatic real edge_ps(real index);
+    real time_ps;
+    real from;
+    real period;
+    time_ps = first_edge_ps;
+    from = 0.0;
+    period = period_ps;
+    foreach (segment_edge[segment]) begin
+      if (index <= real'(segment_edge[segment])) break;
+      time_ps += (real'(segment_edge[segment]) - from) * period;
+      from = real'(segment_edge[segment]);
+      period = segment_period_ps[segment];
+    end
+    return time_ps + (index - from) * period;
+  endfunction
+
   /* verilator lint_off ZERODLY */
   initial begin
     longint index;
     wait (clock_running);
     index = 0;
     forever begin
-      #(first_edge_ps + real'(index) * period_ps - $realtime);
+      #(edge_ps(real'(index)) - $realtime);
+      clock_edge = index;
       smp_clk = 1;
-      #(first_edge_ps + (real'(index) + 0.5) * period_ps - $realtime);
+      #(edge_ps(real'(index) + 0.5) - $realtime);
       smp_clk = 0;
       index++;
     end
@@ -76,6 +96,12 @@ module converter_model (
     first_edge_ps = first_ps;
     period_ps = smp_period_ps;
     clock_running = 1;
+  endfunction
+
+  // edges from first_edge on come every new_period_ps, in rising order of first_edge
+  function automatic void change_period(longint first_edge, real new_period_ps);
+    segment_edge.push_back(first_edge);
+    segment_period_ps.push_back(new_period_ps);
   endfunction
 
   // Word k is captured at first_capture_edge + k + the idle cycles of every
@@ -109,7 +135,7 @@ module converter_model (
 
   function automatic real last_capture_ps();
     if (capture_edge.size() == 0) return first_edge_ps;
-    return first_edge_ps + real'(capture_edge[$]) * period_ps;
+    return edge_ps(real'(capture_edge[$]));
   endfunction
 
   // A step seen at edge i lands on capture edge i + step_latency, which must
@@ -131,10 +157,10 @@ module converter_model (
     end
   endfunction
 
-  // The edge number comes from the time, because an edge at time 0 may pass
-  // before this block waits for it.
+  // The edge number is set by the clock loop, because an edge at time 0 may
+  // pass before this block waits for it.
   always @(posedge smp_clk) begin
-    edge_index = $rtoi(($realtime - first_edge_ps) / period_ps + 0.5);
+    edge_index = clock_edge;
 
     // step pins as sampled at this edge
     if (armed && step_fwd === 1'b1 && step_bwd === 1'b1) begin

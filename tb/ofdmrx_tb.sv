@@ -15,6 +15,7 @@ module ofdmrx_tb;
   localparam byte unsigned REG_DISCARD_COUNT = 8'h31;
   localparam byte unsigned REG_REFUSED_COUNT = 8'h32;
   localparam byte unsigned REG_SYNC_LOSS_COUNT = 8'h34;
+  localparam byte unsigned REG_OVERFLOW_COUNT = 8'h38;
   localparam byte unsigned REG_STEP_COUNT = 8'h3C;
   localparam byte unsigned REG_PHASE = 8'h40;
   localparam logic [15:0] ID_VALUE = 16'h0FD4;
@@ -362,6 +363,8 @@ module ofdmrx_tb;
     longint index;
     int gap_word[$];
     int gap_cycles[$];
+    longint segment_edge[$];
+    real segment_period[$];
     string path;
     real period_ns;
 
@@ -423,27 +426,39 @@ module ofdmrx_tb;
       latency = int'(need_int(scenario, band_field(band, "step_latency_smp")));
       first_ps = need_real(scenario, band_field(band, "smp_first_edge_ps"));
       period_smp = need_real(scenario, band_field(band, "smp_period_ps"));
+      segment_edge.delete();
+      segment_period.delete();
+      count = scenario.length($sformatf("bands.%0d.clock_segments", band));
+      if (count < 0) fail_now($sformatf("scenario.json has no clock_segments list for band %0d", band));
+      for (int segment = 0; segment < count; segment++) begin
+        segment_edge.push_back(need_int(scenario, $sformatf("bands.%0d.clock_segments.%0d.0", band, segment)));
+        segment_period.push_back(need_real(scenario, $sformatf("bands.%0d.clock_segments.%0d.1", band, segment)));
+      end
       case (band)
         0: begin
           loaded = u_converter0.load(band, path, error);
+          foreach (segment_edge[segment]) u_converter0.change_period(segment_edge[segment], segment_period[segment]);
           u_converter0.set_clock(first_ps, period_smp);
           u_converter0.set_schedule(first_capture, first_position, gap_word, gap_cycles, latency);
           if (u_converter0.last_capture_ps() > end_of_traffic_ps) end_of_traffic_ps = u_converter0.last_capture_ps();
         end
         1: begin
           loaded = u_converter1.load(band, path, error);
+          foreach (segment_edge[segment]) u_converter1.change_period(segment_edge[segment], segment_period[segment]);
           u_converter1.set_clock(first_ps, period_smp);
           u_converter1.set_schedule(first_capture, first_position, gap_word, gap_cycles, latency);
           if (u_converter1.last_capture_ps() > end_of_traffic_ps) end_of_traffic_ps = u_converter1.last_capture_ps();
         end
         2: begin
           loaded = u_converter2.load(band, path, error);
+          foreach (segment_edge[segment]) u_converter2.change_period(segment_edge[segment], segment_period[segment]);
           u_converter2.set_clock(first_ps, period_smp);
           u_converter2.set_schedule(first_capture, first_position, gap_word, gap_cycles, latency);
           if (u_converter2.last_capture_ps() > end_of_traffic_ps) end_of_traffic_ps = u_converter2.last_capture_ps();
         end
         default: begin
           loaded = u_converter3.load(band, path, error);
+          foreach (segment_edge[segment]) u_converter3.change_period(segment_edge[segment], segment_period[segment]);
           u_converter3.set_clock(first_ps, period_smp);
           u_converter3.set_schedule(first_capture, first_position, gap_word, gap_cycles, latency);
           if (u_converter3.last_capture_ps() > end_of_traffic_ps) end_of_traffic_ps = u_converter3.last_capture_ps();
@@ -520,9 +535,17 @@ module ofdmrx_tb;
       if (data != need_int(expected, "refused"))
         mismatch($sformatf("REFUSED_COUNT %0d, expected %0d", data, need_int(expected, "refused")));
     end else if (address >= REG_SYNC_LOSS_COUNT && address < REG_SYNC_LOSS_COUNT + BANDS) begin
-      low = need_int(expected, $sformatf("sync_losses.%0d", address - REG_SYNC_LOSS_COUNT));
-      if (data != low) mismatch($sformatf("SYNC_LOSS_COUNT(%0d) %0d, expected %0d", address - REG_SYNC_LOSS_COUNT,
-                                          data, low));
+      low = need_int(expected, $sformatf("sync_losses.%0d.0", address - REG_SYNC_LOSS_COUNT));
+      high = need_int(expected, $sformatf("sync_losses.%0d.1", address - REG_SYNC_LOSS_COUNT));
+      if (data < low || data > high)
+        mismatch($sformatf("SYNC_LOSS_COUNT(%0d) %0d outside [%0d, %0d]", address - REG_SYNC_LOSS_COUNT, data, low, high));
+    end else if (address >= REG_OVERFLOW_COUNT && address < REG_OVERFLOW_COUNT + BANDS) begin
+      low = need_int(expected, $sformatf("overflows.%0d.0", address - REG_OVERFLOW_COUNT));
+      high = need_int(expected, $sformatf("overflows.%0d.1", address - REG_OVERFLOW_COUNT));
+      if (data < low || data > high)
+        mismatch($sformatf("OVERFLOW_COUNT(%0d) %0d outside [%0d, %0d]", address - REG_OVERFLOW_COUNT, data, low, high));
+      else if (high > 0)
+        $display("NOTE OVERFLOW_COUNT(%0d) %0d in [%0d, %0d]", address - REG_OVERFLOW_COUNT, data, low, high);
     end else if (address >= REG_STEP_COUNT && address < REG_STEP_COUNT + BANDS) begin
       low = expected.length($sformatf("steps.%0d", address - REG_STEP_COUNT));
       if (data != low) mismatch($sformatf("STEP_COUNT(%0d) %0d, expected %0d", address - REG_STEP_COUNT, data, low));
