@@ -69,9 +69,14 @@ $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_4_droute.odb $(TOP_DIR)/6_final.key
 # GDS
 # Streamed by the ORFS recipe from the ORFS results folder, where its layer setup finds the LEFs. The
 # partition's GDS is merged in, and the buffer SRAM, which the kit ships without layout, stays an empty cell.
+# ADDITIONAL_LEFS given here replaces the platform's list, so the cell LEFs of the other two Vt flavors are
+# named again (without them every RVT and SLVT cell streamed as an empty dummy).
+TOP_GDS_LEFS = $(TOP_SRAM_LEF) $(abspath $(TOP_BAND_LEF)) \
+  $(foreach vt,R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_BAND_GDS) $(TOP_BAND_LEF)
 	cp $(TOP_DIR)/6_final.def $(TOP_ORFS_RESULTS)/6_final.def
-	$(TOP_ORFS_MAKE) ADDITIONAL_LEFS="$(TOP_SRAM_LEF) $(abspath $(TOP_BAND_LEF))" \
+	$(TOP_ORFS_MAKE) ADDITIONAL_LEFS="$(TOP_GDS_LEFS)" \
 	  ADDITIONAL_GDS=$(abspath $(TOP_BAND_GDS)) GDS_ALLOW_EMPTY='fakeregfile_.*' \
 	  do-gds > $(TOP_DIR)/logs/6_gds.log 2>&1 || { tail -n 25 $(TOP_DIR)/logs/6_gds.log; exit 1; }
 	cp $(TOP_ORFS_RESULTS)/6_final.gds $@

@@ -63,7 +63,7 @@ insert_buffer -net [get_nets [$scan_clock getName]] -buffer_cell BUFx4_ASAP7_75t
   -buffer_name scan_clock_root \
   -location [list [ord::dbu_to_microns [expr {max([$core xMin], [$scan_pin xMin])}]] \
                   [ord::dbu_to_microns [$scan_pin yMin]]]
-detailed_placement
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 
 # core clock root
 # The mux drives one strong buffer beside it instead of the wire to the middle of the tree.
@@ -75,7 +75,7 @@ insert_buffer -net [get_nets [[$mux_output getNet] getName]] -buffer_cell BUFx16
 foreach iterm [[$mux_output getNet] getITerms] {
   if {[$iterm isInputSignal]} { set root_net [[[$iterm getInst] findITerm Y] getNet] }
 }
-detailed_placement
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 
 # macros off the tree
 # The tree builder puts the SRAMs and the partitions on a macro tree of their own, with the clock gates,
@@ -101,6 +101,29 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 604 "[llength $sram_clock_pins] SRAM and [llength $band_clock_pins] partition clock pins taken off the tree"
+
+# registers outside the column
+# A few registers sit more than 20 um west of the column, beside the partition pins that they drive or
+# at the west end (the core reset synchronizer). On the register tree they stretched its H-tree over the whole die, and two of its
+# branches crossed band 3 where no horizontal track is free (top-6). Each gets a branch of its own
+# from the root, delayed as the partition branches are.
+set column_x 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "ofdmrx_band"} {
+    set column_x [expr {max($column_x, [[$inst getBBox] xMax])}]
+  }
+}
+set outlier_pins {}
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} continue
+  if {[string match ICG* [[$inst getMaster] getName]]} continue
+  lassign [$iterm getAvgXY] found x y
+  if {$x >= $column_x - round(20.0 * $dbu)} continue
+  lappend outlier_pins [$inst getName]/[[$iterm getMTerm] getName]
+  $iterm disconnect
+}
+utl::info FLW 610 "[llength $outlier_pins] registers west of the column taken off the tree"
 
 # tree
 set_wire_rc -clock -layer M5
@@ -280,7 +303,18 @@ repair_clock_nets
 estimate_parasitics -placement
 lassign [view_tree_latency core_clk] inside_min inside_max
 delay_branches $band_branches [expr {[register_mean core_clk] - ($inside_min + $inside_max) / 2.0}]
-detailed_placement
+if {[llength $outlier_pins]} {
+  set register_target [register_mean core_clk]
+  foreach pin $outlier_pins {
+    [[$block findInst [file dirname $pin]] findITerm [file tail $pin]] connect $root_net
+  }
+  estimate_parasitics -placement
+  set outlier_branches [build_branches [get_nets [$root_net getName]] $outlier_pins]
+  repair_clock_nets
+  estimate_parasitics -placement
+  delay_branches $outlier_branches $register_target
+}
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 
 # constraints against the built tree
 # The port budgets use at_mean_arrival, which gives each delay a reference pin once the tree exists,
@@ -325,7 +359,7 @@ set_dont_use $::env(SETUP_REPAIR_CELLS)
 set cells_before_hold [dict create]
 foreach inst [$block getInsts] { dict set cells_before_hold [$inst getName] 1 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
-detailed_placement
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} {
   utl::error FLW 602 "illegal placement after the tree: $message"

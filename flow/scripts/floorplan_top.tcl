@@ -106,15 +106,13 @@ if {[dict size $bands] != 4} {
 # channel between the partition columns
 # Over a partition only M7, which runs north, is free, so a cell in this channel reaches the top column
 # only around a partition. Global route of top-4 detoured such nets by hundreds of um (the register
-# file had been placed there), so global placement keeps logic out of the channel beside each
-# partition. The blockage is soft, because the buffers that repair puts on wires over the partitions
-# have no other legal place nearby (a hard one stopped legalization, DPL-0036). Where the channel
-# crosses the one between the rows it stays open.
+# file had been placed there), and in top-6 repair buffers that legalization had moved into it left
+# wires across band 3 with no horizontal track. The channel beside each partition therefore gets no
+# rows (cut below, ahead of the taps). Buffers that repair puts on wires over the partitions then have
+# their nearest legal place further off than legalization searches by default (DPL-0036 in top-5), so
+# every stage legalizes with a larger reach (MAX_DISPLACEMENT). Where the channel crosses the one
+# between the rows it keeps its rows.
 set column_gap_x [list [expr {[lindex $band_x 0] + $band_width}] [lindex $band_x 1]]
-foreach y $band_y {
-  create_blockage -soft \
-    -region [list [lindex $column_gap_x 0] $y [lindex $column_gap_x 1] [expr {$y + $band_height}]]
-}
 
 # channel between the rows and strip under the north edge
 # These carry the core-side buses of all four partitions to the top column. In top-5 the placer filled
@@ -165,6 +163,36 @@ if {$srams != 8} {
 }
 
 # rows, taps and endcaps
+# Each row beside a partition is split at the channel between the partition columns, and the piece in
+# the channel is dropped.
+set gap_left [database_units [lindex $column_gap_x 0]]
+set gap_right [database_units [lindex $column_gap_x 1]]
+set cut_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set inside 0
+  foreach y $band_y {
+    if {[$box yMin] >= [database_units $y] && [$box yMax] <= [database_units [expr {$y + $band_height}]]} { set inside 1 }
+  }
+  if {!$inside || [$box xMin] >= $gap_left || [$box xMax] <= $gap_right} continue
+  set site [$row getSite]
+  set site_step [$row getSpacing]
+  lassign [$row getOrigin] origin_x origin_y
+  set name [$row getName]
+  set orient [$row getOrient]
+  set left_sites [expr {($gap_left - $origin_x) / $site_step}]
+  set right_start [expr {$origin_x + int(ceil(double($gap_right - $origin_x) / $site_step)) * $site_step}]
+  set right_sites [expr {([$box xMax] - $right_start) / $site_step}]
+  odb::dbRow_destroy $row
+  if {$left_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $left_sites $site_step
+  }
+  if {$right_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $right_start $origin_y $orient HORIZONTAL $right_sites $site_step
+  }
+  incr cut_rows
+}
+utl::info FLW 521 "$cut_rows rows cut at the channel between the partition columns"
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 

@@ -41,7 +41,7 @@ if {$setup_worst < 0 || $hold_worst < 0} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   set_dont_use $::env(SETUP_REPAIR_CELLS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-  detailed_placement
+  detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
   global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
   global_connect
   estimate_parasitics -global_routing

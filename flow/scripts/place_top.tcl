@@ -88,17 +88,17 @@ set mode_ports [get_ports {scan_en test_mode scan_clk}]
 unset_case_analysis $mode_ports
 estimate_parasitics -placement
 repair_design
-detailed_placement
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 estimate_parasitics -placement
 repair_design
-detailed_placement
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 set_case_analysis 0 $mode_ports
 
 # setup repair
 # The few paths left are wire-bound register to register paths across the channels, such as the joint
 # phase CORDIC's inputs from the band input registers.
 repair_timing -setup
-detailed_placement
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} {
@@ -128,13 +128,13 @@ foreach inst [$block getInsts] {
   set column_x [expr {max($column_x, [[$inst getBBox] xMax])}]
   set bands_area [expr {$bands_area + [box_area [$inst getBBox]]}]
 }
-# The keep-out is the one hard blockage; the soft ones lie in the channel between the partition columns.
+# The keep-out is the hard blockage on the die's east edge; the others lie in the channels.
+set die [$block getDieArea]
 set keepout_y 0
 foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} continue
+  if {[$blockage isSoft] || [[$blockage getBBox] xMax] != [$die xMax]} continue
   set keepout_y [expr {max($keepout_y, [[$blockage getBBox] yMax])}]
 }
-set die [$block getDieArea]
 set column_area [expr {[microns [expr {[$die xMax] - $column_x}]] * [microns [expr {[$die yMax] - $keepout_y}]]}]
 set keepout_area [expr {[microns [expr {[$die xMax] - $column_x}]] * [microns $keepout_y]}]
 set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]

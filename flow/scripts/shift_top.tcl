@@ -17,12 +17,40 @@ source [file join [file dirname [info script]] clock_tree_top.tcl]
 foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
   if {[$iterm isInputSignal]} { set scan_root [[[$iterm getInst] findITerm Y] getNet] }
 }
+
+# Placement's repair strung buffers along the scan_clk net from the west edge to the partition pins, and
+# a branch built below them arrived up to 95 ps after its target (top-6, u_band1). They are taken out,
+# so that every branch starts at the port buffer.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach iterm [$scan_root getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set buffer_net [[$inst findITerm Y] getNet]
+    foreach load [$buffer_net getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $scan_root
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $buffer_net
+    incr removed
+  }
+}
+estimate_parasitics -placement
 set scan_branches [build_branches [get_nets [$scan_root getName]] [lmap pin [get_pins u_band*/scan_clk] { get_full_name $pin }]]
 repair_clock_nets
 estimate_parasitics -placement
 lassign [view_tree_latency scan_clk] inside_min inside_max
-delay_branches $scan_branches [expr {[register_mean scan_clk] - ($inside_min + $inside_max) / 2.0}]
-detailed_placement
+# The pins are set 40 ps ahead of balance. Shift has 10 ns for setup, and the converter inputs of band 1
+# and band 3 come from south pins under a partition, where no hold buffer can be placed near them. With the
+# pins balanced, those inputs came within the hold margin at FF, and their buffers went to the channel
+# between the partition columns, with wires across band 1 that global route could not fit (top-6).
+set scan_lead 40.0
+delay_branches $scan_branches [expr {[register_mean scan_clk] - ($inside_min + $inside_max) / 2.0 - $scan_lead}]
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 estimate_parasitics -placement
 
 # hold repair
@@ -31,7 +59,7 @@ estimate_parasitics -placement
 # check as well.
 set_dont_use $::env(SETUP_REPAIR_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
-detailed_placement
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} {
   utl::error FLW 611 "illegal placement after shift hold repair: $message"
