@@ -34,7 +34,7 @@ place: band-place top-place
 
 # every level to GDS with the hand-off views, the sign-off runs, then the own checks, which read the
 # runs' netlists and parasitics; every step runs even when an earlier one fails
-signoff: band-gds top-gds handoff xcheck scan-shift-band
+signoff: band-gds top-gds handoff xcheck scan-shift-band scan-shift-top
 	@status=0; \
 	  $(SIGNOFF) run signoff/ofdmrx_band.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  $(SIGNOFF) run signoff/ofdmrx.toml -j $(SIGNOFF_JOBS) || status=1; \

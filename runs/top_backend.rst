@@ -196,6 +196,121 @@ negative free area), because the report took the keep-out's height from the
 highest blockage, which is now a channel blockage. The report now reads the
 hard blockage only, which gives 89.1 um on top-5's database.
 
+top-6: the channels kept for the buses
+--------------------------------------
+
+In top-5 the placer had filled the channel between the rows and the strip
+under the north edge with the register file, the ring node and part of joint
+phase estimation (2,900 cells). Their ``cfg_*`` pins on all four partitions
+drew them to the middle of the partition block. Those channels are the only
+way east for the partitions' buses, and global route overflowed there. top-6
+puts soft blockages over both, leaving only the west end of the row channel
+open for the clock muxes, reset synchronizers and test control. Placement
+then put all but 446 of the top's 27,799 cells in the column, at +9.5 ps, and
+a global route of the placed database converged at once with no overflow.
+
+With the registers together in the column the tree came out 79 ps earlier
+than top-5's::
+
+    core_clk top registers     2863, 466.5 to 521.7 ps (mean 497.0)
+    core_clk block pin to partition pins 299.6 to 312.7 ps (nominal at most 200)
+    core_clk insertion 529.9 ps with offsets (at most 600), skew 63.5 ps without them (at most 100)
+
+After repair ``core_clk`` setup was +2.8 ps and hold +6.9 ps at FF. The top's
+own registers now sit about 300 um from the clock pin, and the trunk from the
+west edge plus the tree in the column take about 450 ps, so the partition
+pins must arrive near 300 ps for the partitions' registers to meet the top's.
+The plan's 200 ps share to a partition pin is missed by up to 113 ps. The tree
+builder also delays its gated branches with 45 buffers (CTS-0036); with
+``-delay_buffer_derate 0`` in a trial the tree came out the same.
+
+Global route after the tree and hold repair overflowed again, now on
+horizontal edges over band 1 and band 3, which have no horizontal track at
+all. A diagnostic route of three iterations gave 8,493 of overflow. Three
+causes were found in the congestion report and the database:
+
+* In shift, placement's repair had strung three buffers along the
+  ``scan_clk`` net to the partition pins, and the branch built below them
+  reached ``u_band1/scan_clk`` at 390.2 ps against a target of 295.0 ps. The
+  converter inputs of band 1 then missed hold against that late capture, and
+  hold repair put 464 buffers on ``adc1_data`` and ``adc3_data``. Their pins
+  lie under band 1, so the buffers went to the channel between the partition
+  columns, with wires across band 1. The shift stage now takes those buffers
+  out before it builds the branches (all four pins then within 12 ps of the
+  target), and sets the partitions' ``scan_clk`` pins 40 ps ahead of balance,
+  since shift has 10 ns for setup and a hold buffer for a converter input has
+  no place near its pin. Overflow after three iterations fell to 1,149.
+* Placement's repair had moved two buffers of long nets into the channel
+  between the partition columns beside band 3, so their wires crossed band 3.
+* A few registers of joint phase estimation sat beside the partition pins
+  that they drive and the core reset synchronizer at the west end. The
+  register tree's H-tree spanned the whole die for them, and two of its
+  branches crossed band 3.
+
+The remaining 1,149 were those five nets over band 3. A full run of the
+stage on that database (6 threads, outside make) did converge, with no
+overflow, but the repair at route estimates stopped at -27.8 ps of setup and
+-11.5 ps of hold, on the ring node's request address into the register file
+and on joint phase paths, so it was not routed further. top-7 removes the rows
+in the channel between the partition columns beside each partition (a hard
+blockage there had failed ``check_placement`` on the taps in the channel), so
+no cell can be placed there, legalizes with a reach of 130 um, and gives the
+registers more than 20 um west of the column a branch of their own from the
+root, delayed to the registers' mean.
+
+top-7: no rows between the partition columns
+--------------------------------------------
+
+top-7 is the first top run whose clock tree and global route meet the limits
+together. Placement ended at +4.2 ps with 447 cells outside the column (the
+clock muxes, reset synchronizers and repair buffers at the west end and in the
+channels), and the floorplan check passed its 25 items. Eight registers west
+of the column went to branches of their own, which arrived within 13 ps of
+their 440.9 ps target, and the balancing pass aimed at 453.7 ps instead of
+513.4 ps::
+
+    core_clk top registers     2863, 420.3 to 480.0 ps (mean 441.8)
+    core_clk block pin to partition pins 247.4 to 262.4 ps (nominal at most 200)
+    core_clk insertion 480.0 ps with offsets (at most 600), skew 61.3 ps without them (at most 100)
+
+In shift the four ``scan_clk`` pins came within 19 ps of their target, 40 ps
+ahead of balance. Global route converged with no overflow after three
+congestion iterations::
+
+    Total          3793730        537485           14.17%             0 /  0 /  0
+    [INFO FLW-0702] global route estimates: setup -26.8 ps, hold -30.1 ps
+
+and repair at the route estimates left one endpoint at -4.3 ps of setup and
+hold at +3.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-5
+     - top-6
+     - top-7
+   * - ``core_clk`` insertion, skew across the hierarchy
+     - 608.7 ps, 82.5 ps
+     - 529.9 ps, 63.5 ps
+     - 480.0 ps, 61.3 ps
+   * - block pin to partition pins
+     - 365.0 to 391.5 ps
+     - 299.6 to 312.7 ps
+     - 247.4 to 262.4 ps
+   * - setup at SS / hold at FF after the tree and repair
+     - -38.9 ps / -67.9 ps
+     - +2.8 ps / +6.9 ps
+     - +9.6 ps / +7.5 ps
+   * - hold buffers, both modes
+     - 6.56%
+     - 5.81%
+     - 4.21%
+   * - global route
+     - 258 after 50 iterations
+     - 8,493 after 3 iterations
+     - 0, repair to -4.3 ps
+
 Not run
 -------
 
