@@ -18,11 +18,12 @@ define top_route_stage
 	@mv -f $@.partial $@
 endef
 
-.PHONY: top-cts top-shift top-groute top-droute top-route top-gds top-report
+.PHONY: top-cts top-shift top-groute top-droute top-eco top-route top-gds top-report
 top-cts: $(TOP_DIR)/6_1_cts.odb
 top-shift: $(TOP_DIR)/6_2_shift.odb
 top-groute: $(TOP_DIR)/6_3_groute.odb
 top-droute: $(TOP_DIR)/6_4_droute.odb
+top-eco: $(TOP_DIR)/6_6_eco_shift.odb
 top-route: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 
@@ -59,11 +60,28 @@ $(TOP_DIR)/6_4_droute.key: $(TOP_DIR)/6_3_groute.odb top-force
 $(TOP_DIR)/6_4_droute.odb: $(TOP_DIR)/6_3_groute.odb $(TOP_DIR)/6_4_droute.key
 	$(call top_route_stage,flow/scripts/detail_route_top.tcl)
 
-# fill and final views; the final names are the ones that sign-off reads
-$(TOP_DIR)/6_final.key: $(TOP_DIR)/6_4_droute.odb top-force
-	$(call top_key,$(TOP_DIR)/6_4_droute.key flow/scripts/fill_top.tcl,true)
+# hold repair on the extracted routed database, one mode a stage
+TOP_ECO_ENV = $(TOP_REPAIR_ENV) ECO_HOLD_MARGIN=5
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_4_droute.odb $(TOP_DIR)/6_final.key
+$(TOP_DIR)/6_5_eco_func.key: $(TOP_DIR)/6_4_droute.odb top-force
+	$(call top_key,$(TOP_DIR)/6_4_droute.key flow/scripts/eco_top.tcl $(TOP_TIMING_FILES) $(TOP_SDC), \
+	  echo "$(TOP_ECO_ENV)")
+
+$(TOP_DIR)/6_5_eco_func.odb: $(TOP_DIR)/6_4_droute.odb $(TOP_DIR)/6_5_eco_func.key
+	$(call top_route_stage,flow/scripts/eco_top.tcl,$(TOP_ECO_ENV) ECO_MODE=func)
+
+$(TOP_DIR)/6_6_eco_shift.key: $(TOP_DIR)/6_5_eco_func.odb top-force
+	$(call top_key,$(TOP_DIR)/6_5_eco_func.key flow/scripts/eco_top.tcl $(TOP_TIMING_FILES) $(TOP_SHIFT_SDC), \
+	  echo "$(TOP_ECO_ENV)")
+
+$(TOP_DIR)/6_6_eco_shift.odb: $(TOP_DIR)/6_5_eco_func.odb $(TOP_DIR)/6_6_eco_shift.key
+	$(call top_route_stage,flow/scripts/eco_top.tcl,$(TOP_ECO_ENV) ECO_MODE=shift STAGE_SDC=$(TOP_SHIFT_SDC))
+
+# fill and final views; the final names are the ones that sign-off reads
+$(TOP_DIR)/6_final.key: $(TOP_DIR)/6_6_eco_shift.odb top-force
+	$(call top_key,$(TOP_DIR)/6_6_eco_shift.key flow/scripts/fill_top.tcl,true)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_6_eco_shift.odb $(TOP_DIR)/6_final.key
 	$(call top_route_stage,flow/scripts/fill_top.tcl)
 
 # GDS

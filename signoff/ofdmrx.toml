@@ -32,6 +32,40 @@ workload = "test=workload"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
 
+# Clock-domain crossings and asynchronous inputs, as the plan's Clocks and resets section gives them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_toggle", "u_register_file.acknowledge_toggle", "u_register_file.core_ready"]
+reason = "the ring handshake: the ring node's request toggle and the register file's acknowledge toggle and ready level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.request_write"]
+reason = "a request is held from its toggle until the acknowledge returns, and the register file acts on it only once the synchronized toggle differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.read_data"]
+reason = "read data is held from the acknowledge toggle on, and the ring node loads it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst_sync.meta", "u_core_rst_sync.settled"]
+reason = "the core reset, asynchronous at the pin, enters only its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rst_sync.meta", "u_ring_rst_sync.settled"]
+reason = "the ring reset, asynchronous at the pin, enters only its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["smp_rst_n*"]
+to = ["u_band*.smp_rst_n"]
+reason = "each converter's reset goes straight to its partition, where a reset synchronizer takes it; the partition's own crossings check covers that synchronizer"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -65,6 +65,31 @@ insert_buffer -net [get_nets [$scan_clock getName]] -buffer_cell BUFx4_ASAP7_75t
                   [ord::dbu_to_microns [$scan_pin yMin]]]
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 
+# input port buffers
+# Every input that reaches a top cell other than a buffer gets one BUFx4 at its pin (core_clk and the
+# resets into their muxes, in top-7). Inputs that go only to partition pins reach the partition's own
+# port buffers and get none here.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} continue
+  set needs_buffer 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![string match BUF* [$master getName]]} { set needs_buffer 1 }
+  }
+  if {!$needs_buffer} continue
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$pin_box xMin], [$core xMax] - round(2.0 * $dbu)))}]
+  set y [expr {max([$core yMin], min([$pin_box yMin], [$core yMax] - round(0.27 * $dbu)))}]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_$vt_tag \
+    -buffer_name [string map {[ _ ] _} [$bterm getName]]_port \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  lappend port_buffers [$bterm getName]
+}
+utl::info FLW 613 "port buffers on [llength $port_buffers] inputs: [join $port_buffers {, }]"
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+
 # core clock root
 # The mux drives one strong buffer beside it instead of the wire to the middle of the tree.
 set mux_output [[$block findInst u_core_clk_mux/u_mux] findITerm Y]
@@ -76,6 +101,17 @@ foreach iterm [[$mux_output getNet] getITerms] {
   if {[$iterm isInputSignal]} { set root_net [[[$iterm getInst] findITerm Y] getNet] }
 }
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+
+# The tree builder moved the ring clock mux 270 um east, next to its registers, and left its select
+# inverter at the pin, whose INVx1 then drove the wire with 1.08 ns of slew (top-7). The muxes are
+# locked where they stand.
+set clock_mux_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_*_clk_mux/* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend clock_mux_cells $inst [$inst getLocation]
+  }
+}
 
 # macros off the tree
 # The tree builder puts the SRAMs and the partitions on a macro tree of their own, with the clock gates,
@@ -130,6 +166,12 @@ set_wire_rc -clock -layer M5
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf [lindex $tree_buffers end] -buf_list $tree_buffers \
   -sink_clustering_enable -apply_ndr none
+
+foreach {inst location} $clock_mux_cells {
+  if {[$inst getLocation] ne $location} {
+    utl::error FLW 612 "[$inst getName] moved from $location to [$inst getLocation] by the tree builder"
+  }
+}
 
 # SRAM clock pins onto the register tree
 # A macro's two clock pins load a leaf as much as 80 registers do, so each macro gets a leaf buffer of
@@ -311,6 +353,15 @@ if {[llength $outlier_pins]} {
   estimate_parasitics -placement
   set outlier_branches [build_branches [get_nets [$root_net getName]] $outlier_pins]
   repair_clock_nets
+
+  # Each long branch ends in a buffer beside its register, because its wire from the root left
+  # 70 ps of slew at the clock pin (top-7, limit 60 ps at TT).
+  foreach pin $outlier_pins {
+    lassign [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getAvgXY] found x y
+    insert_buffer -net [get_nets -of_objects [get_pins $pin]] -load_pins [get_pins $pin] \
+      -buffer_cell BUFx4_ASAP7_75t_SL -buffer_name [string map {/ _} $pin]_leaf \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
   estimate_parasitics -placement
   delay_branches $outlier_branches $register_target
 }

@@ -1,0 +1,87 @@
+# Top-level hold repair on the routed database, on extracted wires, one mode a run
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load_timing.tcl]
+set block [ord::get_db_block]
+set reports $::env(STAGE_REPORTS)
+set mode $::env(ECO_MODE)
+
+# parasitics
+# The routed wires are extracted and read back through a SPEF, which serves both corners because the
+# kit has one set of extraction rules.
+set_propagated_clock [all_clocks]
+set spef [file rootname [file rootname $::env(STAGE_OUTPUT)]].spef
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+utl::info FLW 901 [format "%s on extracted wires: setup %.1f ps, hold %.1f ps" $mode $setup_before $hold_before]
+
+# repair
+# Only the new buffers are placed: every cell of the routed database is locked while they are
+# legalized, so that no routed net loses its pins.
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [$inst getPlacementStatus]
+  if {![$inst isFixed]} { $inst setPlacementStatus LOCKED }
+}
+# The global router's layer range is set as in the global route stage, one closed layer above M7.
+set tech [ord::get_db_tech]
+set closed_layer [[$tech findRoutingLayer [expr {[[$tech findLayer $::env(TOP_ROUTING_LAYER)] getRoutingLevel] + 1}]] getName]
+set_routing_layers -signal M2-$closed_layer -clock M4-$closed_layer
+set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment $closed_layer 1.0
+global_route -start_incremental
+set_dont_use $::env(SETUP_REPAIR_CELLS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+
+# A net that reaches a new buffer loses its old wire and is routed again.
+set added 0
+set rerouted [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $routed [$inst getName]]} {
+    $inst setPlacementStatus [dict get $routed [$inst getName]]
+    continue
+  }
+  incr added
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+    dict set rerouted [$net getName] 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+utl::info FLW 902 "$added cells added, [dict size $rerouted] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/eco_${mode}_congestion.rpt
+global_connect
+
+set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
+detailed_route -output_drc $reports/eco_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
+set markers 0
+if {[file exists $reports/eco_${mode}_drc.rpt]} {
+  set markers [regexp -all -line {^\s*violation type} [exec cat $reports/eco_${mode}_drc.rpt]]
+}
+if {$markers > 0} {
+  utl::error FLW 903 "$markers detailed route markers after the $mode repair, see $reports/eco_${mode}_drc.rpt"
+}
+
+# summary on the new wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set summary [open $reports/eco_${mode}_summary.txt w]
+puts $summary [format "%s before: setup %.1f ps, hold %.1f ps" $mode $setup_before $hold_before]
+puts $summary [format "%s after: setup %.1f ps, hold %.1f ps, %d cells added" $mode \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $added]
+close $summary
+puts [exec cat $reports/eco_${mode}_summary.txt]
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports/eco_${mode}_hold.rpt
+
+write_db $::env(STAGE_OUTPUT)
