@@ -35,7 +35,7 @@ endef
 FLAT_TIMING_RUNS = flat-timing-func-slow flat-timing-func-fast flat-timing-shift-slow flat-timing-shift-fast
 
 .PHONY: clock-report-band clock-report-top clock-report-flat offset-check-band offset-check-top offset-check-flat
-.PHONY: hold-share flat-timing $(FLAT_TIMING_RUNS) report-targets
+.PHONY: hold-share port-buffers flat-timing $(FLAT_TIMING_RUNS) report-targets
 
 # clock tree: smp_clk inside the partition, core_clk from the block pin through the partitions
 clock-report-band:
@@ -64,6 +64,11 @@ hold-share:
 	$(call run_report,HOLD_SHARE_LEVELS="ofdmrx_band $(BAND_REPORT_DB) ofdmrx $(TOP_REPORT_DB)" \
 	  openroad -exit -no_init -threads 1 scripts/hold_share.tcl,hold_share)
 
+# ports that reach only partition pins, which sign-off sees without the partition's own port buffers
+port-buffers:
+	$(call run_report,PORT_TOP_DB=$(TOP_REPORT_DB) PORT_BAND_DB=$(BAND_REPORT_DB) \
+	  openroad -exit -no_init -threads 1 scripts/port_buffers.tcl,port_buffers)
+
 # flat timing, one session a mode and corner
 # The sessions run one after another, whatever make's -j, because each takes four threads.
 $(FLAT_TIMING_RUNS): flat-timing-%:
@@ -75,5 +80,5 @@ flat-timing:
 
 # Every script runs even when an earlier one fails, so that one run shows every figure.
 report-targets:
-	@status=0; for target in clock-report-band clock-report-flat offset-check-flat hold-share flat-timing; do \
+	@status=0; for target in clock-report-band clock-report-flat offset-check-flat hold-share port-buffers flat-timing; do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; exit $$status

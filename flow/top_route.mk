@@ -60,7 +60,7 @@ $(TOP_DIR)/6_4_droute.key: $(TOP_DIR)/6_3_groute.odb top-force
 $(TOP_DIR)/6_4_droute.odb: $(TOP_DIR)/6_3_groute.odb $(TOP_DIR)/6_4_droute.key
 	$(call top_route_stage,flow/scripts/detail_route_top.tcl)
 
-# hold repair on the extracted routed database, one mode a stage
+# hold repair on the extracted routed database, one mode a stage; the second one routes
 TOP_ECO_ENV = $(TOP_REPAIR_ENV) ECO_HOLD_MARGIN=5
 
 $(TOP_DIR)/6_5_eco_func.key: $(TOP_DIR)/6_4_droute.odb top-force
@@ -68,14 +68,14 @@ $(TOP_DIR)/6_5_eco_func.key: $(TOP_DIR)/6_4_droute.odb top-force
 	  echo "$(TOP_ECO_ENV)")
 
 $(TOP_DIR)/6_5_eco_func.odb: $(TOP_DIR)/6_4_droute.odb $(TOP_DIR)/6_5_eco_func.key
-	$(call top_route_stage,flow/scripts/eco_top.tcl,$(TOP_ECO_ENV) ECO_MODE=func)
+	$(call top_route_stage,flow/scripts/eco_top.tcl,$(TOP_ECO_ENV) ECO_MODE=func ECO_ROUTE=0)
 
 $(TOP_DIR)/6_6_eco_shift.key: $(TOP_DIR)/6_5_eco_func.odb top-force
 	$(call top_key,$(TOP_DIR)/6_5_eco_func.key flow/scripts/eco_top.tcl $(TOP_TIMING_FILES) $(TOP_SHIFT_SDC), \
 	  echo "$(TOP_ECO_ENV)")
 
 $(TOP_DIR)/6_6_eco_shift.odb: $(TOP_DIR)/6_5_eco_func.odb $(TOP_DIR)/6_6_eco_shift.key
-	$(call top_route_stage,flow/scripts/eco_top.tcl,$(TOP_ECO_ENV) ECO_MODE=shift STAGE_SDC=$(TOP_SHIFT_SDC))
+	$(call top_route_stage,flow/scripts/eco_top.tcl,$(TOP_ECO_ENV) ECO_MODE=shift ECO_ROUTE=1 STAGE_SDC=$(TOP_SHIFT_SDC))
 
 # fill and final views; the final names are the ones that sign-off reads
 $(TOP_DIR)/6_final.key: $(TOP_DIR)/6_6_eco_shift.odb top-force

@@ -270,6 +270,39 @@ SRAM view, so every top figure is an estimate.
      - 3,956
      - 30,428
      - Top clock tree and routing
+   * - top-6
+     - top
+     - clock tree and shift hold repair; global route after the shift fix converged, repair left -27.8 ps
+     - +2.8
+     - 0
+     - +6.9
+     - 8,493
+     - \-
+     - 4,017
+     - 31,397
+     - Top clock tree and routing
+   * - top-7
+     - top
+     - GDS and a full sign-off run (open: hold, slew, clock slew, IR, LVS wells, crossings)
+     - +14.2
+     - 0
+     - -16.4
+     - 0
+     - 0
+     - 3,944
+     - 29,753
+     - Top clock tree and routing
+   * - top-8
+     - top
+     - clock muxes locked; stopped in detailed route for top-9
+     - -3.9
+     - -7.0
+     - +3.5
+     - 0
+     - \-
+     - 3,878
+     - 29,775
+     - Top clock tree and routing
 
 WNS and TNS are for ``core_clk``. Hold is the worst hold slack at the fast
 corner with ideal clocks, before any hold repair. Overflow is global-route
@@ -285,3 +318,8 @@ band-12's hold figure is sign-off's worst over both modes at FF (the flow's own
 report reads +3.8 ps). top-4's figures are after the tree and its repair, with
 placement parasitics, and its overflow is that of a diagnostic global route on
 an earlier database of the same floorplan; its hold figure is after repair.
+
+top-6's overflow is that of a diagnostic global route of three iterations;
+its figures are after the tree. top-7's WNS and hold are sign-off's, worst
+over both modes and all corners on extracted wires, and its DRC count is the
+router's. top-8's slack is at global route estimates after repair.

@@ -1,4 +1,6 @@
-# Top-level hold repair on the routed database, on extracted wires, one mode a run
+# Top-level hold repair on the routed database, on extracted wires, one mode a run. The detailed router
+# routes the whole design again whatever the change (about 20 minutes at the top), so the first run only
+# legalizes its buffers and the second routes both runs' changes, globally and then in detail.
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load_timing.tcl]
@@ -28,13 +30,6 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [$inst getPlacementStatus]
   if {![$inst isFixed]} { $inst setPlacementStatus LOCKED }
 }
-# The global router's layer range is set as in the global route stage, one closed layer above M7.
-set tech [ord::get_db_tech]
-set closed_layer [[$tech findRoutingLayer [expr {[[$tech findLayer $::env(TOP_ROUTING_LAYER)] getRoutingLevel] + 1}]] getName]
-set_routing_layers -signal M2-$closed_layer -clock M4-$closed_layer
-set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
-set_global_routing_layer_adjustment $closed_layer 1.0
-global_route -start_incremental
 set_dont_use $::env(SETUP_REPAIR_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
@@ -57,17 +52,28 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 902 "$added cells added, [dict size $rerouted] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_${mode}_congestion.rpt
 global_connect
+if {!$::env(ECO_ROUTE)} {
+  write_db $::env(STAGE_OUTPUT)
+  exit
+}
 
+# routing
+# The global router's layer range is set as in the global route stage, one closed layer above M7.
+set tech [ord::get_db_tech]
+set closed_layer [[$tech findRoutingLayer [expr {[[$tech findLayer $::env(TOP_ROUTING_LAYER)] getRoutingLevel] + 1}]] getName]
+set_routing_layers -signal M2-$closed_layer -clock M4-$closed_layer
+set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment $closed_layer 1.0
+global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
-detailed_route -output_drc $reports/eco_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 set markers 0
-if {[file exists $reports/eco_${mode}_drc.rpt]} {
-  set markers [regexp -all -line {^\s*violation type} [exec cat $reports/eco_${mode}_drc.rpt]]
+if {[file exists $reports/eco_drc.rpt]} {
+  set markers [regexp -all -line {^\s*violation type} [exec cat $reports/eco_drc.rpt]]
 }
 if {$markers > 0} {
-  utl::error FLW 903 "$markers detailed route markers after the $mode repair, see $reports/eco_${mode}_drc.rpt"
+  utl::error FLW 903 "$markers detailed route markers after the repairs, see $reports/eco_drc.rpt"
 }
 
 # summary on the new wires
