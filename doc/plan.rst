@@ -1087,6 +1087,13 @@ sign-off configuration takes that power from each partition's run, which is
 the default for a hardened block, and the top's IR analysis must fail when a
 partition has no load.
 
+Sign-off draws each SRAM's current from one point at its centre, so the eight
+macros load the grid above the keep-out far more densely than the logic does.
+With the stock widths, M7 every 10.8 um and M8 and M9 every 21.6 um, the drop
+there was 3.3% (run top-7). The top's grid therefore has M6 straps of
+0.576 um, M7 every 5.4 um, M8 and M9 every 10.8 um and M5 stripes of 0.216 um
+over each macro, and the drop is 1.34% (run top-9).
+
 FIFO depth and rate headroom
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -84,6 +84,12 @@ $(TOP_DIR)/6_final.key: $(TOP_DIR)/6_6_eco_shift.odb top-force
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_6_eco_shift.odb $(TOP_DIR)/6_final.key
 	$(call top_route_stage,flow/scripts/fill_top.tcl)
 
+# layout picture of the final database
+$(TOP_DIR)/reports/6_final.png: $(TOP_DIR)/6_final.odb
+	STAGE_INPUT=$< STAGE_IMAGE=$@ STAGE_IMAGE_GROUPS="$(TOP_IMAGE_GROUPS)" \
+	  QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) -log $(TOP_DIR)/logs/6_final_image.log \
+	  flow/scripts/layout_image.tcl > /dev/null
+
 # GDS
 # Streamed by the ORFS recipe from the ORFS results folder, where its layer setup finds the LEFs. The
 # partition's GDS is merged in, and the buffer SRAM, which the kit ships without layout, stays an empty cell.

@@ -171,6 +171,17 @@ SRAM view, so every top figure is an estimate.
      - 9,186
      - 66,571
      - Partition clock gates and scan clock buffer
+   * - band-13
+     - partition
+     - sign-off again after the bench change (same GDS and RTL), SIGNOFF PASS, 27 checks
+     - +15.0
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 9,186
+     - 66,571
+     - Partition clock gates and scan clock buffer
    * - cordic-3
      - CORDIC
      - synthesis
@@ -303,6 +314,17 @@ SRAM view, so every top figure is an estimate.
      - 3,878
      - 29,775
      - Top clock tree and routing
+   * - top-9
+     - top
+     - GDS and a full sign-off run without the routed repair stages (open: hold, slew, LVS wells)
+     - +3.6
+     - 0
+     - -32.7
+     - 0
+     - 0
+     - 3,880
+     - 29,773
+     - Top clock tree and routing
 
 WNS and TNS are for ``core_clk``. Hold is the worst hold slack at the fast
 corner with ideal clocks, before any hold repair. Overflow is global-route
@@ -323,3 +345,6 @@ top-6's overflow is that of a diagnostic global route of three iterations;
 its figures are after the tree. top-7's WNS and hold are sign-off's, worst
 over both modes and all corners on extracted wires, and its DRC count is the
 router's. top-8's slack is at global route estimates after repair.
+top-9's WNS is the repair stage's on extracted wires (sign-off found no
+setup miss), and its hold figure sign-off's, worst over both modes and all
+corners.

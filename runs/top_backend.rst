@@ -311,9 +311,149 @@ hold at +3.6 ps.
      - 8,493 after 3 iterations
      - 0, repair to -4.3 ps
 
+top-7 to GDS and its sign-off run
+---------------------------------
+
+top-7 went on to detailed route (12 threads, 20 minutes, no marker left),
+fill and GDS. The GDS stage at first streamed every RVT and SLVT cell as an
+empty dummy, because the ``ADDITIONAL_LEFS`` that the recipe passed replaced
+the platform's list and left only the LVT cell LEF; the other two are now
+named, and a stream of top-6's placed database had shown it before any routed
+top existed. The scan shift run passed on top-7's final database (all 35,511
+scan flops on the ten chains).
+
+``signoff run signoff/ofdmrx.toml -j 10`` on it was the first sign-off of a
+routed top. Every check of gatesim, equivalence, structure, placement, macros,
+grid, routing, antennas, power, DRC (on 189 of 945 windows), corners,
+parasitics, SDC, exceptions and constraints passed, so their pending rows had
+to go. Setup passed at every corner in both modes (+14.2 ps). These were open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Check
+     - Finding
+     - Cause and what followed
+   * - slack
+     - hold -3.6 ps at FF in func (5 endpoints, scan inputs of joint phase
+       registers), -16.4 ps at FF in shift (``smp_rst_n2`` to
+       ``u_band2/smp_rst_n``)
+     - routed clock and data wires against placement estimates; a hold
+       repair stage per mode now runs on the extracted routed database. In a
+       trial on top-7's database the func stage read -3.574 ps before repair,
+       the figure sign-off gave, and met it with 30 buffers
+   * - electrical
+     - 27 pins over the slew limit, worst ``u_ring_clk_mux/u_mux/B2``
+       1.078 ns; 269 ports meet logic with no buffer
+     - the tree builder had moved the ring clock mux 270 um east and left its
+       select inverter at the pin; the muxes are now locked (see below for
+       the ports)
+   * - clocks
+     - clock-pin slew 69.8 ps at TT on ``u_joint_phase/phase_slot[4]``
+       (limit 60 ps)
+     - the register's own branch from the root ended in a long wire; each
+       such branch now ends in a buffer beside its register
+   * - ir
+     - 2.94% on VDD, 3.34% on VSS (limit 2.0% at the top), at the SRAMs
+     - each SRAM's 4 mW enters the grid at its centre, and the SRAM region had
+       M7 every 10.8 um and M8 and M9 every 21.6 um. Trials on the database
+       with sign-off's own drop analysis: 2.53% and 2.88% with M8 and M9 twice
+       as dense, 1.9% and 2.05% with M6 also twice as wide and M7 twice as
+       dense in the column
+   * - lvs
+     - 896 n-wells reach no tap, all at x = 195.195 um and y 135 to 157 um,
+       inside band 3
+     - not found; band 1 holds the same cells at the same place in the
+       partition and is not reported, and the partition's own run passes
+   * - crossings
+     - 3,383 crossings with no entry
+     - the top had no crossing list; the ring handshake, its held data and
+       the resets are now listed, and crossings passes on top-7
+   * - levels, record
+     - no PASS run of the partition on the same GDS and RTL; no row in
+       ``runs/signoff.csv``
+     - the partition's bench changed with the overflow case, so the
+       partition is signed off again
+
+The 269 ports are the converter ports, step outputs, ``smp_clk``,
+``smp_rst_n`` and scan ports that run straight between a pin and a partition,
+whose own port buffers sit inside it where sign-off does not look, and the
+clock and reset inputs of the top's muxes. ``scripts/port_buffers.tcl`` checks
+the first kind against the partition's database; on top-7 it failed on
+``core_clk``, ``core_rst_n`` and ``test_mode``, which now get a port buffer.
+
+top-8 and top-9: the fixes from top-7's sign-off
+------------------------------------------------
+
+top-8 ran from the clock tree with the clock muxes locked where the stage puts
+them (the stage now stops if the tree builder moves one) and a buffer at the
+end of each outlier branch. The muxes stayed in place, insertion was
+480.8 ps and skew 62.5 ps, and global route repair left -3.9 ps of setup. It
+was stopped in detailed route, because top-7's sign-off had meanwhile shown
+the drop at the SRAMs, which needs a new grid from the power grid stage on.
+
+top-9 runs from the power grid stage with M6 straps of 0.576 um, M7 every
+5.4 um, M8 and M9 every 10.8 um and M5 stripes of 0.216 um over the SRAMs, a
+buffer on each input that reaches top logic (``core_clk``, ``core_rst_n``,
+``ring_clk`` and ``test_mode``), and the two hold repair stages on the
+extracted routed database. The port buffers added about 18 ps to the tree::
+
+    core_clk top registers     2863, 433.4 to 477.2 ps (mean 458.4)
+    core_clk block pin to partition pins 264.1 to 281.6 ps (nominal at most 200)
+    core_clk insertion 498.8 ps with offsets (at most 600), skew 65.4 ps without them (at most 100)
+
+Global route converged with no overflow, with repair at the route estimates
+leaving -4.1 ps of setup and -2.3 ps of hold, and detailed route (12 threads,
+24 minutes) left no marker. On the extracted wires the func repair stage read
+setup +3.6 ps and hold -6.1 ps and added 33 buffers, and the shift stage read
+hold -25.0 ps and added 24 before routing the whole top again.
+
+top-9's sign-off run
+--------------------
+
+The first repair stage on the routed database read func setup +3.6 ps and
+hold -6.1 ps on the extracted wires and added 33 buffers; the second read
+hold -25.0 ps in shift and added 24. Its detailed route then stopped after
+30 minutes with no message in the log. A second try with the output kept
+showed the cause: after a full global route the router took the old wires for
+obstacles beside the new guides, and reported 364,828 violations at 40%. The
+stage now takes every signal wire out before it routes the top again; that
+version has not run to its end yet.
+
+So top-9's database was filled and streamed from its detailed route, without
+the repair stages, and signed off with ``signoff run signoff/ofdmrx.toml
+-j 12``. Against top-7 it passes crossings, clocks and IR drop as well::
+
+    ir   VDD 8.45 mV (1.34%) at u_sram_b0/clock_balance5917, VSS 8.34 mV (1.32%), at most 2.0%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, top-9
+     - Finding
+   * - slack
+     - hold -32.7 ps at SS in shift (``scan_in[0]`` to
+       ``u_joint_phase/phase_slot[4]``, a register on its own branch),
+       -5.4 ps at FF in both modes (scan inputs of those registers,
+       13 endpoints), -1.2 ps at SS in func (``adc3_data[19]``); setup met in
+       every mode and corner
+   * - electrical
+     - 17 pins over the 320 ps slew limit at SS, worst 411 ps on the register
+       file, and 370 ps at the ring clock mux's ``test_mode`` input at TT;
+       port_buffers as in top-7 (see signoff/pending)
+   * - lvs
+     - the same 896 n-wells at x = 195.195 um as in top-7
+   * - levels
+     - the partition's run band-13 on the same GDS and RTL gave SIGNOFF PASS
+
+The hold misses would have gone to the repair stages, and the slew misses
+need a repair of the routed database too.
+
 Not run
 -------
 
-Detailed route, fill and GDS of the top, the top's full sign-off run on a
-routed database, flat timing with both levels' parasitics, and the scan shift
-run at the top.
+The repair stages on top-9's routed database to their end, a sign-off run
+recorded with ``--record``, flat timing with both levels' parasitics, and the
+clock report and hold share on a routed top. The scan shift run passed on
+top-7's final database and has not run on top-9's.

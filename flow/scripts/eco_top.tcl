@@ -66,6 +66,13 @@ set_routing_layers -signal M2-$closed_layer -clock M4-$closed_layer
 set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 set_global_routing_layer_adjustment $closed_layer 1.0
 global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt
+
+# The detailed router took the old wires for obstacles beside the new guides (364,828 violations at
+# 40% in top-9's shift repair), so every signal wire is taken out and the whole top is routed again.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+}
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 set markers 0
