@@ -450,10 +450,31 @@ the repair stages, and signed off with ``signoff run signoff/ofdmrx.toml
 The hold misses would have gone to the repair stages, and the slew misses
 need a repair of the routed database too.
 
+The project's own checks on top-9's routed database and the partition's,
+with both levels' netlists and sign-off parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make clock-report-flat``
+     - PASS: core_clk insertion 517.6 ps, skew 88.3 ps over 30,927 sinks
+   * - ``make hold-share``
+     - PASS: top 4.59% (2,482 hold buffers), partition 3.41%
+   * - ``make port-buffers``
+     - PASS: 513 ports (FAIL on top-7: ``core_clk``, ``core_rst_n``,
+       ``test_mode``)
+   * - ``make offset-check-flat``
+     - N/A: both offsets not needed, their sinks 18 to 35 ps early of the
+       477.5 ps nominal
+   * - ``make flat-timing``
+     - FAIL on hold: -6.5 ps func slow, -5.4 ps func fast, -32.0 ps shift
+       slow; setup met
+
 Not run
 -------
 
-The repair stages on top-9's routed database to their end, a sign-off run
-recorded with ``--record``, flat timing with both levels' parasitics, and the
-clock report and hold share on a routed top. The scan shift run passed on
-top-7's final database and has not run on top-9's.
+The repair stages on top-9's routed database to their end, and a sign-off run
+recorded with ``--record``. The scan shift run passed on top-7's final
+database and has not run on top-9's.

@@ -24,7 +24,7 @@ every layout check and setup in both modes, and its open items (hold, slew, cloc
 crossing list) led to top-9 (commit `4f39dca`). top-9's run passes crossings, clocks and IR drop as
 well, and leaves small hold misses (worst -32.7 ps, in shift), 17 slew misses and the LVS well finding
 open, because its hold repair stages on the routed database did not finish (the detailed route of the
-second stopped without a message). The block as a whole is not signed off. The RTL is frozen at commit
+second took the old wires for obstacles). The block as a whole is not signed off. The RTL is frozen at commit
 `be2b068`, and the die outline is fixed at 342.144 x 267.300 um (91,455 um2). Figures come from the runs
 named (records in runs/); bench, coverage and mutant figures from sign-off runs band-13 and top-9.
 
@@ -37,13 +37,13 @@ named (records in runs/); bench, coverage and mutant figures from sign-off runs 
 | Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, 27 checks | band-13 | met |
 | Partition setup / hold, both modes, every corner, extracted | no negative slack | +15.0 ps at SS / +1.7 ps | band-13 sign-off | met |
 | Top sign-off | SIGNOFF PASS | top-9: open on slack, electrical and lvs (top-7 also on clocks, ir and crossings) | top-7, top-9 | open |
-| Top setup / hold, both modes, every corner, extracted | no negative slack | top-9: met / -32.7 ps (shift, SS), -5.4 ps at FF; top-7: +14.2 ps / -16.4 ps | top-7, top-9 sign-off | hold open |
-| core_clk insertion from the block pin, partitions included | at most 600 ps | 498.8 ps after the tree | top-9 | met before routing |
+| Top setup / hold, both modes, every corner, extracted | no negative slack | top-9: met / -32.7 ps (shift, SS), -5.4 ps at FF; flat across the hierarchy +3.6 ps / -32.0 ps; top-7: +14.2 ps / -16.4 ps | top-7, top-9 sign-off, `make flat-timing` | hold open |
+| core_clk insertion from the block pin, partitions included | at most 600 ps | 517.6 ps, routed and extracted, across the hierarchy | top-9, `make clock-report-flat` | met |
 | core_clk block pin to partition pin, and inside a partition | plan: 200 ps and 250 ps nominal | 264.1 to 281.6 ps, and 209.0 to 244.5 ps | top-9, band-13 | top share missed by up to 82 ps |
-| Skew, core_clk across the hierarchy | 100 ps | 65.4 ps after the tree | top-9 | met before routing |
+| Skew, core_clk across the hierarchy | 100 ps | 88.3 ps, routed and extracted | top-9, `make clock-report-flat` | met |
 | smp_clk insertion / skew within its partition | 350 ps / 80 ps | 189.2 ps / 16.3 ps | band-12, own clock report | met |
 | Scheduled offsets | within 150 ps of nominal, arrival within 15 ps | none needed: read address +660 ps, read data +601 ps after the tree | top-4, offset table | no offset built |
-| Hold buffers | under 8% of cell area per level | partition 3.41%, top 4.20% after the tree in both modes | band-12, top-9 | met before the routed repair |
+| Hold buffers | under 8% of cell area per level | partition 3.41%, top 4.59% (routed) | band-13, top-9, `make hold-share` | met |
 | SLVT share | at most 28% of cells | partition 4.7%, top 23.9% | band-12, top-9 | met |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.31%, top 1.34% (top-7: 3.34%) | band-13, top-9 sign-off | met |
 | DRC, LVS | no markers | partition clean; top-7 DRC clean on 189 of 945 windows, LVS: 896 n-wells without a tap in band 3's area | band-13, top-7 | open at the top |
@@ -55,11 +55,11 @@ Top timing rests on the partition's timing views and on the SRAM's typical-only 
 the SRAMs are estimates.
 
 What is open, in order: hold and slew at the top, for which the repair stages on the routed database
-must run to their end (the second one's detailed route stopped after 30 minutes without a message, and
-its cause is not yet found); the LVS well finding at band 3, whose cause is not found; the port-buffer item,
+must run to their end (the second one's detailed route took the old wires for obstacles; it now removes
+them first, and that version has not finished a run); a sign-off run of the top recorded with --record;
+the LVS well finding at band 3, whose cause is not found; the port-buffer item,
 which sign-off cannot judge for ports that run straight into a partition (see signoff/pending and
-`make port-buffers`); flat timing across the hierarchy with both levels' parasitics, the clock report and
-the hold share on the routed top; the top's share of the core_clk tree (up to 282 ps to a partition pin
+`make port-buffers`, which passes on top-9); the top's share of the core_clk tree (up to 282 ps to a partition pin
 against 200 ps); the cell count against the plan (FFT_POINTS stays 64, see "Cell count and FFT size");
 one top mutant that no bench run reaches ("Surviving mutants"). Misses that a check reports stand in
 signoff/pending. Known design weaknesses are listed in the specification.
