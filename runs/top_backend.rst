@@ -423,7 +423,8 @@ version has not run to its end yet.
 
 So top-9's database was filled and streamed from its detailed route, without
 the repair stages, and signed off with ``signoff run signoff/ofdmrx.toml
--j 12``. Against top-7 it passes crossings, clocks and IR drop as well::
+-j 12`` (22 checks passed). Against top-7 it passes crossings, clocks and IR
+drop as well::
 
     ir   VDD 8.45 mV (1.34%) at u_sram_b0/clock_balance5917, VSS 8.34 mV (1.32%), at most 2.0%
 
@@ -444,6 +445,11 @@ the repair stages, and signed off with ``signoff run signoff/ofdmrx.toml
        port_buffers as in top-7 (see signoff/pending)
    * - lvs
      - the same 896 n-wells at x = 195.195 um as in top-7
+   * - drc
+     - 34 markers of M6.W.3 on the 189 sampled windows, at the M6 straps:
+       a width of 0.576 um is 18 times the 32 nm minimum, and the deck bars
+       even multiples. The grid now asks for 0.608 um, which pdngen accepts;
+       it has not been routed or checked yet
    * - levels
      - the partition's run band-13 on the same GDS and RTL gave SIGNOFF PASS
 

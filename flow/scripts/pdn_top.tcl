@@ -10,15 +10,16 @@ set_voltage_domain -power VDD -ground VSS
 # standard cell grid
 # M1 to M5 follow the kit's stock pattern in the top's own rows. M7 runs over the whole die, partitions
 # included, at a pitch that leaves three of four tracks to the converter buses that cross band 0 and
-# band 1. M8 and M9 carry power only and feed the die from its M9 pins. M6 at twice the stock width,
+# band 1. M8 and M9 carry power only and feed the die from its M9 pins. M6 at about twice the stock width,
 # M7 at 5.4 um and M8 and M9 at 10.8 um come from the drop at the SRAMs, each of which draws 4 mW at its
 # centre: with the stock widths and pitches of 10.8 and 21.6 um sign-off read 3.3% there (top-7), and
-# 2.05% with M6 wider and M7, M8 and M9 twice as dense in a trial on that database.
+# 2.05% with M6 wider and M7, M8 and M9 twice as dense in a trial on that database. The deck bars an M6
+# width that is an even multiple of 32 nm (M6.W.3 on 0.576 um in top-9), so the straps are 19 times that.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.576 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M6 -width 0.608 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width $::env(M7_STRAP_WIDTH) -spacing $::env(M7_STRAP_SPACING) \
   -pitch $::env(M7_STRAP_PITCH) -offset $::env(M7_STRAP_OFFSET)
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
@@ -39,7 +40,7 @@ add_pdn_connect -grid band -layers {M6 M7} -cut_pitch 0.078
 
 # buffer SRAMs
 # The macro's supply rails are M4 bars across its width. A finer M5 grid over each macro picks them up and
-# reaches the M6 straps, and the halo keeps the straps clear of the pin edge. The stripes are twice the
+# reaches the M6 straps, and the halo keeps the straps clear of the pin edge. The stripes are nearly twice the
 # stock width, because the macro's whole current enters the grid near its centre.
 set halo $::env(MACRO_HALO)
 define_pdn_grid -macro -name sram -cells fakeregfile_128x64 -voltage_domains CORE -halo [list $halo $halo $halo $halo]

@@ -22,8 +22,8 @@ run band-13 (commit `83ecd89`; the partition's RTL is that of `be2b068` and its 
 band-12). The top is routed to GDS and has had two full sign-off runs. top-7 (commit `c135ea4`) passed
 every layout check and setup in both modes, and its open items (hold, slew, clock-pin slew, IR drop,
 crossing list) led to top-9 (commit `4f39dca`). top-9's run passes crossings, clocks and IR drop as
-well, and leaves small hold misses (worst -32.7 ps, in shift), 17 slew misses and the LVS well finding
-open, because its hold repair stages on the routed database did not finish (the detailed route of the
+well, and leaves small hold misses (worst -32.7 ps, in shift), 17 slew misses, 34 DRC markers from the
+new M6 strap width and the LVS well finding open, because its hold repair stages on the routed database did not finish (the detailed route of the
 second took the old wires for obstacles). The block as a whole is not signed off. The RTL is frozen at commit
 `be2b068`, and the die outline is fixed at 342.144 x 267.300 um (91,455 um2). Figures come from the runs
 named (records in runs/); bench, coverage and mutant figures from sign-off runs band-13 and top-9.
@@ -36,7 +36,7 @@ named (records in runs/); bench, coverage and mutant figures from sign-off runs 
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 and 18, top 26 and 15 | `make mutants` | met; survivors in "Surviving mutants" |
 | Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, 27 checks | band-13 | met |
 | Partition setup / hold, both modes, every corner, extracted | no negative slack | +15.0 ps at SS / +1.7 ps | band-13 sign-off | met |
-| Top sign-off | SIGNOFF PASS | top-9: open on slack, electrical and lvs (top-7 also on clocks, ir and crossings) | top-7, top-9 | open |
+| Top sign-off | SIGNOFF PASS | top-9: 22 checks pass; open on slack, electrical, lvs and drc (top-7 also on clocks, ir and crossings) | top-7, top-9 | open |
 | Top setup / hold, both modes, every corner, extracted | no negative slack | top-9: met / -32.7 ps (shift, SS), -5.4 ps at FF; flat across the hierarchy +3.6 ps / -32.0 ps; top-7: +14.2 ps / -16.4 ps | top-7, top-9 sign-off, `make flat-timing` | hold open |
 | core_clk insertion from the block pin, partitions included | at most 600 ps | 517.6 ps, routed and extracted, across the hierarchy | top-9, `make clock-report-flat` | met |
 | core_clk block pin to partition pin, and inside a partition | plan: 200 ps and 250 ps nominal | 264.1 to 281.6 ps, and 209.0 to 244.5 ps | top-9, band-13 | top share missed by up to 82 ps |
@@ -46,7 +46,7 @@ named (records in runs/); bench, coverage and mutant figures from sign-off runs 
 | Hold buffers | under 8% of cell area per level | partition 3.41%, top 4.59% (routed) | band-13, top-9, `make hold-share` | met |
 | SLVT share | at most 28% of cells | partition 4.7%, top 23.9% | band-12, top-9 | met |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.31%, top 1.34% (top-7: 3.34%) | band-13, top-9 sign-off | met |
-| DRC, LVS | no markers | partition clean; top-7 DRC clean on 189 of 945 windows, LVS: 896 n-wells without a tap in band 3's area | band-13, top-7 | open at the top |
+| DRC, LVS | no markers | partition clean; top-7 DRC clean on 189 of 945 windows; top-9 DRC 34 M6.W.3 markers (M6 straps of 0.576 um, now 0.608 um, not yet run); LVS: 896 n-wells without a tap in band 3's area on both | band-13, top-7, top-9 | open at the top |
 | Partition cells | planned 26,000 (ceiling 52,000) | 60,007 at synthesis | band-12 | over plan, see the run record "Cell count and FFT size" |
 | Top's own cells | planned 17,000 (ceiling 34,000) | 27,103 at synthesis | top-7 | over plan |
 | Die | planned about 230 x 180 um | 342.144 x 267.300 um, fixed | top-7 | follows the cell count |
@@ -56,7 +56,8 @@ the SRAMs are estimates.
 
 What is open, in order: hold and slew at the top, for which the repair stages on the routed database
 must run to their end (the second one's detailed route took the old wires for obstacles; it now removes
-them first, and that version has not finished a run); a sign-off run of the top recorded with --record;
+them first, and that version has not finished a run); the M6 strap width that the DRC deck accepts
+(0.608 um, from the power grid stage on, not yet run); a sign-off run of the top recorded with --record;
 the LVS well finding at band 3, whose cause is not found; the port-buffer item,
 which sign-off cannot judge for ports that run straight into a partition (see signoff/pending and
 `make port-buffers`, which passes on top-9); the top's share of the core_clk tree (up to 282 ps to a partition pin
