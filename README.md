@@ -20,13 +20,14 @@ and the fill in grey. It is made from the final database and reduced by `make im
 The partition is signed off: `signoff run signoff/ofdmrx_band.toml` gave SIGNOFF PASS with 27 checks on
 run band-13 (commit `83ecd89`; the partition's RTL is that of `be2b068` and its flow is unchanged since
 band-12). The top is routed to GDS and has had two full sign-off runs. top-7 (commit `c135ea4`) passed
-every layout check and setup in both modes, and its open items (hold, slew, clock-pin slew, IR drop,
-crossing list) led to top-9 (commit `4f39dca`). top-9's run passes crossings, clocks and IR drop as
-well, and leaves small hold misses (worst -32.7 ps, in shift), 17 slew misses, 34 DRC markers from the
-new M6 strap width and the LVS well finding open, because its hold repair stages on the routed database did not finish (the detailed route of the
-second took the old wires for obstacles). The block as a whole is not signed off. The RTL is frozen at commit
-`be2b068`, and the die outline is fixed at 342.144 x 267.300 um (91,455 um2). Figures come from the runs
-named (records in runs/); bench, coverage and mutant figures from sign-off runs band-13 and top-9.
+setup in both modes and every layout check but an LVS well finding, and its other open items (hold,
+slew, clock-pin slew, IR drop, crossing list) led to top-9 (commit `4f39dca`). top-9's run passes 22
+checks, crossings, clocks and IR drop among them. It leaves small hold misses (worst -32.7 ps, in
+shift) and 17 slew misses, because its repair stages on the routed database did not finish (the second
+one's detailed route took the old wires for obstacles), 34 DRC markers from the new M6 strap width, and
+the same LVS well finding. The block as a whole is not signed off. The RTL is frozen at commit
+`be2b068`, and the die outline is fixed at 342.144 x 267.300 um (91,455 um2). Figures come from the
+runs named (records in runs/); bench, coverage and mutant figures from sign-off runs band-13 and top-9.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
