@@ -1,4 +1,5 @@
-# Targets that sign-off does not measure: clock tree, scheduled offsets, hold buffers, flat timing
+# Targets that sign-off does not measure: clock tree, scheduled offsets, hold buffers, flat timing,
+# and the n-well taps of the whole top GDS, partitions included
 
 BUILD ?= build
 SIGNOFF_OUT ?= $(BUILD)/signoff
@@ -10,6 +11,8 @@ REPORT_PLATFORM = $(FLOW_HOME)/platforms/asap7
 # The routed databases by default; any stage with a built tree can be named instead.
 BAND_REPORT_DB ?= $(BUILD)/ofdmrx_band/6_final.odb
 TOP_REPORT_DB ?= $(BUILD)/ofdmrx/6_final.odb
+TOP_REPORT_GDS ?= $(BUILD)/ofdmrx/6_final.gds
+REPORT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Each level's sign-off run leaves its final netlist and the SPEF of each corner.
 FLAT_NETLISTS ?= $(SIGNOFF_OUT)/ofdmrx/layout/final.v $(SIGNOFF_OUT)/ofdmrx_band/layout/final.v
@@ -35,7 +38,7 @@ endef
 FLAT_TIMING_RUNS = flat-timing-func-slow flat-timing-func-fast flat-timing-shift-slow flat-timing-shift-fast
 
 .PHONY: clock-report-band clock-report-top clock-report-flat offset-check-band offset-check-top offset-check-flat
-.PHONY: hold-share port-buffers flat-timing $(FLAT_TIMING_RUNS) report-targets
+.PHONY: hold-share port-buffers well-taps well-taps-bad flat-timing $(FLAT_TIMING_RUNS) report-targets
 
 # clock tree: smp_clk inside the partition, core_clk from the block pin through the partitions
 clock-report-band:
@@ -69,6 +72,14 @@ port-buffers:
 	$(call run_report,PORT_TOP_DB=$(TOP_REPORT_DB) PORT_BAND_DB=$(BAND_REPORT_DB) \
 	  openroad -exit -no_init -threads 1 scripts/port_buffers.tcl,port_buffers)
 
+# n-wells of the streamed top, partitions included, each touching a tap cell's n-well; the bad inputs
+# are copies of the same GDS with taps taken out
+well-taps:
+	$(call run_report,$(REPORT_PYTHON) scripts/well_taps.py $(TOP_REPORT_GDS),well_taps)
+
+well-taps-bad:
+	$(call run_report,$(REPORT_PYTHON) scripts/well_taps_bad.py $(TOP_REPORT_GDS) $(BUILD)/bad/well_taps,well_taps_bad)
+
 # flat timing, one session a mode and corner
 # The sessions run one after another, whatever make's -j, because each takes four threads.
 $(FLAT_TIMING_RUNS): flat-timing-%:
@@ -80,5 +91,5 @@ flat-timing:
 
 # Every script runs even when an earlier one fails, so that one run shows every figure.
 report-targets:
-	@status=0; for target in clock-report-band clock-report-flat offset-check-flat hold-share port-buffers flat-timing; do \
+	@status=0; for target in clock-report-band clock-report-flat offset-check-flat hold-share port-buffers well-taps flat-timing; do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
