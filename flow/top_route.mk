@@ -23,7 +23,7 @@ top-cts: $(TOP_DIR)/6_1_cts.odb
 top-shift: $(TOP_DIR)/6_2_shift.odb
 top-groute: $(TOP_DIR)/6_3_groute.odb
 top-droute: $(TOP_DIR)/6_4_droute.odb
-top-eco: $(TOP_DIR)/6_6_eco_shift.odb
+top-eco: $(TOP_DIR)/6_8_eco_patch_shift.odb
 top-route: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 
@@ -61,7 +61,7 @@ $(TOP_DIR)/6_4_droute.odb: $(TOP_DIR)/6_3_groute.odb $(TOP_DIR)/6_4_droute.key
 	$(call top_route_stage,flow/scripts/detail_route_top.tcl)
 
 # hold repair on the extracted routed database, one mode a stage; the second one routes
-TOP_ECO_ENV = $(TOP_REPAIR_ENV) ECO_HOLD_MARGIN=5
+TOP_ECO_ENV = $(TOP_REPAIR_ENV) ECO_HOLD_MARGIN=10
 
 $(TOP_DIR)/6_5_eco_func.key: $(TOP_DIR)/6_4_droute.odb top-force
 	$(call top_key,$(TOP_DIR)/6_4_droute.key flow/scripts/eco_top.tcl $(TOP_TIMING_FILES) $(TOP_SDC), \
@@ -77,11 +77,29 @@ $(TOP_DIR)/6_6_eco_shift.key: $(TOP_DIR)/6_5_eco_func.odb top-force
 $(TOP_DIR)/6_6_eco_shift.odb: $(TOP_DIR)/6_5_eco_func.odb $(TOP_DIR)/6_6_eco_shift.key
 	$(call top_route_stage,flow/scripts/eco_top.tcl,$(TOP_ECO_ENV) ECO_MODE=shift ECO_ROUTE=1 STAGE_SDC=$(TOP_SHIFT_SDC))
 
-# fill and final views; the final names are the ones that sign-off reads
-$(TOP_DIR)/6_final.key: $(TOP_DIR)/6_6_eco_shift.odb top-force
-	$(call top_key,$(TOP_DIR)/6_6_eco_shift.key flow/scripts/fill_top.tcl,true)
+# second repair round, routed incrementally: hold in func, then hold and slew in shift
+TOP_PATCH_ENV = $(TOP_REPAIR_ENV) ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=25 ECO_SPEF=$(TOP_DIR)/6_6_eco_shift.spef
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_6_eco_shift.odb $(TOP_DIR)/6_final.key
+$(TOP_DIR)/6_7_eco_patch_func.key: $(TOP_DIR)/6_6_eco_shift.odb top-force
+	$(call top_key,$(TOP_DIR)/6_6_eco_shift.key flow/scripts/eco_patch_top.tcl $(TOP_TIMING_FILES) $(TOP_SDC), \
+	  echo "$(TOP_PATCH_ENV)")
+
+$(TOP_DIR)/6_7_eco_patch_func.odb: $(TOP_DIR)/6_6_eco_shift.odb $(TOP_DIR)/6_7_eco_patch_func.key
+	$(call top_route_stage,flow/scripts/eco_patch_top.tcl,$(TOP_PATCH_ENV) ECO_MODE=func ECO_ROUTE=0)
+
+$(TOP_DIR)/6_8_eco_patch_shift.key: $(TOP_DIR)/6_7_eco_patch_func.odb top-force
+	$(call top_key,$(TOP_DIR)/6_7_eco_patch_func.key flow/scripts/eco_patch_top.tcl $(TOP_TIMING_FILES) \
+	  $(TOP_SHIFT_SDC),echo "$(TOP_PATCH_ENV)")
+
+$(TOP_DIR)/6_8_eco_patch_shift.odb: $(TOP_DIR)/6_7_eco_patch_func.odb $(TOP_DIR)/6_8_eco_patch_shift.key
+	$(call top_route_stage,flow/scripts/eco_patch_top.tcl,$(TOP_PATCH_ENV) ECO_MODE=shift ECO_ROUTE=1 \
+	  STAGE_SDC=$(TOP_SHIFT_SDC) ECO_NETS=$(TOP_DIR)/6_7_eco_patch_func.nets)
+
+# fill and final views; the final names are the ones that sign-off reads
+$(TOP_DIR)/6_final.key: $(TOP_DIR)/6_8_eco_patch_shift.odb top-force
+	$(call top_key,$(TOP_DIR)/6_8_eco_patch_shift.key flow/scripts/fill_top.tcl,true)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_8_eco_patch_shift.odb $(TOP_DIR)/6_final.key
 	$(call top_route_stage,flow/scripts/fill_top.tcl)
 
 # layout picture of the final database

@@ -478,6 +478,99 @@ with both levels' netlists and sign-off parasitics:
      - FAIL on hold: -6.5 ps func slow, -5.4 ps func fast, -32.0 ps shift
        slow; setup met
 
+top-10: repair of slew and hold on the routed database
+------------------------------------------------------
+
+top-10 (commit of this record's flow, 12 threads) ran from the power grid stage
+with M6 straps of 0.608 um (19 times the 32 nm minimum) and three changes
+after top-9's sign-off:
+
+- The global route stage repairs slew on route estimates (``repair_design``,
+  10% margin) with the ``scan_en`` and ``test_mode`` cases lifted, as
+  placement does. It read 16 slew misses, among them the ring clock mux's
+  select: the ``test_mode`` net runs 285 um from one buffer at x = 190 um to
+  the mux at the west edge and the ring reset synchronizer at the east, since
+  the tree stage puts the mux back beside the ``ring_clk`` pin. After the
+  repair (10 buffers, 9 resized) 2 misses of under 1.2 ps were left at the
+  estimates, and the repair left setup at -8.5 ps (the joint phase CORDIC's
+  inputs, as in top-9) and hold at -3.8 ps.
+- The first repair stage on the routed database repairs setup first when the
+  extracted wires miss it, and the second repairs slew (10% margin) before
+  hold.
+- The second stage takes every signal wire out before its detailed route.
+
+Detailed route (21 minutes) left no marker. The repair stages then read::
+
+    func on extracted wires: setup 2.0 ps, hold -3.6 ps, 6 slew misses    (37 cells added)
+    shift on extracted wires: setup 3586.2 ps, hold -20.6 ps, 7 slew misses
+    shift after: setup 3572.2 ps, hold -12.0 ps, 5 slew misses, 27 cells added
+
+The whole top routed again in 20 minutes with no marker. On the final
+database (``make top-report``) func setup was +1.1 ps and hold -2.5 ps at SS
+(``smp_clk2``, three converter inputs of band 2), and shift hold -12.0 ps at
+SS on ``scan_en`` into three joint phase registers whose branch (13 BUFx4 in
+a row) arrives 72 ps after the reference register at SS. The repair had
+placed its buffers with 5 ps of margin; routing everything again moved those
+paths by up to 17 ps.
+
+``signoff run signoff/ofdmrx.toml --record -j 10`` on top-10 (SIGNOFF FAIL,
+24 checks passed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, top-10
+     - Finding
+   * - routing, drc
+     - about 2,500 corner spacing markers (M2 to M6), 16,400 minimum area
+       markers and 23,079 markers of V1.M2.EN.2 in the DRC windows, and one
+       wire missing from the GDS. The second repair stage wrote its database
+       after the extraction of its summary, and the extraction drops the
+       router's patches, as the fill stage's comment already said. M6.W.3 is
+       gone. Both repair stages now write the database first
+   * - slack
+     - hold -2.5 ps at SS in func (``adc2_data[32]`` to band 2, 3 endpoints),
+       -3.3 ps at SS in shift (``scan_in[0]`` to
+       ``u_joint_phase/phase_slot[4]``), -1.2 ps at FF in shift (band 3's
+       ``sc_data`` into its held register, 3 endpoints); setup met
+   * - electrical
+     - 5 slew misses at SS, worst 341 ps (``wire8804``, a repair buffer on a
+       long wire); port_buffers as before (a 'tool:' row)
+   * - lvs
+     - the same 896 n-wells at x = 195.195 um in band 3
+   * - record
+     - the run wrote 18 figures of the top to runs/signoff.csv, so the
+       pending row for a missing record failed as unused; top-11's run
+       records them again
+   * - clocks, ir
+     - passed: IR drop VDD 1.34%, VSS 1.31%
+
+The LVS finding was looked at in the GDS (``$PYTHON_EXE`` with KLayout,
+n-well layer 1/0, merged). Band 3's n-wells between y = 133.9 and 160 um are 47
+merged wells that each span the partition from x = 134.904 um, the same 47
+as in band 1, and x = 195.195 um is no edge of any of them: the partition's
+tap columns stand at 1.08, 26.03, 50.98, 75.92, 100.87 and 121.55 um from its
+origin, and the reported point lies 10.4 um east of one and 14.6 um west of
+the next. ``make well-taps`` (scripts/well_taps.py) merges the n-well of
+every cell of the top GDS, partitions included, and counts the merged wells
+that touch no tap cell's n-well: 0 of 1,495 on top-9 and top-10. Its three
+bad inputs (``make well-taps-bad``: a missing GDS, the taps of three rows of
+the top taken out, every tap of the partition cell taken out) each fail it.
+The pending row for the wells now starts with 'tool:'. Sign-off's own method
+was not looked into.
+
+top-11: a second repair round routed incrementally
+--------------------------------------------------
+
+The full route of the second stage moves hold by more than its margin, so a
+second round follows it on the routed database (``eco_patch_top.tcl``): hold
+in func, legalized among locked cells, then hold and slew (25% margin) in
+shift, with ``global_route -start_incremental`` before the repairs, the func
+run's nets marked changed, and a detailed route that keeps every untouched
+wire. It reads the first round's SPEF rather than extracting, since the
+extraction would drop the patches of the wires that it keeps. The first
+round's hold margin went from 5 to 10 ps and its slew margin from 10% to 20%.
+
 Not run
 -------
 

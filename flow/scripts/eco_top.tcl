@@ -20,29 +20,57 @@ foreach corner {slow fast} {
 }
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-utl::info FLW 901 [format "%s on extracted wires: setup %.1f ps, hold %.1f ps" $mode $setup_before $hold_before]
+utl::info FLW 901 [format "%s on extracted wires: setup %.1f ps, hold %.1f ps, %d slew misses" $mode \
+  $setup_before $hold_before [sta::max_slew_violation_count]]
 
 # repair
-# Only the new buffers are placed: every cell of the routed database is locked while they are
-# legalized, so that no routed net loses its pins.
+# In the run that does not route, the cells that the repairs leave as they were are locked while the new
+# and resized ones are legalized, so that no other routed net loses its pins. The run that routes
+# everything again also repairs slew on the extracted wires with 20% of margin (top-9 broke the limit
+# at 17 pins, and top-10 still at 5 after a repair with 10%), and leaves the cells free, since a
+# resized cell may need its neighbours to move. repair_design passes
+# over constant nets, so test_mode's case is lifted while it runs. Setup is repaired first where the
+# extracted wires miss it (the joint phase CORDIC's inputs had 3.6 ps to spare on top-9, and missed by
+# 8.5 ps at top-10's route estimates), without taking buffers out, since a removed buffer would leave
+# its neighbour's old wire on a merged net.
+set slew_before [sta::max_slew_violation_count]
 set routed [dict create]
 foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [$inst getPlacementStatus]
-  if {![$inst isFixed]} { $inst setPlacementStatus LOCKED }
+  dict set routed [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName] [$inst getLocation]]
+}
+if {$setup_before < 0} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning
+}
+if {$::env(ECO_ROUTE)} {
+  set test_mode [get_ports test_mode]
+  unset_case_analysis $test_mode
+  repair_design -slew_margin 20
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] $test_mode
+} else {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst isFixed] || ![dict exists $routed $name]} continue
+    if {[lindex [dict get $routed $name] 1] eq [[$inst getMaster] getName]} { $inst setPlacementStatus LOCKED }
+  }
 }
 set_dont_use $::env(SETUP_REPAIR_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 
-# A net that reaches a new buffer loses its old wire and is routed again.
+# A net that reaches a new, resized or moved cell loses its old wire and is routed again.
 set added 0
+set changed 0
 set rerouted [dict create]
 foreach inst [$block getInsts] {
-  if {[dict exists $routed [$inst getName]]} {
-    $inst setPlacementStatus [dict get $routed [$inst getName]]
-    continue
+  set name [$inst getName]
+  if {[dict exists $routed $name]} {
+    lassign [dict get $routed $name] status master location
+    $inst setPlacementStatus $status
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    incr changed
+  } else {
+    incr added
   }
-  incr added
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
@@ -51,7 +79,7 @@ foreach inst [$block getInsts] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
 }
-utl::info FLW 902 "$added cells added, [dict size $rerouted] nets to route again"
+utl::info FLW 902 "$added cells added, $changed resized or moved, [dict size $rerouted] nets to route again"
 global_connect
 if {!$::env(ECO_ROUTE)} {
   write_db $::env(STAGE_OUTPUT)
@@ -83,6 +111,10 @@ if {$markers > 0} {
   utl::error FLW 903 "$markers detailed route markers after the repairs, see $reports/eco_drc.rpt"
 }
 
+# The database is written before the extraction of the summary, which drops the router's patches
+# (top-10's first repair round wrote it after, and sign-off found about 2,500 corner spacing markers).
+write_db $::env(STAGE_OUTPUT)
+
 # summary on the new wires
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef
@@ -90,11 +122,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 set summary [open $reports/eco_${mode}_summary.txt w]
-puts $summary [format "%s before: setup %.1f ps, hold %.1f ps" $mode $setup_before $hold_before]
-puts $summary [format "%s after: setup %.1f ps, hold %.1f ps, %d cells added" $mode \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $added]
+puts $summary [format "%s before: setup %.1f ps, hold %.1f ps, %d slew misses" $mode $setup_before \
+  $hold_before $slew_before]
+puts $summary [format "%s after: setup %.1f ps, hold %.1f ps, %d slew misses, %d cells added" $mode \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+  [sta::max_slew_violation_count] $added]
 close $summary
 puts [exec cat $reports/eco_${mode}_summary.txt]
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports/eco_${mode}_hold.rpt
-
-write_db $::env(STAGE_OUTPUT)

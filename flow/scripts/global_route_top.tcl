@@ -30,14 +30,26 @@ if {[check_antennas -report_file $reports/groute_antenna.rpt] > 0} {
   utl::error FLW 701 "antenna violations at global route, see $reports/groute_antenna.rpt"
 }
 
-# timing at route estimates
+# slew and timing at route estimates
 # A repair here changes cells and nets, so the routes of the touched nets are redone incrementally.
+# On routed wires, top-9 broke the slew limit at 17 pins (register file decoders, and the ring clock
+# mux's select, whose test_mode net grew when the tree placed the mux): repair_design runs on route
+# estimates, with the mode ports' cases lifted as in placement, since it passes over constant nets.
+# scan_clk keeps its case: its branches are built by the shift stage and must not be buffered again.
 set setup_worst [sta::worst_slack_cmd max]
 set hold_worst [sta::worst_slack_cmd min]
 utl::info FLW 702 [format "global route estimates: setup %.1f ps, hold %.1f ps" \
   [sta::time_sta_ui $setup_worst] [sta::time_sta_ui $hold_worst]]
-if {$setup_worst < 0 || $hold_worst < 0} {
+set mode_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $mode_ports
+set slew_misses [sta::max_slew_violation_count]
+set_case_analysis 0 $mode_ports
+utl::info FLW 704 "global route estimates: $slew_misses slew misses"
+if {$setup_worst < 0 || $hold_worst < 0 || $slew_misses > 0} {
   global_route -start_incremental
+  unset_case_analysis $mode_ports
+  repair_design -slew_margin 10
+  set_case_analysis 0 $mode_ports
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   set_dont_use $::env(SETUP_REPAIR_CELLS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
