@@ -1093,8 +1093,9 @@ With the stock widths, M7 every 10.8 um and M8 and M9 every 21.6 um, the drop
 there was 3.3% (run top-7). The top's grid therefore has M6 straps of about
 twice the stock width, M7 every 5.4 um, M8 and M9 every 10.8 um and M5 stripes
 of 0.216 um over each macro, and the drop is 1.34% (run top-9, with M6 at
-0.576 um). The straps are now 0.608 um, because the deck bars an M6 width that
-is an even multiple of its 32 nm minimum.
+0.576 um, and run top-11). The straps are 0.608 um, because the deck bars an
+M6 width that is an even multiple of its 32 nm minimum; top-11's DRC windows
+show no M6 marker.
 
 FIFO depth and rate headroom
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

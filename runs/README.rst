@@ -326,6 +326,29 @@ SRAM view, so every top figure is an estimate.
      - 29,773
      - Top clock tree and routing
 
+   * - top-10
+     - top
+     - GDS and a full sign-off run; the repair stages' database lost the router's patches (open: routing, drc, hold, slew, LVS wells)
+     - +1.1
+     - 0
+     - -3.3
+     - 0
+     - 0
+     - 3,947
+     - \-
+     - Top clock tree and routing
+   * - top-11
+     - top
+     - second repair round routed incrementally; GDS and a full sign-off run recorded: SIGNOFF OPEN on two 'tool:' rows (port buffers, LVS wells)
+     - +0.8
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 3,963
+     - 30,802
+     - Top clock tree and routing
+
 WNS and TNS are for ``core_clk``. Hold is the worst hold slack at the fast
 corner with ideal clocks, before any hold repair. Overflow is global-route
 overflow and DRC the router's count, so both wait for routing. A dash means
@@ -347,4 +370,6 @@ over both modes and all corners on extracted wires, and its DRC count is the
 router's. top-8's slack is at global route estimates after repair.
 top-9's WNS is the repair stage's on extracted wires (sign-off found no
 setup miss), and its hold figure sign-off's, worst over both modes and all
-corners.
+corners. top-10's and top-11's WNS and hold are sign-off's, worst over both modes
+and all corners; their area is sign-off's cell area, and top-11's cell count sign-off's
+placed cells (fill, decap and taps aside).

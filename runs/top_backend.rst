@@ -481,7 +481,7 @@ with both levels' netlists and sign-off parasitics:
 top-10: repair of slew and hold on the routed database
 ------------------------------------------------------
 
-top-10 (commit of this record's flow, 12 threads) ran from the power grid stage
+top-10 (12 threads) ran from the power grid stage
 with M6 straps of 0.608 um (19 times the 32 nm minimum) and three changes
 after top-9's sign-off:
 
@@ -571,9 +571,77 @@ wire. It reads the first round's SPEF rather than extracting, since the
 extraction would drop the patches of the wires that it keeps. The first
 round's hold margin went from 5 to 10 ps and its slew margin from 10% to 20%.
 
+top-11 (12 threads, commit ``069be00``) ran from the first repair stage on
+top-10's detailed route; the stages before it are top-10's. The stages read::
+
+    round 1, func:  setup 2.0 ps, hold -3.6 ps, 6 slew misses; 148 cells added, nothing routed
+    round 1, shift: hold -20.9 ps, 7 slew misses; 93 cells added, 130 resized or moved;
+                    whole top routed again (no marker): hold -18.0 ps, 0 slew misses
+    round 2, func:  setup 0.8 ps, hold -2.2 ps; 2 cells added, 4 nets to route
+    round 2, shift: hold -18.0 ps; 25 slew and 11 hold buffers, 89 nets to route;
+                    incremental route (26 minutes, 21 markers after the first pass, none at the end):
+                    hold +8.2 ps, 0 slew misses
+
+The -18.0 ps after the full route were again ``scan_en`` into the three joint
+phase registers on their own branch; the first round's larger margin did not
+hold through a full route, and the second round's did through an incremental
+one. The first round's func repair took 39 minutes, most of it in
+``repair_timing -hold`` among locked cells. On the final database
+(``make top-report``) func setup is +0.8 ps at SS and every hold slack is
++8.1 ps or more.
+
+``signoff run signoff/ofdmrx.toml --record -j 12`` on top-11 gave
+SIGNOFF OPEN: 27 checks pass; open are lvs and electrical, both on 'tool:'
+rows, and record is not applicable in a recording run (18 figures written to
+runs/signoff.csv). Worst paths and figures::
+
+    setup/func/SS   +0.8 ps   g_band_input[0].pilot_i_held[4]$_DFF_P_/QN to u_joint_phase/u_cordic/sampled_x[14]$_DFF_P_/D
+    hold/func/SS    +8.7 ps   adc2_data[26] to u_band2/adc_data[26]
+    hold/func/FF    +8.1 ps   adc2_data[50] to u_band2/adc_data[50]
+    hold/shift/SS  +22.8 ps   smp_rst_n0 to u_band0/smp_rst_n
+    hold/shift/FF   +8.2 ps   u_band1/sc_data[18] to g_band_input[1].sc_data_held[18]$_DFF_P_/D
+    slew            314 ps worst at SS (wire9031/Y), limit 320; capacitance 9.2 fF worst, limit 23.04
+    port_buffers    262 ports (the 'tool:' row)
+    clocks          core_clk port skew 33.5 ps at SS (limit 47.05); clock slew 45.9 ps at TT (limit 60)
+    ir              VDD 8.44 mV (1.34%), VSS 8.24 mV (1.31%), at most 2.0%
+    power           163.3 mW, workload at SS
+    routing         0 violations, 0 opens, 0 shorts, no net above M7; 314,550 um of wire
+    drc             clean on 189 of 945 windows (210,854 markers in the 19 rules that stock blocks also break, not judged)
+    lvs             wells: the same 896 n-wells at x = 195.195 um; opens, shorts, ports, devices and the GDS pass
+
+The project's own checks on top-11 and band-13, with both levels' sign-off
+netlists and parasitics (``make report-targets``), and the top scan shift:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make clock-report-flat``
+     - PASS: core_clk insertion 513.4 ps, skew 91.1 ps over 30,927 sinks
+   * - ``make clock-report-band``
+     - PASS: core_clk 244.5 ps and skew 35.5 ps, smp_clk 189.2 ps and 16.3 ps
+   * - ``make offset-check-flat``
+     - N/A: neither offset is needed; their sinks lie 26 to 41 ps early of the
+       479.3 ps nominal
+   * - ``make hold-share``
+     - PASS: top 4.89% (2,656 hold buffers), partition 3.41%
+   * - ``make port-buffers``
+     - PASS: 513 ports
+   * - ``make well-taps``
+     - PASS: 0 of 1,495 merged n-wells without a tap
+   * - ``make flat-timing``
+     - PASS: setup +0.8 ps func slow; hold +3.0 ps func slow, +3.3 ps func
+       fast, +6.7 ps shift slow, +2.7 ps shift fast
+   * - ``make scan-shift-top``
+     - SCAN PASS: ten chains, 0 wrong bits (Verilator, 9 minutes)
+
+The worst flat hold paths all end inside a partition, and flat hold (+2.7 ps
+at worst) lies between the partition's own sign-off (+1.7 ps, band-13) and the
+top's (+8.1 ps).
+
 Not run
 -------
 
-The repair stages on top-9's routed database to their end, and a sign-off run
-recorded with ``--record``. The scan shift run passed on top-7's final
-database and has not run on top-9's.
+``make well-taps-bad`` ran on top-9's GDS only. The partition was not run again
+this session (band-13 stands). No release run (``--release``) has been made.
