@@ -84,3 +84,8 @@ macro_mw.fakeregfile_128x64 = 4.0   # each buffer SRAM, for IR analysis
 figure = "cycles_per_256_subcarriers"
 value = "bench_symbol_cycles * 64 / bench_fft_points"
 max = 40.0
+
+# the rectangular outline fixed at RTL freeze (342.144 x 267.300 um, partitions at 58% utilization), never grown
+[[goal]]
+figure = "die_area_um2"
+max = 91456

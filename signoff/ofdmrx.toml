@@ -15,9 +15,13 @@ sdc = ["constraints/ofdmrx_func.sdc"]
 name = "shift"
 sdc = ["constraints/ofdmrx_shift.sdc"]
 
+# The kit's view of the SRAM carries power tables (5.85 mW a macro at SS in top-11's run), which came on
+# top of the 4 mW that the specification takes for IR analysis. The flow's copy of the view has them
+# taken out and is otherwise the kit's, so each macro counts 4 mW in all.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.v"]
+lib = "build/ofdmrx/views/fakeregfile_128x64.lib"
 
 # The partition, hardened once and placed four times. Its views are written from its routed database,
 # and each corner's Liberty holds the arcs of both modes.

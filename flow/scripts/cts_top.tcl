@@ -65,30 +65,100 @@ insert_buffer -net [get_nets [$scan_clock getName]] -buffer_cell BUFx4_ASAP7_75t
                   [ord::dbu_to_microns [$scan_pin yMin]]]
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 
-# input port buffers
-# Every input that reaches a top cell other than a buffer gets one BUFx4 at its pin (core_clk and the
-# resets into their muxes, in top-7). Inputs that go only to partition pins reach the partition's own
-# port buffers and get none here.
-set port_buffers {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} continue
-  set needs_buffer 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && ![string match BUF* [$master getName]]} { set needs_buffer 1 }
-  }
-  if {!$needs_buffer} continue
+# port buffers
+# Every port that switches meets one buffer at the top, at its pin, so that the block's pin load and
+# timing model do not depend on the partition behind it. A port whose loads, or whose driver, are
+# buffers already gets no second cell (a scan input on its stitching buffer, for one). The converter
+# ports and smp_clk always get their own buffer in the south strip, and any buffer that placement's
+# repair left on the way to the partition is taken out first, so that data, valid and the forwarded
+# clock pass the same cell and the same wire.
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc pin_location {bterm} {
+  global block core dbu
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {max([$core xMin], min([$pin_box xMin], [$core xMax] - round(2.0 * $dbu)))}]
   set y [expr {max([$core yMin], min([$pin_box yMin], [$core yMax] - round(0.27 * $dbu)))}]
-  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_$vt_tag \
-    -buffer_name [string map {[ _ ] _} [$bterm getName]]_port \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  lappend port_buffers [$bterm getName]
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
-utl::info FLW 613 "port buffers on [llength $port_buffers] inputs: [join $port_buffers {, }]"
+
+set stripped 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(adc\d_|smp_)} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  while {[$bterm getIoType] eq "OUTPUT"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || [llength [$net getITerms]] != 1} break
+    set buffer [$driver getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    $bterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $bterm connect $input_net
+    set net $input_net
+    incr stripped
+  }
+  while {[$bterm getIoType] eq "INPUT"} {
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
+    if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} break
+    set buffer [[lindex $loads 0] getInst]
+    set buffer_net [[$buffer findITerm Y] getNet]
+    foreach iterm [$buffer_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+    incr stripped
+  }
+}
+utl::info FLW 614 "$stripped repair buffers taken out between converter ports and their partitions"
+
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set name [$bterm getName]
+  set converter [regexp {^(adc\d_|smp_)} $name]
+  set buffered 1
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ($converter || ![is_buffer [$iterm getInst]])} { set buffered 0 }
+    }
+  } elseif {[$bterm getIoType] eq "OUTPUT"} {
+    set driver [$net getFirstOutput]
+    if {$converter || $driver eq "NULL" || ![is_buffer [$driver getInst]] || [llength [$net getITerms]] > 1} {
+      set buffered 0
+    }
+  }
+  if {$buffered} continue
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_$vt_tag \
+    -buffer_name [string map {[ _ ] _} $name]_port -location [pin_location $bterm]
+  lappend port_buffers $name
+}
+utl::info FLW 613 "port buffers on [llength $port_buffers] ports, listed in cts_port_buffers.txt"
+set listing [open $reports/cts_port_buffers.txt w]
+puts $listing [join $port_buffers \n]
+close $listing
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+
+# Each port that switches must now meet exactly one buffer.
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set cells [lmap iterm [$net getITerms] { $iterm getInst }]
+  if {![llength $cells] || [llength [lsearch -all -inline -not [lmap cell $cells { is_buffer $cell }] 1]]} {
+    lappend unbuffered [$bterm getName]
+  }
+}
+if {[llength $unbuffered]} {
+  utl::error FLW 615 "[llength $unbuffered] ports without a buffer: [join [lrange $unbuffered 0 9] {, }]"
+}
 
 # core clock root
 # The mux drives one strong buffer beside it instead of the wire to the middle of the tree.
@@ -149,6 +219,30 @@ foreach inst [$block getInsts] {
     set column_x [expr {max($column_x, [[$inst getBBox] xMax])}]
   }
 }
+#
+# Registers of joint phase estimation that the placer put beside the partition pins (the phase slot and
+# valid registers of band 0 and band 2) are moved into the column instead, to the rest of their unit.
+# On a branch of their own they arrived up to 53 ps after the mean of the top's registers at SS once
+# routed (top-11), and so set the worst shift hold, while their paths into the partitions had over
+# 500 ps of slack to spare for the longer wire.
+set column_bottom [$core yMax]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] > $column_x + round(10.0 * $dbu)} { set column_bottom [expr {min($column_bottom, [$box yMin])}] }
+}
+set moved 0
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match u_joint_phase/* [$inst getName]]} continue
+  lassign [$iterm getAvgXY] found x y
+  if {$x >= $column_x - round(20.0 * $dbu)} continue
+  lassign [$inst getLocation] inst_x inst_y
+  $inst setLocation [expr {$column_x + round(2.0 * $dbu)}] [expr {max($inst_y, $column_bottom)}]
+  incr moved
+}
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+utl::info FLW 616 "$moved joint phase registers moved into the column"
+
 set outlier_pins {}
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
@@ -364,6 +458,96 @@ if {[llength $outlier_pins]} {
   }
   estimate_parasitics -placement
   delay_branches $outlier_branches $register_target
+}
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+
+# scheduled offsets
+# Each built row of the offset table gets a leaf of its own. Its sinks leave their leaves for one new
+# buffer on the parent of the leaf that held most of them, and delay buffers ahead of that buffer bring
+# the sinks' mean arrival to the nominal arrival plus the target. The nominal arrival is the mean of
+# every other register and SRAM clock pin, as the offset check takes it.
+proc gate_above {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+  return [expr {$total / [llength $pins]}]
+}
+
+estimate_parasitics -placement
+set channel [open $::env(CLOCK_OFFSETS)]
+set offset_rows [lrange [split [string trim [read $channel]] \n] 1 end]
+close $channel
+foreach line $offset_rows {
+  if {![regexp {^([^,]*),ofdmrx,([^,]*),([^,]*),([^,]*),built,} $line -> name clock_name patterns target]} continue
+  set sinks {}
+  set others {}
+  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $cell] || $cell eq "ofdmrx_band"} continue
+    set pin_name [string map {\\/ /} [get_full_name $pin]]
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $pin_name]} { set matched 1 }
+    }
+    if {$matched} { lappend sinks $pin } else { lappend others $pin }
+  }
+  if {![llength $sinks]} {
+    utl::error FLW 617 "offset $name: $patterns matches no clock pin of $clock_name"
+  }
+
+  # the leaf holding most sinks, and one clock gate above them all
+  set per_net [dict create]
+  set gates {}
+  foreach pin $sinks {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict incr per_net [$net getName]
+    lappend gates [gate_above $net]
+  }
+  if {[llength [lsort -unique $gates]] != 1} {
+    utl::error FLW 618 "offset $name: its sinks sit below different clock gates or muxes: [lsort -unique $gates]"
+  }
+  set leaf_net [lindex [lsort -stride 2 -index 1 -integer -decreasing $per_net] 0]
+  set leaf_buffer [[[$block findNet $leaf_net] getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set sum_x 0
+  set sum_y 0
+  foreach pin $sinks {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+    $iterm connect $parent
+  }
+  set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $sinks]}]] \
+                     [ord::dbu_to_microns [expr {$sum_y / [llength $sinks]}]]]
+  estimate_parasitics -placement
+  insert_buffer -net [get_nets [$parent getName]] -load_pins $sinks -buffer_cell BUFx8_ASAP7_75t_SL \
+    -buffer_name offset_$name -location $location
+  set offset_buffer [[[sta::sta_to_db_pin [lindex $sinks 0]] getNet] getFirstOutput]
+  set offset_input [get_pins [[$offset_buffer getInst] getName]/A]
+  estimate_parasitics -placement
+
+  # delay ahead of the leaf, one buffer at a time
+  set goal [expr {[mean_arrival $others] + $target}]
+  set added 0
+  while {[mean_arrival $sinks] < $goal - 10.0 && $added < 16} {
+    insert_buffer -net [get_nets -of_objects $offset_input] -load_pins $offset_input \
+      -buffer_cell BUFx4_ASAP7_75t_L -buffer_name offset_${name}_delay -location $location
+    estimate_parasitics -placement
+    incr added
+  }
+  utl::info FLW 619 [format "offset %s: %d sinks at %.1f ps mean, nominal %.1f ps, target %+.1f ps, %d delay buffers" \
+    $name [llength $sinks] [mean_arrival $sinks] [mean_arrival $others] $target $added]
 }
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 

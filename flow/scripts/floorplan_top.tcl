@@ -41,15 +41,19 @@ set sram_area [expr {8 * $sram_width * $sram_height}]
 set band_area [expr {4 * $band_width * $band_height}]
 
 # die
-# The partitions fill the west of the die two by two, with a channel between the rows and a strip of the
-# same width under the north edge. The top's column east of them is as wide as the keep-out below it
+# The partitions fill the west of the die two by two, with a channel between the rows, a strip of rows
+# for the converter port buffers under them and a strip under the north edge, which takes the height
+# that the fixed outline leaves. The top's column east of them is as wide as the keep-out below it
 # (a quarter of the die), so the die is four thirds of the partition block, unless the top's cells and
 # SRAMs need more room at the planned utilization. Scan flops and repair add about a fifth to the
 # synthesized cell area. The top region is the die less the partitions and the keep-out (1/12 of the die).
 set margin $::env(EDGE_MARGIN)
 set channel $::env(CHANNEL_WIDTH)
+set south_strip [expr {$::env(SOUTH_STRIP_ROWS) * $row_height}]
+set north_strip_min $::env(NORTH_STRIP_MIN)
 set block_width [expr {$margin + 2 * $band_width + $channel}]
-set die_height [snap_up [expr {$margin + 2 * $band_height + 2 * $channel}] [expr {2 * $row_height}]]
+set die_height [snap_up [expr {2 * $margin + $south_strip + $::env(MACRO_HALO) + 2 * $band_height + $channel + $north_strip_min}] \
+  [expr {2 * $row_height}]]
 set top_needed [expr {(1.2 * $cell_area + $sram_area) / $::env(TOP_UTILIZATION)}]
 set width_needed [expr {($top_needed + $band_area) / ($die_height * 11.0 / 12.0)}]
 set die_width [snap_up [expr {max($block_width * 4.0 / 3.0, $width_needed)}] [expr {2 * $site_width}]]
@@ -87,9 +91,13 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 
 # band partitions
 # Band 0 and band 1 sit on the south edge and band 2 and band 3 above them, all in R0, so that every
-# converter port comes in from the south and every core-side bus leaves from the north.
+# converter port comes in from the south and every core-side bus leaves from the north. Under band 0
+# and band 1 a strip of rows holds the converter ports' buffers. Its rows end a macro halo short of
+# the partitions, since the tap step cuts every row within the halo.
+set south_rows_top [snap_up [expr {$margin + $south_strip}] $row_height]
+set band_y0 [snap_up [expr {$south_rows_top + $::env(MACRO_HALO)}] $row_height]
 set band_x [list $margin [expr {$margin + $band_width + $channel}]]
-set band_y [list $margin [expr {$margin + $band_height + $channel}]]
+set band_y [list $band_y0 [expr {$band_y0 + $band_height + $channel}]]
 set bands {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ofdmrx_band"} continue
@@ -124,6 +132,9 @@ set north_strip_y [list [expr {[lindex $band_y 1] + $band_height}] $core_top]
 set west_end [expr {$margin + $::env(WEST_END_WIDTH)}]
 create_blockage -soft -region [list $west_end [lindex $row_channel_y 0] $block_width [lindex $row_channel_y 1]]
 create_blockage -soft -region [list $margin [lindex $north_strip_y 0] $block_width [lindex $north_strip_y 1]]
+
+# The south strip is kept for the port buffers, which are placed with the clock tree.
+create_blockage -soft -region [list $margin $margin $keepout_x $band_y0]
 
 # buffer SRAMs
 # Each band's A and B macros form a pair: A is flipped in x so that both pin edges face the channel
@@ -255,7 +266,7 @@ foreach index {0 1} {
 }
 
 # clock, ring, reset and test pins on the west edge, at the channel between the partition rows
-set channel_y [expr {$margin + $band_height}]
+set channel_y [expr {[lindex $band_y 0] + $band_height}]
 set_io_pin_constraint -region "left:[expr {$channel_y + 0.5}]-[expr {$channel_y + $channel - 0.5}]" \
   -pin_names [get_ports {core_clk core_rst_n ring_* scan_* test_mode}]
 
@@ -277,6 +288,8 @@ puts $report [format "keepout_um %.3f %.3f %.3f %.3f" {*}$keepout]
 puts $report [format "top_region_um2 %.1f" $top_area]
 puts $report [format "column_um2 %.1f" $column_area]
 puts $report [format "pair_channel_um %.3f" $pair_channel]
+puts $report [format "south_strip_um %.3f, partitions from y = %.3f" [expr {$south_rows_top - $margin}] $band_y0]
+puts $report [format "north_strip_um %.3f" [expr {[lindex $north_strip_y 1] - [lindex $north_strip_y 0]}]]
 puts $report [format "sram_area_um2 %.1f" $sram_area]
 puts $report [format "top_cell_area_um2 %.1f" $cell_area]
 puts $report [format "top_utilization_pct %.1f" [expr {100.0 * ($cell_area + $sram_area) / $top_area}]]
