@@ -28,8 +28,9 @@ top-route: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 
 # clock tree and repair, functional mode
-# No scheduled offset is built: the paths that the offset table planned them for had hundreds of ps to
-# spare after the tree (see the table's reasons). The clock summary leaves the sinks of built rows out.
+# The tree stage builds the offset table's built rows (the joint phase CORDIC's input registers); the
+# rows for the SRAM read paths were not needed (see the table's reasons). The clock summary leaves the
+# sinks of built rows out.
 $(TOP_DIR)/6_1_cts.key: $(TOP_DIR)/5_place.odb top-force
 	$(call top_key,$(TOP_DIR)/5_place.key flow/scripts/cts_top.tcl $(TOP_TIMING_FILES) $(TOP_SDC) $(TOP_OFFSETS), \
 	  echo "$(TOP_REPAIR_ENV)")
