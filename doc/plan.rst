@@ -104,17 +104,29 @@ the block every 40 cycles.
 FFT size
 ~~~~~~~~
 
-The FFT size is the one sizing parameter, ``FFT_POINTS`` in ``ofdmrx_pkg``. It
-is planned at 64 and may be set anywhere from 32 to 64 once the trial netlist
-runs give the area. Every value that depends on it is derived from the package
-constant and is never overridden at an instance. At 32 points a symbol is 40
-samples and one aligned symbol of 128 subcarriers leaves every 20 cycles.
+The FFT size is the one sizing parameter, ``FFT_POINTS`` in ``ofdmrx_pkg``.
+It was planned at 64, with any value from 32 to 64 allowed once the trial
+netlist gave the area. Every value that depends on it is derived from the
+package constant and is never overridden at an instance. At 32 points a symbol
+is 40 samples and one aligned symbol of 128 subcarriers leaves every 20 cycles.
 
-The trial netlist at 64 points has about 60,000 cells a partition and about
-268,000 in all, more than twice the plan (run record "Cell count and FFT
-size"). ``FFT_POINTS`` stays at 64 for now, because the units named under
-"Band partition" are defined for 64 points only. The choice of size is still
-open.
+The trial netlist came out far above the estimate. A partition synthesized to
+about 60,000 cells and the top's own logic to about 27,000, so the block holds
+about 268,000 cells where 121,000 were estimated. The FFT's two twiddle
+multipliers, the derotator and the top's guard recovery are the largest units
+(run record "Cell count and FFT size"). ``FFT_POINTS`` is 64 for release 1.0.
+By our estimate a 32-point build would save about 11,000 cells a partition and
+still come to about 225,000 cells, nearly twice the estimate. It is also more
+than a change of one constant, because the FFT stages, the pilot map, the
+output order, the guard subcarriers and acquisition are defined and built for
+64 points only, and each would need a new definition together with its part
+of the reference model and the testbench. No 32-point netlist has been built.
+
+The planned size is therefore the measured one: partitions of about 60,000
+cells at 58% utilization, a top of about 27,000 cells of its own, and the
+outline of 342.144 by 267.300 um (see Floorplan). Area recovery (the twiddle
+multipliers, guard recovery, and the inverters behind flops that have only a
+QN output) and a 32-point derivative are left for after release 1.0.
 
 .. list-table:: Package constants
    :header-rows: 1
@@ -1189,3 +1201,8 @@ every run.
    * - ``ring``
      - every register through the ring, reset values and access types, a
        clear meeting a hardware increment
+   * - ``stop_clock``
+     - ``smp_rst_n2`` asserted with converter 2's clock stopped right after
+       it, ``STATUS`` read during the stop, the clock and the reset then
+       released and band 2 acquiring again (a second entry of the same
+       testbench, since the bench list holds twelve runs)

@@ -68,6 +68,8 @@ class BandPlan:
         self.overrides = {}         # tx word: four (I, Q) samples sent in its place
         self.over_rate = None       # (first tx word, tx words replaced, rate factor), see tx_edge()
         self.fast_edges = None      # (first edge, edge count, rate factor) of the over-rate clock
+        self.clock_stop = None      # (tx word of the last edge before the clock stops, nominal periods to the next)
+        self.stop_edge = None       # edge of that word, set by Run.build()
         for name, value in settings.items():
             if not hasattr(self, name):
                 raise KeyError(name)
@@ -141,6 +143,8 @@ def smp_edge_ps(plan, edge):
         if edge > first:
             fast = min(edge, first + count) - first
             position = first + fast / factor + max(0, edge - first - count)
+    if plan.stop_edge is not None and edge > plan.stop_edge:
+        position += plan.clock_stop[1] - 1
     return plan.smp_phase_ps + position * plan.smp_period_ps
 
 
@@ -151,6 +155,8 @@ def first_edge_at(plan, time_ps):
         span = count / factor
         if position > first:
             position = first + min(position - first, span) * factor + max(0.0, position - first - span)
+    if plan.stop_edge is not None and position > plan.stop_edge:
+        position = max(plan.stop_edge + 1, position - (plan.clock_stop[1] - 1))
     return math.ceil(position - 1e-9)
 
 
@@ -164,6 +170,12 @@ def tx_edge(plan, tx_word):
             raise ValueError(f"tx word {tx_word} is not sent, it lies in the over-rate stretch")
         if tx_word >= first + replaced:
             edge += (factor - 1) * replaced
+    if plan.clock_stop is not None:
+        last, periods = plan.clock_stop
+        if last < tx_word < last + periods:
+            raise ValueError(f"tx word {tx_word} is not sent, the clock is stopped")
+        if tx_word >= last + periods:
+            edge -= periods - 1
     return edge
 
 
@@ -223,8 +235,16 @@ class Run:
             # A band that starts at another position starts earlier, so that its words stay in time with
             # the other bands.
             plan.fast_edges = None
+            plan.stop_edge = None
             plan.first_capture_edge = (first_edge_at(plan, traffic_start_ps) + plan.skew_smp
                                        - (FIRST_WORD_POSITION - plan.first_position))
+            stopped = range(0)
+            if plan.clock_stop is not None:
+                last, periods = plan.clock_stop
+                if plan.over_rate is not None:
+                    raise ValueError("a band has either an over-rate stretch or a stopped clock")
+                plan.stop_edge = tx_edge(plan, last)
+                stopped = range(last + 1, last + periods)
             stretch = range(0)
             if plan.over_rate is not None:
                 first, replaced, factor = plan.over_rate
@@ -238,6 +258,9 @@ class Run:
             for tx_word in range(plan.first_position, len(tx_words)):
                 if tx_word in lost:
                     pending_idle += 1
+                    continue
+                # A stopped clock leaves no idle edge behind.
+                if tx_word in stopped:
                     continue
                 if tx_word in stretch:
                     # every replaced word is sent factor times, one per fast edge
@@ -305,9 +328,18 @@ class Run:
                     return False
         return True
 
-    def simulate(self, timing, pilot_signs=model.PILOT_SIGNS):
+    def simulate(self, timing, pilot_signs=model.PILOT_SIGNS, probes=()):
         sides = self.read_sides(timing)
         simulation = model.Simulation(self.config, timing, pilot_signs)
+
+        # active set at the given core cycles, after every other event of the cycle
+        simulation.active_at = {}
+
+        def record(cycle):
+            simulation.active_at[cycle] = frozenset(simulation.active)
+        for cycle in probes:
+            simulation.schedule(cycle, 9, record, cycle)
+
         core_resets = [core_cycle(a) + timing.reset_effect for a, _ in self.core_resets]
         simulation.run(sides, core_resets, self.single_band, self.corrections)
         simulation.sides = sides
@@ -405,6 +437,35 @@ def status_word(simulation):
     return sync | (active << 4)
 
 
+# A timed read of STATUS is handled within RING_READ_PS of its frame's start. Its expected value must hold in
+# every timing variant from STATUS_MARGIN cycles before the frame to as many after that, which also covers
+# the few cycles that a band's status takes to reach the register.
+RING_READ_PS = 20 * RING_PERIOD_PS
+STATUS_MARGIN = 8
+
+
+def status_window(at_ps):
+    return range(core_cycle(at_ps) - STATUS_MARGIN, core_cycle(at_ps + RING_READ_PS) + STATUS_MARGIN + 1)
+
+
+def status_at(simulation, cycle):
+    sync = 0
+    for side in simulation.sides:
+        events = sorted((e for e in side.events if e[0] <= cycle), key=lambda e: e[0])
+        if events and events[-1][1] == "sync":
+            sync |= 1 << side.band
+    active = sum(1 << band for band in simulation.active_at[cycle])
+    return sync | (active << 4)
+
+
+def timed_status(run, simulations, at_ps):
+    values = {status_at(s, cycle) for s in simulations for cycle in status_window(at_ps)}
+    if len(values) != 1:
+        raise RuntimeError(f"{run.name}: STATUS changes around the read at {at_ps:.0f} ps: "
+                           + ", ".join(f"{value:#04x}" for value in sorted(values)))
+    return values.pop()
+
+
 def since_core_reset(simulation, time):
     return simulation.last_core_reset is None or time >= simulation.last_core_reset
 
@@ -479,6 +540,9 @@ def write_readme(folder, text):
 
 def clock_segments(plan):
     """[first edge, period in ps] from which the converter clock changes its period."""
+    if plan.stop_edge is not None:
+        stopped_ps = plan.smp_period_ps * plan.clock_stop[1]
+        return [[plan.stop_edge, stopped_ps], [plan.stop_edge + 1, plan.smp_period_ps]]
     if plan.fast_edges is None:
         return []
     first, count, factor = plan.fast_edges
@@ -526,7 +590,9 @@ def write_top_case(run, root):
     traffic_start_ps = RESET_RELEASE_PS + len(setup) * RING_FRAME_PS + 30 * RING_PERIOD_PS
     prepare_stream(run, traffic_start_ps, VARIANTS)
 
-    simulations = [run.simulate(timing) for timing in VARIANTS]
+    probes = sorted({cycle for at_ps, kind, address, _, _ in run.timed_ops if kind == "read" and address == 0x30
+                     for cycle in status_window(at_ps)})
+    simulations = [run.simulate(timing, probes=probes) for timing in VARIANTS]
     margin = check_safety(run, simulations)
     expected, optional = merge_outputs(run, simulations)
     nominal = simulations[0]
@@ -557,6 +623,8 @@ def write_top_case(run, root):
     timed = []
     for entry in run.timed_ops:
         at_ps, kind, address, data, flags = entry
+        if kind == "read" and address == 0x30:
+            registers.set_status(0x30, timed_status(run, simulations, at_ps))
         op = (write_op if kind == "write" else read_op)(registers, address, *([data] if kind == "write" else []),
                                                         **flags)
         op["at_ps"] = at_ps
@@ -896,6 +964,26 @@ def top_runs():
                     description="Band 2 loses sync just after its pilot sum reached the joint estimate, so the "
                                 "correction for that symbol reaches a band that is out of sync, then acquires "
                                 "again from its preset frequency and rejoins."))
+
+    # Converter 2 stops its clock less than a cycle after smp_rst_n2 falls and keeps the reset low until
+    # the clock has run again, as the integration notes allow. No smp_clk2 edge comes between the fall and
+    # the stop, so only the asynchronous assertion of the band's reset synchronizer can take the band out.
+    plans = standard_plans()
+    plans[2].clock_stop = (word_index(25, 17), word_index(37) - word_index(25, 17))
+    run = Run("stop_clock", 64, plans, seed=13, config=edge_config(), ramp=0.01,
+              description="Converter 2 asserts smp_rst_n2 in mid-traffic and stops smp_clk2 before its next "
+                          "edge for 223 cycles (420 ns), with a STATUS read while the clock is stopped. The reset "
+                          "is released once the clock runs again, with a converter word in the first smp cycle "
+                          "after the release.")
+
+    def prepare_stop(run):
+        last, _ = run.plans[2].clock_stop
+        assert_ps = run.capture_ps(2, last) + 400.0
+        release_ps = release_for(run, 2, word_index(38, 3))
+        run.smp_resets = [(2, assert_ps, release_ps)]
+        run.timed_ops = [(assert_ps + 100000.0, "read", 0x30, None, {})]
+    run.prepare = prepare_stop
+    runs.append(run)
     return runs
 
 

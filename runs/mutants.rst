@@ -9,7 +9,9 @@ from the case set of commit ``5f2b701``. The top figures come from
 set, in which ``reset_smp`` also overflows band 0's FIFO: 26 of 30 caught and
 15 of 20 in control logic, the same mutants as before that case. The reasons
 given for an equivalent mutant were worked through on the RTL and in the
-bench's waveforms, not proved.
+bench's waveforms, not proved. Top 20 has since been caught by a new case in
+our own runs of a patched copy (see "Stopped converter clock" below), and the
+mutants check has not been run again with that case.
 
 New test
 --------
@@ -23,7 +25,8 @@ the mutant. Control mutants at the top went from 14 of 20 to 15 of 20.
 Top survivors 20, 24 and 106 were listed as misses because no run reached
 them. We looked for a run for each. 24 needed a new one to be reached and then
 turned out to be equivalent. 106 is equivalent because no input reaches it
-(both in the table below). 20 stays a miss.
+(both in the table below). 20 needed a converter clock that stops, and got a
+case of its own.
 
 For 24 no case had ever filled a FIFO, so the overflow path was not exercised
 and its branches in ``input_fifo`` were the ones that coverage missed. The
@@ -43,6 +46,86 @@ coverage``) went from 99.3% to 99.6% of lines and from 97.5% to 98.0% of
 branches, and the two drop branches of ``input_fifo`` are now reached. The top
 bench takes 7.0 s for all twelve runs against 6.8 s before, ``reset_smp``
 alone 0.84 s.
+
+Stopped converter clock
+-----------------------
+
+Top survivor 20 takes the reset away from the second stage of band 2's
+``smp_rst_n`` synchronizer, which then loads the first stage's 0 only at the
+next ``smp_clk2`` edge. With the clock running this moves the assertion by one
+to three core cycles, which the model allows, so no existing case saw it. The
+fault shows when no ``smp_clk2`` edge follows the fall of the pin. The
+integration notes allow exactly that: a converter that stops may stop its
+clock as long as it holds ``smp_rst_n`` low until the clock runs again. In the
+RTL both stages clear at the fall, and band 2's read side enters reset at the
+next core edge whether ``smp_clk2`` runs or not. In the mutant band 2 stays in
+sync until the clock comes back, so ``STATUS`` shows it in sync while its reset
+is asserted, against "Resets" in the ports and registers document.
+
+The new case ``stop_clock`` asserts ``smp_rst_n2`` 400 ps after the edge that
+captures word 17 of symbol 25 and gives converter 2 its next edge 223 nominal
+cycles (420 ns) later. The reset is released once the clock runs again, so that
+the word at ``smp_clk2`` edge 7 after the rise is word 3 of symbol 38. A ring
+read of ``STATUS`` 100 ns into the stop expects 0xBB (bands 0, 1 and 3 in sync
+and active). The generator takes that value from the model and stops with an
+error unless every timing variant holds it from 8 core cycles before the frame
+to 8 cycles after the 200 ns that the read may take. Moved by hand to 60 ns
+before the fall, the read sees 0xbb, 0xfb and 0xff there and the generator
+refuses it. Band 2 then acquires again, and the 18 aligned symbols after its
+return are checked against the model.
+
+We built the testbench with Verilator on the RTL and on a copy of it, outside
+the repository, in which ``u_band2``'s synchronizer loads its second stage on
+every edge without a reset. Both were run with ``+test=stop_clock
++period_ns=0.941 +verilator+seed+1``, and again with
+``+verilator+rand+reset+2`` and seeds 1, 2, 7 and 99. The mutant failed every
+run on the same ``STATUS`` read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Build
+     - Result
+     - Lines from the run
+   * - RTL
+     - pass
+     - ``34 symbols matched, 1 optional skipped, 0 cut by reset, 0 extra``,
+       ``BENCH PASS``
+   * - top 20
+     - fail
+     - ``MISMATCH ring timed frame 0 (cmd 80 addr 30): data 00bf, expected
+       00bb``, ``BENCH FAIL: 20 mismatches``
+
+In the mutant every symbol after band 2's return also carries another common
+phase (``MISMATCH symbol 17 beat 0`` onwards, and ``PHASE`` at the end). We
+did not trace that further, since the ``STATUS`` read alone fails the run.
+With seed 2 and ``+verilator+rand+reset+2`` the RTL run failed, on
+``step output high in core reset, core cycle 3``. ``workload`` and
+``reset_smp`` fail in the same way with those options, so it does not come
+from this case, and it is not followed up here.
+
+The bench in design.json already has the twelve runs that the sign-off command
+allows, so ``stop_clock`` is registered as an ``[[extra_bench]]`` of the same
+testbench in the top's sign-off configuration. The command's help counts an
+extra bench in the coverage and mutants checks but not at a release, and its
+bench check does not run it: ``signoff run signoff/ofdmrx.toml --only bench``
+passed 21 of 21 items, none of them ``stop_clock``. The mutants check was not
+run, so the figures above stay those of the last run, in which 20 survived.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Mutant
+     - Before
+     - After
+   * - top 99
+     - survived every run
+     - caught by ``stop_gap`` in the mutants check
+   * - top 20
+     - survived, listed as a miss
+     - caught by ``stop_clock`` in our own runs, mutants check not yet run
 
 Equivalent, no test can see them
 --------------------------------
@@ -117,23 +200,8 @@ Equivalent, no test can see them
 Misses
 ------
 
-These survive because no check of the bench can see the fault as the
-specification stands. They stay listed until a test catches them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 38 50
-
-   * - Mutant
-     - Fault
-     - Why the bench misses it
-   * - top 20
-     - band 2's ``smp_rst_n`` acts up to one ``smp_clk`` cycle late
-     - the mutant moves the assertion to the next ``smp_clk`` edge, so band 2's
-       read side stops one to three core cycles after the pin falls instead of
-       at the first core edge, and a drop just before the fall may be counted.
-       "Resets" in the ports and registers document fixes the cycle of every
-       release but none for an assertion, so the model lets the read side stop
-       one to three cycles after the pin falls and keeps every symbol that the
-       difference could change optional. A run can pin the effect only after
-       the specification gives that cycle
+Top 20 was the last top survivor listed here, and ``stop_clock`` catches it in
+our own runs. Its case runs only as an extra bench, which the sign-off command
+does not count at a release, so at a release top 20 would survive again until
+the case runs from the main bench. That bench is full, and moving the case
+there means folding it into one of the twelve runs.
