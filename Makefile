@@ -39,6 +39,7 @@ signoff: band-gds top-gds handoff xcheck scan-shift-band scan-shift-top
 	  $(SIGNOFF) run signoff/ofdmrx_band.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  $(SIGNOFF) run signoff/ofdmrx.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  $(MAKE) --no-print-directory report-targets || status=1; \
+	  $(MAKE) --no-print-directory handoff-check || status=1; \
 	  exit $$status
 
 # function checks of both levels on the RTL

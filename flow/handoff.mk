@@ -3,9 +3,12 @@
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_BAND = $(HANDOFF_DIR)/ofdmrx_band
 HANDOFF_TOP = $(HANDOFF_DIR)/ofdmrx
+HANDOFF_TOP_LIBS = $(foreach corner,slow typical fast,$(HANDOFF_TOP)/ofdmrx_$(corner).lib)
+HANDOFF_OFFSETS = $(HANDOFF_TOP)/ofdmrx_offsets.csv
 
-.PHONY: handoff
-handoff: $(BAND_DIR)/6_final.gds $(TOP_BAND_LEF) $(TOP_DIR)/6_final.gds $(HANDOFF_TOP)/ofdmrx.lef
+.PHONY: handoff handoff-check handoff-check-bad
+handoff: $(BAND_DIR)/6_final.gds $(TOP_BAND_LEF) $(TOP_DIR)/6_final.gds $(HANDOFF_TOP)/ofdmrx.lef $(HANDOFF_TOP_LIBS) \
+    $(HANDOFF_OFFSETS)
 	@mkdir -p $(HANDOFF_BAND)
 	cp $(BAND_DIR)/6_final.gds $(HANDOFF_BAND)/ofdmrx_band.gds
 	cp $(BAND_DIR)/6_final.v $(HANDOFF_BAND)/ofdmrx_band.v
@@ -14,6 +17,7 @@ handoff: $(BAND_DIR)/6_final.gds $(TOP_BAND_LEF) $(TOP_DIR)/6_final.gds $(HANDOF
 	cp constraints/ofdmrx_band_func.sdc constraints/ofdmrx_band_shift.sdc $(HANDOFF_BAND)
 	cp $(TOP_DIR)/6_final.gds $(HANDOFF_TOP)/ofdmrx.gds
 	cp $(TOP_DIR)/6_final.v $(HANDOFF_TOP)/ofdmrx.v
+	cp $(TOP_DIR)/6_final.odb $(HANDOFF_TOP)/ofdmrx.odb
 	cp constraints/ofdmrx_func.sdc constraints/ofdmrx_shift.sdc constraints/offsets.csv $(HANDOFF_TOP)
 
 # top abstract and parasitics
@@ -25,3 +29,46 @@ $(HANDOFF_TOP)/ofdmrx.lef: $(TOP_DIR)/6_final.odb flow/scripts/level_views.tcl
 	  || { tail -n 25 $(TOP_DIR)/logs/handoff_views.log; exit 1; }
 	cp $(HANDOFF_TOP)/ofdmrx_slow.spef $(HANDOFF_TOP)/ofdmrx_fast.spef
 	@mv -f $@.partial $@
+
+# top timing views
+# As for the partition's views, every corner and mode has a session of its own, and the partition's
+# merge adds the shift view's scan_clk arcs to the func view. The partition is timed through its view of
+# the same corner, and the SRAM through its only, typical, view. The SPEF is the one that the LEF's rule
+# extracts.
+define top_model
+	PLATFORM_DIR=$(TOP_PLATFORM) MODEL_CORNER=$* MODEL_DB=$(TOP_DIR)/6_final.odb MODEL_SDC=constraints/ofdmrx_$(1).sdc \
+	  MODEL_SPEF=$(HANDOFF_TOP)/ofdmrx_slow.spef MODEL_MACRO_LIBS="$(TOP_VIEWS)/ofdmrx_band_$*.lib $(TOP_SRAM_LIB)" \
+	  MODEL_LIB=$(HANDOFF_TOP)/modes/ofdmrx_$*_$(1).lib \
+	  $(TOP_OPENROAD) -log $(TOP_DIR)/logs/handoff_model_$*_$(1).log flow/scripts/top_timing_model.tcl > /dev/null \
+	  || { tail -n 25 $(TOP_DIR)/logs/handoff_model_$*_$(1).log; exit 1; }
+endef
+
+$(HANDOFF_TOP)/ofdmrx_%.lib: $(TOP_DIR)/6_final.odb $(HANDOFF_TOP)/ofdmrx.lef $(TOP_VIEWS)/ofdmrx_band_%.lib $(TOP_SRAM_LIB) \
+    constraints/ofdmrx_func.sdc constraints/ofdmrx_shift.sdc flow/scripts/top_timing_model.tcl flow/scripts/merge_band_views.tcl
+	@mkdir -p $(HANDOFF_TOP)/modes $(TOP_DIR)/logs
+	$(call top_model,func)
+	$(call top_model,shift)
+	VIEW_FUNC=$(HANDOFF_TOP)/modes/ofdmrx_$*_func.lib VIEW_SHIFT=$(HANDOFF_TOP)/modes/ofdmrx_$*_shift.lib VIEW_OUTPUT=$@ \
+	  $(TOP_OPENROAD) -log $(TOP_DIR)/logs/handoff_model_$*.log flow/scripts/merge_band_views.tcl > /dev/null \
+	  || { tail -n 25 $(TOP_DIR)/logs/handoff_model_$*.log; exit 1; }
+
+# offset table with the arrivals measured on the routed top at SS
+# A missed offset is shown here and fails the sign-off run's own offset check, so only a table that
+# was not written stops the hand-off.
+$(HANDOFF_OFFSETS): $(TOP_DIR)/6_final.odb $(TOP_VIEWS)/ofdmrx_band_slow.lib constraints/offsets.csv constraints/ofdmrx_func.sdc \
+    scripts/offset_check.tcl scripts/timing_session.tcl
+	@mkdir -p $(@D) $(TOP_DIR)/logs
+	@rm -f $@
+	$(TOP_REPORT_ENV) TIMING_DB=$< OFFSET_TABLE=$@ $(REPORT_OPENROAD) scripts/offset_check.tcl \
+	  > $(TOP_DIR)/logs/handoff_offsets.log 2>&1; grep '^\(PASS\|FAIL\|N/A\) ' $(TOP_DIR)/logs/handoff_offsets.log; \
+	  test -s $@ || { tail -n 25 $(TOP_DIR)/logs/handoff_offsets.log; exit 1; }
+
+# every hand-off view read back in fresh sessions, and the same check on spoiled copies
+HANDOFF_CHECK_ENV = HANDOFF_DIR=$(HANDOFF_DIR) READBACK_WORK=$(BUILD)/handoff_check FLOW_HOME=$(FLOW_HOME) \
+  PYTHON_EXE=$(REPORT_PYTHON)
+
+handoff-check:
+	$(call run_report,$(HANDOFF_CHECK_ENV) tclsh scripts/handoff_readback.tcl,handoff_check)
+
+handoff-check-bad:
+	$(call run_report,$(HANDOFF_CHECK_ENV) BAD_DIR=$(BUILD)/bad/handoff tclsh tests/bad/handoff_bad.tcl,handoff_check_bad)

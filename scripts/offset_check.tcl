@@ -60,6 +60,7 @@ foreach clock_name [lsort -unique [lmap row $rows {dict get $row clock}]] {
 }
 
 # each offset
+set measured {}
 foreach row $rows {
   set name [dict get $row name]
   set clock_name [dict get $row clock]
@@ -70,11 +71,15 @@ foreach row $rows {
     if {[matches_any $pin $patterns]} { lappend offsets_ps [expr {$arrival - $nominal}] }
   }
   if {![llength $offsets_ps]} {
+    lappend measured [list $row 0 $nominal "" "" ""]
     result FAIL "offset $name" "[dict get $row sinks] matches no sink of $clock_name \[$run\]"
     continue
   }
   set low [tcl::mathfunc::min {*}$offsets_ps]
   set high [tcl::mathfunc::max {*}$offsets_ps]
+  set target_miss [expr {[string is double -strict [dict get $row target_ps]] ? \
+    max(abs($low - [dict get $row target_ps]), abs($high - [dict get $row target_ps])) : ""}]
+  lappend measured [list $row [llength $offsets_ps] $nominal $low $high $target_miss]
   set spread [format "%d sinks at %+.1f to %+.1f ps from the nominal %.1f ps" [llength $offsets_ps] $low $high $nominal]
 
   if {[dict get $row status] eq "planned"} {
@@ -96,6 +101,31 @@ foreach row $rows {
   set miss [expr {max(abs($low - $target), abs($high - $target))}]
   result [expr {$miss <= $target_limit ? "PASS" : "FAIL"}] "arrival $name" \
     [format "%.1f ps from its target %+.1f ps at worst (at most %d ps) \[%s\]" $miss $target $target_limit $run]
+}
+
+# measured table for the hand-off
+# Written only once every row has been measured, so that a session that stops leaves no table.
+proc csv_field {value} {
+  if {[regexp {[",\n]} $value]} {
+    return "\"[string map {\" \"\"} $value]\""
+  }
+  return $value
+}
+proc picoseconds {value} {
+  return [expr {$value eq "" ? "" : [format %.1f $value]}]
+}
+if {[info exists ::env(OFFSET_TABLE)] && $::env(OFFSET_TABLE) ne ""} {
+  set table_file [open $::env(OFFSET_TABLE).partial w]
+  puts $table_file "name,level,clock,sinks,status,target_ps,sinks_found,nominal_arrival_ps,offset_min_ps,offset_max_ps,target_miss_ps,measured_on"
+  foreach entry $measured {
+    lassign $entry row count nominal low high target_miss
+    set fields [list {*}[lmap key {name level clock sinks status target_ps} {dict get $row $key}] $count]
+    lappend fields {*}[lmap value [list $nominal $low $high $target_miss] {picoseconds $value}] $run
+    puts $table_file [join [lmap field $fields {csv_field $field}] ,]
+  }
+  close $table_file
+  file rename -force $::env(OFFSET_TABLE).partial $::env(OFFSET_TABLE)
+  puts "offset table with [llength $measured] rows written to $::env(OFFSET_TABLE)"
 }
 
 finish
