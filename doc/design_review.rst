@@ -3,7 +3,8 @@ Jaconet-OFDMRX design review
 
 The plan was reviewed before any design work, against the requirements alone,
 by working concrete cases through it, and the revised plan was reviewed once
-more. Every finding below came with a failing case, and the plan was changed
+more. The decisions taken after the first full pass were reviewed in the same
+way. Every finding below came with a failing case, and the plan was changed
 as the fix column says. The last
 column names the testbench run, assertion or flow run that covers the finding.
 Whether that run has passed is in the run records and the README, not here.
@@ -212,3 +213,76 @@ says where each fix stands in the plan and the RTL.
      - fixed in the plan and the RTL
      - ``skew`` with a phase ramp, ``resync``, and the RTL assertions of the
        loop count
+
+Review of the decisions after the first full pass
+-------------------------------------------------
+
+After the first full pass, which ended with the routed top of top-11 and its
+sign-off run, the plan took three decisions. The partition and die sizes
+follow the trial netlist, every top port that switches gets its own buffer,
+and the joint phase loop gets a scheduled offset. These were reviewed against
+the requirements and top-11's figures. Two cases held: converter input hold at
+FF with data and ``smp_clk`` passing the same buffer type, and room for a
+two-row strip along the south edge with the channel between the rows and the
+strip under the north edge still within 12 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 12 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - State
+     - Covered by
+   * - 19
+     - A late offset sized to the whole slack of the next stage. The routed
+       arrival may land up to 15 ps after its target and still pass the
+       offset check, and the next stage then goes to -15 ps. Two stages whose
+       slacks add up to less than about 30 ps cannot be closed this way.
+     - high
+     - The target splits the two stages' combined slack, so that each side
+       keeps the 15 ps arrival tolerance and some margin, and it is worked
+       out again on every new route. A pair whose sum is too small is closed
+       in logic. ``joint_phase_cordic_input`` takes 75 ps of top-11's
+       +0.8 ps and +298 ps (the band pilot registers into the joint phase
+       CORDIC's input registers, and the CORDIC stage after them).
+     - in the offset table and the tree stage; first routed in top-12
+     - the offset check (``scripts/offset_check.tcl``,
+       ``make offset-check-top``) on the routed top, with setup at SS on
+       both stages in the top's sign-off, in top-12
+   * - 20
+     - The routed insertion was 513 ps with a balanced nominal of about
+       441 ps, and a new clock port buffer adds about 20 ps. A rule of
+       600 ps less the nominal then allows a 139 ps late offset, which lands
+       at 615 ps with its 15 ps tolerance. ``core_clk`` already had its port
+       buffer ahead of its clock mux, and a second cell would only add
+       insertion.
+     - medium
+     - A late offset stays within 600 ps less the routed nominal insertion
+       less 15 ps, and a larger move is made early. A port that already
+       meets one buffer at its pin gets no second cell.
+     - in the plan and the tree stage (``flow/scripts/cts_top.tcl``), which
+       stops on a port that meets anything but a buffer; first routed in
+       top-12
+     - the clock report (insertion with the offset's sinks in, skew without
+       them) and the offset check on the routed top, and
+       ``make port-buffers``, in top-12
+   * - 21
+     - Listing the three joint phase registers that sat on an accidental
+       branch of 13 buffers as an offset takes their 72 ps out of the skew
+       figure although no path needs it, and their target would be whatever
+       the tree happened to give.
+     - high
+     - A register group that lands apart from the tree by accident is
+       balanced in the tree stage and never listed, since only a path's need
+       makes an offset. The tree stage now moves joint phase registers that
+       were placed beside the partition pins into the column, where they join
+       the register tree, and builds ``joint_phase_cordic_input`` (75 ps late
+       on ``u_joint_phase/u_cordic/sampled_x*/CLK`` and
+       ``sampled_y*/CLK``) as a leaf of its own.
+     - in the tree stage and the offset table; first routed in top-12
+     - the clock report (insertion and skew, with those registers counted in
+       the skew) and the tree stage's log of the moved registers and the
+       offset leaf, in top-12

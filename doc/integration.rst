@@ -7,65 +7,135 @@ twice, once per polarization. Its ports and registers are specified in
 "Jaconet-OFDMRX ports and registers", and its floorplan and clocking in the
 "Jaconet-OFDMRX specification".
 
+Release 1.0 is built with ``FFT_POINTS`` = 64. The trial netlist gave about
+60,000 cells a partition and 27,000 of the top's own, about 268,000 in all
+against the 121,000 first estimated, and the outline follows from that size.
+A 32-point build, estimated at about 225,000 cells, is not built, because it
+needs new FFT stages, pilot map, output order, guard subcarriers and
+acquisition, with their model and testbench (see "FFT size" in the
+specification).
+
 Sign-off state
 --------------
 
 The sign-off state of each level is given in the README, because it changes
 from run to run. Until the README says that every level is signed off, the
-views below come from the best routed database and carry its open items.
+views below come from the best routed database and carry its open items. The
+latest recorded runs are top-11 for the top and band-13 for the partition.
+top-12 is the first top run with the port buffers described below, the
+partitions moved up by 1.62 um and the scheduled offset of the joint phase
+loop, and its figures will replace those of top-11 quoted here.
 
-Independent of that state, these are not covered by the block's sign-off:
+Placement
+---------
 
-* Timing that involves the SRAMs rests on the macro's typical-only view with
-  a 10% derate, so those figures are estimates.
-* Scan capture is not a timed mode. Only func and shift are constrained.
-* The block is built for ``FFT_POINTS`` = 64. A 32-point build is not
-  specified yet.
-* The chip's supply grid above the block's supply pins is outside the block's
-  IR budget.
+The outline is 342.144 by 267.300 um, which is 6,336 sites of 0.054 um by 990
+rows of 0.27 um, so it sits on the chip's site and row grid. The two
+instances are independent and share no pin.
 
-Hand-off views
---------------
-
-The Makefile builds every view from a clean checkout. None of them is
-committed.
-
-.. list-table::
+.. list-table:: Orientations
    :header-rows: 1
-   :widths: 26 74
+   :widths: 24 76
 
-   * - View
-     - Content
-   * - GDS
-     - the routed top with the partitions and SRAMs merged, and the
-       partition alone
-   * - LEF
-     - abstracts of the top and of ``ofdmrx_band`` with their pins and
-       obstructions
-   * - Liberty
-     - timing models of ``ofdmrx_band`` at SS (0.63 V, 100 C), TT and FF,
-       each holding the arcs of both modes; the top has no timing model yet
-   * - netlist
-     - the final Verilog netlist of the top and of ``ofdmrx_band``
-   * - SPEF
-     - parasitics of each level; the kit has one set of extraction rules, so
-       the slow and fast files come from one extraction
-   * - SDC
-     - one file per mode, func and shift, for each level
-   * - offset table
-     - the planned scheduled offsets with their sinks and reasons; none is
-       built, since the paths they were planned for have hundreds of ps to
-       spare
+   * - Orientation
+     - Use
+   * - R0, MX, MY, R180
+     - allowed. Mirroring changes no timing, grid or IR figure, and the edges
+       move with the block (in MY the west pins face east and the keep-out
+       lies in the south-west corner).
+   * - R90, R270 and their mirrors
+     - not allowed. The kit's gates run in one direction only, and each
+       edge's pins sit on a layer whose preferred direction crosses that
+       edge.
 
-``make handoff`` collects them under ``build/handoff``. The top's entries need
-its routed database, which does not exist yet.
+In the chip the converter slices face the converter pins, the demapper abuts
+the edge that holds its pins, and the sampling-clock PLL takes the keep-out
+corner.
+
+Pins
+----
+
+There are 513 signal pins. Positions are those of the floorplan from top-12
+on, and the LEF gives each pin exactly.
+
+.. list-table:: Signal pins by edge
+   :header-rows: 1
+   :widths: 10 8 42 40
+
+   * - Edge
+     - Layer
+     - Ports
+     - Position
+   * - south
+     - M5
+     - ``adc0_*``, ``smp_clk0``, ``smp_rst_n0`` (69 pins)
+     - under band 0, x = 1.58 to 123.32 um
+   * - south
+     - M5
+     - ``adc1_*``, ``smp_clk1``, ``smp_rst_n1`` (69 pins)
+     - under band 1, x = 134.32 to 256.06 um
+   * - south
+     - M7
+     - ``adc2_*``, ``smp_clk2``, ``smp_rst_n2`` (69 pins)
+     - under band 0, x = 2.08 to 122.82 um, clear of the M7 supply straps
+   * - south
+     - M7
+     - ``adc3_*``, ``smp_clk3``, ``smp_rst_n3`` (69 pins)
+     - under band 1, x = 134.82 to 255.56 um, clear of the M7 supply straps
+   * - north
+     - M5
+     - ``dm_data[191:0]``, ``dm_valid``, ``dm_sym_start`` (194 pins)
+     - above the top column, x = 256.56 to 341.06 um, in bit order from the
+       west
+   * - west
+     - M4
+     - ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``,
+       ``ring_in``, ``ring_out``, ``scan_clk``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out`` (43 pins)
+     - at the channel between the partition rows, y = 126.05 to 135.05 um
+
+The M7 pins of bands 2 and 3 run from the west in the order ``adc_data[0]``
+to ``adc_data[31]``, ``adc_valid``, ``smp_rst_n``, ``smp_clk``,
+``adc_step_fwd``, ``adc_step_bwd``, ``adc_data[32]`` to ``adc_data[63]``, so
+that each forwarded clock sits in the middle of its data. Those ports run north on M7 over band 0 and band 1 to the channel
+between the rows, data and clock side by side.
+
+Port buffers
+------------
+
+Every top port that switches meets one buffer (BUFx4) at the top beside its
+pin, even where it feeds a partition pin that has a buffer of its own inside.
+The block's pin load, drive and timing model then do not depend on the
+partition behind the pin. A port that already had a buffer at its pin
+(``core_clk`` ahead of its clock mux, for example) keeps it and gets no second
+cell.
+
+.. list-table:: Port buffers
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Ports
+     - Buffer rows
+   * - ``adc*_data``, ``adc*_valid``, ``adc*_step_*``, ``smp_rst_n*``,
+       ``smp_clk*``
+     - a strip of two rows along the south edge under the partitions, which
+       stand 1.62 um higher than in top-11 to make room (the strip under the
+       north edge is 7.82 um)
+   * - ``core_clk``, ``core_rst_n``, ``ring_*``, ``scan_*``, ``test_mode``
+     - the rows at the west end of the channel between the partition rows
+   * - ``dm_data``, ``dm_valid``, ``dm_sym_start``
+     - along the north edge under the demapper pins
+
+A converter's data, valid and forwarded clock pass the same buffer type and
+run side by side to their partition, so the converter budgets against the
+forwarded clock hold at the block pin.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 18 64
+   :widths: 18 14 68
 
    * - Pin
      - Frequency
@@ -73,57 +143,47 @@ Clocks
    * - ``core_clk``
      - 1.0625 GHz
      - from the chip's DSP clock. Insertion inside the block is at most
-       600 ps from the pin, scheduled offsets included, and the Liberty gives
-       the figure.
+       600 ps from the pin, scheduled offsets and partitions included
+       (513.4 ps in top-11), and skew at most 100 ps (91.1 ps in top-11).
    * - ``smp_clk0`` to ``smp_clk3``
      - 531.25 MHz
      - forwarded by each converter slice with its data, any phase. The block
        is tested from 200 ppm slow to 200 ppm fast against ``core_clk``.
+       Inside its partition the clock takes 189.2 ps at most, with 16.3 ps of
+       skew (band-12).
    * - ``ring_clk``
      - 100 MHz
      - asynchronous to the others
    * - ``scan_clk``
      - 100 MHz
-     - shift mode only
+     - shift mode only, and held low in func mode
+
+In shift mode ``core_clk``, ``smp_clk0`` to ``smp_clk3`` and ``ring_clk`` must
+be held low. One scheduled offset is built, ``joint_phase_cordic_input``,
+which clocks the joint phase CORDIC's input registers 75 ps late (offset
+table). top-12 is the first run that routes it.
 
 The block matches the four bands by time, so it carries a skew between the
 bands' symbol starts of at most 16 core cycles (about 15 ns), the
 specification's skew limit. That skew includes every difference in converter
 latency and in the optical path. The four converter clocks must come from one
 source, because a rate difference between them makes the skew grow without
-bound. Two converters 200 ppm apart would use up the 16 cycles in about
-2,000 symbols. A skew from 17 to 22 cycles makes every group fail and
-shows in ``DISCARD_COUNT``. A larger skew is taken for a lead of the next
-symbol and is not detected.
-
-Resets
-------
-
-The three resets are asynchronous, active low, and synchronized inside the
-block. All other logic resets synchronously, so each clock must run while its
-reset is low: at least two cycles of ``core_clk``, of the band's ``smp_clk``
-or of ``ring_clk``. What each reset does on its own is given in "Resets" of
-the ports and registers document.
-
-A converter that stops must keep its clock running with ``adc_valid`` low, or
-hold its ``smp_rst_n`` low until the clock runs again. A stopped clock leaves
-no idle cycle behind, so the FIFO cannot flag the gap, and the band would go
-on with a broken sample stream.
-
-After ``core_rst_n`` every band acquires at once with the reset value of
-``FREQ_INIT``, which is 0. To start the bands with programmed frequency words,
-keep the four ``smp_rst_n`` low after ``core_rst_n`` rises until the ring has
-written ``FREQ_INIT``, since a band loads it when it enters acquisition.
+bound. Two converters 200 ppm apart would use up the 16 cycles in about 2,000
+symbols. A skew beyond the limit, up to 22 cycles, makes groups fail, and they
+show in ``DISCARD_COUNT``. A larger skew is taken for a lead of the next symbol and is
+not detected.
 
 Port budgets
 ------------
 
-Budgets are in ns against the named clock. The SDC states the driver and the
-load assumed at every port.
+Budgets are in ns against the named clock. The converter inputs count from
+the forwarded clock at the block pin, and the other budgets from the clock's
+mean arrival at the block's registers. Both SDC files assume a BUFx4 (RVT)
+driving every input and 4 fF on every output.
 
-.. list-table::
+.. list-table:: Functional mode (``test_mode`` 0, ``scan_en`` 0)
    :header-rows: 1
-   :widths: 30 16 22 32
+   :widths: 30 18 22 30
 
    * - Ports
      - Clock
@@ -149,18 +209,41 @@ load assumed at every port.
      - ``ring_clk``
      - output 4
      -
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - input 0.2 (0.03 min), output 0.2
+     - no data in this mode, constrained so that no port is left open
+   * - resets
+     - their own domain
+     - asynchronous
+     - only the wire from the pin to the first synchronizer stage is
+       bounded, at 0.941
+
+.. list-table:: Shift mode (``test_mode`` 1, ``scan_en`` 1)
+   :header-rows: 1
+   :widths: 30 18 22 30
+
+   * - Ports
+     - Clock
+     - Budget
+     - Note
    * - ``scan_in``, ``scan_en``
      - ``scan_clk``
      - input 4
-     - shift mode
+     -
    * - ``scan_out``
      - ``scan_clk``
      - output 4
-     - shift mode
-   * - resets
      -
-     - asynchronous
-     - only the wire to each synchronizer is bounded
+   * - ``adc*_data``, ``adc*_valid``, resets, ``ring_in``
+     - ``scan_clk``
+     - input 4
+     - their registers shift on ``scan_clk``, and the resets pass the
+       bypassed synchronizers
+   * - ``adc*_step_*``, ``dm_*``, ``ring_out``
+     - ``scan_clk``
+     - output 4
+     -
 
 Each converter's data and clock enter on the south edge side by side, and the
 hold budget counts from the clock at the block pin. The chip must deliver the
@@ -169,40 +252,101 @@ timed to ``core_clk`` only, and the converter must apply a step within the
 latency that the ``STEP_LEAD`` setting assumes (see "Sampling-phase detector
 and phase steps" in the specification).
 
-Floorplan and keep-out
-----------------------
+Resets
+------
 
-The outline is about 230 by 180 um, with the converter ports on the south
-edge, the demapper port on the north edge and the clock, reset, ring and
-test pins on the west edge. The south-east corner, a quarter of the width by
-a third of the height, is a keep-out for the converters' sampling-clock PLL.
-The block has no cells and no signal wires below M8 there. Signals use M1 to
-M7, and M8 and M9 carry power.
+The three resets are asynchronous, active low, and synchronized inside the
+block. All other logic resets synchronously, so each clock must run while its
+reset is low, for at least two cycles of ``core_clk``, of the band's
+``smp_clk`` or of ``ring_clk``. The block needs no order for correct operation,
+because each input FIFO releases its read side first whatever the order. The
+order below also starts the bands with programmed frequency words.
+
+#. Start all clocks with every reset low.
+#. Release ``core_rst_n`` and ``ring_rst_n``, in either order. The ring master
+   sends idle bytes from the fall of ``ring_rst_n`` until two ``ring_clk``
+   cycles after it rises.
+#. Write the settings through the ring, ``FREQ_INIT`` of each band among them.
+   A band loads ``FREQ_INIT`` when it enters acquisition, and a core reset
+   returns it to 0.
+#. Release ``smp_rst_n0`` to ``smp_rst_n3`` once the converters deliver words.
+   Each band acquires from its first word, and the first aligned symbol leaves
+   once all four bands have acquired.
+
+Any reset can later be asserted on its own. What it does, and when each port
+accepts the first transfer after it, is given in "Resets" of the ports and
+registers document. In shift mode the reset synchronizers are bypassed and the
+tester holds the resets.
+
+A converter that stops must keep its clock running with ``adc_valid`` low, or
+hold its ``smp_rst_n`` low until the clock runs again. A stopped clock leaves
+no idle cycle behind, so the FIFO cannot flag the gap, and the band would go
+on with a broken sample stream.
+
+Keep-out for the sampling-clock PLL
+-----------------------------------
+
+The south-east corner from x = 256.608 um to the east edge and from the south
+edge to y = 89.100 um (85.536 by 89.100 um, a quarter of the width by a third
+of the height) is kept out for the converters' sampling-clock PLL. The block
+has no cells there and no wire below M8, since placement and routing
+blockages cover M1 to M7. The block's M8 and M9 supply straps cross the corner
+as they cross the rest of the die. The chip may route over the keep-out on M8
+and above, between those straps and on the layers above M9.
 
 Power
 -----
 
+Signals use M1 to M7, and M8 and M9 carry power only. The supply pins are the
+M9 straps of ``VDD`` and ``VSS``, 1.6 um wide, running north from
+y = 1.071 um to 266.229 um. ``VSS`` straps are centred at x = 5.08 + 10.8n um
+and ``VDD`` straps at x = 8.28 + 10.8n um (32 and 31 straps). Under them the block has M8 straps of the same width and pitch,
+running east, M7 strap pairs every 5.4 um over the whole die, and M5 and M6
+over the top's rows and the SRAMs. Each partition brings its own grid up to
+M6, where the top's M7 straps drop onto it. The chip connects to the M9 straps
+from the Pad layer through V9, or with M9 wires into their ends at the north
+and south edges. In a mirrored instance the strap positions mirror with the
+block.
+
 Static IR drop is judged at SS, 0.63 V, and the 3% per rail is split between
-the levels, because their drops add.
+the levels, because their drops add. The block's analysis feeds ``VDD`` and
+``VSS`` at the M9 pins as ideal supplies, so the chip's own drop down to those
+pins is outside the block's 3%.
 
-.. list-table::
+.. list-table:: Power and IR drop at SS
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 40 22 22 16
 
-   * - Level
-     - IR budget
-     - Load in the analysis
-   * - top, block supply pins to each partition's supply pins
+   * - Item
+     - Budget
+     - Figure
+     - Run
+   * - block, sustained workload
+     -
+     - 163.3 mW
+     - top-11
+   * - one partition, sustained workload
+     -
+     - 18.09 mW
+     - band-12
+   * - one buffer SRAM, in IR analysis
+     -
+     - 4 mW
+     - specification
+   * - drop at the top, block pins to each partition's pins and the top's
+       cells
      - 2.0% (12.6 mV)
-     - each partition at its own signed-off SS power, each SRAM at 4 mW
-   * - partition, its supply pins to its cells
+     - VDD 8.44 mV (1.34%), VSS 8.24 mV (1.31%)
+     - top-11
+   * - drop inside a partition
      - 1.0% (6.3 mV)
-     - the partition's power under the sustained workload
+     - met
+     - band-13
 
-Each buffer SRAM is taken at 4 mW in IR analysis, which is its whole figure
-(the macro's own Liberty power is left out). The block's total power at SS
-comes from the sign-off power run of the top under the sustained workload,
-and the README gives it once that run exists.
+In top-11 each SRAM counted 9.85 mW in the block's power, its 4 mW and the
+5.85 mW at SS that the kit's view gives on its own, so the block figure is
+about 47 mW above what the 4 mW rule gives. top-12 is the next run to give
+the block's power and drop.
 
 Test
 ----
@@ -219,11 +363,85 @@ Test
      - functional clocks, reset synchronizers active
    * - shift
      - ``test_mode`` 1, ``scan_en`` 1
-     - every register on ``scan_clk`` through the clock muxes, reset
-       synchronizers bypassed, clock gates open
+     - every register on ``scan_clk`` at 100 MHz through the clock muxes,
+       reset synchronizers bypassed, clock gates open
 
-There are ten scan chains on ``scan_in[9:0]`` and ``scan_out[9:0]``: chain 0
-holds the top's core registers, chain 1 its ring registers, and chains 2 + 2b
-and 3 + 2b the core and ``smp_clk`` registers of band b. The reset
-synchronizers are not in any chain. The chain lengths come from the scan
-insertion of each level and are listed in its run record.
+.. list-table:: Scan chains, lengths from the scan shift run of top-7
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Chain (``scan_in``, ``scan_out`` bit)
+     - Registers
+     - Flops
+   * - 0
+     - the top's ``core_clk`` registers
+     - 2,861
+   * - 1
+     - the top's ``ring_clk`` registers
+     - 94
+   * - 2 + 2b
+     - band b, ``core_clk`` registers
+     - 7,012
+   * - 3 + 2b
+     - band b, ``smp_clk`` registers
+     - 1,127
+
+The ten chains hold 35,511 flops, and the longest takes 7,012 shift cycles,
+about 70 us at 100 MHz. The kit's scan flop has only an inverted output, so
+every flop inverts the bit it passes on. The reset synchronizers are in no
+chain. Scan capture is not a timed mode, since only func and shift are
+constrained. The scan shift run of top-11 passed through all ten chains.
+
+Estimates
+---------
+
+These figures rest on estimates and are marked so wherever they are quoted:
+
+* Every path into or out of an SRAM, because the macro has a typical-only
+  view, which is timed at SS and FF with a 10% derate.
+* The SRAMs' share of power and IR drop, which is the specification's 4 mW a
+  macro and no simulated figure.
+* The top's sign-off timing, which reads each partition as its Liberty view.
+  Flat timing across the hierarchy with both netlists (top-11) stands beside
+  it.
+* Power, which comes from workload activity without cell delays, so glitch
+  power is left out.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout. None of them is
+committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Content
+   * - GDS
+     - the routed top with the partitions and SRAMs merged, and the
+       partition alone
+   * - LEF
+     - abstracts of the top and of ``ofdmrx_band`` with their pins and
+       obstructions. The top's abstract obstructs the whole outline on every
+       layer that the block uses, the keep-out included, so the chip's
+       floorplan has to take the keep-out from these notes.
+   * - Liberty
+     - timing models of ``ofdmrx_band`` at SS (0.63 V, 100 C), TT and FF,
+       each holding the arcs of both modes; the top has no timing model in
+       the hand-off yet
+   * - netlist
+     - the final Verilog netlist of the top and of ``ofdmrx_band``
+   * - SPEF
+     - parasitics of each level; the kit has one set of extraction rules, so
+       the slow and fast files come from one extraction
+   * - SDC
+     - one file per mode, func and shift, for each level
+   * - offset table
+     - the scheduled offsets with their sinks, targets and reasons. The two
+       offsets of the SRAM read path are not needed, since those paths have
+       hundreds of ps to spare, and ``joint_phase_cordic_input`` is built.
+
+``make handoff`` collects them under ``build/handoff`` from the routed
+databases of both levels.

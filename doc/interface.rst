@@ -9,8 +9,9 @@ here. Widths are in bits, budgets in ns against the named clock.
 Top ports
 ---------
 
-Every top output (``dm_*``, ``adc*_step_*``, ``ring_out``) comes straight from
-a register.
+Every top output (``dm_*``, ``adc*_step_*``, ``ring_out``) comes from a
+register through one port buffer at the top, and every input that switches
+passes one port buffer before it reaches a register or a partition pin.
 
 .. list-table:: ``ofdmrx`` ports
    :header-rows: 1
@@ -542,21 +543,37 @@ Where requests meet
      - Outcome
    * - SRAM read and write of one word in one cycle
      - Cannot occur. A slot is written only while WRITING and read only while
-       COMPLETE, and the slot is part of the address. A read and a write of
-       different slots in one cycle are independent.
+       COMPLETE, and the slot is part of the address. At the macro pins the
+       first read of a slot comes two cycles after its last write, and the
+       first write of the next group into it three cycles after its last read.
+       A read and a write of different slots in one cycle are independent.
+   * - Write into a slot in the cycle in which it is discarded
+     - A member that is still writing the slot may write one more beat, which
+       lands in the cycle after the discard. A discarded slot is never read,
+       and the next group that takes it writes every word again.
    * - Two writes to one SRAM word half in one symbol
      - Cannot occur. A band joins a group once, and its 32 beats map to the
        32 halves of the slot one to one.
    * - Ring write and hardware increment of one RC counter in one core cycle
-     - The counter reads 1 afterwards. The clear comes first and the event is
-       counted after it.
+     - The clear comes first and the events of that cycle are counted after
+       it, so the counter holds 1 afterwards. ``DISCARD_COUNT`` can take
+       several groups in one cycle, and then holds their number.
+   * - Ring write of ``ID``, ``STATUS`` or ``PHASE`` in a cycle in which the
+       hardware changes it
+     - The write is ignored and the hardware's value stands.
    * - Ring read and hardware increment of one counter in one core cycle
      - The read returns the value before the increment.
    * - Ring read of ``STATUS`` or ``PHASE`` while it changes
      - The read returns the value of the core cycle in which the request is
        handled. The order is free.
    * - Ring frame for this node during core reset
-     - Forwarded unchanged with ack = 0 and not executed.
+     - Forwarded unchanged with ack = 0 and not executed. The edges around
+       the fall and the rise of ``core_rst_n`` are given under "Resets".
+   * - Ring frame for this node while the previous request is still crossing
+     - Cannot occur at the specified clocks. The acknowledge is back two
+       ``ring_clk`` edges after the request leaves, and the next frame is
+       acted on four edges after it at the earliest. If it did occur, the
+       frame would be forwarded unchanged with ack = 0.
    * - Correction for a group while a band is out of sync
      - The band is not a member of that group and receives nothing. A band in
        acquisition ignores ``phase_valid``. When it rejoins as a joining member
@@ -567,9 +584,21 @@ Where requests meet
      - The band leaves the active set at once and enters acquisition, which
        clears its tables. The correction that arrives later is ignored.
    * - Correction table write and read of one entry in one cycle
-     - The write is applied to the symbol that starts in that cycle. With the
-       band pipeline's latency within the bound given in "Why corrections
-       apply at symbol n + 3" this does not occur.
+     - The write is applied to the symbol that starts in that cycle, and the
+       entry is left empty. At the partition pins this is a ``phase_valid``
+       one cycle ahead of the table write, since the pin register adds one
+       edge. With the band pipeline's latency within the bound given in "Why
+       corrections apply at symbol n + 3" this does not occur. The frequency
+       table behaves the same way.
+   * - Two writes to one table entry before its symbol starts
+     - The later value is kept. This does not occur, because at most three
+       corrections are pending and an entry is written only after it was
+       last read.
+   * - Symbol start with an empty table entry
+     - The symbol keeps the common correction and the frequency word of the
+       band's previous symbol. After an entry into acquisition both are
+       cleared, so the correction is 0 and the frequency word is
+       ``FREQ_INIT``.
    * - Correction table write in the cycle of an entry into acquisition
      - The write is dropped, and the tables are cleared.
    * - Step decision while one is pending
@@ -589,6 +618,10 @@ Where requests meet
        move.
    * - Word on a full FIFO
      - Dropped, counted, and the next accepted word carries the gap flag.
+   * - FIFO read and write of one word
+     - Cannot occur. The read side sees a word only after its write pointer
+       has crossed two synchronizer stages, and the write side counts a word
+       as occupied until the read pointer that frees it has crossed back.
 
 FIFO overflow
 -------------
@@ -664,10 +697,12 @@ the gap flag clear.
        register file to its reset values, every slot FREE, group and read
        counters 0, c = 0, the active set empty, every band in acquisition
        with ``stat_sync`` low and no ``stat_sync_loss`` pulse. ``dm_valid``,
-       ``dm_sym_start`` and the step outputs are low, and symbols in flight
-       are lost. The reset is carried into each ``smp_clk`` domain, so every
-       FIFO write side is held and ``adc_valid`` is ignored without counting.
-       The ring node forwards frames for this node with ack = 0.
+       ``dm_sym_start`` and the step outputs are low from ``core_clk`` edge 2
+       after the pin falls, so a symbol on the demapper port can end after
+       fewer than 32 beats, and symbols in flight are lost. The reset is
+       carried into each ``smp_clk`` domain, so every FIFO write side is held
+       and ``adc_valid`` is ignored without counting. The ring node forwards
+       frames for this node with ack = 0.
      - The whole core domain leaves reset in one cycle, at ``core_clk``
        edge 3 (synchronizer and the partition's pin register), except the
        FIFO read sides, which follow three cycles later at edge 6. The first
@@ -677,19 +712,24 @@ the gap flag clear.
        ``core_clk`` edges behind the top pin, this is edge 5 or 6. Each
        band acquires afresh from the first word accepted, and the first
        aligned symbol leaves once every band has acquired and joined one
-       group. The ring node executes a frame whose CMD reaches its third
-       stage after it has seen the release through its own two-stage
-       synchronizer. A frame in the first ``ring_clk`` cycle after the pin
-       rises can come back either way, executed or with ack = 0, depending
-       on the phase of ``ring_clk`` against the release. From the third
-       ``ring_clk`` cycle after the pin rises every frame is executed.
+       group. The core domain tells the ring node that it is ready at
+       ``core_clk`` edge 4, well within one ``ring_clk`` cycle of the rise.
+       A frame whose CMD the node takes from ``ring_in`` at the last
+       ``ring_clk`` edge before the rise, or later, is executed. One taken an
+       edge earlier can come back either way, and earlier ones come back with
+       ack = 0.
    * - ``smp_rst_n`` of band b
      - Both pointers of band b's FIFO are held and its contents are lost.
        ``adc_valid`` of band b is ignored without counting. The band's read
        side enters acquisition, which drops ``stat_sync`` without a
-       ``stat_sync_loss`` pulse and clears a pending step. The top takes band
-       b out of the active set, and groups without it are discarded. The other
-       bands, the ring and the register file are unaffected.
+       ``stat_sync_loss`` pulse and clears a pending step. A symbol that the
+       band is sending stops at once and its group is discarded, while groups
+       that are already COMPLETE leave in full. The top takes band b out of
+       the active set, and groups without it are discarded. A step pulse
+       already on ``adc_step_fwd`` or ``adc_step_bwd`` runs to the end of its
+       4 cycles, because the pulse is timed in the core domain and only a core
+       reset stops it. The other bands, the ring and the register file are
+       unaffected.
      - The band's reset synchronizer releases at ``smp_clk`` edge 2. That
        release is carried into the core domain, and the read side leaves
        reset five ``core_clk`` edges after it (two synchronizer stages and
@@ -698,20 +738,34 @@ the gap flag clear.
        synchronizer resolves late. It is word 0 of the new acquisition.
    * - ``ring_rst_n``
      - Only the ring node resets. ``ring_out`` sends 0x00, and the bytes
-       that enter are lost, so a frame in flight is lost. A request that has
-       already crossed into the core domain still completes there. Registers
-       keep their values, and the core domain runs on.
-     - The node leaves reset two ``ring_clk`` edges after the pin rises and
-       takes the first byte with bit 7 set as a frame start. A frame whose
-       CMD enters in the first cycle after that is executed normally.
+       that enter are lost, so a frame in flight is lost. A request that the
+       node had already handed over is still executed in the core domain,
+       although its acknowledgement is lost with the frame. The reset also
+       returns the node's request toggle to 0. Where it stood at 1, the
+       register file takes that change for one more request, a read of
+       address 0x00, which changes nothing. Registers keep their values, and
+       the core domain runs on.
+     - The node leaves reset at ``ring_clk`` edge 2, and the first byte that
+       it takes from ``ring_in`` is the one at edge 3. It takes the first
+       byte with bit 7 set as a frame start, and a frame whose CMD is that
+       byte is executed normally when the core domain is out of reset.
 
 A frame cut by a ring reset is lost. Its later bytes are forwarded as they
 come, and a DATA byte with bit 7 set would be taken for a frame start, so the
 ring master sends idle bytes from the fall of ``ring_rst_n`` until two cycles
 after it rises.
 
-A frame whose CMD arrives within two ``ring_clk`` cycles of ``core_rst_n``
-falling can still be acknowledged before the ring node sees the reset. A write
-in such a frame may be lost, and the register then holds its reset value. A
-read in such a frame may return 0. A request that the core domain had not
+The ring node acts on a frame at the fourth ``ring_clk`` edge after it takes
+the CMD byte from ``ring_in``. It executes the frame only if the core domain
+was ready at the second of those edges, and it takes a read's data three edges
+after it acts. The core domain stops being ready at ``core_clk`` edge 2 after
+``core_rst_n`` falls. A frame can therefore be acknowledged although the core
+domain was in reset when its request arrived, or although the reset cleared
+the read data before the node took them. At the specified clocks, a write that the node acts on
+from about 2 ns before the fall to about 22 ns after it is acknowledged and
+lost, and the register then holds its reset value. A read acted on from about
+29 ns before the fall to about 22 ns after it returns 0. Frames acted on after
+that, while the reset lasts, come back with ack = 0. A core reset shorter than
+one ``ring_clk`` cycle may not be seen by the node at all, and the same rule
+applies to the frames around it. A request that the core domain had not
 executed when the reset came is never executed after it.
