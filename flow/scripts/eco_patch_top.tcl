@@ -24,6 +24,12 @@ proc routing_layers {} {
   set_global_routing_layer_adjustment $closed_layer 1.0
 }
 
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+  return [expr {$total / [llength $pins]}]
+}
+
 proc read_extraction {spef} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
@@ -44,6 +50,51 @@ set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_before [sta::max_slew_violation_count]
 utl::info FLW 911 [format "%s on extracted wires: setup %.1f ps, hold %.1f ps, %d slew misses" $mode \
   $setup_before $hold_before $slew_before]
+
+# scheduled offsets on the routed tree
+# The tree stage builds each offset to its target at placement estimates, and the routed tree can
+# land it further off than the 15 ps that the offset check allows (top-12's joint phase offset came
+# out at +56.5 to +63.6 ps for +75 ps at detailed route). The func run therefore adds delay cells ahead
+# of the offset's leaf buffer while the sinks' mean arrival on the extracted wires lies more than 8 ps
+# short of the target. A BUFx2 in SLVT adds about 15 ps there (BUFx4 in LVT about 25 ps, too much for
+# the sinks' 7 ps spread). Their nets are routed with the rest in the shift run.
+if {!$route} {
+  set channel [open $::env(CLOCK_OFFSETS)]
+  set offset_rows [lrange [split [string trim [read $channel]] \n] 1 end]
+  close $channel
+  foreach line $offset_rows {
+    if {![regexp {^([^,]*),ofdmrx,([^,]*),([^,]*),([^,]*),built,} $line -> name clock_name patterns target]} continue
+    set sinks {}
+    set others {}
+    foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match ICG* $cell] || $cell eq "ofdmrx_band"} continue
+      set pin_name [string map {\\/ /} [get_full_name $pin]]
+      set matched 0
+      foreach pattern $patterns {
+        if {[string match $pattern $pin_name]} { set matched 1 }
+      }
+      if {$matched} { lappend sinks $pin } else { lappend others $pin }
+    }
+    if {![llength $sinks]} {
+      utl::error FLW 916 "offset $name: $patterns matches no clock pin of $clock_name"
+    }
+    set leaf [[[sta::sta_to_db_pin [lindex $sinks 0]] getNet] getFirstOutput]
+    set leaf_input [get_pins [[$leaf getInst] getName]/A]
+    lassign [$leaf getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set nominal [mean_arrival $others]
+    set before [expr {[mean_arrival $sinks] - $nominal}]
+    set added_delay 0
+    while {[mean_arrival $sinks] - $nominal < $target - 8.0 && $added_delay < 3} {
+      insert_buffer -net [get_nets -of_objects $leaf_input] -load_pins $leaf_input \
+        -buffer_cell BUFx2_ASAP7_75t_SL -buffer_name offset_${name}_trim -location $location
+      incr added_delay
+    }
+    utl::info FLW 917 [format "offset %s: %+.1f ps from nominal %.1f ps before, %+.1f ps after %d delay cells, target %+.1f ps" \
+      $name $before $nominal [expr {[mean_arrival $sinks] - $nominal}] $added_delay $target]
+  }
+}
 
 # incremental global route, from the guides in the database
 # Nets that the func run changed are marked by taking one pin off and putting it back.

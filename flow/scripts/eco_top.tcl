@@ -38,6 +38,17 @@ set routed [dict create]
 foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# The resizer's changes reach the global router through database callbacks, which need the router's
+# nets. Without them the first setup repair on a routed top (top-12, -11.6 ps) crashed in
+# GlobalRouter::addDirtyNet, so an incremental global route from the database's guides stays open
+# while the repairs run. The router's layers are those of the global route stage.
+set tech [ord::get_db_tech]
+set closed_layer [[$tech findRoutingLayer [expr {[[$tech findLayer $::env(TOP_ROUTING_LAYER)] getRoutingLevel] + 1}]] getName]
+set_routing_layers -signal M2-$closed_layer -clock M4-$closed_layer
+set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment $closed_layer 1.0
+global_route -start_incremental
 if {$setup_before < 0} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning
 }
@@ -56,6 +67,7 @@ if {$::env(ECO_ROUTE)} {
 set_dont_use $::env(SETUP_REPAIR_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+global_route -end_incremental
 
 # A net that reaches a new, resized or moved cell loses its old wire and is routed again.
 set added 0
@@ -87,12 +99,7 @@ if {!$::env(ECO_ROUTE)} {
 }
 
 # routing
-# The global router's layer range is set as in the global route stage, one closed layer above M7.
-set tech [ord::get_db_tech]
-set closed_layer [[$tech findRoutingLayer [expr {[[$tech findLayer $::env(TOP_ROUTING_LAYER)] getRoutingLevel] + 1}]] getName]
-set_routing_layers -signal M2-$closed_layer -clock M4-$closed_layer
-set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
-set_global_routing_layer_adjustment $closed_layer 1.0
+# The router's layers stay those set ahead of the repairs.
 global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt
 
 # The detailed router took the old wires for obstacles beside the new guides (364,828 violations at
