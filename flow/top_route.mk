@@ -23,7 +23,7 @@ top-cts: $(TOP_DIR)/6_1_cts.odb
 top-shift: $(TOP_DIR)/6_2_shift.odb
 top-groute: $(TOP_DIR)/6_3_groute.odb
 top-droute: $(TOP_DIR)/6_4_droute.odb
-top-eco: $(TOP_DIR)/6_8_eco_patch_shift.odb
+top-eco: $(TOP_DIR)/6_9_eco_hold_shift.odb
 top-route: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 
@@ -96,11 +96,27 @@ $(TOP_DIR)/6_8_eco_patch_shift.odb: $(TOP_DIR)/6_7_eco_patch_func.odb $(TOP_DIR)
 	$(call top_route_stage,flow/scripts/eco_patch_top.tcl,$(TOP_PATCH_ENV) ECO_MODE=shift ECO_ROUTE=1 \
 	  STAGE_SDC=$(TOP_SHIFT_SDC) ECO_NETS=$(TOP_DIR)/6_7_eco_patch_func.nets)
 
-# fill and final views; the final names are the ones that sign-off reads
-$(TOP_DIR)/6_final.key: $(TOP_DIR)/6_8_eco_patch_shift.odb top-force
-	$(call top_key,$(TOP_DIR)/6_8_eco_patch_shift.key flow/scripts/fill_top.tcl,true)
+# third round: hold in shift again, routed incrementally
+# top-12's second round left shift hold at -9.6 ps at FF after its incremental route (ring node
+# registers into the register file, whose trees differ by 187 ps in shift), against +3.9 ps before it,
+# so the same script runs once more on its result with a wider hold margin. No func run precedes it,
+# so its list of nets to mark is empty.
+TOP_HOLD_ENV = $(TOP_REPAIR_ENV) ECO_HOLD_MARGIN=15 ECO_SLEW_MARGIN=25 ECO_SPEF=$(TOP_DIR)/6_8_eco_patch_shift.spef
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_8_eco_patch_shift.odb $(TOP_DIR)/6_final.key
+$(TOP_DIR)/6_9_eco_hold_shift.key: $(TOP_DIR)/6_8_eco_patch_shift.odb top-force
+	$(call top_key,$(TOP_DIR)/6_8_eco_patch_shift.key flow/scripts/eco_patch_top.tcl $(TOP_TIMING_FILES) \
+	  $(TOP_SHIFT_SDC),echo "$(TOP_HOLD_ENV)")
+
+$(TOP_DIR)/6_9_eco_hold_shift.odb: $(TOP_DIR)/6_8_eco_patch_shift.odb $(TOP_DIR)/6_9_eco_hold_shift.key
+	@: > $(TOP_DIR)/6_9_eco_hold_shift.nets
+	$(call top_route_stage,flow/scripts/eco_patch_top.tcl,$(TOP_HOLD_ENV) ECO_MODE=shift ECO_ROUTE=1 \
+	  STAGE_SDC=$(TOP_SHIFT_SDC) ECO_NETS=$(TOP_DIR)/6_9_eco_hold_shift.nets)
+
+# fill and final views; the final names are the ones that sign-off reads
+$(TOP_DIR)/6_final.key: $(TOP_DIR)/6_9_eco_hold_shift.odb top-force
+	$(call top_key,$(TOP_DIR)/6_9_eco_hold_shift.key flow/scripts/fill_top.tcl,true)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_9_eco_hold_shift.odb $(TOP_DIR)/6_final.key
 	$(call top_route_stage,flow/scripts/fill_top.tcl)
 
 # layout picture of the final database
