@@ -19,7 +19,10 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.608 -spacing 0.096 -pitch 5.4 -offset 0.513
+# The M6 offset puts one VDD and one VSS strap inside the south strip of port buffers. At 0.513 the
+# strip's VDD strap lay 0.1 um under the partitions and was cut, so the strip's VDD rail reached M7
+# only at its ends (a 41.6% drop at its east end in top-12).
+add_pdn_stripe -grid top -layer M6 -width 0.608 -spacing 0.096 -pitch 5.4 -offset 0.297
 add_pdn_stripe -grid top -layer M7 -width $::env(M7_STRAP_WIDTH) -spacing $::env(M7_STRAP_SPACING) \
   -pitch $::env(M7_STRAP_PITCH) -offset $::env(M7_STRAP_OFFSET)
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
