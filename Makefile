@@ -93,6 +93,10 @@ images: $(BUILD)/ofdmrx/reports/6_final.png
 	convert $(BUILD)/ofdmrx/reports/6_final.png -resize 640x -colors 64 doc/images/ofdmrx_final.png
 	convert $(BUILD)/ofdmrx/reports/5_place.png -resize 640x -colors 64 doc/images/ofdmrx_place.png
 	convert $(BUILD)/ofdmrx_band/reports/5_place.png -resize 480x -colors 64 doc/images/ofdmrx_band_place.png
+	DETAIL_AREA="0 0 24 5" DETAIL_CELLS="*_port*" DETAIL_IMAGE=$(BUILD)/ofdmrx/reports/6_final_south_strip.png \
+	  STAGE_INPUT=$(BUILD)/ofdmrx/6_final.odb QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -threads 4 -log $(BUILD)/ofdmrx/logs/6_final_south_strip.log flow/scripts/layout_detail.tcl > /dev/null
+	convert $(BUILD)/ofdmrx/reports/6_final_south_strip.png -colors 64 doc/images/ofdmrx_south_strip.png
 
 clean:
 	rm -rf $(BUILD)/ofdmrx_band $(BUILD)/ofdmrx $(BUILD)/signoff

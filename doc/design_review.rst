@@ -268,7 +268,7 @@ strip under the north edge still within 12 um.
        top-12
      - the clock report (insertion with the offset's sinks in, skew without
        them) and the offset check on the routed top, and
-       ``make port-buffers``, in top-12
+       sign-off's port buffer check, in top-12
    * - 21
      - Listing the three joint phase registers that sat on an accidental
        branch of 13 buffers as an offset takes their 72 ps out of the skew

@@ -21,10 +21,11 @@ Sign-off state
 The sign-off state of each level is given in the README, because it changes
 from run to run. Until the README says that every level is signed off, the
 views below come from the best routed database and carry its open items. The
-latest recorded runs are top-11 for the top and band-13 for the partition.
+latest recorded runs are top-12 for the top and band-13 for the partition.
 top-12 is the first top run with the port buffers described below, the
 partitions moved up by 1.62 um and the scheduled offset of the joint phase
-loop, and its figures will replace those of top-11 quoted here.
+loop. It is not signed off: its VDD drop at the south strip, the core_clk
+skew across the hierarchy and one flat hold path miss (see the README).
 
 Placement
 ---------
@@ -144,7 +145,8 @@ Clocks
      - 1.0625 GHz
      - from the chip's DSP clock. Insertion inside the block is at most
        600 ps from the pin, scheduled offsets and partitions included
-       (513.4 ps in top-11), and skew at most 100 ps (91.1 ps in top-11).
+       (550.1 ps in top-12), and skew at most 100 ps (116.7 ps in top-12,
+       a miss: the partitions' registers arrive about 17 ps late).
    * - ``smp_clk0`` to ``smp_clk3``
      - 531.25 MHz
      - forwarded by each converter slice with its data, any phase. The block
@@ -161,7 +163,8 @@ Clocks
 In shift mode ``core_clk``, ``smp_clk0`` to ``smp_clk3`` and ``ring_clk`` must
 be held low. One scheduled offset is built, ``joint_phase_cordic_input``,
 which clocks the joint phase CORDIC's input registers 75 ps late (offset
-table). top-12 is the first run that routes it.
+table). In top-12 its sinks arrive +63.1 to +70.2 ps after the mean of the
+top's registers at SS.
 
 The block matches the four bands by time, so it carries a skew between the
 bands' symbol starts of at most 16 core cycles (about 15 ns), the
@@ -323,8 +326,8 @@ pins is outside the block's 3%.
      - Run
    * - block, sustained workload
      -
-     - 163.3 mW
-     - top-11
+     - 116.6 mW
+     - top-12
    * - one partition, sustained workload
      -
      - 18.09 mW
@@ -336,17 +339,18 @@ pins is outside the block's 3%.
    * - drop at the top, block pins to each partition's pins and the top's
        cells
      - 2.0% (12.6 mV)
-     - VDD 8.44 mV (1.34%), VSS 8.24 mV (1.31%)
-     - top-11
+     - VDD 262 mV (41.6%) at the south strip, a miss; VSS 7.53 mV (1.20%)
+     - top-12
    * - drop inside a partition
      - 1.0% (6.3 mV)
      - met
      - band-13
 
 In top-11 each SRAM counted 9.85 mW in the block's power, its 4 mW and the
-5.85 mW at SS that the kit's view gives on its own, so the block figure is
-about 47 mW above what the 4 mW rule gives. top-12 is the next run to give
-the block's power and drop.
+5.85 mW at SS that the kit's view gives on its own. From top-12 on, the sign-off
+configuration names the flow's copy of the view without power tables, so each
+SRAM counts 4 mW. The VDD drop of top-12 comes from the power grid: the strip's
+M6 VDD strap was cut, and the corrected grid has not been run yet.
 
 Test
 ----

@@ -38,7 +38,7 @@ endef
 FLAT_TIMING_RUNS = flat-timing-func-slow flat-timing-func-fast flat-timing-shift-slow flat-timing-shift-fast
 
 .PHONY: clock-report-band clock-report-top clock-report-flat offset-check-band offset-check-top offset-check-flat
-.PHONY: hold-share vt-share port-buffers well-taps well-taps-bad flat-timing $(FLAT_TIMING_RUNS) report-targets
+.PHONY: hold-share vt-share well-taps well-taps-bad flat-timing $(FLAT_TIMING_RUNS) report-targets
 
 # clock tree: smp_clk inside the partition, core_clk from the block pin through the partitions
 clock-report-band:
@@ -72,11 +72,6 @@ vt-share:
 	$(call run_report,VT_SHARE_LEVELS="ofdmrx_band $(BAND_REPORT_DB) ofdmrx $(TOP_REPORT_DB)" \
 	  openroad -exit -no_init -threads 1 scripts/vt_share.tcl,vt_share)
 
-# ports that reach only partition pins, which sign-off sees without the partition's own port buffers
-port-buffers:
-	$(call run_report,PORT_TOP_DB=$(TOP_REPORT_DB) PORT_BAND_DB=$(BAND_REPORT_DB) \
-	  openroad -exit -no_init -threads 1 scripts/port_buffers.tcl,port_buffers)
-
 # n-wells of the streamed top, partitions included, each touching a tap cell's n-well; the bad inputs
 # are copies of the same GDS with taps taken out
 well-taps:
@@ -96,5 +91,5 @@ flat-timing:
 
 # Every script runs even when an earlier one fails, so that one run shows every figure.
 report-targets:
-	@status=0; for target in clock-report-band clock-report-flat offset-check-flat hold-share vt-share port-buffers well-taps flat-timing; do \
+	@status=0; for target in clock-report-band clock-report-flat offset-check-flat hold-share vt-share well-taps flat-timing; do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; exit $$status

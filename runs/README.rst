@@ -348,6 +348,17 @@ SRAM view, so every top figure is an estimate.
      - 3,963
      - 30,802
      - Top clock tree and routing
+   * - top-12
+     - top
+     - port buffers in edge strips, joint phase offset, three repair rounds; GDS and a full sign-off run recorded: SIGNOFF FAIL on ir (VDD at the south strip), lvs open on its 'tool:' row
+     - +17.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,129
+     - 32,932
+     - Top clock tree and routing
 
 WNS and TNS are for ``core_clk``. Hold is the worst hold slack at the fast
 corner with ideal clocks, before any hold repair. Overflow is global-route
@@ -370,6 +381,6 @@ over both modes and all corners on extracted wires, and its DRC count is the
 router's. top-8's slack is at global route estimates after repair.
 top-9's WNS is the repair stage's on extracted wires (sign-off found no
 setup miss), and its hold figure sign-off's, worst over both modes and all
-corners. top-10's and top-11's WNS and hold are sign-off's, worst over both modes
-and all corners; their area is sign-off's cell area, and top-11's cell count sign-off's
+corners. top-10's, top-11's and top-12's WNS and hold are sign-off's, worst over both modes
+and all corners; their area is sign-off's cell area, and top-11's and top-12's cell counts sign-off's
 placed cells (fill, decap and taps aside).

@@ -640,8 +640,245 @@ The worst flat hold paths all end inside a partition, and flat hold (+2.7 ps
 at worst) lies between the partition's own sign-off (+1.7 ps, band-13) and the
 top's (+8.1 ps).
 
+top-12: port buffers in edge strips, a scheduled offset on the joint phase loop
+-------------------------------------------------------------------------------
+
+Three things changed ahead of the tree and the floorplan, so top-12 ran every
+top stage from the floorplan on (12 threads).
+
+*Port buffers.* Every port that switches now meets one BUFx4 at its pin. The
+converter data, valid, step and reset ports and each ``smp_clk`` get theirs in
+a strip of two rows along the south edge, under the partitions, which moved up
+by 1.62 um (two rows and the 1 um macro halo, which the tap step cuts from
+every row). The channel between the partition rows stays 10 um and the strip
+under the north edge shrank from 9.44 to 7.82 um. Repair buffers that placement
+had left on a converter net (8 in top-12) are taken out first, so data, valid
+and the forwarded clock pass the same cell. The west-edge ports get theirs in
+the rows at the west end of the channel, and the demapper outputs along the
+north edge. Ports whose loads or driver are buffers already keep them
+(``scan_in[1]`` on its stitching buffer, ``ring_out`` on the ring node's
+buffers). The tree stage stops if any port is left without a buffer.
+
+*Joint phase registers.* In top-11 the phase slot and valid registers of band 0
+and band 2 sat beside those partitions' pins, more than 20 um west of the
+column, so the tree stage gave them branches of their own from the root,
+delayed by a chain of BUFx4 to the registers' mean at placement estimates.
+Routed, the three of band 2 (13 BUFx4 in a row) arrived 36 to 53 ps after the
+mean of the top's registers at SS (449.1 ps), and ``scan_en`` into them was the
+worst shift hold after every full route. Their paths into the partitions had
+588 to 655 ps of setup slack, so the tree stage now moves any joint phase
+register that lies west of the column into the column's west edge before the
+tree is built, where it joins the register tree like the rest of its unit.
+Six moved in top-12; the two registers of the core reset synchronizer at the
+west end keep their branches.
+
+*Scheduled offset.* On top-11 at SS the binding path ran from
+``g_band_input[0].pilot_i_held[4]`` (clock at 475.9 ps, by the band input
+registers beside band 0's pilot pins) to ``u_joint_phase/u_cordic/sampled_x[14]``
+(369.7 ps at the capture edge, early derate) with +0.8 ps, and the CORDIC stage
+after the 32 sampled registers had +298 ps at worst
+(``sampled_x[1]`` to ``g_stage[0].x_q[14]``). The sum of the two stages is
+about 299 ps, far above the 30 ps below which the plan closes a loop in logic.
+The row ``joint_phase_cordic_input`` schedules ``sampled_x*`` and
+``sampled_y*`` 75 ps late. That leaves both stages well above the 15 ps
+arrival tolerance, stays at half the 150 ps limit and under the 600 ps
+insertion limit less the nominal less 15 ps (600 - 449 - 15 = 136 ps on
+top-11), and keeps the hold that it costs on the registers' scan inputs small.
+The tree stage builds it after the tree: the 32 clock pins leave their leaves
+for one BUFx8 on the parent of the leaf that held most of them, and BUFx4
+delay cells ahead of it bring their mean to nominal + 75 ps at placement
+estimates (three cells, +80.8 ps, in top-12). The stage stops if the sinks sit
+below different clock gates.
+
+*SRAM power in IR analysis.* The top's sign-off took the SRAM's timing and
+power from the kit's view, whose tables gave each macro 5.85 mW at SS, and the
+locked ``macro_mw`` of 4 mW was added to that, so top-11's IR run loaded every
+SRAM with 9.85 mW. The top's sign-off configuration now names the flow's copy
+of the view, which has the power tables taken out, so each SRAM counts the
+specification's 4 mW in all.
+
+*First repair round.* top-12 was the first run whose extracted setup after
+detailed route was negative (-11.6 ps, ``g_band_input[1].pilot_i_held[3]`` to
+``sampled_x[13]``, hold -14.2 ps), so the first round's ``repair_timing
+-setup`` ran for the first time, and OpenROAD stopped with a segmentation
+fault::
+
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+    4# odb::dbInst::swapMaster(odb::dbMaster*)
+    5# rsz::BaseMove::replaceCell(sta::Instance*, sta::LibertyCell const*)
+    6# rsz::SizeUpMove::doMove(sta::Path const*, float)
+
+On extracted wires the resizer reports each change to the global router,
+which had no nets in that session. The second round already opened an
+incremental global route from the database's guides before its repairs, and
+did not crash. The first round now does the same. A trial on top-12's
+detailed route reached +10.1 ps (25 cells resized, 6 pin swaps) and closed
+the incremental route without error, and the stage then ran from there.
+
+*Offset on the routed tree.* After detailed route the 32 offset sinks lay
++56.5 to +63.6 ps from the nominal 468.0 ps at SS (extracted), short of the
++75 ps target by up to 18.5 ps, where the offset check allows 15 ps. At
+placement estimates the tree stage had built +80.8 ps. The second round's func
+run now adds a delay cell ahead of the offset's leaf buffer while the routed
+mean lies more than 8 ps short of the target. Trials on the same database
+gave a mean of +77.1 ps with one BUFx2 in SLVT, +80.5 ps with a BUFx2 in LVT,
++82.7 ps with a BUFx4 in SLVT and +86.6 ps with a BUFx4 in LVT; the first
+keeps the 7 ps spread of the sinks inside the tolerance.
+
+The stages read::
+
+    tree (placement estimates):  insertion 542.0 ps with the offset, skew 70.6 ps without it,
+                                 partition pins 258.6 to 283.1 ps; setup +11.4 ps, hold +8.6 ps at FF
+    global route estimates:      setup -27.0 ps, hold -11.3 ps, 50 slew misses before repair;
+                                 -2.9 ps, -1.4 ps and 7 slew misses after it, no overflow
+    detailed route:              no marker (its first pass alone took 34 minutes)
+    round 1, func (extracted):   setup -11.6 ps, hold -14.2 ps; 25 cells resized, 360 added
+    round 1, shift:              hold -18.9 ps; 262 cells added, whole top routed again:
+                                 hold +3.9 ps, 2 slew misses
+    round 2, func:               setup +17.8 ps, hold +8.0 ps; offset at +67.3 ps, no delay cell added
+    round 2, shift:              35 cells added, incremental route: hold -9.6 ps at FF
+    round 3, shift:              583 hold buffers (15 ps margin), incremental route: hold +13.9 ps
+
+Round 2's shift run left -9.6 ps at FF on paths from the ring node's request
+registers into the register file, which are crossings in func mode but run on
+``scan_clk`` on both sides in shift, where the two trees' arrivals differ by
+187 ps (175.3 ps at the ring node, 362.5 ps at the register file). A third
+round (``6_9_eco_hold_shift``) runs the same script on its result with a hold
+margin of 15 ps. The top's hold buffers came to 6.78% of its standard-cell
+area in the end (top-11: 4.89%).
+
+``signoff run signoff/ofdmrx.toml --record -j 12`` on top-12 (flow of commit
+``4caf40b``, 12 threads) gave SIGNOFF FAIL: ir failed and was not
+yet on a pending row, lvs stayed open on its 'tool:' row, and every other
+check passed, electrical with its port buffers among them (the 'tool:' row of
+top-11 is gone). Worst paths and figures::
+
+    setup/func/SS   +17.4 ps  g_band_input[0].pilot_i_held[0]$_DFF_P_/QN to u_joint_phase/u_cordic/sampled_x[15]$_DFF_P_/D
+    setup/func/FF  +392.5 ps  same path family
+    hold/func/SS    +22.3 ps  adc2_data[32] to u_band2/adc_data[32]
+    hold/func/TT    +22.2 ps  u_group_tracker/slot_done[23]$_SDFF_PP0_/QN to u_group_tracker/slot_done[2]$_SDFF_PP0_/SI
+    hold/func/FF    +13.9 ps  u_joint_phase/u_cordic/g_stage[0].x_q[11]$_DFF_P_/QN to u_joint_phase/u_cordic/g_stage[0].y_q[11]$_DFF_P_/SI
+    hold/shift/SS   +37.3 ps  u_group_tracker/slot_done[23]$_SDFF_PP0_/QN to u_group_tracker/slot_done[2]$_SDFF_PP0_/SI
+    hold/shift/TT   +20.4 ps  smp_rst_n2 to u_band2/smp_rst_n
+    hold/shift/FF    +9.2 ps  smp_rst_n2 to u_band2/smp_rst_n
+    converter hold  +21.7 ps at FF (adc2_data[54]), top-11 +8.1 ps
+    port_buffers    pass: every port meets a buffer (455 added by the tree stage)
+    ir              VDD 262 mV (41.6%) at adc3_data_63__port6806 (255.015, 1.35); VSS passes
+    lvs             wells: the same 896 n-wells; opens, shorts, ports, devices and the GDS pass
+    mutants         pass; top survivor 20 is caught (stop_clock), 10, 24, 29 and five control mutants survive
+    drc             clean on 189 of 945 windows (212,277 markers in the 19 rules that stock blocks also break, not judged)
+    power           116.6 mW at SS on the workload: each partition 18.09 mW (its own run), each SRAM 4 mW
+    clocks          core_clk port skew 36.4 ps at SS (limit 47.05); clock slew 54.1 ps at TT (limit 60)
+    goals           die area 91,455 um2 (at most 91,456), 40 cycles a symbol
+
+The IR miss is ours. In the south strip pdngen placed the VSS M6 strap across
+the whole strip (y 1.289 to 1.897 um), but the VDD strap of the same pair
+(1.993 to 2.601 um) lay 0.1 um under the partitions' M6 obstruction and was
+cut, except in the channel between the partition columns and at the west end.
+The strip's VDD rail therefore reaches M7 only there, and the east end of band
+1's strip reads 262 mV. With the M6 offset at 0.297 um in place of 0.513 both
+straps run the length of the strip (the power grid stage alone, run on
+top-12's floorplan: VDD 1.777 to 2.385 um, VSS 1.073 to 1.681 um, every shape
+connected). That grid has not been placed, routed or signed off.
+
+The project's own checks on top-12 and band-13 (``make report-targets``,
+``make scan-shift-top``, ``make xcheck``, ``make handoff-check``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make clock-report-flat``
+     - FAIL: core_clk insertion 550.1 ps (pass), skew 116.7 ps from 433.4 ps
+       (``u_joint_phase/u_cordic/g_stage[0].x_q[18]``) to 550.1 ps (band 2's
+       flops), with the 32 offset sinks left out
+   * - ``make offset-check-flat``
+     - FAIL: the offset's sinks at +46.0 to +53.2 ps from the hierarchy's
+       nominal 488.7 ps, 29.0 ps short of +75 ps at worst; the SRAM rows are
+       not needed (-53.3 to -30.7 ps and -34.9 to -30.5 ps)
+   * - offset table of the hand-off (top only)
+     - +63.1 to +70.2 ps from the top's nominal 471.6 ps, 11.9 ps from the
+       target at worst
+   * - ``make hold-share``
+     - PASS: top 6.78% (3,839 hold buffers), partition 3.41%
+   * - ``make vt-share``
+     - PASS: top 21.8% SLVT (7,190 of 32,932 cells), partition 4.7%, on the
+       routed databases
+   * - ``make port-buffers``
+     - PASS: 513 ports
+   * - ``make well-taps``
+     - PASS: 0 of 1,498 merged n-wells without a tap
+   * - ``make flat-timing``
+     - FAIL: setup +12.6 ps func slow; hold +17.6 ps func slow, +3.1 ps func
+       fast, +16.5 ps shift slow, -5.1 ps shift fast (total -17.9 ps, at
+       ``u_band2/u_smp_reset_to_core/meta`` RESETN)
+   * - ``make scan-shift-top``
+     - SCAN PASS: ten chains
+   * - ``make xcheck``
+     - PASS: top, partition and partition netlist
+   * - ``make handoff-check``
+     - PASS: 22 of 22 views read back (``make handoff`` on top-12 and band-13)
+
+The two misses of the flat clock checks have one cause. Each partition's
+branch is delayed in the tree stage, at placement estimates, until the
+partition's registers meet the mean of the top's registers. Routed, the
+partition registers arrive about 17 ps later than the top's (the
+hierarchy's mean is 488.7 ps against the top's 471.6 ps), which raises the
+latest sink and the nominal that the flat offset check measures from. The
+second round trims the offset against the top's registers only, since the top
+sees a partition through its view. What sets the top's share of the tree to a
+partition pin (258.6 to 283.1 ps in top-12 at estimates, against the plan's
+200 ps) is the same balance: a pin is delayed until its partition's registers
+meet the top's mean, which the column's tree puts at about 460 ps, less the
+partition's own insertion of about 190 to 240 ps. The tree stage cannot
+shorten that share without making the partitions early against the top, and
+the top's own tree is set by the 255 um from the west-edge clock pin to the
+column.
+
+LVS wells: band 3 against band 1
+--------------------------------
+
+Sign-off's LVS reports "896 n-wells reach no tap (fill every row)" on every
+top run since top-7 and lists five points, all at x = 195.195 um inside band 3.
+We compared top-11's merged GDS around those rows of band 3 (band-relative
+x 46 to 81 um, y 0 to 26 um) with the same window of band 1, flattened through
+the whole hierarchy and shifted by the 132.84 um between the two instances:
+
+* on the n-well, implant, select, active and poly layers (1/0 to 18/0, 88/0,
+  97/0, 98/0, 100/0), the labels and M1 to M6 with their vias, the two windows
+  are identical shape for shape, and every shape comes from the partition;
+* the top draws no front-end shape over any partition, and no top n-well
+  touches a partition's n-well (2.43 um below band 3, 2.16 um above band 1);
+* they differ only on M7 to M9 and their vias (the top's straps and signal
+  wires), and by one strip on layer 31/0 over band 3's lower edge, which is
+  the row channel's placement blockage that the DEF reader writes as a layer
+  of its own, reaching 10 nm into band 3 and band 2 alike;
+* all four bands are plain references to one ``ofdmrx_band`` cell, identical
+  to the partition's own GDS (303,930 shapes on 20/0, for one).
+
+x = 195.195 um is the middle of band 1 and band 3, and each listed point is the
+centre of one of band 3's merged row wells, each a strip across the whole
+partition. Each partition holds 224 such wells, and 896 is 4 x 224: every
+n-well of the four partitions, each of which touches one of the partition's
+own ``TAPCELL_ASAP7_75t_L`` cells. The top's own 599 wells, tapped by
+top-level ``TAPCELL_ASAP7_75t_R`` cells, are not reported. The one difference
+we found in how the two kinds of tap reach the merged GDS is that the merge
+defines every standard cell of the partition twice (once from the kit, once
+from the partition's GDS, with each shape doubled). A copy of top-11's GDS
+with each cell defined once gave the same 896 wells in a sign-off LVS run
+(``--only lvs``), so that is not the cause. The partition's own sign-off run
+passes its wells, and ``make well-taps`` finds every merged well of the top
+GDS tapped. The row stays on 'tool:' with this comparison as its evidence.
+
 Not run
 -------
 
-``make well-taps-bad`` ran on top-9's GDS only. The partition was not run again
-this session (band-13 stands). No release run (``--release``) has been made.
+The corrected power grid (commit ``0505f72``) has run only as its own stage on
+top-12's floorplan; no top has been placed, routed or signed off with it. The
+partition was not run again this session (band-13 stands). ``make
+well-taps-bad`` ran on top-9's GDS only. No release run (``--release``) has
+been made. The flat hold miss in shift at FF inside band 2 was not traced
+further than its endpoint, and the partition branches were not trimmed on the
+routed tree.

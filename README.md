@@ -12,57 +12,67 @@ phase loop over all four bands and carries an 8-bit register ring. It is hardene
 
 ![Top level after routing and fill: the four partitions in the west, the SRAM pairs above the keep-out](doc/images/ofdmrx_final.png)
 
-The picture is the top after detailed route, both repair rounds and fill (run top-11 in runs/), with the top's units in colour
-and the fill in grey. It is made from the final database and reduced by `make images`.
+The picture is the top after detailed route, three repair rounds and fill (run top-12 in runs/), with the top's units
+in colour and the fill in grey. The strip of port buffers along the south edge is too thin to show at this scale;
+doc/images/ofdmrx_south_strip.png is a close-up of its west end (port buffers highlighted). Both are made from the
+final database by `make images`.
 
 ## State
 
 The partition is signed off: `signoff run signoff/ofdmrx_band.toml` gave SIGNOFF PASS with 27 checks on
 run band-13 (commit `83ecd89`; the partition's RTL is that of `be2b068` and its flow is unchanged since
-band-12). The top is routed to GDS and its sign-off run top-11 (flow of commit `069be00`, recorded with
---record) gave SIGNOFF OPEN: 27 checks pass, setup and hold in both modes at every corner among them,
-and the two open checks stand on 'tool:' rows, where the project's own checks stand in (both pass): port
-buffers for the ports that run straight into a partition (`make port-buffers`), and an LVS well finding
-inside band 3 where the GDS's wells reach their taps (`make well-taps`). The block as a whole is
-therefore not signed off. The RTL is frozen at commit `be2b068`, and the die outline is fixed at
-342.144 x 267.300 um (91,455 um2). Figures come from the runs named (records in runs/); bench, coverage
-and mutant figures from sign-off runs band-13 and top-11.
+band-12). The top was rebuilt from its floorplan as run top-12 (flow of commit `4caf40b`): every port
+that switches now meets its own buffer at the top, the joint phase loop has a scheduled offset, and the
+joint phase registers that had a branch of their own sit in the column. Its sign-off run (recorded with
+--record) gave SIGNOFF FAIL: 27 checks pass, setup and hold in both modes at every corner, the port
+buffers and DRC among them; IR failed on VDD (41.6% at the south strip of port buffers, whose VDD rail
+lost its M6 strap in the power grid stage), and LVS stays open on its 'tool:' row (n-wells of the
+partitions, which `make well-taps` finds tapped). IR is now listed in signoff/pending with its cause.
+The power grid stage is corrected in a later commit (`0505f72`) that has not been run. Three of the
+project's own checks miss on top-12: core_clk skew across the hierarchy (116.7 ps), the offset's arrival
+measured across the hierarchy (29.0 ps from its target) and flat hold in shift at FF (-5.1 ps inside
+band 2). The block as a whole is therefore not signed off. The RTL is frozen at commit `be2b068`, and the
+die outline is fixed at 342.144 x 267.300 um (91,455 um2). Figures come from the runs named (records in
+runs/); bench, coverage and mutant figures from sign-off runs band-13 and top-12.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Aligned symbol spacing, 64 points | at most 40 cycles | 40.0 cycles | bench run workload | met |
 | Joint phase loop, last pilot product to every band's table | at most 16 cycles | 16 cycles | RTL assertions, every bench run | met |
-| Line and branch coverage | 90% each | partition 99.3% and 98.4%, top 99.6% and 98.0% | `make coverage` | met |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 and 18, top 26 and 15 | `make mutants` | met; survivors in "Surviving mutants" |
+| Line and branch coverage | 90% each | partition 99.3% and 98.4%, top 99.6% and 98.6% | band-13 and top-12 sign-off | met |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 and 18, top 27 and 15 | top-12 and band-13 sign-off | met; survivors in runs/mutants.rst |
 | Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, 27 checks | band-13 | met |
 | Partition setup / hold, both modes, every corner, extracted | no negative slack | +15.0 ps at SS / +1.7 ps | band-13 sign-off | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; electrical (port_buffers, 262 ports) and lvs (wells) open on 'tool:' rows | top-11 | open |
-| Top setup / hold, both modes, every corner, extracted | no negative slack | +0.8 ps (func, SS) / +8.1 ps (func, FF); flat across the hierarchy +0.8 ps / +2.7 ps | top-11 sign-off, `make flat-timing` | met |
-| core_clk insertion from the block pin, partitions included | at most 600 ps | 513.4 ps, routed and extracted, across the hierarchy | top-11, `make clock-report-flat` | met |
-| core_clk block pin to partition pin, and inside a partition | plan: 200 ps and 250 ps nominal | 264.0 to 281.9 ps after the tree, and 209.0 to 244.5 ps | top-10, band-13 | top share missed by up to 82 ps |
-| Skew, core_clk across the hierarchy | 100 ps | 91.1 ps, routed and extracted | top-11, `make clock-report-flat` | met |
-| smp_clk insertion / skew within its partition | 350 ps / 80 ps | 189.2 ps / 16.3 ps | band-12, own clock report | met |
-| Scheduled offsets | within 150 ps of nominal, arrival within 15 ps | none needed: read address +660 ps, read data +601 ps after the tree | top-4, offset table | no offset built |
-| Hold buffers | under 8% of cell area per level | partition 3.41%, top 4.89% (routed) | band-13, top-11, `make hold-share` | met |
-| SLVT share | at most 28% of cells | partition 4.7%, top 23.3% (placed) | band-12, top-10 | met |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.31%, top 1.34% (top-7: 3.34%) | band-13, top-11 sign-off | met |
-| Slew, capacitance | Liberty and SDC limits (slew 320 ps) | top: 314 ps worst, 9.2 fF worst; partition met | top-11, band-13 sign-off | met |
-| DRC, LVS | no markers | partition clean; top DRC clean on 189 of 945 windows, routing clean, LVS opens, shorts and ports clean; LVS wells: 896 n-wells reported in band 3, where `make well-taps` finds every merged well tapped ('tool:' row) | band-13, top-11 | top open on the wells row |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; ir fails (VDD at the south strip), lvs open on its 'tool:' row | top-12 | open |
+| Top setup / hold, both modes, every corner, extracted | no negative slack | +17.4 ps (func, SS) / +9.2 ps (shift, FF); converter input hold +21.7 ps at FF | top-12 sign-off | met |
+| Flat timing across the hierarchy | no negative slack | setup +12.6 ps (func, SS); hold +3.1 ps (func, FF), -5.1 ps (shift, FF, band 2's reset synchronizer) | top-12, `make flat-timing` | missed in shift hold |
+| core_clk insertion from the block pin, partitions and offsets included | at most 600 ps | 550.1 ps, routed and extracted (541.8 ps at the top's own registers, offset included) | top-12, `make clock-report-flat` | met |
+| core_clk block pin to partition pin, and inside a partition | plan: 200 ps and 250 ps nominal | 258.6 to 283.1 ps at the tree stage's estimates, and 209.0 to 244.5 ps routed | top-12, band-13 | top share over plan, see runs/top_backend.rst |
+| Skew, core_clk across the hierarchy, offsets left out | 100 ps | 116.7 ps across the hierarchy, 80.8 ps among the top's registers, routed and extracted | top-12, `make clock-report-flat`, `make clock-report-top` | missed |
+| smp_clk insertion / skew within its partition | 350 ps / 80 ps | 189.2 ps / 16.3 ps | band-13, own clock report | met |
+| Scheduled offsets | within 150 ps of nominal, arrival within 15 ps | joint_phase_cordic_input, +75 ps: +63.1 to +70.2 ps from the top's nominal (top only), +46.0 to +53.2 ps from the hierarchy's (flat); SRAM rows not needed | top-12, offset table, `make offset-check-flat` | met at the top, missed flat by 14 ps |
+| Hold buffers | under 8% of cell area per level | partition 3.41%, top 6.78% (routed) | band-13, top-12, `make hold-share` | met |
+| SLVT share | at most 28% of cells | partition 4.7%, top 21.8% (routed) | band-13, top-12, `make vt-share` | met |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.43%; top VDD 41.6% (south strip), VSS 1.20% | band-13, top-12 sign-off | top VDD missed |
+| Slew, capacitance | Liberty and SDC limits (slew 320 ps) | top: 279 ps worst, 11.1 fF worst; partition met | top-12, band-13 sign-off | met |
+| Port buffers | a buffer at every port | every port (sign-off's port_buffers check) | top-12 sign-off | met |
+| DRC, LVS | no markers | partition clean; top DRC clean on 189 of 945 windows, routing clean, LVS opens, shorts and ports clean; LVS wells: 896 n-wells reported, every n-well of the four partitions, which `make well-taps` finds tapped ('tool:' row) | band-13, top-12 | top open on the wells row |
+| Power at SS, sustained workload | none | 116.6 mW, partitions at 18.09 mW and SRAMs at 4 mW each | top-12 sign-off | estimate (SRAM view) |
 | Partition cells | planned 26,000 (ceiling 52,000) | 60,007 at synthesis | band-12 | over plan, see the run record "Cell count and FFT size" |
 | Top's own cells | planned 17,000 (ceiling 34,000) | 27,103 at synthesis | top-7 | over plan |
-| Die | planned about 230 x 180 um | 342.144 x 267.300 um, fixed | top-7 | follows the cell count |
+| Die | 342.144 x 267.300 um, fixed at RTL freeze | 91,455 um2 | top-12 sign-off (goal die_area_um2) | met |
 
 Top timing rests on the partition's timing views and on the SRAM's typical-only view, so paths that touch
 the SRAMs are estimates.
 
-What is open, in order: the two 'tool:' rows of the top (port buffers of the ports that run straight
-into a partition, whose buffers sit at the partition's pins; and the LVS well finding at band 3, where
-sign-off reports 896 n-wells without a tap that the GDS shows tapped), with `make port-buffers` and
-`make well-taps` standing in; the top's func setup margin of +0.8 ps at SS (the joint phase CORDIC's
-inputs from the band input registers); the top's share of the core_clk tree (up to 282 ps to a partition
-pin against 200 ps); the cell count against the plan (FFT_POINTS stays 64, see "Cell count and FFT
-size"); one top mutant that no bench run reaches ("Surviving mutants"). Misses that a check reports
-stand in signoff/pending. Known design weaknesses are listed in the specification.
+What is open, in order: the top's VDD drop at the south strip (the corrected power grid needs a new top
+run); the partition branches of the core_clk tree, which arrive about 17 ps later than the top's
+registers once routed and so set both the 116.7 ps skew and the flat offset figure; flat hold in shift at
+FF inside band 2 (-5.1 ps, where the top's own sign-off reads +9.2 ps through the partition's view); the
+LVS well row, which stays on 'tool:' with the comparison of band 3 and band 1 in runs/top_backend.rst;
+the top's share of the core_clk tree (up to 283 ps to a partition pin against 200 ps); the cell count
+against the plan (FFT_POINTS stays 64, see "Cell count and FFT size"). Misses that a check reports stand
+in signoff/pending. Known design weaknesses are listed in the specification.
 
 ## Tools
 
@@ -83,7 +93,8 @@ Icarus Verilog, KLayout, GNU make and Python 3 with NumPy (for the model and cas
 | `make xcheck`, `make scan-shift-band`, `make scan-shift-top` | the four-state reset run and the scan shift runs of each level (the top's in Verilator, about 7 minutes) |
 | `make band-gds`, `make top-gds` | the partition and the top to GDS |
 | `make signoff`, `make handoff` | every level rebuilt and signed off with the own checks; the hand-off views under build/handoff |
-| `make report-targets` | the own checks of insertion, skew, offsets, hold share, port buffers across the hierarchy, n-well taps of the top GDS and flat timing |
+| `make report-targets` | the own checks of insertion, skew, offsets, hold share and SLVT share across the hierarchy, n-well taps of the top GDS and flat timing |
+| `make handoff-check`, `make handoff-check-bad` | every hand-off view read back in fresh sessions, and the same check failing on five spoiled views |
 | `make well-taps-bad` | the bad inputs of the n-well tap check (a missing GDS, taps taken out of the top and of the partition), each of which must fail it |
 
 CI runs `.ci/run`, which installs what it needs and runs `make ci`. build/ is a link to a folder
