@@ -432,9 +432,11 @@ committed.
        layer that the block uses, the keep-out included, so the chip's
        floorplan has to take the keep-out from these notes.
    * - Liberty
-     - timing models of ``ofdmrx_band`` at SS (0.63 V, 100 C), TT and FF,
-       each holding the arcs of both modes; the top has no timing model in
-       the hand-off yet
+     - timing models of ``ofdmrx`` and of ``ofdmrx_band`` at SS (0.63 V,
+       100 C), TT and FF, each written in a session of its own from the
+       routed database and holding the arcs of both modes. The top's models
+       are written from constraints without a driving cell, so the chip's
+       own drivers count once.
    * - netlist
      - the final Verilog netlist of the top and of ``ofdmrx_band``
    * - SPEF
@@ -442,10 +444,15 @@ committed.
        the slow and fast files come from one extraction
    * - SDC
      - one file per mode, func and shift, for each level
+   * - database
+     - the top's final OpenROAD database
    * - offset table
-     - the scheduled offsets with their sinks, targets and reasons. The two
-       offsets of the SRAM read path are not needed, since those paths have
-       hundreds of ps to spare, and ``joint_phase_cordic_input`` is built.
+     - the scheduled offsets with their sinks, targets and reasons, and a
+       second table with each offset's measured arrival at SS on the routed
+       top. The two offsets of the SRAM read path are not needed, since those
+       paths have hundreds of ps to spare, and ``joint_phase_cordic_input``
+       is built (+63.1 to +70.2 ps for +75 ps in top-12).
 
 ``make handoff`` collects them under ``build/handoff`` from the routed
-databases of both levels.
+databases of both levels, and ``make handoff-check`` reads every view back in
+a fresh session (22 views of top-12 and band-13 passed).

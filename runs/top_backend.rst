@@ -643,8 +643,8 @@ top's (+8.1 ps).
 top-12: port buffers in edge strips, a scheduled offset on the joint phase loop
 -------------------------------------------------------------------------------
 
-Three things changed ahead of the tree and the floorplan, so top-12 ran every
-top stage from the floorplan on (12 threads).
+Four things changed, the floorplan first among them, so top-12 ran every top
+stage from the floorplan on (12 threads).
 
 *Port buffers.* Every port that switches now meets one BUFx4 at its pin. The
 converter data, valid, step and reset ports and each ``smp_clk`` get theirs in
@@ -820,6 +820,15 @@ The project's own checks on top-12 and band-13 (``make report-targets``,
      - PASS: top, partition and partition netlist
    * - ``make handoff-check``
      - PASS: 22 of 22 views read back (``make handoff`` on top-12 and band-13)
+
+The offset's hold cost stayed within the repairs. The worst hold into the 32
+offset sinks at FF is +14.9 ps in both modes (``g_band_input[3].pilot_q_held[2]``
+to ``sampled_y[2]``), against +12.5 ps in top-11 (on a scan input), and the
+worst hold at FF in the CORDIC around them is +13.9 ps (func, a scan input of
+``g_stage[0]``). The loop path itself went from +0.8 ps (top-11) to +17.4 ps at
+SS, and the stage after the offset sinks has +173.9 ps at worst
+(``sampled_x[0]`` to ``g_stage[0].x_q[14]``), so together the two stages keep
+191 ps of the about 299 ps that top-11 had.
 
 The two misses of the flat clock checks have one cause. Each partition's
 branch is delayed in the tree stage, at placement estimates, until the
