@@ -25,6 +25,20 @@ proc view_tree_latency {pin_name} {
   utl::error FLW 622 "no ofdmrx_band view with a $pin_name pin among $::env(MACRO_LIBS_SLOW)"
 }
 
+# The view gives the partition's own tree as one figure at its pin, written with a sharper edge there
+# than the top's wire leaves. Flat timing of top-12 (the sign-off SPEF of both levels, SS) found each
+# partition's registers 19 to 25 ps later than the view's mean (21 ps on average), so every target for
+# a partition's clock pin takes the view's mean and that allowance.
+set ::partition_tree_allowance 21.0
+
+# In shift, the partitions' scan_clk pins are set this far ahead of balance (see shift_top.tcl).
+set ::scan_lead 40.0
+
+proc partition_tree_mean {pin_name} {
+  lassign [view_tree_latency $pin_name] inside_min inside_max
+  return [expr {($inside_min + $inside_max) / 2.0 + $::partition_tree_allowance}]
+}
+
 # Sinks of built offsets, as glob patterns of clock pins
 proc offset_sink_patterns {} {
   set patterns {}
@@ -146,4 +160,103 @@ proc register_mean {clock} {
     lappend times [get_property $pin arrival_max_rise]
   }
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Mean arrival of the top's registers and SRAM clock pins on a clock, clock gates, partitions and the
+# sinks of built offsets left out, as the flat clock check takes its nominal
+proc top_register_mean {clock} {
+  set offsets [offset_sink_patterns]
+  set times {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $cell] || $cell eq "ofdmrx_band"} continue
+    set name [string map {\\/ /} [get_full_name $pin]]
+    set offset 0
+    foreach pattern $offsets {
+      if {[string match $pattern $name]} { set offset 1 }
+    }
+    if {!$offset} { lappend times [get_property $pin arrival_max_rise] }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# A buffer taken out of a chain: its loads move to its input net, whose name is returned.
+proc bypass_buffer {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[[$iterm getInst] getName] eq [$inst getName]} continue
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  return [$input_net getName]
+}
+
+# Partition branches on the routed tree
+# The tree stage sets each partition's clock pin at placement estimates. Routed, a branch's wire can
+# come out far slower: in top-12 the wire that crosses band 2 to its pin (about 130 um over the
+# partition, where no buffer can stand) read 4.5 kohm and 20 fF, and band 2's registers arrived 55 ps
+# after the estimate. On the extracted wires, each branch's LVT delay buffers (about 25 ps each at SS)
+# are taken out or added until the pin is within half a buffer of its target, and then LVT delay
+# buffers become SLVT ones (about 8 ps less each) while the pin is more than 4 ps late. Returns the
+# nets to route again.
+proc trim_partition_branches {pin_name target} {
+  set block [ord::get_db_block]
+  set inside [partition_tree_mean $pin_name]
+  set slvt [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+  set nets {}
+  foreach band {0 1 2 3} {
+    set pin [get_pins u_band$band/$pin_name]
+    set prefix u_band${band}_${pin_name}
+    set branch [[[[$block findInst u_band$band] findITerm $pin_name] getNet] getFirstOutput]
+    # the branch buffer is the first cell named after the pin, walking back from the pin
+    set branch_inst [$branch getInst]
+    while {![regexp "^${prefix}\\d+\$" [$branch_inst getName]]} {
+      set upstream [[[$branch_inst findITerm A] getNet] getFirstOutput]
+      if {$upstream eq "NULL"} { utl::error FLW 623 "no branch buffer found ahead of u_band$band/$pin_name" }
+      set branch_inst [$upstream getInst]
+    }
+    set before [expr {[get_property $pin arrival_max_rise] + $inside - $target}]
+    set removed 0
+    set added 0
+    set swapped 0
+    for {set step 0} {$step < 12} {incr step} {
+      set late [expr {[get_property $pin arrival_max_rise] + $inside - $target}]
+      # the delay chain, from the branch buffer back toward the root
+      set chain {}
+      set driver [[[$branch_inst findITerm A] getNet] getFirstOutput]
+      while {$driver ne "NULL" && [string match ${prefix}_delay* [[$driver getInst] getName]]} {
+        lappend chain [$driver getInst]
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+      }
+      set delay_cells [lmap inst $chain {
+        if {[[$inst getMaster] getName] ne "BUFx4_ASAP7_75t_L"} continue
+        set inst
+      }]
+      # The buffer next to the branch buffer goes first, so that the net it leaves is a short one
+      # beside the root and not the root net itself.
+      if {$late > 12.5 && [llength $chain]} {
+        lappend nets [bypass_buffer [lindex $chain 0]]
+        incr removed
+      } elseif {$late < -12.5 && $added < 4} {
+        set input [get_pins [$branch_inst getName]/A]
+        lappend nets [[[$branch_inst findITerm A] getNet] getName]
+        insert_buffer -net [get_nets -of_objects $input] -load_pins $input -buffer_cell BUFx4_ASAP7_75t_L \
+          -buffer_name ${prefix}_delay
+        lappend nets [[[$branch_inst findITerm A] getNet] getName]
+        incr added
+      } elseif {$late > 4.0 && [llength $delay_cells]} {
+        [lindex $delay_cells 0] swapMaster $slvt
+        incr swapped
+      } else {
+        break
+      }
+    }
+    utl::info FLW 624 [format "u_band%d/%s: %+.1f ps from target %.1f ps before, %+.1f ps after (%d delay buffers out, %d in, %d to SLVT)" \
+      $band $pin_name $before $target [expr {[get_property $pin arrival_max_rise] + $inside - $target}] $removed $added $swapped]
+  }
+  # a net that a later step took out again is not returned
+  return [lmap name [lsort -unique $nets] { if {[$block findNet $name] eq "NULL"} continue; set name }]
 }

@@ -428,7 +428,8 @@ foreach pass {1 2 3} {
 # partition branches
 # Each partition's core_clk pin gets a buffer at the root and a wire of its own, and then enough delay
 # ahead of that buffer for the pin to arrive earlier than the mean of the top's registers by the mean
-# insertion that the partition's view gives for its own tree.
+# insertion that the partition's view gives for its own tree, with the allowance of partition_tree_mean.
+# The second repair round trims the branches again on the routed tree.
 foreach iterm $band_clock_pins {
   $iterm connect $root_net
 }
@@ -437,8 +438,7 @@ set band_branches [build_branches [get_nets [$root_net getName]] \
   [lmap iterm $band_clock_pins { string cat [[$iterm getInst] getName] /core_clk }]]
 repair_clock_nets
 estimate_parasitics -placement
-lassign [view_tree_latency core_clk] inside_min inside_max
-delay_branches $band_branches [expr {[register_mean core_clk] - ($inside_min + $inside_max) / 2.0}]
+delay_branches $band_branches [expr {[register_mean core_clk] - [partition_tree_mean core_clk]}]
 if {[llength $outlier_pins]} {
   set register_target [register_mean core_clk]
   foreach pin $outlier_pins {

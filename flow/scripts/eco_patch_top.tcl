@@ -8,6 +8,7 @@
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load_timing.tcl]
+source [file join [file dirname [info script]] clock_tree_top.tcl]
 set block [ord::get_db_block]
 set reports $::env(STAGE_REPORTS)
 set mode $::env(ECO_MODE)
@@ -50,6 +51,20 @@ set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_before [sta::max_slew_violation_count]
 utl::info FLW 911 [format "%s on extracted wires: setup %.1f ps, hold %.1f ps, %d slew misses" $mode \
   $setup_before $hold_before $slew_before]
+
+# Every cell as it stands before this round. Cells that the trims and repairs below add, resize or
+# move are legalized and routed again, and the others are locked.
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName] [$inst getLocation]]
+}
+set trim_nets {}
+
+# partition branches on the routed tree (trim_partition_branches in clock_tree_top.tcl), core_clk in
+# the func run and scan_clk, ahead of balance by the scan lead, in the shift runs
+if {$mode eq "func"} {
+  set trim_nets [trim_partition_branches core_clk [top_register_mean core_clk]]
+}
 
 # scheduled offsets on the routed tree
 # The tree stage builds each offset to its target at placement estimates, and the routed tree can
@@ -114,6 +129,9 @@ if {$route} {
   }
   close $list
   utl::info FLW 913 "$marked nets of the func run marked for routing"
+  if {$mode eq "shift"} {
+    set trim_nets [trim_partition_branches scan_clk [expr {[top_register_mean scan_clk] - $::scan_lead}]]
+  }
 }
 
 # repair
@@ -121,10 +139,6 @@ if {$route} {
 # extracted wires were up to 21 ps over after routing). repair_design passes over constant nets, so
 # test_mode's case is lifted while it runs. Cells that no repair has changed are then locked, so that
 # only new and resized cells move.
-set cells [dict create]
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName] [$inst getLocation]]
-}
 if {$route} {
   set test_mode [get_ports test_mode]
   unset_case_analysis $test_mode
@@ -161,6 +175,14 @@ foreach inst [$block getInsts] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
+}
+# A net that a trim joined by taking a buffer out loses its old wire too.
+foreach name $trim_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $touched $name]} continue
+  dict set touched $name 1
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 utl::info FLW 914 "$added cells added, $changed resized or moved, [dict size $touched] nets to route again"
 global_connect

@@ -43,13 +43,11 @@ estimate_parasitics -placement
 set scan_branches [build_branches [get_nets [$scan_root getName]] [lmap pin [get_pins u_band*/scan_clk] { get_full_name $pin }]]
 repair_clock_nets
 estimate_parasitics -placement
-lassign [view_tree_latency scan_clk] inside_min inside_max
-# The pins are set 40 ps ahead of balance. Shift has 10 ns for setup, and the converter inputs of band 1
+# The pins are set 40 ps ahead of balance (::scan_lead). Shift has 10 ns for setup, and the converter inputs of band 1
 # and band 3 come from south pins under a partition, where no hold buffer can be placed near them. With the
 # pins balanced, those inputs came within the hold margin at FF, and their buffers went to the channel
 # between the partition columns, with wires across band 1 that global route could not fit (top-6).
-set scan_lead 40.0
-delay_branches $scan_branches [expr {[register_mean scan_clk] - ($inside_min + $inside_max) / 2.0 - $scan_lead}]
+delay_branches $scan_branches [expr {[register_mean scan_clk] - [partition_tree_mean scan_clk] - $::scan_lead}]
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 estimate_parasitics -placement
 
