@@ -8,6 +8,7 @@ TOP_BAND_GDS ?= $(BAND_DIR)/6_final.gds
 TOP_REPAIR_ENV = SETUP_MARGIN=10 HOLD_MARGIN=10 ROUTE_ADJUSTMENT=0.25 CLOCK_OFFSETS=$(TOP_OFFSETS) \
   SETUP_REPAIR_CELLS="$(FLOW_SLVT_CELLS)"
 TOP_TIMING_FILES = flow/scripts/load_timing.tcl flow/scripts/slack_band.tcl flow/scripts/clock_tree_top.tcl /opt/signoff/sdc.tcl
+TOP_ECO_FILES = $(TOP_TIMING_FILES) flow/scripts/eco_route.tcl
 
 # One stage script with settings of its own
 define top_route_stage
@@ -65,14 +66,14 @@ $(TOP_DIR)/6_4_droute.odb: $(TOP_DIR)/6_3_groute.odb $(TOP_DIR)/6_4_droute.key
 TOP_ECO_ENV = $(TOP_REPAIR_ENV) ECO_HOLD_MARGIN=10
 
 $(TOP_DIR)/6_5_eco_func.key: $(TOP_DIR)/6_4_droute.odb top-force
-	$(call top_key,$(TOP_DIR)/6_4_droute.key flow/scripts/eco_top.tcl $(TOP_TIMING_FILES) $(TOP_SDC), \
+	$(call top_key,$(TOP_DIR)/6_4_droute.key flow/scripts/eco_top.tcl $(TOP_ECO_FILES) $(TOP_SDC), \
 	  echo "$(TOP_ECO_ENV)")
 
 $(TOP_DIR)/6_5_eco_func.odb: $(TOP_DIR)/6_4_droute.odb $(TOP_DIR)/6_5_eco_func.key
 	$(call top_route_stage,flow/scripts/eco_top.tcl,$(TOP_ECO_ENV) ECO_MODE=func ECO_ROUTE=0)
 
 $(TOP_DIR)/6_6_eco_shift.key: $(TOP_DIR)/6_5_eco_func.odb top-force
-	$(call top_key,$(TOP_DIR)/6_5_eco_func.key flow/scripts/eco_top.tcl $(TOP_TIMING_FILES) $(TOP_SHIFT_SDC), \
+	$(call top_key,$(TOP_DIR)/6_5_eco_func.key flow/scripts/eco_top.tcl $(TOP_ECO_FILES) $(TOP_SHIFT_SDC), \
 	  echo "$(TOP_ECO_ENV)")
 
 $(TOP_DIR)/6_6_eco_shift.odb: $(TOP_DIR)/6_5_eco_func.odb $(TOP_DIR)/6_6_eco_shift.key
@@ -82,14 +83,14 @@ $(TOP_DIR)/6_6_eco_shift.odb: $(TOP_DIR)/6_5_eco_func.odb $(TOP_DIR)/6_6_eco_shi
 TOP_PATCH_ENV = $(TOP_REPAIR_ENV) ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=25 ECO_SPEF=$(TOP_DIR)/6_6_eco_shift.spef
 
 $(TOP_DIR)/6_7_eco_patch_func.key: $(TOP_DIR)/6_6_eco_shift.odb top-force
-	$(call top_key,$(TOP_DIR)/6_6_eco_shift.key flow/scripts/eco_patch_top.tcl $(TOP_TIMING_FILES) $(TOP_SDC), \
+	$(call top_key,$(TOP_DIR)/6_6_eco_shift.key flow/scripts/eco_patch_top.tcl $(TOP_ECO_FILES) $(TOP_SDC), \
 	  echo "$(TOP_PATCH_ENV)")
 
 $(TOP_DIR)/6_7_eco_patch_func.odb: $(TOP_DIR)/6_6_eco_shift.odb $(TOP_DIR)/6_7_eco_patch_func.key
 	$(call top_route_stage,flow/scripts/eco_patch_top.tcl,$(TOP_PATCH_ENV) ECO_MODE=func ECO_ROUTE=0)
 
 $(TOP_DIR)/6_8_eco_patch_shift.key: $(TOP_DIR)/6_7_eco_patch_func.odb top-force
-	$(call top_key,$(TOP_DIR)/6_7_eco_patch_func.key flow/scripts/eco_patch_top.tcl $(TOP_TIMING_FILES) \
+	$(call top_key,$(TOP_DIR)/6_7_eco_patch_func.key flow/scripts/eco_patch_top.tcl $(TOP_ECO_FILES) \
 	  $(TOP_SHIFT_SDC),echo "$(TOP_PATCH_ENV)")
 
 $(TOP_DIR)/6_8_eco_patch_shift.odb: $(TOP_DIR)/6_7_eco_patch_func.odb $(TOP_DIR)/6_8_eco_patch_shift.key
@@ -104,7 +105,7 @@ $(TOP_DIR)/6_8_eco_patch_shift.odb: $(TOP_DIR)/6_7_eco_patch_func.odb $(TOP_DIR)
 TOP_HOLD_ENV = $(TOP_REPAIR_ENV) ECO_HOLD_MARGIN=15 ECO_SLEW_MARGIN=25 ECO_SPEF=$(TOP_DIR)/6_8_eco_patch_shift.spef
 
 $(TOP_DIR)/6_9_eco_hold_shift.key: $(TOP_DIR)/6_8_eco_patch_shift.odb top-force
-	$(call top_key,$(TOP_DIR)/6_8_eco_patch_shift.key flow/scripts/eco_patch_top.tcl $(TOP_TIMING_FILES) \
+	$(call top_key,$(TOP_DIR)/6_8_eco_patch_shift.key flow/scripts/eco_patch_top.tcl $(TOP_ECO_FILES) \
 	  $(TOP_SHIFT_SDC),echo "$(TOP_HOLD_ENV)")
 
 $(TOP_DIR)/6_9_eco_hold_shift.odb: $(TOP_DIR)/6_8_eco_patch_shift.odb $(TOP_DIR)/6_9_eco_hold_shift.key

@@ -9,6 +9,7 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load_timing.tcl]
 source [file join [file dirname [info script]] clock_tree_top.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 set block [ord::get_db_block]
 set reports $::env(STAGE_REPORTS)
 set mode $::env(ECO_MODE)
@@ -198,11 +199,7 @@ if {!$route} {
 # routing of what changed
 global_route -end_incremental -congestion_report_file $reports/eco_patch_congestion.rpt
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
-detailed_route -output_drc $reports/eco_patch_drc.rpt -droute_end_iter 64 -verbose 1
-set markers 0
-if {[file exists $reports/eco_patch_drc.rpt]} {
-  set markers [regexp -all -line {^\s*violation type} [exec cat $reports/eco_patch_drc.rpt]]
-}
+set markers [detail_route_round $reports/eco_patch_drc.rpt]
 if {$markers > 0} {
   utl::error FLW 915 "$markers detailed route markers after the patch, see $reports/eco_patch_drc.rpt"
 }

@@ -4,6 +4,7 @@
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load_timing.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 set block [ord::get_db_block]
 set reports $::env(STAGE_REPORTS)
 set mode $::env(ECO_MODE)
@@ -109,11 +110,7 @@ foreach net [$block getNets] {
   odb::dbWire_destroy [$net getWire]
 }
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set markers [regexp -all -line {^\s*violation type} [exec cat $reports/eco_drc.rpt]]
-}
+set markers [detail_route_round $reports/eco_drc.rpt]
 if {$markers > 0} {
   utl::error FLW 903 "$markers detailed route markers after the repairs, see $reports/eco_drc.rpt"
 }
