@@ -33,14 +33,23 @@ cases:
 place: band-place top-place
 
 # every level to GDS with the hand-off views, the sign-off runs, then the own checks, which read the
-# runs' netlists and parasitics; every step runs even when an earlier one fails
-signoff: band-gds top-gds handoff xcheck scan-shift-band scan-shift-top
-	@status=0; \
-	  $(SIGNOFF) run signoff/ofdmrx_band.toml -j $(SIGNOFF_JOBS) || status=1; \
+# runs' netlists and parasitics; every step runs even when an earlier one fails. Under make -j the
+# partition's sign-off run overlaps the top's flow, and its status is kept for the last step.
+signoff: signoff-band-run top-gds handoff xcheck scan-shift-top
+	@status=$$(cat $(BUILD)/signoff_band.status); \
 	  $(SIGNOFF) run signoff/ofdmrx.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  $(MAKE) --no-print-directory report-targets || status=1; \
 	  $(MAKE) --no-print-directory handoff-check || status=1; \
 	  exit $$status
+
+# cores of the partition's run while the top's flow goes on beside it
+SIGNOFF_BAND_JOBS ?= 3
+
+.PHONY: signoff-band-run
+signoff-band-run: band-gds scan-shift-band
+	@rm -f $(BUILD)/signoff_band.status
+	@status=0; $(SIGNOFF) run signoff/ofdmrx_band.toml -j $(SIGNOFF_BAND_JOBS) || status=1; \
+	  echo $$status > $(BUILD)/signoff_band.status
 
 # function checks of both levels on the RTL
 check: check-band check-top

@@ -27,7 +27,7 @@ BAND_STAGE_ENV = ASAP7_USE_VT="$(FLOW_VT)" DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE
   SCAN_ENABLE_PORT=scan_en SCAN_CLOCK_PORT=scan_clk \
   STAGE_SDC=$(BAND_SDC) STAGE_REPORTS=$(BAND_DIR)/reports
 
-BAND_OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS)
+BAND_OPENROAD = openroad -exit -no_init -threads $(BAND_THREADS)
 
 # Content stamps
 # A stage's key file holds a hash of everything the stage reads, the previous stage's key included, and

@@ -16,6 +16,10 @@ FLOW_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_SYNTH_DONT_USE_CELLS = $(FLOW_DONT_USE_CELLS) $(FLOW_SLVT_CELLS)
 
 FLOW_THREADS = 4
+# Threads of each level's own stages. Detailed route and repair give the same result again only at the
+# same count, so each level keeps the count that its recorded runs used.
+BAND_THREADS ?= 8
+TOP_THREADS ?= 12
 
 # Everything below is read by ORFS only, which includes this file through a design's config.mk.
 ifdef DESIGN_CONFIG

@@ -43,7 +43,7 @@ TOP_STAGE_ENV = ASAP7_USE_VT="$(FLOW_VT)" DONT_USE_CELLS="$(FLOW_DONT_USE_CELLS)
   $(TOP_FLOORPLAN_ENV) $(TOP_PLACE_ENV) SCAN_ENABLE_PORT=scan_en \
   STAGE_SDC=$(TOP_SDC) STAGE_REPORTS=$(TOP_DIR)/reports
 
-TOP_OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS)
+TOP_OPENROAD = openroad -exit -no_init -threads $(TOP_THREADS)
 
 # units highlighted in the placement picture
 TOP_IMAGE_GROUPS = u_read_sequencer/* g_write* g_capture* u_guard_recovery/* u_joint_phase/* u_register_file/* u_ring_node/*

@@ -182,6 +182,17 @@ SRAM view, so every top figure is an estimate.
      - 9,186
      - 66,571
      - Partition clock gates and scan clock buffer
+   * - band-13 release
+     - partition
+     - release run (``signoff run --release``) on band-13's databases with signoff 1.6d: SIGNOFF PASS, 27 checks, none open
+     - +15.0
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 9,186
+     - 66,571
+     - Partition clock gates and scan clock buffer
    * - cordic-3
      - CORDIC
      - synthesis

@@ -92,7 +92,7 @@ Icarus Verilog, KLayout, GNU make and Python 3 with NumPy (for the model and cas
 | `make check-floorplan-band`, `make check-floorplan-top` | the floorplan and scan targets on the placed databases |
 | `make xcheck`, `make scan-shift-band`, `make scan-shift-top` | the four-state reset run and the scan shift runs of each level (the top's in Verilator, about 7 minutes) |
 | `make band-gds`, `make top-gds` | the partition and the top to GDS |
-| `make signoff`, `make handoff` | every level rebuilt and signed off with the own checks; the hand-off views under build/handoff |
+| `make signoff`, `make handoff` | every level rebuilt and signed off with the own checks; the hand-off views under build/handoff. `make -j3 signoff` runs the partition's sign-off beside the top's flow. The partition's stages run at 8 threads and the top's at 12 (`BAND_THREADS`, `TOP_THREADS`), the counts of the recorded runs |
 | `make report-targets` | the own checks of insertion, skew, offsets, hold share and SLVT share across the hierarchy, n-well taps of the top GDS and flat timing |
 | `make handoff-check`, `make handoff-check-bad` | every hand-off view read back in fresh sessions, and the same check failing on five spoiled views |
 | `make well-taps-bad` | the bad inputs of the n-well tap check (a missing GDS, taps taken out of the top and of the partition), each of which must fail it |
