@@ -9,7 +9,9 @@ BAND_ORFS_REPORTS = $(BAND_ORFS)/reports/asap7/ofdmrx_band/base
 BAND_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ofdmrx_band.json"))["files"]))')
 BAND_SDC = constraints/ofdmrx_band_func.sdc
 
-BAND_ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS runs serially: under make -j its synthesis starts yosys once for each output, and the two
+# runs write one mem.json.
+BAND_ORFS_MAKE = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/ofdmrx_band/config.mk) WORK_HOME=$(BAND_ORFS) \
   BAND_RTL="$(abspath $(BAND_RTL))" DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE_CELLS)"
 

@@ -20,7 +20,9 @@ TOP_BAND_LEF = $(TOP_VIEWS)/ofdmrx_band.lef
 TOP_SRAM_LIB = $(TOP_VIEWS)/fakeregfile_128x64.lib
 TOP_SRAM_LEF = $(TOP_PLATFORM)/lef/fakeregfile_128x64.lef
 
-TOP_ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS runs serially: under make -j its synthesis starts yosys once for each output, and the two
+# runs write one mem.json.
+TOP_ORFS_MAKE = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/ofdmrx/config.mk) WORK_HOME=$(TOP_ORFS) \
   TOP_RTL="$(abspath $(TOP_RTL))" TOP_SRAM_LIB=$(abspath $(TOP_SRAM_LIB)) \
   DONT_USE_CELLS="$(FLOW_DONT_USE_CELLS)"
