@@ -21,7 +21,8 @@ Sign-off state
 The sign-off state of each level is given in the README, because it changes
 from run to run. Until the README says that every level is signed off, the
 views below come from the best routed database and carry its open items. The
-latest recorded runs are top-12 for the top and band-13 for the partition.
+latest runs that reached sign-off are top-12 for the top and band-14 for the
+partition (band-13 rebuilt from a clean checkout, with the same figures).
 top-12 is the first top run with the port buffers described below, the
 partitions moved up by 1.62 um and the scheduled offset of the joint phase
 loop. It is not signed off: its VDD drop at the south strip, the core_clk

@@ -193,6 +193,17 @@ SRAM view, so every top figure is an estimate.
      - 9,186
      - 66,571
      - Partition clock gates and scan clock buffer
+   * - band-14
+     - partition
+     - every stage again from a clean checkout (``make -j3 signoff``, commit ``1c4c8de``, 8 threads), sign-off and release runs: SIGNOFF PASS, 27 checks, figures identical to band-13's
+     - +15.0
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 9,186
+     - 66,571
+     - Release build from a clean checkout
    * - cordic-3
      - CORDIC
      - synthesis
@@ -370,6 +381,17 @@ SRAM view, so every top figure is an estimate.
      - 4,129
      - 32,932
      - Top clock tree and routing
+   * - top-13
+     - top
+     - partition branches trimmed on the routed tree; stopped in the first repair round (shift) on one short at band 3's edge
+     - +26.3
+     - 0
+     - -1.3
+     - 0
+     - 1
+     - \-
+     - \-
+     - Top clock tree and routing
 
 WNS and TNS are for ``core_clk``. Hold is the worst hold slack at the fast
 corner with ideal clocks, before any hold repair. Overflow is global-route
@@ -394,4 +416,5 @@ top-9's WNS is the repair stage's on extracted wires (sign-off found no
 setup miss), and its hold figure sign-off's, worst over both modes and all
 corners. top-10's, top-11's and top-12's WNS and hold are sign-off's, worst over both modes
 and all corners; their area is sign-off's cell area, and top-11's and top-12's cell counts sign-off's
-placed cells (fill, decap and taps aside).
+placed cells (fill, decap and taps aside). top-13's WNS and hold are the first
+repair round's on extracted wires in func mode, before repair.

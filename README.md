@@ -19,20 +19,22 @@ final database by `make images`.
 
 ## State
 
-The partition is signed off: `signoff run signoff/ofdmrx_band.toml` gave SIGNOFF PASS with 27 checks on
-run band-13 (commit `83ecd89`; the partition's RTL is that of `be2b068` and its flow is unchanged since
-band-12). The top was rebuilt from its floorplan as run top-12 (flow of commit `4caf40b`): every port
-that switches now meets its own buffer at the top, the joint phase loop has a scheduled offset, and the
-joint phase registers that had a branch of their own sit in the column. Its sign-off run (recorded with
---record) gave SIGNOFF FAIL: 27 checks pass, setup and hold in both modes at every corner, the port
-buffers and DRC among them; IR failed on VDD (41.6% at the south strip of port buffers, whose VDD rail
-lost its M6 strap in the power grid stage), and LVS stays open on its 'tool:' row (n-wells of the
-partitions, which `make well-taps` finds tapped). IR is now listed in signoff/pending with its cause.
-The power grid stage is corrected in a later commit (`0505f72`) that has not been run. Three of the
-project's own checks miss on top-12: core_clk skew across the hierarchy (116.7 ps), the offset's arrival
-measured across the hierarchy (29.0 ps from its target) and flat hold in shift at FF (-5.1 ps inside
-band 2). The block as a whole is therefore not signed off. The RTL is frozen at commit `be2b068`, and the
-die outline is fixed at 342.144 x 267.300 um (91,455 um2). Figures come from the runs named (records in
+The partition is signed off: rebuilt from a clean checkout as run band-14 (commit `1c4c8de`, every
+figure equal to band-13's), it gave SIGNOFF PASS with 27 checks in `signoff run` and in a release run
+(`--release`). Its RTL is that of `be2b068`. The latest top that reached sign-off is top-12 (flow of
+commit `4caf40b`): every port that switches meets its own buffer at the top, the joint phase loop has a
+scheduled offset, and the joint phase registers that had a branch of their own sit in the column. Its
+sign-off run (recorded with --record) gave SIGNOFF FAIL: 27 checks pass, setup and hold in both modes at
+every corner, the port buffers and DRC among them; IR failed on VDD (41.6% at the south strip of port
+buffers, whose VDD rail lost its M6 strap in the power grid stage), and LVS stays open on its 'tool:' row
+(n-wells of the partitions, which `make well-taps` finds tapped). Three of the project's own checks miss
+on top-12: core_clk skew across the hierarchy (116.7 ps), the offset's arrival measured across the
+hierarchy (29.0 ps from its target) and flat hold in shift at FF (-5.1 ps inside band 2). The power grid
+fix and the trim of the partition clock branches on the routed tree (top-13, runs/top_backend.rst) have
+not reached sign-off: top-13 and the top of the release build (runs/release.rst) both stopped in the
+first repair round on one router short beside band 3, which the floorplan of commit `490beaf` removes at
+its cause. The block as a whole is therefore not signed off, and release 1.0 has not been made. The
+RTL is frozen at commit `be2b068`, and the die outline is fixed at 342.144 x 267.300 um (91,455 um2). Figures come from the runs named (records in
 runs/); bench, coverage and mutant figures from sign-off runs band-13 and top-12.
 
 | Target (specification) | Limit | Measured | Run | State |
@@ -41,8 +43,8 @@ runs/); bench, coverage and mutant figures from sign-off runs band-13 and top-12
 | Joint phase loop, last pilot product to every band's table | at most 16 cycles | 16 cycles | RTL assertions, every bench run | met |
 | Line and branch coverage | 90% each | partition 99.3% and 98.4%, top 99.6% and 98.6% | band-13 and top-12 sign-off | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 and 18, top 27 and 15 | top-12 and band-13 sign-off | met; survivors in runs/mutants.rst |
-| Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, 27 checks | band-13 | met |
-| Partition setup / hold, both modes, every corner, extracted | no negative slack | +15.0 ps at SS / +1.7 ps | band-13 sign-off | met |
+| Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, 27 checks, and in a release run | band-14 (clean checkout), band-13 | met |
+| Partition setup / hold, both modes, every corner, extracted | no negative slack | +15.0 ps at SS / +1.7 ps | band-13 and band-14 sign-off | met |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; ir fails (VDD at the south strip), lvs open on its 'tool:' row | top-12 | open |
 | Top setup / hold, both modes, every corner, extracted | no negative slack | +17.4 ps (func, SS) / +9.2 ps (shift, FF); converter input hold +21.7 ps at FF | top-12 sign-off | met |
 | Flat timing across the hierarchy | no negative slack | setup +12.6 ps (func, SS); hold +3.1 ps (func, FF), -5.1 ps (shift, FF, band 2's reset synchronizer) | top-12, `make flat-timing` | missed in shift hold |
@@ -65,13 +67,14 @@ runs/); bench, coverage and mutant figures from sign-off runs band-13 and top-12
 Top timing rests on the partition's timing views and on the SRAM's typical-only view, so paths that touch
 the SRAMs are estimates.
 
-What is open, in order: the top's VDD drop at the south strip (the corrected power grid needs a new top
-run); the partition branches of the core_clk tree, which arrive about 17 ps later than the top's
-registers once routed and so set both the 116.7 ps skew and the flat offset figure; flat hold in shift at
-FF inside band 2 (-5.1 ps, where the top's own sign-off reads +9.2 ps through the partition's view); the
-LVS well row, which stays on 'tool:' with the comparison of band 3 and band 1 in runs/top_backend.rst;
-the top's share of the core_clk tree (up to 283 ps to a partition pin against 200 ps); the cell count
-against the plan (FFT_POINTS stays 64, see "Cell count and FFT size"). Misses that a check reports stand
+What is open, in order: a top run through sign-off on the floorplan of `490beaf`, which carries the
+corrected power grid for the VDD drop at the south strip and the trim of the partition clock branches on
+the routed tree (band 2's branch, which crosses its partition, arrived about 55 ps late in top-12 and set
+the 116.7 ps skew, the flat offset figure and the flat hold miss in shift at FF); then one `make signoff`
+from a clean checkout that runs through without a change, and the release runs of the top; the LVS well
+row, which stays on 'tool:' with the comparison of band 3 and band 1 in runs/top_backend.rst; the top's
+share of the core_clk tree (up to 283 ps to a partition pin against 200 ps); the cell count against the
+plan (FFT_POINTS stays 64, see "Cell count and FFT size"). Misses that a check reports stand
 in signoff/pending. Known design weaknesses are listed in the specification.
 
 ## Tools
