@@ -85,10 +85,29 @@ every grid as before on the new floorplan.
 State
 -----
 
-The top runs again from its floorplan on commit ``490beaf`` in the same
-build (started 16:35). A release build needs one ``make signoff`` that
-runs through without a change, from an empty build/. It takes about six
-hours (80 minutes for the partition, about three hours for the top, then
-the top's sign-off and the project's checks), and it has not been repeated
-yet. The partition's release run stands (band-14, SIGNOFF PASS),
-and no top database of this build has been signed off.
+The top ran again from its floorplan on commit ``490beaf`` in the same build
+(started 16:35). Placement and the tree stage repeated the earlier figures
+(partition pin target 247.2 ps, -3.1 ps of setup at global route estimates
+before repair), and the first global route left no overflow
+(392,515 um of wire). The stage's hold repair then ran for more than two
+hours (16:53 to 19:06, when it was stopped): a stack trace showed every hold buffer's incremental global route in
+``FastRouteCore::getOverflow2Dmaze`` and ``mazeRouteMSMD``, so the closed
+margins leave the gcells along the partitions' side edges short enough of
+capacity that each small reroute runs its overflow iterations. The stage had
+not finished when the build was stopped, and no figure of it is taken.
+
+As a trial of the fix alone, the first repair round's shift run (full global
+and detailed route) ran outside make at 6 threads on a copy of the first
+build's func repair database with the 48 margin obstructions added. Its
+repairs matched the build's (90 cells added, 118 resized or moved), and its
+detailed route stood at 257 markers after 17 iterations when it was
+stopped at 19:06, so it does not show yet whether the short is gone.
+
+A release build needs one ``make signoff`` that runs through without a
+change, from an empty build/. It takes about six hours (80 minutes for the
+partition, about three hours for the top, then the top's sign-off and the
+project's checks), and it has not been repeated yet. The partition's release
+run stands (band-14, SIGNOFF PASS), and no top database of this build has
+been signed off. The next step is to find why the closed margins
+slow the incremental global route (the congestion report of the stage and
+the gcells along the partitions' edges), and then the full build.

@@ -67,8 +67,8 @@ runs/); bench, coverage and mutant figures from sign-off runs band-13 and top-12
 Top timing rests on the partition's timing views and on the SRAM's typical-only view, so paths that touch
 the SRAMs are estimates.
 
-What is open, in order: a top run through sign-off on the floorplan of `490beaf`, which carries the
-corrected power grid for the VDD drop at the south strip and the trim of the partition clock branches on
+What is open, in order: a top run through sign-off on the floorplan of `490beaf` (whose global route
+stage ran for over two hours in hold repair, see runs/release.rst), which carries the corrected power grid for the VDD drop at the south strip and the trim of the partition clock branches on
 the routed tree (band 2's branch, which crosses its partition, arrived about 55 ps late in top-12 and set
 the 116.7 ps skew, the flat offset figure and the flat hold miss in shift at FF); then one `make signoff`
 from a clean checkout that runs through without a change, and the release runs of the top; the LVS well
