@@ -8,7 +8,8 @@ TOP_BAND_GDS ?= $(BAND_DIR)/6_final.gds
 TOP_REPAIR_ENV = SETUP_MARGIN=10 HOLD_MARGIN=10 ROUTE_ADJUSTMENT=0.25 CLOCK_OFFSETS=$(TOP_OFFSETS) \
   SETUP_REPAIR_CELLS="$(FLOW_SLVT_CELLS)"
 TOP_TIMING_FILES = flow/scripts/load_timing.tcl flow/scripts/slack_band.tcl flow/scripts/clock_tree_top.tcl /opt/signoff/sdc.tcl
-TOP_ECO_FILES = $(TOP_TIMING_FILES) flow/scripts/eco_route.tcl
+TOP_ROUTE_FILES = flow/scripts/routing_layers_top.tcl
+TOP_ECO_FILES = $(TOP_TIMING_FILES) $(TOP_ROUTE_FILES) flow/scripts/eco_route.tcl
 
 # One stage script with settings of its own
 define top_route_stage
@@ -49,8 +50,8 @@ $(TOP_DIR)/6_2_shift.odb: $(TOP_DIR)/6_1_cts.odb $(TOP_DIR)/6_2_shift.key
 
 # global route
 $(TOP_DIR)/6_3_groute.key: $(TOP_DIR)/6_2_shift.odb top-force
-	$(call top_key,$(TOP_DIR)/6_2_shift.key flow/scripts/global_route_top.tcl $(TOP_TIMING_FILES) $(TOP_SDC), \
-	  echo "$(TOP_REPAIR_ENV)")
+	$(call top_key,$(TOP_DIR)/6_2_shift.key flow/scripts/global_route_top.tcl $(TOP_TIMING_FILES) \
+	  $(TOP_ROUTE_FILES) $(TOP_SDC),echo "$(TOP_REPAIR_ENV)")
 
 $(TOP_DIR)/6_3_groute.odb: $(TOP_DIR)/6_2_shift.odb $(TOP_DIR)/6_3_groute.key
 	$(call top_route_stage,flow/scripts/global_route_top.tcl,$(TOP_REPAIR_ENV))

@@ -10,21 +10,12 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] load_timing.tcl]
 source [file join [file dirname [info script]] clock_tree_top.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
+source [file join [file dirname [info script]] routing_layers_top.tcl]
 set block [ord::get_db_block]
 set reports $::env(STAGE_REPORTS)
 set mode $::env(ECO_MODE)
 set route $::env(ECO_ROUTE)
 set output_base [file rootname [file rootname $::env(STAGE_OUTPUT)]]
-
-# The global router's layer range is that of the global route stage, one closed layer above M7.
-proc routing_layers {} {
-  set tech [ord::get_db_tech]
-  set top_level [[$tech findLayer $::env(TOP_ROUTING_LAYER)] getRoutingLevel]
-  set closed_layer [[$tech findRoutingLayer [expr {$top_level + 1}]] getName]
-  set_routing_layers -signal M2-$closed_layer -clock M4-$closed_layer
-  set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
-  set_global_routing_layer_adjustment $closed_layer 1.0
-}
 
 proc mean_arrival {pins} {
   set total 0.0
@@ -115,7 +106,7 @@ if {!$route} {
 # incremental global route, from the guides in the database
 # Nets that the func run changed are marked by taking one pin off and putting it back.
 if {$route} {
-  routing_layers
+  top_routing_layers
   global_route -start_incremental
   set marked 0
   set list [open $::env(ECO_NETS)]

@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load_timing.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
+source [file join [file dirname [info script]] routing_layers_top.tcl]
 set block [ord::get_db_block]
 set reports $::env(STAGE_REPORTS)
 set mode $::env(ECO_MODE)
@@ -44,11 +45,7 @@ foreach inst [$block getInsts] {
 # nets. Without them the first setup repair on a routed top (top-12, -11.6 ps) crashed in
 # GlobalRouter::addDirtyNet, so an incremental global route from the database's guides stays open
 # while the repairs run. The router's layers are those of the global route stage.
-set tech [ord::get_db_tech]
-set closed_layer [[$tech findRoutingLayer [expr {[[$tech findLayer $::env(TOP_ROUTING_LAYER)] getRoutingLevel] + 1}]] getName]
-set_routing_layers -signal M2-$closed_layer -clock M4-$closed_layer
-set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
-set_global_routing_layer_adjustment $closed_layer 1.0
+top_routing_layers
 global_route -start_incremental
 if {$setup_before < 0} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning

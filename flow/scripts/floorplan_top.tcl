@@ -111,37 +111,6 @@ if {[dict size $bands] != 4} {
   error "expected four ofdmrx_band instances, found [dict size $bands]"
 }
 
-# side margins of the partitions
-# The partition's view leaves a 1.08 um margin free of obstruction inside its outline, and only its
-# north and south margins hold pins. In top-13 and the first release build, global route sent a wire
-# down an M7 track over band 3's east margin and down to M6 there, and the detailed router left the
-# wire's end 73 nm inside the partition's obstruction, in every pass. The east and west margins are
-# closed on every layer that the partition obstructs, so no top wire changes layer beside it.
-dict for {index inst} $bands {
-  set outline [$inst getBBox]
-  set margins {}
-  foreach obstruction [[$inst getMaster] getObstructions] {
-    set layer [$obstruction getTechLayer]
-    if {[$layer getType] ne "ROUTING"} continue
-    set west_edge [expr {[$outline xMin] + [$obstruction xMin]}]
-    set east_edge [expr {[$outline xMin] + [$obstruction xMax]}]
-    foreach {x1 x2} [list [$outline xMin] $west_edge $east_edge [$outline xMax]] {
-      if {$x2 <= $x1} continue
-      odb::dbObstruction_create $block $layer $x1 [$outline yMin] $x2 [$outline yMax]
-      lappend margins $x1 $x2
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    set pin [$iterm getBBox]
-    foreach {x1 x2} $margins {
-      if {[$pin xMin] < $x2 && [$pin xMax] > $x1} {
-        error "[$inst getName]/[[$iterm getMTerm] getName] lies in a side margin that the top closes"
-      }
-    }
-  }
-}
-
 # channel between the partition columns
 # Over a partition only M7, which runs north, is free, so a cell in this channel reaches the top column
 # only around a partition. Global route of top-4 detoured such nets by hundreds of um (the register

@@ -3,23 +3,14 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load_timing.tcl]
 source [file join [file dirname [info script]] slack_band.tcl]
+source [file join [file dirname [info script]] routing_layers_top.tcl]
 set block [ord::get_db_block]
 set reports $::env(STAGE_REPORTS)
 set_wire_rc -clock -layer M5
 
 # routing
-# Signals route M2 to M7 and M1 serves pin access only. Over the partitions only M7 is free, since
-# their views block M1 to M6. M8 and M9 carry power. global_route stops on any overflow that its
-# congestion iterations leave.
-# The router closes its highest layer over every block that obstructs the layer below it, which would
-# leave no track at all over the partitions. Its range therefore reaches one layer above M7, and that
-# layer gets no capacity, so M7 stays open over the partitions and no guide is put on M8.
-set tech [ord::get_db_tech]
-set top_level [[$tech findLayer $::env(TOP_ROUTING_LAYER)] getRoutingLevel]
-set closed_layer [[$tech findRoutingLayer [expr {$top_level + 1}]] getName]
-set_routing_layers -signal M2-$closed_layer -clock M4-$closed_layer
-set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
-set_global_routing_layer_adjustment $closed_layer 1.0
+# global_route stops on any overflow that its congestion iterations leave.
+top_routing_layers
 global_route -congestion_iterations 50 -congestion_report_file $reports/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
