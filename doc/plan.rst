@@ -1182,7 +1182,10 @@ every run.
    * - ``reset_smp``
      - one ``smp_rst_n`` alone in mid-traffic, with a word in the first cycle
        after it ends, then band 0's converter at twice its rate until its FIFO
-       overflows (see "FIFO overflow" in the interface), and a second reset
+       overflows (see "FIFO overflow" in the interface), and a second reset.
+       Last, ``smp_rst_n2`` is asserted with converter 2's clock stopped right
+       after it and ``STATUS`` is read during the stop. The clock and then the
+       reset are released, and band 2 acquires again
    * - ``reset_ring``
      - ``ring_rst_n`` alone with a frame in flight, and a frame right after
    * - ``ppm_fast``, ``ppm_slow``
@@ -1201,8 +1204,3 @@ every run.
    * - ``ring``
      - every register through the ring, reset values and access types, a
        clear meeting a hardware increment
-   * - ``stop_clock``
-     - ``smp_rst_n2`` asserted with converter 2's clock stopped right after
-       it, ``STATUS`` read during the stop, the clock and the reset then
-       released and band 2 acquiring again (a second entry of the same
-       testbench, since the bench list holds twelve runs)

@@ -184,6 +184,13 @@ def nominal_ps(plan, tx_word):
     return plan.smp_phase_ps + (plan.first_capture_edge + tx_word - plan.first_position) * plan.smp_period_ps
 
 
+# A stopped clock skips the words of the stopped time, so an edge's position is taken from its time.
+def edge_word(plan, edge):
+    """Transmitted position that an edge samples, at the nominal rate."""
+    nominal = round((smp_edge_ps(plan, edge) - plan.smp_phase_ps) / plan.smp_period_ps)
+    return nominal - plan.first_capture_edge + plan.first_position
+
+
 def core_time_ps(cycle):
     return CORE_FIRST_EDGE_PS + cycle * CORE_PERIOD_PS
 
@@ -526,7 +533,7 @@ def step_landing(run, side, step, latency):
     pin_ps = core_time_ps(step["time"] + VARIANTS[0].step_out)
     seen = first_edge_at(plan, pin_ps + 1e-3)
     landing = seen + latency
-    return (landing - plan.first_capture_edge + plan.first_position) % model.SYMBOL_WORDS
+    return edge_word(plan, landing) % model.SYMBOL_WORDS
 
 
 def hex_lines(values, digits):
@@ -858,11 +865,20 @@ def top_runs():
     # so its FIFO stays full and every word accepted after a drop carries the gap flag.
     plans = standard_plans(offsets=(0, 0, 0, 0), edges=((),) * 4)
     plans[0].over_rate = (word_index(100), 20 * model.SYMBOL_WORDS, 2)
-    run = Run("reset_smp", 146, plans, seed=3,
+
+    # Once band 0 has rejoined, converter 2 stops its clock less than a cycle after smp_rst_n2 falls and
+    # keeps the reset low until the clock has run again, as the integration notes allow. No smp_clk2 edge
+    # comes between the fall and the stop, so only the asynchronous assertion of the band's reset
+    # synchronizer can take the band out.
+    plans[2].clock_stop = (word_index(134, 17), 223)
+    run = Run("reset_smp", 173, plans, seed=3,
               description="smp_rst_n of each band in turn, alone in mid-traffic while that band sends a symbol, "
                           "and a converter word in the first smp cycle after each release. Then band 0 is "
                           "released into a converter at twice its rate, which overflows its FIFO, and is "
-                          "held in reset once more to recover.")
+                          "held in reset once more to recover. Last, converter 2 asserts smp_rst_n2 and stops "
+                          "smp_clk2 before its next edge for 223 cycles (420 ns), with a STATUS read while "
+                          "the clock is stopped. That reset is released once the clock runs again, with a "
+                          "converter word in the first smp cycle after the release.")
 
     def prepare_smp(run):
         run.smp_resets = []
@@ -874,6 +890,12 @@ def top_runs():
         first = (run.capture_ps(0, word_index(98, 19)) + 30 * CORE_PERIOD_PS, nominal_ps(plan, word_index(102)))
         second = (nominal_ps(plan, word_index(119)), release_for(run, 0, word_index(123, 3)))
         run.overflow_resets = [(0, first, second)]
+
+        # band 2 with its clock stopped
+        last, _ = run.plans[2].clock_stop
+        assert_ps = run.capture_ps(2, last) + 400.0
+        run.smp_resets.append((2, assert_ps, release_for(run, 2, word_index(147, 3))))
+        run.timed_ops = [(assert_ps + 100000.0, "read", 0x30, None, {})]
     run.prepare = prepare_smp
     runs.append(run)
 
@@ -965,25 +987,6 @@ def top_runs():
                                 "correction for that symbol reaches a band that is out of sync, then acquires "
                                 "again from its preset frequency and rejoins."))
 
-    # Converter 2 stops its clock less than a cycle after smp_rst_n2 falls and keeps the reset low until
-    # the clock has run again, as the integration notes allow. No smp_clk2 edge comes between the fall and
-    # the stop, so only the asynchronous assertion of the band's reset synchronizer can take the band out.
-    plans = standard_plans()
-    plans[2].clock_stop = (word_index(25, 17), word_index(37) - word_index(25, 17))
-    run = Run("stop_clock", 64, plans, seed=13, config=edge_config(), ramp=0.01,
-              description="Converter 2 asserts smp_rst_n2 in mid-traffic and stops smp_clk2 before its next "
-                          "edge for 223 cycles (420 ns), with a STATUS read while the clock is stopped. The reset "
-                          "is released once the clock runs again, with a converter word in the first smp cycle "
-                          "after the release.")
-
-    def prepare_stop(run):
-        last, _ = run.plans[2].clock_stop
-        assert_ps = run.capture_ps(2, last) + 400.0
-        release_ps = release_for(run, 2, word_index(38, 3))
-        run.smp_resets = [(2, assert_ps, release_ps)]
-        run.timed_ops = [(assert_ps + 100000.0, "read", 0x30, None, {})]
-    run.prepare = prepare_stop
-    runs.append(run)
     return runs
 
 

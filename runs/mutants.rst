@@ -5,13 +5,12 @@ Surviving mutants
 each against that level's bench. These are the survivors on the frozen RTL
 (commit ``be2b068``), and what we did about each. The partition figures come
 from the case set of commit ``5f2b701``. The top figures come from
-``signoff run signoff/ofdmrx.toml --only mutants -j 4`` with the present case
-set, in which ``reset_smp`` also overflows band 0's FIFO: 26 of 30 caught and
-15 of 20 in control logic, the same mutants as before that case. The reasons
-given for an equivalent mutant were worked through on the RTL and in the
-bench's waveforms, not proved. Top 20 has since been caught by a new case in
-our own runs of a patched copy (see "Stopped converter clock" below), and the
-mutants check has not been run again with that case.
+``signoff run signoff/ofdmrx.toml --only mutants -j 2`` with the present case
+set, in which ``reset_smp`` also overflows band 0's FIFO and ends with
+converter 2's clock stopped in reset: 27 of 30 caught and 15 of 20 in control
+logic. The survivors are those of the run before, less top 20 (see "Stopped
+converter clock" below). The reasons given for an equivalent mutant were
+worked through on the RTL and in the bench's waveforms, not proved.
 
 New test
 --------
@@ -62,17 +61,18 @@ next core edge whether ``smp_clk2`` runs or not. In the mutant band 2 stays in
 sync until the clock comes back, so ``STATUS`` shows it in sync while its reset
 is asserted, against "Resets" in the ports and registers document.
 
-The new case ``stop_clock`` asserts ``smp_rst_n2`` 400 ps after the edge that
-captures word 17 of symbol 25 and gives converter 2 its next edge 223 nominal
-cycles (420 ns) later. The reset is released once the clock runs again, so that
-the word at ``smp_clk2`` edge 7 after the rise is word 3 of symbol 38. A ring
-read of ``STATUS`` 100 ns into the stop expects 0xBB (bands 0, 1 and 3 in sync
-and active). The generator takes that value from the model and stops with an
-error unless every timing variant holds it from 8 core cycles before the frame
-to 8 cycles after the 200 ns that the read may take. Moved by hand to 60 ns
-before the fall, the read sees 0xbb, 0xfb and 0xff there and the generator
-refuses it. Band 2 then acquires again, and the 18 aligned symbols after its
-return are checked against the model.
+The scenario was first written as a case of its own, ``stop_clock``. It
+asserts ``smp_rst_n2`` 400 ps after the edge that captures word 17 of symbol
+25 and gives converter 2 its next edge 223 nominal cycles (420 ns) later. The
+reset is released once the clock runs again, so that the word at ``smp_clk2``
+edge 7 after the rise is word 3 of symbol 38. A ring read of ``STATUS`` 100 ns
+into the stop expects 0xBB (bands 0, 1 and 3 in sync and active). The
+generator takes that value from the model and stops with an error unless
+every timing variant holds it from 8 core cycles before the frame to 8 cycles
+after the 200 ns that the read may take. Moved by hand to 60 ns before the
+fall, the read sees 0xbb, 0xfb and 0xff there and the generator refuses it.
+Band 2 then acquires again, and the 18 aligned symbols after its return are
+checked against the model.
 
 We built the testbench with Verilator on the RTL and on a copy of it, outside
 the repository, in which ``u_band2``'s synchronizer loads its second stage on
@@ -106,12 +106,78 @@ With seed 2 and ``+verilator+rand+reset+2`` the RTL run failed, on
 from this case, and it is not followed up here.
 
 The bench in design.json already has the twelve runs that the sign-off command
-allows, so ``stop_clock`` is registered as an ``[[extra_bench]]`` of the same
+allows, so ``stop_clock`` ran at first as an ``[[extra_bench]]`` of the same
 testbench in the top's sign-off configuration. The command's help counts an
-extra bench in the coverage and mutants checks but not at a release, and its
-bench check does not run it: ``signoff run signoff/ofdmrx.toml --only bench``
-passed 21 of 21 items, none of them ``stop_clock``. The mutants check was not
-run, so the figures above stay those of the last run, in which 20 survived.
+extra bench in the coverage and mutants checks but not at a release, where top
+20 would have survived again. We have therefore folded the scenario into
+``reset_smp`` and removed the extra bench and the ``stop_clock`` case.
+
+``reset_smp`` already resets each band's converter domain alone in
+mid-traffic, and the stopped clock is one more such reset. We did not use
+``stop_gap``, which has no reset. The generator marks the symbols on both sides
+of every break in the output as optional once a run holds a reset, so a reset
+there would have loosened the checks around that run's gaps. The new reset
+comes after everything the run did before. Band 0 rejoins at symbol 131 after
+its overflow, ``smp_rst_n2`` falls 400 ps after the edge that captures word 17
+of symbol 134, and ``smp_clk2`` gives its next edge 223 nominal cycles later.
+The reset is released so that word 3 of symbol 147 is the first word after it.
+``STATUS`` is read 100 ns into the stop and must read 0xBB, and the 18 aligned
+symbols after band 2's return (155 to 172) are checked against the model. The
+run grows from 146 to 173 symbols. Every reset, the over-rate stretch and
+every counter check of the run are kept, but the longer run draws other random
+streams and frames them at seed 3 in place of 1003. Band 0's one backward step
+of the old streams is gone, and band 2 now takes one forward step after its
+return. With the read moved by hand to 60 ns before the fall, the generator
+stops again with ``STATUS changes around the read at 5354262 ps: 0xbb, 0xfb,
+0xff``. Regenerating every case changed only ``reset_smp``.
+
+Band 2's step showed a fault of the bench. The generator and the testbench's
+converter model counted a converter word's position in its symbol from its
+clock edge number. A stopped clock skips the words of the time it was stopped,
+222 of them here, which moves every later position by two. The first
+regeneration stopped with ``reset_smp: band 2 step lands at position 19``, and
+with only the generator fixed the bench reported ``MISMATCH band 2: fwd step
+seen at smp edge 3236 lands at word position 19, outside the prefix``. Both
+now take the position from the edge's time at the nominal period. For a
+clock that keeps its nominal period this is the edge count as before, and
+inside band 0's over-rate stretch, where the two differ, no step is issued.
+The step lands at position 1. With ``step_latency_smp`` raised from 2 to 5 in
+a copy of the case, the bench reported ``lands at word position 4, outside the
+prefix`` and ``BENCH FAIL: 1 mismatches``. The partition's testbench uses the
+same converter model, and ``signoff run signoff/ofdmrx_band.toml --only bench
+-j 2`` passed 16 of 16 items after the change.
+
+``signoff run signoff/ofdmrx.toml --only bench -j 2`` passed 21 of 21 items.
+``signoff run signoff/ofdmrx.toml --only mutants -j 2`` passed both items in
+1022 s, and top 20 failed ``reset_smp`` on the same read as in the patched
+copy, ``MISMATCH ring timed frame 0 (cmd 80 addr 30): data 00bf, expected
+00bb``, then on symbols 45 to 62 and ``PHASE``, with ``BENCH FAIL: 20
+mismatches``. The times below are from the bench binary of that bench run,
+with the old and the new case run four times by turns on a loaded machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``reset_smp`` before
+     - ``reset_smp`` with the stopped clock
+   * - Symbols sent, checked
+     - 146, 57 (10 optional)
+     - 173, 63 (12 optional)
+   * - Simulated core cycles
+     - 9,502 (8.9 us)
+     - 10,586 (10.0 us)
+   * - Wall time
+     - 0.73 to 1.09 s
+     - 0.62 to 1.15 s
+   * - Top mutants caught
+     - 26 of 30, 15 of 20 in control logic (the run before)
+     - 27 of 30, 15 of 20 in control logic
+
+``signoff run signoff/ofdmrx.toml --only coverage -j 2`` passed after the
+change with 1362 of 1368 lines (99.6%) and 479 of 489 branches (98.0%), the
+figures of the last coverage run above.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +191,7 @@ run, so the figures above stay those of the last run, in which 20 survived.
      - caught by ``stop_gap`` in the mutants check
    * - top 20
      - survived, listed as a miss
-     - caught by ``stop_clock`` in our own runs, mutants check not yet run
+     - caught by ``reset_smp`` in the mutants check
 
 Equivalent, no test can see them
 --------------------------------
@@ -200,8 +266,5 @@ Equivalent, no test can see them
 Misses
 ------
 
-Top 20 was the last top survivor listed here, and ``stop_clock`` catches it in
-our own runs. Its case runs only as an extra bench, which the sign-off command
-does not count at a release, so at a release top 20 would survive again until
-the case runs from the main bench. That bench is full, and moving the case
-there means folding it into one of the twelve runs.
+No top survivor is listed as a miss. Every survivor of the last top mutants
+run is in the table of equivalent mutants above.

@@ -31,14 +31,6 @@ lef = "build/ofdmrx/views/ofdmrx_band.lef"
 gds = "build/ofdmrx_band/6_final.gds"
 lib = { slow = "build/ofdmrx/views/ofdmrx_band_slow.lib", typical = "build/ofdmrx/views/ofdmrx_band_typical.lib", fast = "build/ofdmrx/views/ofdmrx_band_fast.lib" }
 
-# design.json's bench already holds the twelve runs that a bench may have, so the stopped-clock reset
-# case runs from a second entry of the same testbench.
-[[extra_bench]]
-top = "ofdmrx_tb"
-files = ["tb/ofdmrx_tb_pkg.sv", "tb/converter_model.sv", "tb/ring_driver.sv", "tb/ofdmrx_tb.sv"]
-timescale = "1ps/1fs"
-plusargs = ["+test=stop_clock"]
-
 [power]
 workload = "test=workload"
 from_ns = "steady_from_ns"

@@ -122,9 +122,15 @@ module converter_model (
     end
   endfunction
 
+  // A stopped clock skips the words of the stopped time, so the transmitted
+  // position of an edge is counted from its time at the nominal period.
+  function automatic longint edge_word(longint index);
+    return longint'((edge_ps(real'(index)) - first_edge_ps) / period_ps) - first_capture_edge + first_word_position;
+  endfunction
+
   function automatic int edge_position(longint index);
     longint position;
-    position = (index - first_capture_edge + first_word_position) % SYMBOL_WORDS;
+    position = edge_word(index) % SYMBOL_WORDS;
     if (position < 0) position += SYMBOL_WORDS;
     return int'(position);
   endfunction
@@ -145,7 +151,7 @@ module converter_model (
   function automatic void take_step(string direction);
     int position;
     longint landing;
-    landing = edge_index + step_latency - first_capture_edge + first_word_position;
+    landing = edge_word(edge_index + step_latency);
     position = edge_position(edge_index + step_latency);
     step_directions.push_back(direction);
     step_symbols.push_back(int'((landing - longint'(position)) / SYMBOL_WORDS));
