@@ -98,7 +98,7 @@ ci-early-top: band-place top-synth
 	  BAND_PLACE_REPAIR_SETUP=$(BAND_PLACE_REPAIR_SETUP)
 
 # the README's layout pictures, reduced from the placement stages' own images
-images: $(BUILD)/ofdmrx/reports/6_final.png
+images: $(BUILD)/ofdmrx/reports/6_final.png $(BAND_DIR)/reports/5_place.png
 	convert $(BUILD)/ofdmrx/reports/6_final.png -resize 640x -colors 64 doc/images/ofdmrx_final.png
 	convert $(BUILD)/ofdmrx/reports/5_place.png -resize 640x -colors 64 doc/images/ofdmrx_place.png
 	convert $(BUILD)/ofdmrx_band/reports/5_place.png -resize 480x -colors 64 doc/images/ofdmrx_band_place.png

@@ -52,6 +52,14 @@ foreach inst [$block getInsts] {
 }
 set trim_nets {}
 
+# incremental global route, from the guides in the database
+# Both runs keep it open while they change the netlist, so that every net that they add gets its
+# guides. In top-15 the func run did without it, and the shift run, which marks the listed nets,
+# left the 22 nets that the func run had added (trim, offset and hold buffers) without guides and
+# unrouted (sign-off's routing check: 22 opens).
+top_routing_layers
+global_route -start_incremental
+
 # partition branches on the routed tree (trim_partition_branches in clock_tree_top.tcl), core_clk in
 # the func run and scan_clk, ahead of balance by the scan lead, in the shift runs
 if {$mode eq "func"} {
@@ -103,11 +111,8 @@ if {!$route} {
   }
 }
 
-# incremental global route, from the guides in the database
 # Nets that the func run changed are marked by taking one pin off and putting it back.
 if {$route} {
-  top_routing_layers
-  global_route -start_incremental
   set marked 0
   set list [open $::env(ECO_NETS)]
   foreach name [split [string trim [read $list]] "\n"] {
@@ -180,6 +185,8 @@ utl::info FLW 914 "$added cells added, $changed resized or moved, [dict size $to
 global_connect
 
 if {!$route} {
+  global_route -end_incremental -congestion_report_file $reports/eco_patch_func_congestion.rpt
+  set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
   set list [open $output_base.nets w]
   puts $list [join [dict keys $touched] "\n"]
   close $list
@@ -193,6 +200,17 @@ set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROU
 set markers [detail_route_round $reports/eco_patch_drc.rpt]
 if {$markers > 0} {
   utl::error FLW 915 "$markers detailed route markers after the patch, see $reports/eco_patch_drc.rpt"
+}
+
+# A net without guides gets no wire and no marker, so every net of two pins or more must have a wire.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+if {[llength $unrouted]} {
+  utl::error FLW 918 "[llength $unrouted] nets without a wire after the patch: [lrange $unrouted 0 9]"
 }
 
 # The database is written before the extraction of the summary, which drops the router's patches
