@@ -21,12 +21,12 @@ Sign-off state
 The sign-off state of each level is given in the README, because it changes
 from run to run. Until the README says that every level is signed off, the
 views below come from the best routed database and carry its open items. The
-latest runs that reached sign-off are top-12 for the top and band-14 for the
+latest runs that reached sign-off are top-16 for the top and band-14 for the
 partition (band-13 rebuilt from a clean checkout, with the same figures).
-top-12 is the first top run with the port buffers described below, the
-partitions moved up by 1.62 um and the scheduled offset of the joint phase
-loop. It is not signed off: its VDD drop at the south strip, the core_clk
-skew across the hierarchy and one flat hold path miss (see the README).
+top-16 carries the port buffers described below, the partitions moved up by
+1.62 um, the scheduled offset of the joint phase loop and the corrected power
+grid. It is not signed off: the LVS wells row and one flat hold path miss in
+shift mode stay open (see the README).
 
 Placement
 ---------
@@ -146,8 +146,7 @@ Clocks
      - 1.0625 GHz
      - from the chip's DSP clock. Insertion inside the block is at most
        600 ps from the pin, scheduled offsets and partitions included
-       (550.1 ps in top-12), and skew at most 100 ps (116.7 ps in top-12,
-       a miss: the partitions' registers arrive about 17 ps late).
+       (563.2 ps in top-16), and skew at most 100 ps (84.2 ps in top-16).
    * - ``smp_clk0`` to ``smp_clk3``
      - 531.25 MHz
      - forwarded by each converter slice with its data, any phase. The block
@@ -164,8 +163,9 @@ Clocks
 In shift mode ``core_clk``, ``smp_clk0`` to ``smp_clk3`` and ``ring_clk`` must
 be held low. One scheduled offset is built, ``joint_phase_cordic_input``,
 which clocks the joint phase CORDIC's input registers 75 ps late (offset
-table). In top-12 its sinks arrive +63.1 to +70.2 ps after the mean of the
-top's registers at SS.
+table). In top-16 its sinks arrive +78.9 to +85.8 ps after the mean of the
+top's registers at SS, and +76.6 to +83.5 ps after the mean of all registers
+of the hierarchy.
 
 The block matches the four bands by time, so it carries a skew between the
 bands' symbol starts of at most 16 core cycles (about 15 ns), the
@@ -328,7 +328,7 @@ pins is outside the block's 3%.
    * - block, sustained workload
      -
      - 116.6 mW
-     - top-12
+     - top-16
    * - one partition, sustained workload
      -
      - 18.09 mW
@@ -340,8 +340,9 @@ pins is outside the block's 3%.
    * - drop at the top, block pins to each partition's pins and the top's
        cells
      - 2.0% (12.6 mV)
-     - VDD 262 mV (41.6%) at the south strip, a miss; VSS 7.53 mV (1.20%)
-     - top-12
+     - VDD 7.89 mV (1.25%), VSS 7.45 mV (1.18%), each partition loaded
+       with 18.09 mW
+     - top-16
    * - drop inside a partition
      - 1.0% (6.3 mV)
      - met
@@ -350,8 +351,8 @@ pins is outside the block's 3%.
 In top-11 each SRAM counted 9.85 mW in the block's power, its 4 mW and the
 5.85 mW at SS that the kit's view gives on its own. From top-12 on, the sign-off
 configuration names the flow's copy of the view without power tables, so each
-SRAM counts 4 mW. The VDD drop of top-12 comes from the power grid: the strip's
-M6 VDD strap was cut, and the corrected grid has not been run yet.
+SRAM counts 4 mW. top-12 dropped 41.6% on VDD at the south strip, whose M6 VDD
+strap had been cut. The corrected grid (top-16) drops 1.25%.
 
 Test
 ----
@@ -395,7 +396,7 @@ The ten chains hold 35,511 flops, and the longest takes 7,012 shift cycles,
 about 70 us at 100 MHz. The kit's scan flop has only an inverted output, so
 every flop inverts the bit it passes on. The reset synchronizers are in no
 chain. Scan capture is not a timed mode, since only func and shift are
-constrained. The scan shift run of top-11 passed through all ten chains.
+constrained. The scan shift run of top-16 passed through all ten chains with no wrong bit.
 
 Estimates
 ---------
@@ -407,7 +408,7 @@ These figures rest on estimates and are marked so wherever they are quoted:
 * The SRAMs' share of power and IR drop, which is the specification's 4 mW a
   macro and no simulated figure.
 * The top's sign-off timing, which reads each partition as its Liberty view.
-  Flat timing across the hierarchy with both netlists (top-11) stands beside
+  Flat timing across the hierarchy with both netlists (top-16) stands beside
   it.
 * Power, which comes from workload activity without cell delays, so glitch
   power is left out.
@@ -452,8 +453,8 @@ committed.
        second table with each offset's measured arrival at SS on the routed
        top. The two offsets of the SRAM read path are not needed, since those
        paths have hundreds of ps to spare, and ``joint_phase_cordic_input``
-       is built (+63.1 to +70.2 ps for +75 ps in top-12).
+       is built (+78.9 to +85.8 ps for +75 ps in top-16).
 
 ``make handoff`` collects them under ``build/handoff`` from the routed
 databases of both levels, and ``make handoff-check`` reads every view back in
-a fresh session (22 views of top-12 and band-13 passed).
+a fresh session (23 views of top-16 and band-14 passed).

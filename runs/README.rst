@@ -392,6 +392,39 @@ SRAM view, so every top figure is an estimate.
      - \-
      - \-
      - Top clock tree and routing
+   * - top-14
+     - top
+     - release build from a clean checkout: stopped in the first repair round (shift) on the short at band 3's edge; again from its floorplan with the side margins obstructed, stopped in global route's hold repair after two hours
+     - +26.3
+     - 0
+     - -1.3
+     - 0
+     - 2
+     - \-
+     - \-
+     - Release build from a clean checkout
+   * - top-15
+     - top
+     - side margins without routing capacity below M7; GDS; sign-off of the figure checks failed on routing (22 nets that the second round's func run added, unrouted)
+     - +4.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 4,132
+     - 32,984
+     - Release build from a clean checkout
+   * - top-16
+     - top
+     - top-15 from the second repair round, whose func run keeps an incremental route open; GDS; release run: SIGNOFF FAIL on two rows of signoff/pending (the IR row, met and then removed, and the LVS wells row)
+     - +4.2
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 4,133
+     - 33,005
+     - Release build from a clean checkout
 
 WNS and TNS are for ``core_clk``. Hold is the worst hold slack at the fast
 corner with ideal clocks, before any hold repair. Overflow is global-route
@@ -417,4 +450,8 @@ setup miss), and its hold figure sign-off's, worst over both modes and all
 corners. top-10's, top-11's and top-12's WNS and hold are sign-off's, worst over both modes
 and all corners; their area is sign-off's cell area, and top-11's and top-12's cell counts sign-off's
 placed cells (fill, decap and taps aside). top-13's WNS and hold are the first
-repair round's on extracted wires in func mode, before repair.
+repair round's on extracted wires in func mode, before repair. top-14's are the same (the
+build repeated top-13 up to that round), and its DRC count is the markers
+left by the second route pass. top-15's and top-16's WNS and hold are
+sign-off's, worst over both modes and all corners, and their area and cells
+sign-off's.

@@ -3,20 +3,20 @@ ofdmrx,bench_fft_points,64
 ofdmrx,bench_steady_from_ns,1127.8
 ofdmrx,bench_steady_to_ns,4553.1
 ofdmrx,bench_symbol_cycles,40
-ofdmrx,cell_area_um2,4128.68
+ofdmrx,cell_area_um2,4133.21
 ofdmrx,core_area_um2,90143.4
 ofdmrx,cycles_per_256_subcarriers,40
 ofdmrx,die_area_um2,91455.1
 ofdmrx,excepted_endpoints,930
 ofdmrx,exceptions,13
-ofdmrx,hold_slack_ns,0.009222
+ofdmrx,hold_slack_ns,0.012461
 ofdmrx,max_delays_ns,0.941
 ofdmrx,period_ns,0.941
-ofdmrx,power_mw,116.57
-ofdmrx,setup_slack_ns,0.017396
+ofdmrx,power_mw,116.62
+ofdmrx,setup_slack_ns,0.004244
 ofdmrx,synth_cells,27103
 ofdmrx,timed_endpoints,15276
-ofdmrx,wire_length_um,331800
+ofdmrx,wire_length_um,331344
 ofdmrx_band,cell_area_um2,9186.11
 ofdmrx_band,core_area_um2,14553
 ofdmrx_band,die_area_um2,15078.9
