@@ -215,7 +215,8 @@ was still there::
     FAIL  ir           2 of 3 items passed, 1022 s
             fail pending/*: nothing fails under the pending row ofdmrx:ir: remove the row
 
-The row is removed. The LVS row is the wells row, 896 n-wells of the
+The row is removed, and ``signoff run signoff/ofdmrx.toml --only ir`` on the same
+database then passed (2 of 2 items, 560 s). The LVS row is the wells row, 896 n-wells of the
 partitions reported without a tap, the same count as on top-11 and top-12.
 Comparing the levels once more, one difference remains that the check can see.
 The partition's taps are ``TAPCELL_ASAP7_75t_L`` and the top's
