@@ -33,7 +33,7 @@ band 1's reset synchronizer, in signoff/pending). No `make signoff` has yet run 
 build/ without a change, and release 1.0 has not been made. The RTL is frozen at commit `be2b068`, and
 the die outline is fixed at 342.144 x 267.300 um (91,455 um2). Figures come from the runs named (records
 in runs/, top-16 and band-14 in "Release build from a clean checkout"); bench, coverage and mutant
-figures from the top-16 release run and band-14.
+figures from the top-16 release run and band-13.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
