@@ -5,6 +5,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 # cores for each sign-off run
 SIGNOFF_JOBS ?= 4
+# options of the two sign-off runs of make signoff (--release for a release build)
+SIGNOFF_RUN_ARGS ?=
 
 export PROJECT_ROOT := $(CURDIR)
 
@@ -37,7 +39,7 @@ place: band-place top-place
 # partition's sign-off run overlaps the top's flow, and its status is kept for the last step.
 signoff: signoff-band-run top-gds handoff xcheck scan-shift-top
 	@status=$$(cat $(BUILD)/signoff_band.status); \
-	  $(SIGNOFF) run signoff/ofdmrx.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  $(SIGNOFF) run signoff/ofdmrx.toml $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_JOBS) || status=1; \
 	  $(MAKE) --no-print-directory report-targets || status=1; \
 	  $(MAKE) --no-print-directory handoff-check || status=1; \
 	  exit $$status
@@ -48,7 +50,7 @@ SIGNOFF_BAND_JOBS ?= 3
 .PHONY: signoff-band-run
 signoff-band-run: band-gds scan-shift-band
 	@rm -f $(BUILD)/signoff_band.status
-	@status=0; $(SIGNOFF) run signoff/ofdmrx_band.toml -j $(SIGNOFF_BAND_JOBS) || status=1; \
+	@status=0; $(SIGNOFF) run signoff/ofdmrx_band.toml $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_BAND_JOBS) || status=1; \
 	  echo $$status > $(BUILD)/signoff_band.status
 
 # function checks of both levels on the RTL

@@ -4,7 +4,7 @@ ifndef PROJECT_ROOT
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 endif
 
-# LVT comes first because the first Vt named gives the flops, taps and clock buffers. Every stage
+# LVT comes first because the first Vt named gives the flops and clock buffers. Every stage
 # reads all three flavors, but synthesis maps to LVT and RVT only: SLVT cells are left to setup
 # repair, which swaps a cell to SLVT where its path needs it, so the share stays under 28% of cells.
 FLOW_VT = LVT RVT SLVT

@@ -10,6 +10,8 @@ TOP_REPAIR_ENV = SETUP_MARGIN=10 HOLD_MARGIN=10 ROUTE_ADJUSTMENT=0.25 CLOCK_OFFS
 TOP_TIMING_FILES = flow/scripts/load_timing.tcl flow/scripts/slack_band.tcl flow/scripts/clock_tree_top.tcl /opt/signoff/sdc.tcl
 TOP_ROUTE_FILES = flow/scripts/routing_layers_top.tcl
 TOP_ECO_FILES = $(TOP_TIMING_FILES) $(TOP_ROUTE_FILES) flow/scripts/eco_route.tcl
+# shift stages, with the converter resets' hold allowance (load_timing.tcl)
+TOP_SHIFT_ENV = STAGE_SDC=$(TOP_SHIFT_SDC) RESET_HOLD_ALLOWANCE=20
 
 # One stage script with settings of its own
 define top_route_stage
@@ -43,10 +45,10 @@ $(TOP_DIR)/6_1_cts.odb: $(TOP_DIR)/5_place.odb $(TOP_DIR)/6_1_cts.key
 # hold repair in scan shift
 $(TOP_DIR)/6_2_shift.key: $(TOP_DIR)/6_1_cts.odb top-force
 	$(call top_key,$(TOP_DIR)/6_1_cts.key flow/scripts/shift_top.tcl $(TOP_TIMING_FILES) $(TOP_SHIFT_SDC), \
-	  echo "$(TOP_REPAIR_ENV)")
+	  echo "$(TOP_REPAIR_ENV) $(TOP_SHIFT_ENV)")
 
 $(TOP_DIR)/6_2_shift.odb: $(TOP_DIR)/6_1_cts.odb $(TOP_DIR)/6_2_shift.key
-	$(call top_route_stage,flow/scripts/shift_top.tcl,$(TOP_REPAIR_ENV) STAGE_SDC=$(TOP_SHIFT_SDC))
+	$(call top_route_stage,flow/scripts/shift_top.tcl,$(TOP_REPAIR_ENV) $(TOP_SHIFT_ENV))
 
 # global route
 $(TOP_DIR)/6_3_groute.key: $(TOP_DIR)/6_2_shift.odb top-force
@@ -75,10 +77,10 @@ $(TOP_DIR)/6_5_eco_func.odb: $(TOP_DIR)/6_4_droute.odb $(TOP_DIR)/6_5_eco_func.k
 
 $(TOP_DIR)/6_6_eco_shift.key: $(TOP_DIR)/6_5_eco_func.odb top-force
 	$(call top_key,$(TOP_DIR)/6_5_eco_func.key flow/scripts/eco_top.tcl $(TOP_ECO_FILES) $(TOP_SHIFT_SDC), \
-	  echo "$(TOP_ECO_ENV)")
+	  echo "$(TOP_ECO_ENV) $(TOP_SHIFT_ENV)")
 
 $(TOP_DIR)/6_6_eco_shift.odb: $(TOP_DIR)/6_5_eco_func.odb $(TOP_DIR)/6_6_eco_shift.key
-	$(call top_route_stage,flow/scripts/eco_top.tcl,$(TOP_ECO_ENV) ECO_MODE=shift ECO_ROUTE=1 STAGE_SDC=$(TOP_SHIFT_SDC))
+	$(call top_route_stage,flow/scripts/eco_top.tcl,$(TOP_ECO_ENV) ECO_MODE=shift ECO_ROUTE=1 $(TOP_SHIFT_ENV))
 
 # second repair round, routed incrementally: hold in func, then hold and slew in shift
 TOP_PATCH_ENV = $(TOP_REPAIR_ENV) ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=25 ECO_SPEF=$(TOP_DIR)/6_6_eco_shift.spef
@@ -92,11 +94,11 @@ $(TOP_DIR)/6_7_eco_patch_func.odb: $(TOP_DIR)/6_6_eco_shift.odb $(TOP_DIR)/6_7_e
 
 $(TOP_DIR)/6_8_eco_patch_shift.key: $(TOP_DIR)/6_7_eco_patch_func.odb top-force
 	$(call top_key,$(TOP_DIR)/6_7_eco_patch_func.key flow/scripts/eco_patch_top.tcl $(TOP_ECO_FILES) \
-	  $(TOP_SHIFT_SDC),echo "$(TOP_PATCH_ENV)")
+	  $(TOP_SHIFT_SDC),echo "$(TOP_PATCH_ENV) $(TOP_SHIFT_ENV)")
 
 $(TOP_DIR)/6_8_eco_patch_shift.odb: $(TOP_DIR)/6_7_eco_patch_func.odb $(TOP_DIR)/6_8_eco_patch_shift.key
 	$(call top_route_stage,flow/scripts/eco_patch_top.tcl,$(TOP_PATCH_ENV) ECO_MODE=shift ECO_ROUTE=1 \
-	  STAGE_SDC=$(TOP_SHIFT_SDC) ECO_NETS=$(TOP_DIR)/6_7_eco_patch_func.nets)
+	  $(TOP_SHIFT_ENV) ECO_NETS=$(TOP_DIR)/6_7_eco_patch_func.nets)
 
 # third round: hold in shift again, routed incrementally
 # top-12's second round left shift hold at -9.6 ps at FF after its incremental route (ring node
@@ -107,12 +109,12 @@ TOP_HOLD_ENV = $(TOP_REPAIR_ENV) ECO_HOLD_MARGIN=15 ECO_SLEW_MARGIN=25 ECO_SPEF=
 
 $(TOP_DIR)/6_9_eco_hold_shift.key: $(TOP_DIR)/6_8_eco_patch_shift.odb top-force
 	$(call top_key,$(TOP_DIR)/6_8_eco_patch_shift.key flow/scripts/eco_patch_top.tcl $(TOP_ECO_FILES) \
-	  $(TOP_SHIFT_SDC),echo "$(TOP_HOLD_ENV)")
+	  $(TOP_SHIFT_SDC),echo "$(TOP_HOLD_ENV) $(TOP_SHIFT_ENV)")
 
 $(TOP_DIR)/6_9_eco_hold_shift.odb: $(TOP_DIR)/6_8_eco_patch_shift.odb $(TOP_DIR)/6_9_eco_hold_shift.key
 	@: > $(TOP_DIR)/6_9_eco_hold_shift.nets
 	$(call top_route_stage,flow/scripts/eco_patch_top.tcl,$(TOP_HOLD_ENV) ECO_MODE=shift ECO_ROUTE=1 \
-	  STAGE_SDC=$(TOP_SHIFT_SDC) ECO_NETS=$(TOP_DIR)/6_9_eco_hold_shift.nets)
+	  $(TOP_SHIFT_ENV) ECO_NETS=$(TOP_DIR)/6_9_eco_hold_shift.nets)
 
 # fill and final views; the final names are the ones that sign-off reads
 $(TOP_DIR)/6_final.key: $(TOP_DIR)/6_9_eco_hold_shift.odb top-force

@@ -100,7 +100,7 @@ if {[llength $unplaced]} {
 }
 
 # taps
-set vt_tag [string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_$vt_tag -endcap_master TAPCELL_ASAP7_75t_$vt_tag
+# The top's tap cell, so that the merged top GDS holds one tap cell under one name at every level.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
 write_db $::env(STAGE_OUTPUT)

@@ -39,3 +39,12 @@ rename ::sta::sta_warn_lenient ::sta::sta_warn
 if {$sdc_failed} {
   utl::error FLW 101 "constraints $::env(STAGE_SDC) rejected: $sdc_message"
 }
+
+# converter resets in shift
+# Flat timing read the removal checks at band 1's converter reset synchronizers 18.5 ps worse than the
+# top did through the partition's view (top-16: -6.0 ps flat, +12.5 ps at the top), because the flat
+# budget counts from a partition register and the top's from one of its own. The top's shift stages
+# therefore repair those ports to a minimum input delay tightened by that allowance.
+if {[info exists ::env(RESET_HOLD_ALLOWANCE)]} {
+  set_input_delay {*}[at_mean_arrival scan_clk] -min [expr {-$::env(RESET_HOLD_ALLOWANCE)}] [get_ports smp_rst_n*]
+}

@@ -65,14 +65,16 @@ figures from the top-16 release run and band-13.
 Top timing rests on the partition's timing views and on the SRAM's typical-only view, so paths that touch
 the SRAMs are estimates.
 
-What is open, in order: the LVS wells row, which the next partition build addresses by taking the
-top's tap cell (the one difference between the two levels' layouts that remains,
-runs/release.rst); the flat hold miss in shift at FF inside band 1 (a converter reset port into the
-partition's reset synchronizer, 18.5 ps better through the partition's view, which holds no margin at
-its pins); then one `make signoff` from a clean checkout that runs through without a change, the release
-runs of both levels and release 1.0; the top's share of the core_clk tree (up to 260 ps to a partition
-pin against 200 ps, runs/top_backend.rst); the cell count against the plan (FFT_POINTS stays
-64, see "Cell count and FFT size"). Misses that a check reports stand in signoff/pending. Known design
+What is open, in order: the LVS wells row, which the next build addresses with the partition taking
+the top's tap cell (the one difference between the two levels' layouts that remained,
+runs/release.rst); its row is out of signoff/pending for that build, because a release run fails on a
+row that nothing fails under, and goes back with the build's figure if the check still fails. The flat
+hold miss in shift at FF inside band 1 (a converter reset port into the partition's reset
+synchronizer, 18.5 ps better through the partition's view) gets a 20 ps allowance in the top's shift
+repairs in the same build. Then the release build itself: one `make signoff SIGNOFF_RUN_ARGS=--release`
+from a clean checkout that runs through without a change, and release 1.0; the top's share of the
+core_clk tree (up to 260 ps to a partition pin against 200 ps, runs/top_backend.rst); the cell count
+against the plan (FFT_POINTS stays 64, see "Cell count and FFT size"). Misses that a check reports stand in signoff/pending. Known design
 weaknesses are listed in the specification.
 
 ## Tools
@@ -93,7 +95,7 @@ Icarus Verilog, KLayout, GNU make and Python 3 with NumPy (for the model and cas
 | `make check-floorplan-band`, `make check-floorplan-top` | the floorplan and scan targets on the placed databases |
 | `make xcheck`, `make scan-shift-band`, `make scan-shift-top` | the four-state reset run and the scan shift runs of each level (the top's in Verilator, about 7 minutes) |
 | `make band-gds`, `make top-gds` | the partition and the top to GDS |
-| `make signoff`, `make handoff` | every level rebuilt and signed off with the own checks; the hand-off views under build/handoff. `make -j3 signoff` runs the partition's sign-off beside the top's flow. The partition's stages run at 8 threads and the top's at 12 (`BAND_THREADS`, `TOP_THREADS`), the counts of the recorded runs |
+| `make signoff`, `make handoff` | every level rebuilt and signed off with the own checks; the hand-off views under build/handoff. `make -j3 signoff` runs the partition's sign-off beside the top's flow, and `SIGNOFF_RUN_ARGS=--release` makes both sign-off runs release runs. The partition's stages run at 8 threads and the top's at 12 (`BAND_THREADS`, `TOP_THREADS`), the counts of the recorded runs |
 | `make report-targets` | the own checks of insertion, skew, offsets, hold share and SLVT share across the hierarchy, n-well taps of the top GDS and flat timing |
 | `make handoff-check`, `make handoff-check-bad` | every hand-off view read back in fresh sessions, and the same check failing on five spoiled views |
 | `make well-taps-bad` | the bad inputs of the n-well tap check (a missing GDS, taps taken out of the top and of the partition), each of which must fail it |
