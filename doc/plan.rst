@@ -1204,3 +1204,8 @@ every run.
    * - ``ring``
      - every register through the ring, reset values and access types, a
        clear meeting a hardware increment
+   * - ``resync``
+     - band 2 loses sync just after its pilot sum has reached the joint
+       estimate, so the correction for that symbol reaches a band that is out
+       of sync. The band acquires again from its preset frequency and rejoins
+       the symbol groups
