@@ -66,8 +66,8 @@ Top timing rests on the partition's timing views and on the SRAM's typical-only 
 the SRAMs are estimates.
 
 What is open, in order: the LVS wells row, which the next build addresses with the partition taking
-the top's tap cell (the one difference between the two levels' layouts that remained,
-runs/release.rst); its row is out of signoff/pending for that build, because a release run fails on a
+the top's tap cell (the one difference between the two levels' layouts that remained; top-16's
+layout with the partition's taps pointed at the top's cell passed sign-off's LVS, runs/release_build.rst); its row is out of signoff/pending for that build, because a release run fails on a
 row that nothing fails under, and goes back with the build's figure if the check still fails. The flat
 hold miss in shift at FF inside band 1 (a converter reset port into the partition's reset
 synchronizer, 18.5 ps better through the partition's view) gets a 20 ps allowance in the top's shift
