@@ -204,6 +204,17 @@ SRAM view, so every top figure is an estimate.
      - 9,186
      - 66,571
      - Release build from a clean checkout
+   * - band-15
+     - partition
+     - every stage from a fresh clone of ``17903c8`` with the top's tap cell (``make -j3 signoff SIGNOFF_RUN_ARGS=--release``, 8 threads): release run SIGNOFF PASS, 26 checks, figures identical to band-14's
+     - +15.0
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 9,186
+     - 66,571
+     - Release build
    * - cordic-3
      - CORDIC
      - synthesis

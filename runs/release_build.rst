@@ -69,3 +69,51 @@ SDC's own budget. On top-16's final database at placement estimates the
 reported slack at ``u_band1/smp_rst_n`` moved from +79.9 to +56.2 ps with the
 allowance. That is still above the hold margin, so the buffers are expected
 from the repair rounds on extracted wires, where the top read +12.5 ps.
+
+Partition, band-15
+------------------
+
+The partition ran from synthesis to GDS in 52 minutes (01:04 to 01:56, 8
+threads), and its release run (``--release``, 3 jobs beside the top's flow)
+took 38 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS ofdmrx_band: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Every figure equals band-14's, since the R tap cell has the L cell's outline
+and placement did not move:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - band-14
+     - band-15
+   * - setup, func, SS
+     - +15.0 ps
+     - +15.0 ps
+   * - hold, worst (shift, FF)
+     - +1.7 ps
+     - +1.7 ps
+   * - placed cells, cell area
+     - 66,571, 9,186 um2
+     - 66,571, 9,186 um2
+   * - hold repair, both modes
+     - 3.25%
+     - 3.25% (4,092 cells)
+   * - IR drop
+     - 0.43%
+     - 0.43% (2.72 mV)
+   * - power, sustained workload
+     - 18.09 mW
+     - 18.09 mW
+   * - line and branch coverage
+     - 99.3%, 98.4%
+     - 99.3%, 98.4%
+
+The lock check is not applicable in the clone, which has no lock beside it.
+``signoff run --only lock`` in the working checkout, whose limits files are
+those of the clone's commit, passed at both levels. The four-state runs and
+the partition's scan shift (chains of 7,012 and 1,127 flops, 0 wrong bits)
+passed in the same build.
