@@ -18,15 +18,12 @@ specification).
 Sign-off state
 --------------
 
-The sign-off state of each level is given in the README, because it changes
-from run to run. Until the README says that every level is signed off, the
-views below come from the best routed database and carry its open items. The
-latest runs that reached sign-off are top-16 for the top and band-14 for the
-partition (band-13 rebuilt from a clean checkout, with the same figures).
-top-16 carries the port buffers described below, the partitions moved up by
-1.62 um, the scheduled offset of the joint phase loop and the corrected power
-grid. It is not signed off: the LVS wells row and one flat hold path miss in
-shift mode stay open (see the README).
+The sign-off state of each level is given in the README. The views of
+release 1.0 come from top-17 and band-15, which one ``make signoff``
+built from a clean checkout and which gave SIGNOFF PASS at both levels in
+release runs. top-17 carries the port buffers described below, the partitions
+moved up by 1.62 um, the scheduled offset of the joint phase loop and the
+corrected power grid.
 
 Placement
 ---------
@@ -146,13 +143,13 @@ Clocks
      - 1.0625 GHz
      - from the chip's DSP clock. Insertion inside the block is at most
        600 ps from the pin, scheduled offsets and partitions included
-       (563.2 ps in top-16), and skew at most 100 ps (84.2 ps in top-16).
+       (549.9 ps in top-17), and skew at most 100 ps (80.9 ps in top-17).
    * - ``smp_clk0`` to ``smp_clk3``
      - 531.25 MHz
      - forwarded by each converter slice with its data, any phase. The block
        is tested from 200 ppm slow to 200 ppm fast against ``core_clk``.
        Inside its partition the clock takes 189.2 ps at most, with 16.3 ps of
-       skew (band-12).
+       skew (band-15).
    * - ``ring_clk``
      - 100 MHz
      - asynchronous to the others
@@ -163,8 +160,8 @@ Clocks
 In shift mode ``core_clk``, ``smp_clk0`` to ``smp_clk3`` and ``ring_clk`` must
 be held low. One scheduled offset is built, ``joint_phase_cordic_input``,
 which clocks the joint phase CORDIC's input registers 75 ps late (offset
-table). In top-16 its sinks arrive +78.9 to +85.8 ps after the mean of the
-top's registers at SS, and +76.6 to +83.5 ps after the mean of all registers
+table). In top-17 its sinks arrive +64.4 to +71.3 ps after the mean of the
+top's registers at SS, and +61.7 to +68.6 ps after the mean of all registers
 of the hierarchy.
 
 The block matches the four bands by time, so it carries a skew between the
@@ -328,11 +325,11 @@ pins is outside the block's 3%.
    * - block, sustained workload
      -
      - 116.6 mW
-     - top-16
+     - top-17
    * - one partition, sustained workload
      -
      - 18.09 mW
-     - band-12
+     - band-15
    * - one buffer SRAM, in IR analysis
      -
      - 4 mW
@@ -342,17 +339,17 @@ pins is outside the block's 3%.
      - 2.0% (12.6 mV)
      - VDD 7.89 mV (1.25%), VSS 7.45 mV (1.18%), each partition loaded
        with 18.09 mW
-     - top-16
+     - top-17
    * - drop inside a partition
      - 1.0% (6.3 mV)
-     - met
-     - band-13
+     - 0.43%
+     - band-15
 
 In top-11 each SRAM counted 9.85 mW in the block's power, its 4 mW and the
 5.85 mW at SS that the kit's view gives on its own. From top-12 on, the sign-off
 configuration names the flow's copy of the view without power tables, so each
 SRAM counts 4 mW. top-12 dropped 41.6% on VDD at the south strip, whose M6 VDD
-strap had been cut. The corrected grid (top-16) drops 1.25%.
+strap had been cut. The corrected grid (top-16 and top-17) drops 1.25%.
 
 Test
 ----
@@ -396,7 +393,7 @@ The ten chains hold 35,511 flops, and the longest takes 7,012 shift cycles,
 about 70 us at 100 MHz. The kit's scan flop has only an inverted output, so
 every flop inverts the bit it passes on. The reset synchronizers are in no
 chain. Scan capture is not a timed mode, since only func and shift are
-constrained. The scan shift run of top-16 passed through all ten chains with no wrong bit.
+constrained. The scan shift run of top-17 passed through all ten chains with no wrong bit.
 
 Estimates
 ---------
@@ -408,7 +405,7 @@ These figures rest on estimates and are marked so wherever they are quoted:
 * The SRAMs' share of power and IR drop, which is the specification's 4 mW a
   macro and no simulated figure.
 * The top's sign-off timing, which reads each partition as its Liberty view.
-  Flat timing across the hierarchy with both netlists (top-16) stands beside
+  Flat timing across the hierarchy with both netlists (top-17) stands beside
   it.
 * Power, which comes from workload activity without cell delays, so glitch
   power is left out.
@@ -453,8 +450,8 @@ committed.
        second table with each offset's measured arrival at SS on the routed
        top. The two offsets of the SRAM read path are not needed, since those
        paths have hundreds of ps to spare, and ``joint_phase_cordic_input``
-       is built (+78.9 to +85.8 ps for +75 ps in top-16).
+       is built (+64.4 to +71.3 ps for +75 ps in top-17).
 
 ``make handoff`` collects them under ``build/handoff`` from the routed
 databases of both levels, and ``make handoff-check`` reads every view back in
-a fresh session (23 views of top-16 and band-14 passed).
+a fresh session (22 views of top-17 and band-15 passed).

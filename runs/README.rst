@@ -436,6 +436,17 @@ SRAM view, so every top figure is an estimate.
      - 4,133
      - 33,005
      - Release build from a clean checkout
+   * - top-17
+     - top
+     - every stage from a fresh clone of ``17903c8`` (partition taps on the top's tap cell, converter reset allowance in shift), in the same ``make signoff`` as band-15; release run: SIGNOFF PASS, 29 checks, and every own check passed
+     - +11.6
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 4,130
+     - 32,953
+     - Release build
 
 WNS and TNS are for ``core_clk``. Hold is the worst hold slack at the fast
 corner with ideal clocks, before any hold repair. Overflow is global-route
@@ -463,6 +474,6 @@ and all corners; their area is sign-off's cell area, and top-11's and top-12's c
 placed cells (fill, decap and taps aside). top-13's WNS and hold are the first
 repair round's on extracted wires in func mode, before repair. top-14's are the same (the
 build repeated top-13 up to that round), and its DRC count is the markers
-left by the second route pass. top-15's and top-16's WNS and hold are
+left by the second route pass. top-15's, top-16's and top-17's WNS and hold are
 sign-off's, worst over both modes and all corners, and their area and cells
 sign-off's.

@@ -10,7 +10,8 @@ set, in which ``reset_smp`` also overflows band 0's FIFO and ends with
 converter 2's clock stopped in reset: 27 of 30 caught and 15 of 20 in control
 logic. The survivors are those of the run before, less top 20 (see "Stopped
 converter clock" below). The reasons given for an equivalent mutant were
-worked through on the RTL and in the bench's waveforms, not proved.
+worked through on the RTL and in the bench's waveforms, not proved. The
+release runs of band-15 and top-17 left exactly these survivors.
 
 New test
 --------

@@ -340,3 +340,5 @@ on ``6286e55``, and its sign-off passed again in the build at 23:00 on the
 bench of commit ``7867de6``. The next full build takes the top's tap cell in
 the partition. It needs about six hours, so it has to start at the beginning
 of a session.
+
+That build is recorded in "Release build" (band-15 and top-17).

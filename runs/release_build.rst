@@ -117,3 +117,141 @@ The lock check is not applicable in the clone, which has no lock beside it.
 those of the clone's commit, passed at both levels. The four-state runs and
 the partition's scan shift (chains of 7,012 and 1,127 flops, 0 wrong bits)
 passed in the same build.
+
+Top, top-17
+-----------
+
+The top's stages ran from 01:58 (views of the routed partition) to 04:00 (GDS),
+and its release run took 47 minutes, most of it DRC:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 1288 s
+   PASS  drc          3 of 3 items passed, 2639 s
+   SIGNOFF PASS ofdmrx: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+LVS's wells item now reads ``0 n-wells reach no tap``. The stages up to the
+first repair round's func run match top-16's to within two cells (the shift
+stage added 2,315 hold cells against 2,313, the allowance's share at
+placement estimates), and the build diverges from there. The third repair
+round started from -0.0 ps of shift hold on extracted wires, with the
+allowance in, and added 565 cells (585 in top-16).
+
+.. list-table:: Worst paths of the top's sign-off, top-17
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Mode
+     - Corner, check
+     - Slack
+     - Path
+   * - func
+     - SS, setup
+     - +11.6 ps
+     - ``g_band_input[1].pilot_q_held[1]`` to ``u_joint_phase/u_cordic/sampled_y[12]`` (offset sink)
+   * - func
+     - SS, hold
+     - +23.5 ps
+     - ``adc2_data[32]`` to ``u_band2/adc_data[32]``
+   * - func
+     - FF, hold
+     - +12.7 ps
+     - ``u_guard_recovery/dm_data[24]`` to ``g_band_input[2].sc_data_held[4]`` (SI)
+   * - shift
+     - SS, hold
+     - +37.0 ps
+     - ``u_guard_recovery/g_set[2].g_part[0].product_low[11]`` to ``u_guard_recovery/bypass[6]`` (SI)
+   * - shift
+     - FF, hold
+     - +12.7 ps
+     - the func path at FF above (shift times it too)
+
+Setup in shift has over 5 ns to spare at every corner, and setup at FF 384 ps.
+
+.. list-table:: Sign-off and own checks, top-16 and top-17
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - top-16
+     - top-17
+   * - sign-off (release run)
+     - FAIL, 28 passed (ir on a stale row, lvs wells)
+     - PASS, 29 passed
+   * - setup, func, SS
+     - +4.2 ps
+     - +11.6 ps
+   * - hold, FF
+     - +12.5 ps
+     - +12.7 ps
+   * - IR drop, VDD and VSS
+     - 1.25%, 1.18%
+     - 1.25%, 1.18%
+   * - placed cells, cell area
+     - 33,005, 4,133.2 um2
+     - 32,953, 4,129.5 um2
+   * - flat setup, func, SS
+     - +4.2 ps
+     - +11.6 ps
+   * - flat hold, func, FF
+     - +3.1 ps
+     - +3.2 ps
+   * - flat hold, shift, FF
+     - -6.0 ps (band 1's reset synchronizer)
+     - +3.2 ps
+   * - core_clk insertion, flat
+     - 563.2 ps
+     - 549.9 ps
+   * - core_clk skew across the hierarchy
+     - 84.2 ps
+     - 80.9 ps
+   * - joint phase offset, flat, target +75 ps
+     - +76.6 to +83.5 ps
+     - +61.7 to +68.6 ps, 13.3 ps from the target
+   * - hold buffers, top
+     - 6.93%
+     - 6.83%
+   * - SLVT share, top
+     - 21.9%
+     - 21.9%
+   * - n-well taps of the merged GDS
+     - 0 of 1,498 untapped
+     - 0 of 1,498 untapped
+   * - scan shift, ten chains
+     - pass
+     - pass, 0 wrong bits
+   * - hand-off views read back
+     - 23 passed
+     - 22 passed
+
+The clock report across the hierarchy (``make clock-report-flat``):
+
+.. code-block:: text
+
+   PASS  insertion core_clk   549.9 ps at u_joint_phase/u_cordic/sampled_x[0]$_DFF_P_/CLK (at most 600 ps)
+   PASS  skew core_clk        80.9 ps, 441.2 ps at u_joint_phase/u_cordic/g_stage[0].x_q[18]$_SDFF_PN0_/CLK
+                              to 522.1 ps, over 30895 sinks with 32 offset sinks left out (at most 100 ps)
+
+The joint phase offset landed 7.4 ps short of its target on the first
+round's extraction, inside the 8 ps at which the second round's func run
+adds a delay cell, so none was added. After the later rounds it reads
+10.6 ps short at the top alone and 13.3 ps short flat, within the 15 ps
+allowed but with the least margin of any figure in this build. A tighter
+trigger in that run would close the gap in a later build.
+
+The flat hold miss of top-16 is gone. Flat timing in shift at FF now has its
+worst path at ``u_band3/u_cp_sync/u_correlator/folded_position[1]`` (SI,
++3.2 ps). A flat session of our own on the same netlists and SPEF (shift, FF)
+read band 1's reset synchronizers at +5.4 ps (-6.0 ps in top-16):
+
+.. code-block:: text
+
+   u_band1/u_smp_reset_to_core/meta$_DFF_PN0_/RESETN    342.3   347.7    5.4 (MET)
+   u_band1/u_smp_reset_to_core/settled$_DFF_PN0_/RESETN 342.2   347.7    5.5 (MET)
+   u_band1/u_smp_reset_sync/settled$_DFF_PN0_/RESETN    326.8   333.2    6.4 (MET)
+   u_band1/u_smp_reset_sync/meta$_DFF_PN0_/RESETN       326.8   333.2    6.4 (MET)
+
+What was not run: the DRC deck covered 189 of the top's 945 windows (the
+command's sample), and no other seed was drawn. The ``--record`` figures in
+runs/signoff.csv are still those of top-16; the record check passed against
+them (20 of 20).

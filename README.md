@@ -12,70 +12,62 @@ phase loop over all four bands and carries an 8-bit register ring. It is hardene
 
 ![Top level after routing and fill: the four partitions in the west, the SRAM pairs above the keep-out](doc/images/ofdmrx_final.png)
 
-The picture is the top after detailed route, three repair rounds and fill (run top-16 in runs/), with the top's units
+The picture is the top after detailed route, three repair rounds and fill (run top-17 in runs/), with the top's units
 in colour and the fill in grey. The strip of port buffers along the south edge is too thin to show at this scale;
 doc/images/ofdmrx_south_strip.png is a close-up of its west end (port buffers highlighted). Both are made from the
 final database by `make images`.
 
 ## State
 
-The partition is signed off: rebuilt from a clean checkout as run band-14 (commit `1c4c8de`, every
-figure equal to band-13's), it gave SIGNOFF PASS with 27 checks in `signoff run` and in a release run
-(`--release`), and again in the same build on the bench of commit `7867de6`. Its RTL is that of
-`be2b068`. The top is not signed off. Its latest run, top-16 (flow of commit `032ef4e`), gave SIGNOFF FAIL in a
-release run with 28 checks passed and two failed, both on rows of signoff/pending that stood when the
-run started: the IR row, whose drop is now met (VDD 1.25%, VSS 1.18%) and which is removed, and the LVS
-wells row (896 n-wells of the partitions reported without a tap), which stays open with the one
-difference between the levels that remains (the partition's tap cell, see runs/release.rst). Setup
-and hold are met in both modes at every corner, and so are DRC, the port buffers, mutants and the
-record check. Of the project's own checks on top-16, all pass but flat hold in shift at FF (-6.0 ps at
-band 1's reset synchronizer, in signoff/pending). No `make signoff` has yet run through from an empty
-build/ without a change, and release 1.0 has not been made. The RTL is frozen at commit `be2b068`, and
-the die outline is fixed at 342.144 x 267.300 um (91,455 um2). Figures come from the runs named (records
-in runs/, top-16 and band-14 in "Release build from a clean checkout"); bench, coverage and mutant
-figures from the top-16 release run and band-13.
+This is release 1.0, commit `17903c8`. Both levels are signed off. One `make -j3 signoff SIGNOFF_JOBS=12
+SIGNOFF_RUN_ARGS=--release` on a fresh clone of `17903c8`, with build/ empty, ran through without a change
+in 4 h 17 min (partition run band-15, top run top-17). Its release runs gave SIGNOFF PASS at
+`ofdmrx_band` (26 checks) and at `ofdmrx` (29 checks), and every one of the project's own scripts
+passed on the same databases: flat timing in both modes at SS and FF, insertion and skew across the
+hierarchy, the offset table, hold-buffer and SLVT shares, n-well taps, the scan shift through every
+chain, the four-state runs and the read-back of every hand-off view. signoff/pending is empty. The lock
+check is not applicable in a clone without the lock beside it, and passed at both levels in the working
+checkout on the same limits. The RTL is frozen at commit `be2b068`, and the die outline is fixed at
+342.144 x 267.300 um (91,455 um2). Every figure below comes from that build unless its row names another
+run (records in runs/, "Release build").
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Aligned symbol spacing, 64 points | at most 40 cycles | 40.0 cycles | bench run workload | met |
+| Aligned symbol spacing, 64 points | at most 40 cycles | 40.0 cycles | bench run workload, top-17 release run | met |
 | Joint phase loop, last pilot product to every band's table | at most 16 cycles | 16 cycles | RTL assertions, every bench run | met |
-| Line and branch coverage | 90% each | partition 99.3% and 98.4%, top 99.6% and 98.0% | band-13 sign-off, top-16 release run | met |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 and 18, top 27 and 15 (top 20 caught by `reset_smp`) | band-13 sign-off, top-16 release run | met; survivors in runs/mutants.rst |
-| Partition sign-off (`signoff run`, every check) | SIGNOFF PASS | SIGNOFF PASS, 27 checks, and in a release run | band-14 (clean checkout), band-13 | met |
-| Partition setup / hold, both modes, every corner, extracted | no negative slack | +15.0 ps at SS / +1.7 ps | band-13 and band-14 sign-off | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL in a release run: 28 checks pass; ir fails only on its stale pending row (drop met, row removed), lvs on the wells row | top-16 | open |
-| Top setup / hold, both modes, every corner, extracted | no negative slack | +4.2 ps (func, SS) / +12.5 ps (func and shift, FF) | top-16 release run | met |
-| Flat timing across the hierarchy | no negative slack | setup +4.2 ps (func, SS); hold +3.1 ps (func, FF), -6.0 ps (shift, FF, band 1's reset synchronizer) | top-16, `make flat-timing` | missed in shift hold |
-| core_clk insertion from the block pin, partitions and offsets included | at most 600 ps | 563.2 ps, routed and extracted | top-16, `make clock-report-flat` | met |
-| core_clk block pin to partition pin, and inside a partition | plan: 200 ps and 250 ps nominal | 239.9 to 259.6 ps at the tree stage's estimates (top-16), and 209.0 to 244.5 ps routed inside the partition | top-16, band-14 | top share over plan, see runs/top_backend.rst |
-| Skew, core_clk across the hierarchy, offsets left out | 100 ps | 84.2 ps across the hierarchy, routed and extracted | top-16, `make clock-report-flat` | met |
-| smp_clk insertion / skew within its partition | 350 ps / 80 ps | 189.2 ps / 16.3 ps | band-13, own clock report | met |
-| Scheduled offsets | within 150 ps of nominal, arrival within 15 ps | joint_phase_cordic_input, +75 ps: +76.6 to +83.5 ps from the hierarchy's nominal (flat), 8.5 ps from the target at worst; SRAM rows not needed (-38.8 to -17.9 ps and -24.8 to -20.0 ps) | top-16, `make offset-check-flat` | met |
-| Hold buffers | under 8% of cell area per level | partition 3.41%, top 6.93% (routed) | band-14, top-16, `make hold-share` | met |
-| SLVT share | at most 28% of cells | partition 4.7%, top 21.9% (routed) | band-14, top-16, `make vt-share` | met |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.43%; top VDD 1.25%, VSS 1.18%, each partition loaded with its 18.09 mW | band-13, top-16 release run | met |
-| Slew, capacitance | Liberty and SDC limits (slew 320 ps) | top: 273 ps worst, 10.1 fF worst; partition met | top-16, band-13 sign-off | met |
-| Port buffers | a buffer at every port | every port (sign-off's port_buffers check) | top-16 release run | met |
-| DRC, LVS | no markers | partition clean; top DRC clean on 189 of 945 windows, routing clean, LVS opens, shorts and ports clean; LVS wells: 896 n-wells of the partitions reported without a tap, which `make well-taps` finds tapped (0 of 1,498) | band-13, top-16 | top open on the wells row |
-| Power at SS, sustained workload | none | 116.6 mW, partitions at 18.09 mW and SRAMs at 4 mW each | top-16 release run | estimate (SRAM view) |
-| Partition cells | planned 26,000 (ceiling 52,000) | 60,007 at synthesis | band-12 | over plan, see the run record "Cell count and FFT size" |
-| Top's own cells | planned 17,000 (ceiling 34,000) | 27,103 at synthesis | top-7 | over plan |
-| Die | 342.144 x 267.300 um, fixed at RTL freeze | 91,455 um2 | top-16 release run (goal die_area_um2) | met |
+| Line and branch coverage | 90% each | partition 99.3% and 98.4%, top 99.6% and 98.0% | band-15 and top-17 release runs | met |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 and 18, top 27 and 15 | band-15 and top-17 release runs | met; survivors in runs/mutants.rst |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run, 26 checks | band-15 | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run, 29 checks | top-17 | met |
+| Partition setup / hold, both modes, every corner, extracted | no negative slack | +15.0 ps (func, SS) / +1.7 ps (shift, FF) | band-15 | met |
+| Top setup / hold, both modes, every corner, extracted | no negative slack | +11.6 ps (func, SS) / +12.7 ps (func and shift, FF) | top-17 | met |
+| Flat timing across the hierarchy | no negative slack | setup +11.6 ps (func, SS); hold +3.2 ps (func and shift, FF), +5.7 ps (shift, SS) | top-17, `make flat-timing` | met |
+| core_clk insertion from the block pin, partitions and offsets included | at most 600 ps | 549.9 ps, routed and extracted | top-17, `make clock-report-flat` | met |
+| core_clk block pin to partition pin, and inside a partition | plan: 200 ps and 250 ps nominal | 249.0 to 258.1 ps at the tree stage's estimates, and 209.0 to 244.5 ps routed inside the partition | top-17, band-15 | top share over plan, see runs/top_backend.rst |
+| Skew, core_clk across the hierarchy, offsets left out | 100 ps | 80.9 ps, routed and extracted | top-17, `make clock-report-flat` | met |
+| smp_clk insertion / skew within its partition | 350 ps / 80 ps | 189.2 ps / 16.3 ps | band-15, `make clock-report-band` | met |
+| Scheduled offsets | within 150 ps of nominal, arrival within 15 ps | joint_phase_cordic_input, +75 ps: +61.7 to +68.6 ps from the hierarchy's nominal (flat), 13.3 ps from the target at worst; +64.4 to +71.3 ps at the top alone; SRAM rows not needed (-36.3 to -15.0 ps and -23.1 to -18.3 ps) | top-17, `make offset-check-flat` | met |
+| Hold buffers | under 8% of cell area per level | partition 3.41%, top 6.83% (routed) | band-15, top-17, `make hold-share` | met |
+| SLVT share | at most 28% of cells | partition 4.7%, top 21.9% (routed) | band-15, top-17, `make vt-share` | met |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.43%; top VDD 1.25%, VSS 1.18%, each partition loaded with its 18.09 mW | band-15, top-17 | met |
+| Slew, capacitance | Liberty and SDC limits (slew 320 ps) | top: 274 ps worst, 11.0 fF worst; partition met | top-17, band-15 | met |
+| Port buffers | a buffer at every port | every port (sign-off's port_buffers check) | top-17 | met |
+| DRC, LVS | no markers | both levels clean; the top's deck on 189 of 945 windows; LVS wells, opens, shorts and ports clean at the top; `make well-taps`: 0 of 1,498 merged n-wells untapped | band-15, top-17 | met |
+| Power at SS, sustained workload | none | 116.6 mW, partitions at 18.09 mW and SRAMs at 4 mW each | top-17 | estimate (SRAM view) |
+| Partition cells | planned 26,000 (ceiling 52,000) | 60,007 at synthesis, 66,571 placed | band-15 | over plan, see the run record "Cell count and FFT size" |
+| Top's own cells | planned 17,000 (ceiling 34,000) | 27,103 at synthesis, 32,953 placed | top-17 | over plan |
+| Die | 342.144 x 267.300 um, fixed at RTL freeze | 91,455 um2 | top-17 (goal die_area_um2) | met |
 
 Top timing rests on the partition's timing views and on the SRAM's typical-only view, so paths that touch
-the SRAMs are estimates.
+the SRAMs are estimates. Flat timing with both netlists stands beside it.
 
-What is open, in order: the LVS wells row, which the next build addresses with the partition taking
-the top's tap cell (the one difference between the two levels' layouts that remained; top-16's
-layout with the partition's taps pointed at the top's cell passed sign-off's LVS, runs/release_build.rst); its row is out of signoff/pending for that build, because a release run fails on a
-row that nothing fails under, and goes back with the build's figure if the check still fails. The flat
-hold miss in shift at FF inside band 1 (a converter reset port into the partition's reset
-synchronizer, 18.5 ps better through the partition's view) gets a 20 ps allowance in the top's shift
-repairs in the same build. Then the release build itself: one `make signoff SIGNOFF_RUN_ARGS=--release`
-from a clean checkout that runs through without a change, and release 1.0; the top's share of the
-core_clk tree (up to 260 ps to a partition pin against 200 ps, runs/top_backend.rst); the cell count
-against the plan (FFT_POINTS stays 64, see "Cell count and FFT size"). Misses that a check reports stand in signoff/pending. Known design
-weaknesses are listed in the specification.
+What stays open after release 1.0: the top's share of the core_clk tree (up to 258 ps to a partition pin
+against the plan's 200 ps, runs/top_backend.rst), and the cell count against the plan (FFT_POINTS stays
+64, and a 32-point build, estimated at about 225,000 cells in all, needs a redesign of the FFT stages,
+pilot map, output order, guard subcarriers and acquisition, see "Cell count and FFT size"). The offset's
+flat arrival is 13.3 ps from its target against the 15 ps allowed, the least margin of any figure above.
+The DRC deck runs on a sample of the top's windows (189 of 945), as the command does by default. Known
+design weaknesses are listed in the specification.
 
 ## Tools
 
