@@ -3,8 +3,8 @@ Jaconet-OFDMRX design review
 
 The plan was reviewed before any design work, against the requirements alone,
 by working concrete cases through it, and the revised plan was reviewed once
-more. The decisions taken after the first full pass were reviewed in the same
-way. Every finding below came with a failing case, and the plan was changed
+more. The decisions taken after the first full pass, and the plan of release
+1.1, were reviewed in the same way. Every finding below came with a failing case, and the plan was changed
 as the fix column says. The last
 column names the testbench run, assertion or flow run that covers the finding.
 Whether that run has passed is in the run records and the README, not here.
@@ -286,3 +286,90 @@ strip under the north edge still within 12 um.
      - the clock report (insertion and skew, with those registers counted in
        the skew) and the tree stage's log of the moved registers and the
        offset leaf, in top-12
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan of release 1.1, a restart of acquisition on a flagged word made as
+an ECO on the routed 1.0 databases, was reviewed against the requirements,
+the released RTL (``cp_sync``, ``cp_correlator`` and ``nco_derotator``) and
+the 1.0 run records. These cases held: a gap on the last word popped in
+acquisition or on the first word after a restart, back-to-back gaps (at most
+one restart every two cycles), the wait for p, a reset of one domain alone,
+scan, the other bands, the frequency estimator and the joint phase loop
+(corrections are dropped while a band is out of sync), and setup at SS on the
+added state term.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 22
+     - A gap on word 70 of an acquisition with ``cfg_freq_init`` = f. The
+       draft left the NCO and the correction tables alone at a restart, but
+       the loss decode that the ECO reuses clears the NCO, reloads f, clears
+       the tables and the FFT and pulses ``stat_sync_loss``. A model written
+       from the draft differs from the RTL by a phase of 280f at symbol 0.
+     - serious
+     - A restart is an entry into ACQUIRE with every effect of a loss of
+       sync. ``stat_sync_loss`` pulses and ``SYNC_LOSS_COUNT`` counts it, and
+       the specification says so.
+     - ``band_acq_gap_mid`` (nonzero ``cfg_freq_init``, a gap of a few words
+       in mid-acquisition, output and loss count against the patched model),
+       and ``band_acq_gap`` with its expected output generated again
+   * - 23
+     - ``loss`` is also the correlator's clear. Copying the fan-in cones of
+       the changed registers into the 1.0 netlist replaces the cones of about
+       70 registers, with the repaired loss buffer tree and its hold buffers,
+       and no repair step follows, on a partition with +1.7 ps of hold slack.
+     - serious
+     - Only the logic that drives the 1.0 ``loss`` net is changed. The net
+       and its buffer tree stay, and equivalence proves the rest.
+     - ``signoff run signoff/ofdmrx_band_eco.toml``: the ``[frozen]`` table
+       and the goals on cells added, removed, resized and moved and nets
+       rerouted, equivalence of the ECO netlist with the resynthesized
+       patched RTL, and the partition's hold at FF and in shift
+   * - 24
+     - Routing the changed nets inside the correlator can move the clock and
+       signal wires beside them, since a locked cell holds only its place.
+       The ``[frozen]`` clock tree comparison covers cells, placement and
+       sinks but not arrivals, and flat hold in the edited cones is +3.2 ps.
+     - serious
+     - Only the changed nets are routed, with every other net held as special
+       wiring, and their wiring is spliced back. Clock arrivals are compared
+       before and after, and a hold repair round is kept in reserve.
+     - ``make eco-clock-compare`` and its run record, ``make flat-timing``
+       and ``make offset-check-flat`` on the ECO databases
+   * - 25
+     - A top ECO configuration that reused the 1.0 design list would run the
+       1.0 ``cp_sync`` in the top bench, and the levels check would fail
+       against the ECO partition.
+     - minor
+     - Each ECO configuration has its own design list naming the patched
+       copies of the RTL and the bench, and the flat scripts read the ECO
+       partition's netlist and SPEF.
+     - ``signoff`` levels and bench at ``ofdmrx_eco``
+   * - 26
+     - The draft kept the top database unchanged, which the offset trim
+       contradicts. A window of 5 ps around the +75 ps target would need 8.3
+       to 11.4 ps of delay on one leaf whose sinks read +61.7 to +68.6 ps,
+       a window of only 3.1 ps.
+     - minor
+     - The top changes only by the trim, which its ``[frozen]`` table lists
+       with its reason. The target is every sink within 10 ps, which takes
+       3.3 to 16.4 ps of delay, with insertion at most about 566 ps.
+     - ``make offset-check-flat`` and ``make clock-report-flat`` on the ECO
+       top
+   * - 27
+     - Gaps every 140 to 159 words can fall while the band drops words
+       before symbol 0, so ``stat_sync`` rises and falls with each gap and
+       the band never reaches symbol 0. The draft put the threshold at 140
+       words.
+     - minor
+     - The specification states the threshold as 140 + p words, at most 159.
+     - ``band_acq_gap_period``, with a gap period inside 140 to 159 words

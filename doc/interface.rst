@@ -305,7 +305,8 @@ inside the partition.
      - 1
      - north
      - ``core_clk``
-     - pulse at each loss of sync, not at reset
+     - pulse at each loss of sync, a restart of acquisition included, not
+       at reset
    * - ``stat_overflow``
      - out
      - 1
@@ -328,11 +329,13 @@ Converter and demapper ports
 
 A converter sends one word per ``smp_clk`` cycle with ``adc_valid`` high.
 There is no backpressure. A word that finds the FIFO full is dropped and
-counted in ``OVERFLOW_COUNT``, and a valid gap inside a symbol is a loss of
-sync for that band. A phase step is a 4-cycle pulse on ``adc_step_fwd`` or
-``adc_step_bwd``, never both, and the pulses of one band are at least one
-symbol apart. The converter samples it on its own clock. It must apply the
-step within the latency that the ``STEP_LEAD`` setting was chosen for.
+counted in ``OVERFLOW_COUNT``. A valid gap is a loss of sync for that band, in
+acquisition as well as in sync, unless the first word after it is the first
+prefix word of a symbol (see "Acquisition" in the specification). A phase step
+is a 4-cycle pulse on ``adc_step_fwd`` or ``adc_step_bwd``, never both, and
+the pulses of one band are at least one symbol apart. The converter samples it
+on its own clock. It must apply the step within the latency that the
+``STEP_LEAD`` setting was chosen for.
 
 The demapper port has no backpressure either. A symbol leaves as 32
 consecutive beats with ``dm_valid`` high and ``dm_sym_start`` high on the
@@ -498,7 +501,7 @@ cleared by a ring write of any value. They are 16 bits and saturate at
      - ``SYNC_LOSS_COUNT`` (band b)
      - RC
      - 0x0000
-     - ``stat_sync_loss`` pulses
+     - ``stat_sync_loss`` pulses, restarts of acquisition included
    * - 0x38 + b
      - ``OVERFLOW_COUNT`` (band b)
      - RC
@@ -515,13 +518,13 @@ cleared by a ring write of any value. They are 16 bits and saturate at
      - 0x0000
      - joint correction c
 
-Each setting takes effect where it is used. ``FREQ_INIT`` is loaded only at
-an entry into acquisition. ``CONTROL``, ``FREQ_SHIFT`` and ``MU_SHIFT`` apply
-from the next estimate. ``SPD_WINDOW`` and ``SPD_THRESHOLD`` apply from the
-next decision and ``STEP_LEAD`` from the next word popped. A gain applies from
-the next beat that it scales. So a write while traffic runs can leave one
-symbol with the old setting on one beat and the new one on another, and the
-order there is free.
+Each setting takes effect where it is used. ``FREQ_INIT`` is loaded only at an
+entry into acquisition, a restart included. ``CONTROL``, ``FREQ_SHIFT`` and
+``MU_SHIFT`` apply from the next estimate. ``SPD_WINDOW`` and
+``SPD_THRESHOLD`` apply from the next decision and ``STEP_LEAD`` from the next
+word popped. A gain applies from the next beat that it scales. So a write
+while traffic runs can leave one symbol with the old setting on one beat and
+the new one on another, and the order there is free.
 
 A core reset returns ``FREQ_INIT`` to 0 in the same cycle as it puts the
 bands into acquisition, so the first acquisition after it starts from 0. To
@@ -643,30 +646,31 @@ uncounted. A drop in the last three core cycles before the read side enters
 reset can also be lost from the count, because its toggle is still crossing.
 
 The flagged word is handled like the first word after a valid gap (see
-"Acquisition" and "Symbol timing in sync" in the specification). The band
-ignores it in acquisition, loses sync on it before symbol 0 and inside a
-symbol, and marks the symbol "after gap" when it is a first prefix word.
-Unlike a valid gap, a drop takes words out of the sample stream, so the band's
-word count no longer follows the converter. When the flagged word is a first
-prefix word, or when the drops fall inside an acquisition, the band can keep
-a framing that is off by the number of dropped words until its next loss of
-sync, and its symbols then carry wrong data into their groups.
+"Acquisition" and "Symbol timing in sync" in the specification). A band in
+acquisition restarts on it. A band in sync loses sync on it before symbol 0
+and inside a symbol, and marks the symbol "after gap" when it is a first
+prefix word. Unlike a valid gap, a drop takes words out of the sample
+stream, so the band's word count no longer follows the converter. When the
+flagged word is a first prefix word, the band can keep a framing that is off
+by the number of dropped words until its next loss of sync, and its symbols
+then carry wrong data into their groups.
 
 While the FIFO stays full, nearly every word written follows a drop. For
 example, with ``smp_clk`` at the ``core_clk`` frequency a band in acquisition
 pops one word every two cycles, so the words written meanwhile alternate with
-drops and each carries the gap flag. The band then loses sync on the first or
-second word that it pops after each acquisition, about every 300 cycles,
-completes no symbol and joins no group, so every group is discarded as for a
-band out of sync. Its ``OVERFLOW_COUNT`` grows by about half the words sent.
-The other bands, the ring and the register file are not affected.
+drops and each carries the gap flag. The band then restarts its acquisition
+on nearly every word that it pops, never reaches sync, and joins no group, so
+every group is discarded as for a band out of sync. Each restart counts in
+``SYNC_LOSS_COUNT`` until it saturates at 0xFFFF, and ``OVERFLOW_COUNT`` grows
+by about half the words sent. The other bands, the ring and the register file
+are not affected.
 
 When the converter is back at its rate, the FIFO drains in sync by two words
-a symbol, but a clean framing is certain only after an acquisition that saw
-no drop. To recover a band whose ``OVERFLOW_COUNT`` has moved, hold its
-``smp_rst_n`` low for at least two ``smp_clk`` cycles. That empties the FIFO
-and starts a fresh acquisition, and the band rejoins as after any ``smp_rst_n``
-(see "Resets").
+a symbol. Every acquisition that completes has seen no drop, but a drop whose
+flagged word was a first prefix word can still have left the framing off. To
+recover a band whose ``OVERFLOW_COUNT`` has moved, hold its ``smp_rst_n`` low
+for at least two ``smp_clk`` cycles. That empties the FIFO and starts a fresh
+acquisition, and the band rejoins as after any ``smp_rst_n`` (see "Resets").
 
 Resets
 ------

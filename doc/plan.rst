@@ -20,7 +20,10 @@ The RTL is frozen at commit ``be2b068``, whose last change gave the
 correlator's delay line and fold ring several clock gates for the partition's
 clock tree. From then on an RTL change needs a reason from a report, a review
 or a failing test, and is listed with that reason in the run records. The die
-outline was fixed at the same point (see Floorplan).
+outline was fixed at the same point (see Floorplan). Release 1.0 was signed off
+from commit ``17903c8``, and its RTL and flow scripts stay as they are.
+Release 1.1 changes one rule of acquisition and is built as an ECO on the
+routed 1.0 databases (see Release 1.1).
 
 Data flow
 ---------
@@ -221,11 +224,12 @@ Acquisition
 
 The read side is in one of two states, ACQUIRE and SYNC. It enters ACQUIRE at
 a reset of the core domain or of its own ``smp_clk`` domain, and at a loss of
-sync. Entry into ACQUIRE sets the NCO accumulator to 0, the frequency word to
-``cfg_freq_init`` and the common correction to 0, clears both correction
-tables, the local symbol count, the FFT pipeline, the pilot history and the
-sampling-phase detector, and drops ``stat_sync``. A band held in reset stays
-at this entry state, so it loads ``cfg_freq_init`` as it leaves reset.
+sync, which includes a restart of an acquisition (below). Entry into ACQUIRE
+sets the NCO accumulator to 0, the frequency word to ``cfg_freq_init`` and the
+common correction to 0, clears both correction tables, the local symbol count,
+the FFT pipeline, the pilot history and the sampling-phase detector, and drops
+``stat_sync``. A band held in reset stays at this entry state, so it loads
+``cfg_freq_init`` as it leaves reset.
 
 In ACQUIRE the read side pops every available word, at most one every two
 cycles, since it takes each word as two halves of two samples like a kept
@@ -253,10 +257,16 @@ four with two symbols, and in 2 of 190 starts with six (run record
 "Acquisition length").
 ``stat_sync`` rises on entry into SYNC.
 
-The gap flag is ignored on the words popped in ACQUIRE (words 0 to 139), and
-no word is popped while the read side waits for p. This is a known weakness.
-A gap in that time lies inside the correlation, so p can be wrong, and the
-band then keeps that framing until its next loss of sync.
+A word popped in ACQUIRE with the gap flag set restarts the acquisition,
+because a gap inside the correlation mixes two framings and p can come out
+wrong. The restart is a loss of sync like any other. ``stat_sync_loss``
+pulses, ``SYNC_LOSS_COUNT`` counts it, and the band enters ACQUIRE again with
+every effect of the entry listed above, so the NCO restarts from
+``cfg_freq_init`` and the correlator's sums start afresh. The flagged word is
+word 0 of the new acquisition and does not restart it again. ``stat_sync`` is
+already low, so it does not change, and the top sees the band out of sync as
+before. No word is popped while the read side waits for p, so a gap that
+arrives then is seen on word 140, the first word popped in SYNC.
 
 Once the band has entered SYNC, a gap flag on any word dropped before symbol 0
 is a loss of sync, because the gap has made the word count, and with it the
@@ -265,6 +275,13 @@ boundary, wrong. ``stat_sync`` is already high there. It falls,
 as word 0. For example, with p = 15 a flag on any of words 140 to 154 is a
 loss of sync, while a flag on word 155, the first prefix word of symbol 0,
 marks that symbol "after gap" as described below.
+
+A band therefore reaches symbol 0 only if no gap comes within 140 + p words
+(at most 159) of the last one, that is on none of words 1 to 139 + p after
+its entry into ACQUIRE. Gaps less than 140 words apart hold the band in
+ACQUIRE for as long as they last. Gaps 140 to 159 words apart can fall after
+p is known and before symbol 0, and then ``stat_sync`` rises and falls again
+with every gap, with a ``stat_sync_loss`` pulse each time.
 
 Symbol timing in sync
 ~~~~~~~~~~~~~~~~~~~~~
@@ -285,8 +302,8 @@ entries are cleared. So f and c are constant over a symbol, prefix included.
 A popped word that carries the gap flag is handled by its position. On the
 first prefix word of a symbol the band stays in sync and marks the symbol
 "after gap", so no phase step is issued during it. On any other word it is a
-loss of sync: ``stat_sync_loss`` pulses, the band enters ACQUIRE, and that
-word becomes word 0 of the new acquisition.
+loss of sync: ``stat_sync`` falls, ``stat_sync_loss`` pulses, the band
+enters ACQUIRE, and that word becomes word 0 of the new acquisition.
 
 NCO and derotator
 ~~~~~~~~~~~~~~~~~
@@ -1209,3 +1226,65 @@ every run.
        estimate, so the correction for that symbol reaches a band that is out
        of sync. The band acquires again from its preset frequency and rejoins
        the symbol groups
+
+Release 1.1
+-----------
+
+Changes in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 makes a flagged word popped in ACQUIRE restart the acquisition
+(see Acquisition). Release 1.0 ignored the gap flag on the 140 words popped
+in ACQUIRE. A gap there that was not a whole number of symbols mixed two
+framings in the correlation sums, p could come out wrong, and the band kept
+that framing until its next loss of sync, which clean data never brings. The
+1.0 bench lost only a symbol's worth of words in acquisition, which keeps the
+word count in step and hides the fault.
+
+In the RTL the change is one more state in the loss decode of ``cp_sync``,
+and no register is added::
+
+    loss = take && gap && (state == ACQUIRE || state == ALIGN || (state == SYMBOL && position != 0))
+
+The wait for p (``WAIT_PEAK``) pops nothing and is unchanged, and so are the
+other bands and the top. The partition bench gains ``band_acq_gap_mid`` (a gap
+of a few words in mid-acquisition with a nonzero ``cfg_freq_init``, checked
+with the loss count) and ``band_acq_gap_period`` (gaps 140 to 159 words
+apart), and the expected output of ``band_acq_gap`` is generated again from
+the patched model.
+
+Building release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is an ECO on the routed 1.0 databases, so ``make`` still rebuilds
+release 1.0 unchanged. ``eco/`` holds the change as patches to the RTL of
+``cp_sync``, the reference model, the case generator, the testbench and the
+cases, and ``make`` applies them to copies under ``build/eco/``. The patched
+RTL is synthesized only as the reference for equivalence.
+
+In the partition we edit the netlist only at the logic that drives the 1.0
+``loss`` net. The net and its buffer tree stay, because ``loss`` also clears
+the correlator and reaches about 70 registers through a tree that hold repair
+has already tuned. Unchanged cells are locked. Only the changed nets are
+routed, with every other net held as special wiring, and their wiring is
+spliced back, so that no clock or signal wire beside them moves. Pins,
+outline, clock tree and the placement of unchanged cells stay where they
+were. Clock arrivals are compared before and after the ECO, and flat timing
+and the offset check run on the ECO views. A hold repair round is kept in
+reserve.
+
+The top takes the new partition views (LEF, Liberty at SS, TT and FF,
+netlist, SPEF and GDS) and one offset trim. In 1.0 the sinks of the joint
+phase offset read +61.7 to +68.6 ps against their +75 ps target, 13.3 ps off
+where 15 ps is allowed. A delay of 3.3 to 16.4 ps on that leaf brings every
+sink within 10 ps of the target, and the insertion stays at about 566 ps or
+less. The trim is routed in the same way, and nothing else in the top changes.
+
+Each level has its own ECO sign-off configuration, ``ofdmrx_band_eco`` and
+``ofdmrx_eco``. Both keep the limits of release 1.0 and have their own design
+list naming the patched copies of the RTL and the bench. Their ``[frozen]``
+table compares the ECO database with the 1.0 one and lists every difference
+with its reason, and their goals on the frozen figures (cells added, removed,
+resized and moved, nets rerouted) are set from the patch. ``make signoff``
+rebuilds release 1.0, applies both ECOs and signs off all four
+configurations.
