@@ -18,6 +18,7 @@ include flow/handoff.mk
 include flow/checks.mk
 include flow/sim.mk
 include flow/report.mk
+include flow/eco_band.mk
 
 .PHONY: all tables cases place signoff check check-band check-top coverage coverage-band coverage-top
 .PHONY: mutants mutants-band mutants-top early early-band early-top ci ci-early-top images clean

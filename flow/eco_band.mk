@@ -7,6 +7,7 @@ BAND_ECO_ORFS_REPORTS = $(BAND_ECO_ORFS)/reports/asap7/ofdmrx_band/base
 BAND_ECO_LEFS = asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef
 
 # The patched partition's RTL: the 1.0 file list with cp_sync taken from the patched copy.
+ECO_COPY ?= $(BUILD)/eco
 BAND_ECO_RTL = $(patsubst rtl/%,$(ECO_COPY)/rtl/%,$(BAND_RTL))
 
 BAND_ECO_ORFS_MAKE = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \

@@ -19,6 +19,13 @@ final database by `make images`.
 
 ## State
 
+Release 1.1 (acquisition restart on a gap, made as an ECO on the 1.0 databases) is in progress and not
+signed off: the specification, the partition's netlist edit and its held-wiring route are in, and the
+patches under eco/, the ECO sign-off runs and the top's ECO are not yet run (runs/release_1_1.rst). On
+this commit's checkout, with build/ empty, `make` rebuilt both 1.0 levels, and their release runs gave
+SIGNOFF PASS again (27 and 30 checks, the lock check included) with every own script passing and the
+same figures as below.
+
 This is release 1.0, commit `17903c8`. Both levels are signed off. One `make -j3 signoff SIGNOFF_JOBS=12
 SIGNOFF_RUN_ARGS=--release` on a fresh clone of `17903c8`, with build/ empty, ran through without a change
 in 4 h 17 min (partition run band-15, top run top-17). Its release runs gave SIGNOFF PASS at
