@@ -64,7 +64,21 @@ $(BAND_ECO_DIR)/7_final.odb: $(BAND_ECO_DIR)/7_2_route.def
 
 # GDS, streamed by the ORFS recipe as the 1.0 partition's
 $(BAND_ECO_DIR)/7_final.gds: $(BAND_ECO_DIR)/7_final.odb
-	@mkdir -p $(BAND_ECO_ORFS_RESULTS)
+	@mkdir -p $(BAND_ECO_ORFS_RESULTS) $(BAND_ECO_ORFS)/logs/asap7/ofdmrx_band/base
 	cp $(BAND_ECO_DIR)/7_final.def $(BAND_ECO_ORFS_RESULTS)/6_final.def
 	$(BAND_ECO_ORFS_MAKE) do-gds > $(BAND_ECO_DIR)/logs/7_gds.log 2>&1 || { tail -n 25 $(BAND_ECO_DIR)/logs/7_gds.log; exit 1; }
 	cp $(BAND_ECO_ORFS_RESULTS)/6_final.gds $@
+
+# clock arrival at every sink of the partition, 1.0 against the ECO, both extracted the same way at SS
+# The ECO holds every clock wire, so a sink that moves by more than 0.5 ps fails.
+.PHONY: eco-clock-compare
+eco-clock-compare: $(BAND_ECO_DIR)/7_final.odb
+	@mkdir -p $(REPORT_DIR)
+	$(REPORT_ENV) TIMING_DB=$(BAND_DIR)/6_final.odb TIMING_SDC=constraints/ofdmrx_band_func.sdc \
+	  CLOCK_ARRIVALS=$(REPORT_DIR)/clock_arrivals_1_0.csv $(REPORT_OPENROAD) scripts/clock_arrivals.tcl \
+	  > $(REPORT_DIR)/clock_arrivals_1_0.txt 2>&1 || { tail -n 5 $(REPORT_DIR)/clock_arrivals_1_0.txt; exit 1; }
+	$(REPORT_ENV) TIMING_DB=$(BAND_ECO_DIR)/7_final.odb TIMING_SDC=constraints/ofdmrx_band_func.sdc \
+	  CLOCK_ARRIVALS=$(REPORT_DIR)/clock_arrivals_eco.csv $(REPORT_OPENROAD) scripts/clock_arrivals.tcl \
+	  > $(REPORT_DIR)/clock_arrivals_eco.txt 2>&1 || { tail -n 5 $(REPORT_DIR)/clock_arrivals_eco.txt; exit 1; }
+	$(PYTHON) scripts/clock_compare.py $(REPORT_DIR)/clock_arrivals_1_0.csv $(REPORT_DIR)/clock_arrivals_eco.csv 0.5 \
+	  > $(REPORT_DIR)/clock_compare.txt; status=$$?; cat $(REPORT_DIR)/clock_compare.txt; exit $$status
