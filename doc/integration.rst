@@ -47,6 +47,14 @@ instances are independent and share no pin.
        edge's pins sit on a layer whose preferred direction crosses that
        edge.
 
+The top's LEF declares these four orientations as ``SYMMETRY X Y``. X allows
+MX, Y allows MY, and the two together allow R180. The abstract that OpenROAD
+writes has no SYMMETRY statement, and the LEF of release 1.0 went out without
+one, so a placer that honours the LEF keeps that view at R0. The hand-off LEF
+of release 1.1 passes through ``flow/scripts/lef_symmetry.tcl``, which adds
+the statement after SIZE. Mirroring keeps the block on the chip's grid, since
+its width and height are whole numbers of sites and rows.
+
 In the chip the converter slices face the converter pins, the demapper abuts
 the edge that holds its pins, and the sampling-clock PLL takes the keep-out
 corner.
@@ -423,11 +431,12 @@ committed.
    * - View
      - Content
    * - GDS
-     - the routed top with the partitions and SRAMs merged, and the
-       partition alone
+     - the routed top with the partitions merged, and the partition alone.
+       The buffer SRAM is an empty cell (``fakeregfile_128x64``), because
+       the kit ships that macro without layout, so the chip must supply it.
    * - LEF
      - abstracts of the top and of ``ofdmrx_band`` with their pins and
-       obstructions. The top's abstract obstructs the whole outline on every
+       obstructions, the top's with ``SYMMETRY X Y`` from release 1.1 on. The top's abstract obstructs the whole outline on every
        layer that the block uses, the keep-out included, so the chip's
        floorplan has to take the keep-out from these notes.
    * - Liberty
@@ -455,3 +464,82 @@ committed.
 ``make handoff`` collects them under ``build/handoff`` from the routed
 databases of both levels, and ``make handoff-check`` reads every view back in
 a fresh session (22 views of top-17 and band-15 passed).
+
+GDS merge
+---------
+
+The top's GDS holds the top cell ``ofdmrx``, the partition cell
+``ofdmrx_band`` placed four times, the kit's standard cells and the via cells
+of both levels. Every cell should be defined once, with the same content as in
+the kit's GDS or the partition's own GDS, and only layers of the kit's layer
+list should be drawn. A chip merge compares cells by name, so a cell that
+shares a kit cell's name but not its content is a name clash, and a layer that
+the kit does not know is no mask layer.
+
+The top GDS of release 1.0 breaks both rules. We read it with the KLayout
+Python module and compared every cell with the kit's GDS and the partition's
+GDS:
+
+* 205 standard cells and 9 via cells that both levels use hold every shape
+  twice. ``TAPCELL_ASAP7_75t_R`` holds 66 shapes against the kit's 33. The
+  ORFS stream step reads the kit's GDS and then the partition's GDS into one
+  layout, and KLayout adds the shapes of a cell that is read again to the
+  cell of that name that already exists. The geometry is unchanged, so the
+  block's DRC and LVS passed, but a chip merge sees a clash with the kit's
+  cells, and a KLayout merge at chip level would add the shapes once more.
+* Layer 31/0 carries four rectangles in the top cell. They are the DEF's
+  placement blockages: the soft blockages of the south strip, the north strip
+  and the channel, and the hard blockage of the PLL keep-out. The platform's
+  LEF/DEF layer map names a layer for placement blockages but gives it no
+  number, so KLayout takes a free one while it reads the DEF. 31/0 is in no
+  layer list of the kit. Note that the number is not stable. In a trial
+  stream whose layer setup did not find the technology LEF, the same four
+  rectangles came out on 1/0, the n-well layer.
+
+The stream of release 1.1 therefore leaves the partition cell empty (ORFS
+``do-gds`` with ``ofdmrx_band`` added to ``GDS_ALLOW_EMPTY`` and no
+``ADDITIONAL_GDS``) and then runs ``flow/scripts/stream_merge.py``. It copies
+the partition's GDS into that cell, keeps one definition of every cell that
+both files hold with the same content, gives a partition via cell whose
+content differs the prefix ``ofdmrx_band_``, stops on any other clash, and
+drops every layer that is not in the platform's layer list. Placement
+blockages have no meaning in a GDS, so dropping 31/0 loses nothing.
+``scripts/stream_check.py`` then checks the result. It fails on a cell
+defined twice in the stream, on a kit or partition cell whose content differs
+from its source, on an empty cell other than the SRAM, on a layer outside the
+kit's list, and on a top or partition cell that draws on a layer that DEF
+cannot produce (the n-well case above). ``scripts/stream_check_bad.py`` runs
+it on spoiled copies of a good GDS, and each must fail.
+
+Both scripts were run on the views of release 1.0, from a top stream written
+again with the partition cell left empty:
+
+.. list-table:: Top GDS of top-17, as streamed and as merged again
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ORFS merge (hand-off 1.0)
+     - ``stream_merge.py``
+   * - cells
+     - 256
+     - 256
+   * - shapes
+     - 1,013,794
+     - 988,775
+   * - shapes of ``TAPCELL_ASAP7_75t_R``
+     - 66
+     - 33
+   * - layer 31/0
+     - 4 rectangles in ``ofdmrx``
+     - none
+   * - stream check
+     - FAIL, 216 faults (214 cells, two on 31/0)
+     - PASS, 234 cells compared
+
+The 25,019 shapes fewer are the 25,015 doubled shapes and the four
+blockages. The spoiled copies (a cell defined twice, the tap cell doubled, a
+box on 31/0, a box on 1/0 in the top cell, an empty partition cell, a
+truncated file, a missing file and a missing layer list) all failed the
+check. DRC and LVS were not run on the merged file, and the GDS of the
+release 1.0 hand-off stays as it was built.

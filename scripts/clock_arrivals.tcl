@@ -15,7 +15,7 @@ foreach clock [all_clocks] {
       close $channel
       stop arrivals "no arrival at [plain_name $pin] \[$run\]"
     }
-    puts $channel [format "%s,%s,%.2f" [get_name $clock] [plain_name $pin] [sta::time_sta_ui $arrival]]
+    puts $channel [format "%s,%s,%.2f" [get_name $clock] [plain_name $pin] $arrival]
     incr rows
   }
 }

@@ -108,10 +108,11 @@ proc move_driver {inst_name pin new_net_name} {
   lappend ::changed_nets $new_net_name
 }
 
-# ACQUIRE is state[0]; its flop has only QN, so the buffered QN (_145_) is inverted once.
-add_cell u_cp_sync/eco_acquire INVx1_ASAP7_75t_L {A u_cp_sync/_145_ Y u_cp_sync/eco_acquire}
+# ACQUIRE is state[0]; its flop has only QN, so the buffered QN (_145_) is inverted once. New nets and
+# cells take different names, since a flat netlist cannot give a cell and a net one name.
+add_cell u_cp_sync/eco_acquire INVx1_ASAP7_75t_L {A u_cp_sync/_145_ Y u_cp_sync/acquire}
 add_cell u_cp_sync/eco_acquire_gap_n NAND3x1_ASAP7_75t_L \
-  {A u_cp_sync/_184_ B u_cp_sync/_133_ C u_cp_sync/eco_acquire Y u_cp_sync/eco_acquire_gap_n}
+  {A u_cp_sync/_184_ B u_cp_sync/_133_ C u_cp_sync/acquire Y u_cp_sync/acquire_gap_n}
 
 # loss: NOR2(_187_, _192_) becomes OAI21(_187_, _192_, acquire_gap_n), in the SLVT flavor of the 1.0 cell
 set old_loss [cell_of u_cp_sync/_474_]
@@ -121,15 +122,15 @@ foreach pin {A B Y} {
 }
 odb::dbInst_destroy $old_loss
 add_cell u_cp_sync/eco_loss OAI21x1_ASAP7_75t_SL \
-  {A1 u_cp_sync/_187_ A2 u_cp_sync/_192_ B u_cp_sync/eco_acquire_gap_n Y u_cp_sync/loss}
+  {A1 u_cp_sync/_187_ A2 u_cp_sync/_192_ B u_cp_sync/acquire_gap_n Y u_cp_sync/loss}
 
 # ~loss & read_reset_n, and drop_word's own decode, each gated after its 1.0 cell
-move_driver u_cp_sync/_479_ Y u_cp_sync/eco_not_loss_1_0
+move_driver u_cp_sync/_479_ Y u_cp_sync/not_loss_1_0
 add_cell u_cp_sync/eco_not_loss AND2x2_ASAP7_75t_L \
-  {A u_cp_sync/eco_not_loss_1_0 B u_cp_sync/eco_acquire_gap_n Y u_cp_sync/_193_}
-move_driver u_cp_sync/_618_ Y u_cp_sync/eco_drop_1_0
+  {A u_cp_sync/not_loss_1_0 B u_cp_sync/acquire_gap_n Y u_cp_sync/_193_}
+move_driver u_cp_sync/_618_ Y u_cp_sync/drop_1_0
 add_cell u_cp_sync/eco_drop AND2x2_ASAP7_75t_L \
-  {A u_cp_sync/eco_drop_1_0 B u_cp_sync/eco_acquire_gap_n Y u_cp_sync/_127_}
+  {A u_cp_sync/drop_1_0 B u_cp_sync/acquire_gap_n Y u_cp_sync/_127_}
 
 # legalization
 # Every 1.0 cell is locked, so only the new cells move. Fillers in a window round each new cell are
