@@ -18,6 +18,7 @@ include flow/handoff.mk
 include flow/checks.mk
 include flow/sim.mk
 include flow/report.mk
+include flow/eco_function.mk
 include flow/eco_band.mk
 
 .PHONY: all tables cases place signoff check check-band check-top coverage coverage-band coverage-top

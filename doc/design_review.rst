@@ -319,9 +319,10 @@ added state term.
      - A restart is an entry into ACQUIRE with every effect of a loss of
        sync. ``stat_sync_loss`` pulses and ``SYNC_LOSS_COUNT`` counts it, and
        the specification says so.
-     - ``band_acq_gap_mid`` (nonzero ``cfg_freq_init``, a gap of a few words
-       in mid-acquisition, output and loss count against the patched model),
-       and ``band_acq_gap`` with its expected output generated again
+     - ``band_acq_restart`` (nonzero ``cfg_freq_init``, a gap of three words
+       on word 70, output and loss count against the patched model),
+       ``band_acq_gap`` with its expected output generated again, and the top
+       case ``resync`` (band 2 restarts while the others stay in sync)
    * - 23
      - ``loss`` is also the correlator's clear. Copying the fan-in cones of
        the changed registers into the 1.0 netlist replaces the cones of about
@@ -372,4 +373,5 @@ added state term.
        words.
      - minor
      - The specification states the threshold as 140 + p words, at most 159.
-     - ``band_acq_gap_period``, with a gap period inside 140 to 159 words
+     - ``band_acq_restart``, whose last part has gaps every 145 words, inside
+       140 to 159, and counts the rises of ``stat_sync``

@@ -1247,11 +1247,16 @@ and no register is added::
     loss = take && gap && (state == ACQUIRE || state == ALIGN || (state == SYMBOL && position != 0))
 
 The wait for p (``WAIT_PEAK``) pops nothing and is unchanged, and so are the
-other bands and the top. The partition bench gains ``band_acq_gap_mid`` (a gap
-of a few words in mid-acquisition with a nonzero ``cfg_freq_init``, checked
-with the loss count) and ``band_acq_gap_period`` (gaps 140 to 159 words
-apart), and the expected output of ``band_acq_gap`` is generated again from
-the patched model.
+other bands and the top. The partition bench gains the case
+``band_acq_restart`` (run as ``+test=acq_restart``): with a nonzero
+``cfg_freq_init``, a gap of three words on word 70 of an acquisition, a gap on
+the first word after that restart, two gaps in one window and a gap on word
+139, each checked with the output and the loss count; then, after the band has
+sent symbols, gaps every 145 words, inside 140 to 159, so that the band never
+reaches symbol 0 while they last. The top case ``resync`` now restarts band 2
+by a gap in its next acquisition while the other three bands stay in sync.
+The expected output of ``band_acq_gap`` and the loss bounds of ``reset_smp``
+are generated again from the patched model.
 
 Building release 1.1
 ~~~~~~~~~~~~~~~~~~~~

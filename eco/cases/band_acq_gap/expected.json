@@ -1,0 +1,21 @@
+{
+ "symbols": 12,
+ "optional_symbols": [],
+ "transmitted_symbols": [
+  12,
+  13,
+  14,
+  15,
+  16,
+  17,
+  18,
+  19,
+  20,
+  21,
+  22,
+  23
+ ],
+ "sync_losses": 1,
+ "steps": [],
+ "step_landing_symbols": []
+}

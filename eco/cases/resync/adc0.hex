@@ -1,0 +1,1595 @@
+2fea3afc10e7040e
+df141311f92fe708
+30af080b2a1fe7bc
+1ff9da01b418f811
+1ce6fc42322fdd09
+f00aedea19d6d533
+1bf4242ff92b0ff0
+e513fd1ddff5121f
+0f241bf33aefd8e5
+0b24042efbd50339
+03dd2eec1af4e115
+092be320f40317e9
+c8e020fe1e11f3c7
+f21af72ff603da27
+140331d2f5e30ff0
+e0fe2be801e33612
+0ede38fb0ed8ddde
+fa0cfc13eb00f938
+07fc42fe08dae2c1
+fa05f0c3d4fbec09
+0bb025bc1c07f8ea
+db0c05edd9ec2b0c
+f9cb3c182613feff
+f56f2814e9ec0333
+e8e913f6e5e13ce2
+22d2e62a1102d7c7
+0e11230a0f37e1e2
+da07e53cc4e5fa01
+0af7f5071ff4e0e1
+08ffdb25f9eb0d0d
+13e91af91a32faff
+e0ff2ae600e33710
+0cdd38f90dd8dce0
+fa0cfd14eb01fb38
+07fb41fc07dae0c2
+0732e70de2242a04
+fee0041a24e4eeda
+16fbe41200c60a29
+fae30f06fe3601f1
+f10ce6d8dacbe60b
+0609151305fbf7e5
+e418e03ffb9f0c1d
+2a0318e7d70705d2
+d835e2d8ba180805
+fdcb06c1050c2725
+020416f6ea213338
+0bf130f535fde0ed
+fed4eff4d4de411f
+e7eb01b2fcd6ea06
+fe410c0101f2f403
+20ec39e535d02aeb
+0931e70ee3252a02
+fde0051a23e3eddb
+16fae413fec60c28
+f9e30f06003601f1
+d421e8f4e1080eef
+37ed070be3c8fe15
+fa24e11fd2032513
+f413edd805ef02fb
+fa4e010ece16320d
+f7f52023151a04d2
+0931100505031c44
+3e0d02e90e31f9f2
+02f1020ce8da171a
+c8030e290613fae1
+0925cef4b332f130
+38d129d10811dddc
+29159623e4f711ee
+e8ef1bf432250ed2
+eae6fc280f19eaeb
+00cff6ee104ffeee
+d523e8f5e1090dee
+36eb080ae1c9ff15
+fc24e220d3052612
+f513ecd805ef02fb
+fd0d08bdd712e20b
+060217ed0ddc0909
+defa043504f01ce6
+050033e7ebef12ed
+e010e62b150f4332
+2be6faf13233d1ff
+0aeb04fb1a570d2e
+e8cc16f91f19ff10
+301ffaedf6e0fe4f
+11bd0314310df9fb
+eef8cf20c7003a35
+fedb01d72e1410d8
+1801e5021cbb11fc
+fc0409141506def0
+f336d136c9ed041f
+09ba25e738f5140f
+fe0d05bdd813e20c
+060217ec0cdb0909
+defb063504f01be5
+050032e5ebf011ec
+05e7f111f11f4a34
+fedadecae7edced6
+0940e5dee314f6e3
+11dd0614fafadb07
+da1e1039f105ff14
+14e608b93228dfe6
+0df9eb03d22a19e7
+06123315443d11ed
+ca1fe9f3f80ffe00
+08d3fb012c48eee6
+170cf33fde1a0441
+11bf3325f423e4cb
+0740f0f9f6fefc14
+ef0e36e835fdf8fc
+0bfddd0ddf040f1f
+e60b04dfe20a391a
+04e7f211f21f4c31
+fddadccbe7eecdd8
+0c3fe4dfe415f5e4
+10dd0714fafbdb09
+fa1de9f0f8d22411
+0ed7dc0c51e9e1f3
+f81bdb0fb91a13e9
+14105721ed24e4f3
+232de03416fceb2f
+faf609e108e5e8e0
+0e332007e9f81426
+20b535cef1f00106
+fbfb111beadace0a
+38d831f534d6fcd9
+030afd520bf30d22
+03d02b08fd01fc0e
+01f6ef22ce2546df
+d51517f23701f4d3
+231a0cfdedcd1724
+1612e8230e01f9f9
+fb1de9f1f6d22410
+0cd6dc0d50e6e1f4
+f91bdb11ba1c12e9
+140f581eef25e3f4
+f2440c28d9e9f70f
+121242dde303eaed
+1efece280c0add0d
+170826eb380e12f3
+390bc3fefccd1938
+2bd016323306dac5
+0a1cf62f0f172408
+fd14d7ffe0daf2ff
+0d3e17f8e1f7191a
+ebd1ecef2105f701
+d80dd53306f50b2d
+02f5f4e82a2aaf02
+e541e6f6cc221006
+09e01dc037d20c10
+0a31f800e1f104fa
+e333fb2621e6e8fa
+f4450d27d8eaf70f
+131141dbe304eaee
+1efdcf2a0c0ade0e
+170725ea390c11f2
+0d46f01eb50340fd
+021e12090514b1e5
+fc58df2be11d09dd
+facf0b0548eb1dde
+0b08020aeceb1ce0
+ed0df7fd3451f9ce
+ebf52521f71d0e1d
+ea18170c08e5f8c1
+3b17f2f806fd12d4
+11e6e6a813f9d522
+1df00b1df90108f9
+1bd756ff1cf707d4
+e10ef814fe0b2030
+06cb3eee16031af4
+fa20d0070efef31d
+1be5f60005f6f2d3
+1045f11fb50640fb
+041d13080514b0e8
+ff58e12ce21e08dd
+f9d00b0547e81cdd
+ff260100862a1a04
+d9fec2f624e7d2ed
+150e1df810221625
+0ad20ec80f19de07
+dd170438f8f5f904
+def703100deddaeb
+2558ec23dd0c1016
+07f713f2ff12d3ea
+030e80f2e3ecd529
+05ff0bf60bfbf50e
+ffe9df11dee41614
+251815fa2cf5e6e4
+00fbef2c0cdf1f1f
+08c3cedc0bed1126
+2b35bde9f3f11df8
+1fe512d4f5ed0fe3
+00260100872e1a03
+d900c1f823e5d2ef
+150d1df711211724
+08d20cc71018df08
+f3162937cf0e020b
+11d414c5241fe7f5
+1e16080b01113202
+f80f22c412dc1b0b
+1df9ef09ed184149
+09010fc218efd0ea
+021ed2251ec417cf
+26f10ff31509cf02
+18131e1cde002d18
+19f41f2bf2ea3f1b
+f624f1f3e0d6f60b
+12f906fbf9ead5de
+1900de19b6f71538
+bed6ef0912c2f6f8
+191bbff3fb042823
+11b5f90a35062c06
+f4162b36d010030b
+10d412c4251de6f5
+1f15090b02113200
+f90f20c310db1c0a
+fa04f50efc0628ff
+dbbaf1e72edef318
+fcfeff0fdbd6250a
+194f200639f0dbe5
+331ed40dc3223c11
+f7f01dbefefff8e6
+0718ec01edf2f6d4
+fdec19de2af9e4f6
+fe3e12faf41ef918
+2dea21d53836f9d7
+0417f81bf5011d2c
+2af317183af90e04
+072b0d02ebff22e1
+11cfdbc0ef0d1604
+5627cafc021a2a2f
+ec08e7ebb1d8fadc
+fa04f50efc0628fe
+d8bcf0e82cdcf418
+fcfe000fdad72509
+1b4e200539eedae7
+f6fbed1b0ec919fd
+25002e33f901c3f4
+0f24090ebf0f2323
+f0fb06e308e5f4c2
+321ed75dc4d733eb
+ebd227de12e8d401
+e41c211f082a0615
+daea370306daeb08
+e2e80b27f0e5f107
+12f303de00cd15fd
+0419e82f015c1217
+fbdcfb35281f01ff
+2f33eb0df8302804
+e00b2004332fef1b
+03121a2ce0e9f50c
+05d0d1fe2b08f1dc
+f6fcee1c0cc919fc
+25ff3031f901c3f6
+10230a0dc0112422
+f0fb05e307e5f2c3
+e6e9f7f5221723f8
+dcf5f7d81c09f3e8
+2124050de0ecf520
+d0f723d32ddbe503
+0e2803df11e9d616
+28de03c9384be0eb
+151ee516df052911
+b7edf9fde7f4e9ed
+effba8e5cffd280b
+1310d707f2f4f006
+00e10509e61028da
+06d018e0e5e3f834
+1323fdf3d22d10fd
+e7f916c839f6fde9
+1249f225ec142221
+36d3e9ab24d3e1d6
+e6eaf7f5231523f6
+dcf7f6d91c08f2e9
+2323050ce0edf720
+d0f921d12bd9e504
+26341b40c609fe01
+e307fde850f4f7f0
+f5f8f9f4e1ffe606
+feca0d2bf4e2fff8
+1309e934c2e628f5
+1b09efe90efa0a14
+5425f0fa1a1040f5
+def72ebffad5dcff
+2d0bcf05101e202b
+02f1feed21febfcc
+f906072014000f36
+fffddeed200df10b
+d74a0434e00fe30d
+20f71cf33bc3b901
+2443ec1bf6e42b10
+1a120612e30e0b2d
+28331d3fc60bfe01
+e308fce94ff2f7f0
+f5f8f9f4e100e607
+fcca0e2af3e2fef8
+de0fd00cf1110519
+04d117be02dfe2e3
+2eebe634b9d7ea38
+d82ed0e0f803e50c
+f824180a270dfd07
+cce81c0f1cccd914
+f60fe7ecdcbb13d1
+210cf8dc2bbef30e
+0238ffffffd1122a
+07d6062331ed09fe
+0a0811e5d5371302
+0c050bc51e19bf0f
+3014ed16062a2d07
+eed9e6d00fdfb3e4
+1c10f72709fd07fb
+e2c613d515eb08fa
+df10d10df2110618
+03d115bd00dfe0e4
+2deae835b7daec39
+da30cfe2f804e50d
+dd66d3fccaf336ff
+f61102c9f3050214
+0d23cc3510272219
+0ffd1efb0e05ec12
+112e5524ce1c2107
+dc2d1aea0adef1f4
+070e1428f507f507
+151ae51006f2d2ea
+1be214fadaf113c7
+06cd10d71dcde102
+3556f706dc09381b
+d8e0112bfaf4f4e2
+2be50af5d7eb2934
+e0f60c01190e0d0d
+fd28fa3d102afcf4
+0ffc11a712f002f2
+e167d3fecaf536fd
+f71100c9f3050314
+0f23ce3711262318
+0ffc1efa0e05ec13
+26d81708fd3d0c0a
+0eea2fedf10707ea
+0709ad26dd35e31c
+d3e502e52ae3e203
+08f714104117fcf0
+04e3eece30f8b9c8
+123e0b0fed084039
+04cf0e241500ddee
+020ae239ef170cfc
+c4f111e62f08f7fd
+e335daeee1e708ed
+e7e4d11a09f3e82a
+f6fee84bf3f4e327
+dbfded032beddf24
+12f21d17de2440eb
+fce4dac8f515dc2c
+24d61707ff3d0c09
+0eea2eecf10706e9
+0708ae29df36e41d
+d2e701e429e2e304
+ebffee30ea3524fc
+080002c5e03dfdeb
+032c092dd7e83f14
+e7a21fcc33dff1f0
+f61ff5fe0323ede8
+d128ffdcf919db14
+271fdacef4211ef6
+eafb05f5f6d7dff2
+1736f906cf113b3b
+f41d01dfe3f3f712
+301a0031db1f130f
+a927ea092f182404
+052501ff01010324
+0ce8c4e110cbda23
+d5d8fb07dd0f1ef3
+01c604f01ae7f418
+eb00f031ec3524fb
+08ff00c5e33ffceb
+052c0b2dd6e93f12
+e3a31dcb31ddf0f1
+2201fd09e83e1419
+ff1616d81c051203
+2916f72ed8121ceb
+0836f118f506e1f3
+3f2f141101e5290e
+02ffc51514cddb1d
+e807f317d9f41326
+0cc9daddfe12fcd3
+0a22fc41060f26f9
+dcdb210827ebd9f3
+f41fdb27e25cfe09
+ecf6f3c808f208fb
+e914f4d8172b0ec5
+f4d6dee9ebe5e526
+1a11bf42edf00aca
+b908f2f63b1ac9c8
+2200fd09ea3f1518
+ff1614d71c041302
+2a15f92ed9131bea
+0a36f219f507e1f4
+0f0ce50af504f93b
+fbde2afa1db2e61c
+f60fc9f7053028e1
+051cede702f0d6ef
+1b18f1d9d0f31cf9
+daf2d1bbefd1170e
+0fe9f2faff032a04
+fbd9f7d6eaf5cd05
+f7192028d30004fe
+d3cf3ccb310804dc
+3c3a3307fc08f4ff
+dd1dc6ce4cdbbb08
+0f20ef39d007ffea
+f1ebcff1010aac1c
+0e1cf4f825070dfb
+132f07e9f8f412ed
+0f0ce60bf505fb3c
+fade29f91ab1e71d
+f70fc9f9063026df
+061cece802f0d5f0
+04f50d16d429ff00
+fcffd0d73ceacaf2
+1542132e2808dbdf
+ebf22106190cd114
+3bf4e531e10801ce
+ebda1e19f627ccf8
+0925294be2252bed
+d00edee32302e00d
+f71d2026e6140f1a
+be14e6331ddbc6eb
+0e1829f906251620
+19dae9c0fdf6e602
+3904e81a03eb03da
+f30619e715c0eee6
+ed1ab8e9f13afd11
+18051fe1d20bfb06
+04f50e16d52aff00
+fcffced93be8caf3
+1741152d2806dae1
+ebf32205190bd216
+fc35fafbf01f2336
+27ca03efe306edfa
+05fc0917f9e62ce7
+feeb3c040fd4aa0c
+1ee91e2802ff1604
+eeb4ecec06fafab7
+16022f17e4dde9e2
+e2fd0d13d6c31eef
+0804fe13df00010d
+d8e308e21c160e2f
+4fec0f1ada2422dd
+faf0f7ca2cb5a7fe
+1f2e3212ed1321e5
+eb0534e6f3f0f424
+0de00100e8421112
+f61eeac312f40420
+fe35fafbf11f2535
+25c803efe307ecfa
+05fb0a16f8e62ce5
+fdeb3c020dd4aa0f
+0bf31504f1e94302
+dfe113fd38fdfe1d
+d70b1f21fb1f18c5
+f30c24f92cebfd08
+f40b1d1ad238f1e5
+d8080a05d4ebc101
+2321ff0ae52df116
+d100fcf015d2c3e4
+32061650f45a481c
+e6ba0deb1025d50c
+02f80afde1f0f337
+d3231708d5d80a16
+231fe930eefbf900
+1fecd3e513ffef31
+061c274209ebf9d3
+e4f9fa00d9e0d6d9
+0bf21503f0e943ff
+dee213fd37fbff1d
+d70c2020fc1f16c4
+f40d24f82be9fd08
+f1e20112e2e92602
+1f11ddee1500f4fb
+301b3600e10f15f2
+f3e1ff1a35f81f1e
+2b00b3010d0f33db
+e312e8abf32400f1
+49f10cdff238f5e3
+e4d2e2ddefe4cff7
+360ff12ff8231708
+f0bdf907ccbbdbd1
+0dff040cdf2debde
+fc2c04fb33f3f9e6
+010bff132af419f0
+0ff21fc813dad024
+2e240039f0114afb
+07ddc1e00ee3020c
+f0e20212e1eb2601
+200fdcef15fff4fc
+311936fee21014f1
+f2e2001a35f6201d
+0ce7f411e6080dd6
+2acc2403c7cee6db
+e2080e37b52328cf
+0600deabfbfdf8e2
+3adcfd0ee7302717
+cefded0e15cd1e2b
+f9e9fc2718ecf3cf
+e612e1dfffefc6f4
+1cf02124e8f520dc
+becbfe0901c0f3f7
+1745253620161917
+d5d1fa1b30de2300
+1e0e13e4150c3204
+00f408e7090804e5
+1315fd16ef033de1
+da1b0af51e00e322
+0be6f412e6090bd5
+28cb2402c6d0e4dc
+e3091037b62626cd
+0600dbacfbfef7e2
+352af5ead60419f3
+fcd815df06f5fdf8
+fdcf1123e7010203
+eaf6e2e30c06b336
+290124fe0331eefa
+da2beae8e1d6dbe7
+03bd0210e145290d
+201333afe9f2d522
+2900f133fc2f1108
+c7dff10a07f7e825
+0a14150abfed0917
+c7cae8f5c702dc1a
+e71e3f08e426ff01
+fe1210182ad504f8
+0d1b0c1e01dc17b6
+ddccf3dfdfce0bf1
+3728f5ebd60519f2
+fad814de05f5fcf8
+fbd01222e7020203
+eaf7e1e40c06b538
+f4ce0d3122140bf8
+eeedeef4e5ee051d
+27e2e10d0126f0cc
+0b3ee2e8020ae231
+dbe9efecd72f0b04
+bededc08300feb07
+16051aeb2257f6f5
+c809ddd5ed06b8f1
+0e2cdc340de917f3
+20c6faefffedbed4
+38182137f11305e4
+d5d4e6e907e2fa14
+08100054d60f02f7
+e81a0ffd1cf3d20b
+2c0926dbfd0b0bda
+e6d804f924c3eccc
+f2ce0f3022130bf8
+edeeedf5e4ef061d
+25e1e20e0226eecc
+0e3de1e9020ae332
+3e05e70d21203c1a
+d804e8f61bc8eee9
+0a01061717e9f7c8
+f5ec10d90ee80126
+f90b1c1017322bf7
+f7f52bfd14e6bbda
+360c035ff91322ec
+eadd0cfaf8e9cf4d
+0c1d0121fe35ccf5
+e321e80b33eb221e
+ffea2b07f70d310f
+0af1d91509e4f63f
+09fc5ed6e4c30220
+f00800c5efc002f9
+1705150d1f12fe0f
+d1fe07db2a0fcf1f
+3e02e80e221f3d18
+d805e8f719c8edea
+0a01071616e9f5c8
+f4ed0ed90de70326
+edebf8201ffcf5e6
+c437d1f0f0ef0101
+49f3453ada3020e3
+c4e6ca02f9bae212
+cd19f8f512012ec4
+f3ebf2dc2eecd60e
+def4102fe4f901db
+e8c8fe0bedff0ff4
+1fec1b15f50e2bcf
+fb0700f9f5040ef7
+24333729d8f80bfb
+01053508dfe3f3fd
+1dcd020bc2272d0a
+02e808cf25dce5d9
+4112ebf044231eec
+d6f1f8fef9d4080b
+ecebfa201ffbf4e6
+c639d0f1efef0101
+49f04738dc321fe2
+c3e9ca04f6bae313
+0df2da232416c4b5
+dc19d4cd0403e7fe
+1cf10708d9fa09ea
+f0e6cde8ffcedbf7
+26eb1c303132fafb
+c9dd1be80530db35
+2fe20aed4e0225c1
+fcd405f9380ee4ec
+1b0f102a1425fde8
+f5f7d81715e9dbef
+cede13f5f7043d2b
+f52900e31ed6e5ea
+40f729fdcd0d10d3
+00df04f3d6def810
+0828181bf03600f8
+e7eef9fc19b5fb12
+0cf2db252515c1b7
+dd1ad2cf0402e6ff
+1bf00707d9fb09e9
+efe7cce9fdcedaf8
+22ea283110ff04f3
+f011c3f9ddff1939
+ec0119f6d10048e9
+c8ef030be5faddb3
+f9fb20540c2af82d
+e12d0eda2ae4d70e
+2203102ef5460701
+e81ee2d0eef6d735
+2a0727f90c26e7e7
+08d52626f911af1e
+120d0611e72f1d07
+ecf41702d9aef717
+061125d6ede9dbe6
+d80b0efd1df8f827
+12212d1d102324d7
+e00509de0ff71a10
+21e82a3010ff03f3
+f012c3fbdd011c38
+ec0118f5d10247e7
+c8f1030be4fbdab5
+1aeaf213efed56e6
+bb07161aeff9092f
+0613160bee36f3ff
+f51f02ebf6140748
+fb11fa191e181b37
+f2f000d1c4d8fb13
+32fa143c053e0831
+dcd9e4ed1aecf5f2
+2cf33d18d2442ed1
+f31f0600fb14e7f7
+00f7edee015011e3
+e1dbd51609fbe202
+e3084706f1d3edd3
+03f2f90c30f4dd2f
+1fd81e1a1e4603da
+d803e1d3dd021200
+19e9f314eeee55e3
+bb0a171aeffa0b2f
+0713170af036f300
+f61f01ebf6140947
+f8df17e9ff0bf307
+ef3ee9f3ede0e021
+1d0f17d8fc160900
+e40502b616dee418
+38023a1529e5f3ca
+eb2afdecd3eefef9
+fdef312ef2210d00
+1dad17e60510dd16
+f12ae80b1f33100f
+bc240d06f3f603dd
+3a152314151a2dbf
+cfff06c532d5143a
+26452dfe022a4308
+ef19f8f338e8e520
+15defbed1a00ecd6
+0c0ebf0309dffb01
+f7e017e8ff0bf308
+f23ee8f4ece0e122
+1d0e16d7fc160900
+e40600b615dde519
+fbe9161c054e19fa
+f8f4f7f521eded27
+f8ed3d4415f0110e
+f010fcd9c205f32d
+3fce3f1b1334240a
+cdcf0df940ecfa22
+f5f3f8390d1716d5
+efeb08e6d80bf703
+04003b1efcf4f7f2
+0f22172f1cf0cd29
+db42fc18fd1efff1
+a71bda1e1cb20b2b
+36ec08f0f40f03ef
+bfede822e0f4f902
+3bfafdfd241ce0ef
+1312d6f801fedae9
+fae9171b084e19fa
+f8f4f7f521ebee28
+f7ed3f4215f0120e
+f111fad9c207f42e
+10ebd31414ef1c1a
+dbeef2eefd08d1f6
+14f1f8d2e21ad9b7
+fbcffb01bfe8f412
+471006f2ec1cf0ef
+290c00e2e8ffef1a
+3ffc200bf6f8e6d8
+c3f9f2da20dee817
+39da13ff033922da
+0435ea16e5e7ea2f
+1af02701e40b05be
+0116f7f8ef10e3f8
+eff23504fa2f2a37
+ecdfcca9e1db3aed
+09221c1d1d2527b7
+fc27d3f60ed0f1ee
+10ead41613ee1c19
+dbeff1eefe08d0f8
+14f1f6d3e31bd6b9
+facffb01beeaf512
+21f8220335d21aff
+d4ea0d04fc0fd5f8
+3eea380a283afafb
+1b1400e526ec0605
+20012c0103f41203
+af3df7cbf1e20b18
+0b0efe2e301206c6
+d64af3f9f4e2f618
+121326e300fdead6
+e9e5be0209e346fb
+ebdc1cea042918ff
+efdbdd08d5d3f406
+0400f80227141fc4
+050c15ca320fdcf1
+fa24f212fc571ddc
+f114e1ff3bdddc42
+21f7220133d11afe
+d3ec0d03fd0fd5fa
+3ee838082a38fafb
+1c13ffe525eb0705
+11e61935e03302fc
+16fe0e160fb91615
+02060cf3082ff3d5
+d31305d12c10224b
+f4fb1affea0a140a
+00dcb6e708c3d2d0
+04e612160c2e1de5
+f70ac10cf1e4e6e9
+0ee513fb02eaf8c5
+ce153b09d9c4ea10
+25f915f41cdcd2d0
+040ada0404fdd50a
+5fce0f463b1ff9dc
+e301f515edfad3fd
+1a13f8081ae606cf
+e6f0bcf8e004e502
+10e51b34e23402fc
+16fd0f150db81714
+02060bf30a2ef2d6
+d41504d12d0e254a
+0f1c18e3f7ee15f8
+eb22dae8f7e0e915
+3a0436091e19d60a
+dfdcd5b2f7f1da0e
+05f829d80349f507
+fcf9f6e7050df30c
+13e9281125ff1beb
+fa1fdfc8dcc1fa2c
+f8e9b7f4f6f806c5
+c30bf8eef8e0b806
+15ed3fede9de0acf
+ce42051321dc042f
+191b11e9d80516d2
+e0fd0af3f4dc21f7
+fc00ea196636e0f4
+231ecb06f4f90000
+101b16e2f6ef15f7
+ec22d9e9f6e0ea15
+3b0236071f18d60b
+deddd2b4f6f1db10
+03fef5fcf01edbb7
+f6dde10cf8f6f302
+21d8e53ff91f1606
+e407e427dcf90a16
+20d643de0aeef1fd
+e4dab603e7b918e3
+0f1d42e2e5102ce2
+1721edfaf4da1502
+16f01a2b0328fed4
+f5f925b8dfe1f43b
+15d9fadd09170d19
+f219d8f8b7cf1007
+08f9e30b1b0244e5
+e5f7efc804d90639
+1eec1211efbc0d01
+dd2fd2170807d63a
+03fef4fcf11ed8b9
+f5dde10df8f6f302
+1fd7e840fa1f1605
+e508e628dbfb0b16
+0aed302010132503
+e821eccae3e53313
+f11023efebe6ef29
+1623fde9fafce200
+1febd308dd29070b
+2009cce8efe1bb2c
+110a1809f0f114a4
+e400170e0ede180f
+2ac81a1205f81fd5
+e4f6ce09ade2fc22
+0ae00f060550f6ff
+e5f80f15e50d0d19
+2316df1003dff414
+ba1ab635c4df2f38
+0cf7160b123a1ae2
+ee06ba0b05eae729
+09ed311e10122502
+ea22eacbe2e63411
+f11022eeeae7f029
+1722fde9fafce201
+0d1d13edd8fee0fd
+ec1de7fedee5fb33
+18d63639defffeea
+e1f3e0d71ae2fa37
+e8dc2701f4f8ffda
+f6fed30bb1281b3c
+2c00e6020f0e3eec
+bd44ecd625f81b2b
+f0f6f90f481fd4fa
+f61de90c10e52530
+03130909f722283b
+13d8b01dd5f5e31e
+12c81afb2e15feea
+ed16fdf0dfc9e7f9
+10f5f7d601242e0b
+c7fb040bd0e6f20d
+0e1c13ecd8ffe0ff
+ed1ee7ffdde6fd33
+16d53837de00fdea
+e0f4dfd919e1fc37
+def7ff14d0041fc2
+c8f4dce0fe01f806
+e7dd10131b0ff1d6
+cf0fdcf3f314302b
+18400ff627e6d7df
+e723d31deaece829
+319617e5273e16f7
+ddd8e939f0e5dce3
+eceafaf4ef2008fc
+d9ff0adfc6eb0426
+17e937fe1d19f7e1
+f7e201ebf6eeee2d
+f9c225dc160b0c0f
+12e723f6d7d014fe
+0ad41d3f10070bfe
+d824b90836eefe19
+def90014d0051dc1
+c8f6dae1fe01f806
+e6de10131b0eefd7
+d011dbf5f4143229
+22f105f206f2e9e1
+030efa3de913f902
+0ddbd61e2805f3dc
+f4092c34f5d0d7fe
+391ce61c05f3e5f9
+e919b50137e104fa
+13ba4ada230119f5
+cde2dd1001c0231a
+f5fa110b182c17e4
+f4269fdcf9de0716
+3909ff14f30211ea
+0e1c1805ede7011b
+ecdbf1041725e3cf
+e3e6a4fcad0cfb24
+e8d52412fd0221d5
+f6ffcbd5e6f80402
+21ef05f206f1e8e2
+030efc3eea13f902
+0cdad7202803f2dc
+f4092e33f4d0d700
+fcef052122f6f6e4
+e536fef8dae8f712
+2fcd17321629071a
+f5ebe01014c42b28
+10c3251cae1718ff
+d427e02c1ae1fb09
+1b0d21fb1e2d25c0
+e3fa0405e50debfe
+07154b0b572df903
+fe251218e90cfa3c
+1712241500d504c9
+fc0fd5290ff14a02
+17f5e21b282415e3
+eb19e800c004fa1b
+e8def7cef7e824e9
+16e9cc02e1f33609
+fcf0062121f5f5e4
+e737fef8d9eaf813
+2dcb19311729081a
+f4ece01112c42d26
+0ee2f910f1fbc70b
+d00bea04ee4deb16
+39fe070f4415fdd1
+2c2de4f0eaf90bf2
+2c1bfac2cffd10b7
+fb01e8232bd4fc1f
+fce205ddff26e7d8
+e918ce0002c1f41a
+12f323105ffa1007
+f116dbecc1f60cfb
+001a2ef91d2d1ad8
+fb2ad312f7b80d01
+eaf90e2f0eead6e8
+cd28f90bcff2ba0f
+06d80ffeeeeaedb6
+0204f4f7ebe111eb
+0ce1fa10f1fcc80d
+d00dea05f04eec17
+39fc070f4513fcd1
+2d2ce3f1eaf90bf1
+4d033ff9262f200c
+c822f5eeb41afe2b
+e9fc081b0523e1e6
+1932cf19b8113514
+0fe103f423fd02da
+2a25040708eddc19
+2304210aec2fb1eb
+fce8161eb2cfea17
+090e10121d27e0ea
+e20d0ae625f405fb
+f714170ff2f812d6
+f309c3e4cbf801ea
+01d62fd70311f1de
+da2f010fdee5db40
+02d81dd1ce011410
+f31de80e1a31071c
+4d003ff7282e200a
+c924f5efb51dff2b
+e9fd091a0723e0e7
+1b31d01bb9143612
+1811f2ea2a3f18fc
+2a23f9dfb9d3f507
+29ec2a07f7fbe7f1
+0b1703d3d0090e3e
+300103e93231e0dd
+e4f4e511f8f61920
+da01d2181ed1e9e1
+1629ea32d5f4fe18
+0cff0c13e6e52334
+e820ef1408de0326
+3ee7300c0c0cdcc6
+ec28d6171ace202e
+01ca2bc21a0904f1
+0d07f8130ce70205
+44e3593f01ea1dff
+1806e42de113f407
+1810f2ea2d3e18fb
+2b22f7dfb8d5f507
+28ea2a06f7fbe6f2
+0c1701d3d00b103d
+feeeebf82820eff9
+de02d928c1eaec11
+e8d21af4f8270dee
+072e2d0e13101005
+0cfa500bff1ae1e4
+efeef6c2f5cd11db
+31db1dd6052cf5ee
+e714f7d8f6fc1f25
+ffdb29152dd4fcc5
+fb3dcd05ac1a1a1f
+12cd09f6ef232896
+13d5df0af7d12e02
+27e30bd31a06f8fa
+0b28cbf4032d161f
+1c0217da11100a08
+04dd1d13e11fcf00
+fdeeebf8291eeef9
+de04da29c0edec12
+e7d319f3fa270cee
+082e2d0d140f1004
+39f33bfe4b0e1e18
+d51c0f0714f20e1a
+fac92a3302f92ae3
+0e0fef1aecdbe8ed
+1af62e1a2120e103
+e818ba14d3f61937
+f4ea010610f51cc2
+12f5e424e5ee0708
+00faf5f9ffea07ff
+21f307f0df080a0c
+0a36382b1ff6dcde
+0f23db2beddd2fc1
+28dbebff0e11d4db
+f32b022f28e6d45a
+1fe31ac111edc8f0
+08420d06def21730
+39f13bfc4b0b1f17
+d61e100714f10f1a
+f8c92c3202f929e1
+0e0eef1aebdbe8ee
+213b33d41e05e3f0
+0c170b1b0af500f6
+09f7ede01101fee8
+cdf7e333e80af702
+e0dc2a160323f4d6
+ec42e4dbd5ecea10
+2ad827e954eade25
+0a260d0aacfa530b
+f80d0de7f71c1b06
+27f6ffc4d9e6ff15
+20c914fd000b1ac1
+3328d807d2f6e8fd
+06e629fcd5f8fbc0
+dd03e909fad0490a
+37ddfddbfceef6be
+0c23e4f0fd16001c
+233a32d21e04e2f1
+0d160c1b0af5fff6
+08f7ece11100fde8
+cdf9e534e80bf702
+24ea040f3200f1ee
+20291311e0042653
+f61af6de1ceed705
+d52dca05cc01fdea
+faf5390df123e003
+fe33ec2de823e0f8
+f3dcfff30efefdb7
+eeffcd3e050f2c51
+130a49e109193da6
+001d0ceaf00ceef0
+0ff6f4e0281bfee5
+f516d709040a30f1
+f5c6260f1336ff02
+fa08f90f0f090a03
+dee31a28143cb7fe
+cafa1400c6fddbf7
+23e9050f32fef0ef
+22281410e1052952
+f61af4de1bedd706
+d62fca07cc03fcea
+fbf1f50622f00717
+ee0bf01100f80217
+270e1e01f70ad2c2
+235ef61de7192aff
+01df07fe1cff1cea
+021dce1fdfe71d11
+1ff0450e2f08ece3
+0f3ce13600001d10
+c5dc3eda1ce5ec26
+f915d8fed1eb261e
+fb11d7f51002c2fb
+c9e8e10003e0bd32
+05d2c261221835d7
+eff9071900020f0b
+edf014d624070405
+d30bd82ff5f61f30
+faf2f50622ef0817
+ef0cf01200f80317
+280d1e00f70ad0c4
+265df71de8192afd
+0ecd31d02a121ae7
+f93a0410ef202427
+3ef8fec20b20b815
+1317be48ac010122
+0cd820f91a22e71a
+420ee8fff821fe1a
+2ad60b0b08ddd3ee
+00f7f7fff0f807f7
+f102fa2a1dccc9d9
+f72ee8ed10f81906
+f6e92ccaf42020d0
+0432e22af7e0ee29
+3214fa112405eef3
+1b28fbf3d7e40040
+f92ae127e71e0bf9
+f605e124c90fffe3
+0ccc30ce2b1019e6
+fb3a0510f0212525
+3df6fbc20c1fb918
+1417c14bac040322
+11ff3beb0539d4ec
+1d273611c5052b37
+17f508dd15ef09d2
+13f8c402eb34d738
+f6d90707f71809f1
+fef32bf1122deef5
+01faefd6212dde0e
+f73ee9e6d7173c0f
+19df2cc626ecddfb
+24fc10fa2514fdd8
+0fd329090e2112f3
+1b05e936130419f0
+e6d5420a221512e7
+de11df16b6d52213
+12e6e0f4390400c6
+dc21c816ee06320c
+11ff3ae90738d3ed
+1f26370fc6072d35
+16f407dd15ee07d2
+13f7c404ed34d93a
+04e5eff025eeeed6
+00f9df1524e9f52f
+38b70efe1f2ceff8
+030dffc4dee141da
+f3daddc41ae318ee
+c611d63424001910
+f71604df2ae80dd7
+0542fe22d41f09fe
+d7d40cd80cfffe01
+0e26fef3f51d01ec
+f5c0143133f8c004
+f4f7d4fe091be020
+07f71aca18f4c3fe
+21f2db21dcb5ff11
+e7173bfd4811e3c5
+e012fe0504ff121d
+03e5eef024ecedd7
+00f9e01723e7f72f
+35b50efe202beef9
+030dfdc4dde33fd7
+e5d2f61e1821faf0
+e12aef05c62c23f7
+efffc8f55312cff1
+f20eaf1ef8e2dc1e
+d1d7e0ce2e18f1e7
+f436031507ea2c14
+14e51f1421cddc19
+fc14cd23fc1cfb17
+0de62fd923e5d306
+f519e11bf0eff20c
+fcd5fba424e92af1
+f41ad5e42ded170c
+f5f30c1dc324c6d7
+1b0c2106f7f8e610
+f2202cf835f0d9e1
+eae7f31bd81b110f
+e4d3f71e1a20faf0
+e32bf006c72e23f5
+efffc8f7540fcff3
+f20fb021f7e2dd1f
+f4f94cf31de9e708
+f200ebfe19084919
+cec81ae537d70af7
+f724faee15ff1c0c
+f0da3ddc10240ef1
+e51318fef90751f7
+e1e6160c300206ea
+1b24c71ccef83430
+dcf4f2cbef30faef
+dbfd201f1ef0c703
+1ff0e4f72ee9f116
+25351b29d9351d23
+17d8e6d3f8f22703
+1ef0f2ebd022321d
+1ff41dff2c26e7d1
+db03cb1bcbea01fc
+f4f94bf11de8e809
+f201ebff1a074a16
+ccca19e436d50af7
+f824f9ee15fe1c0b
+12d5facc2409061e
+2631e530eadc4605
+0fcfdade1d3e0ae9
+0708de1904100a1e
+0cf62d18fc0bc30a
+12f5d931e2c00cf7
+f6f0080905ededcb
+e11efd3eeb531c40
+15fe02266ceafb18
+0028040fea26f91d
+cdef21f400f728f4
+130dc937f83950e6
+f4e9eb00dfdcf2f9
+041806fff3e2112a
+eefc06f318ea0202
+e40ceaebccdc1620
+10d4f8cc2408081e
+2830e731e8dd4602
+0dced9df203d09e8
+0708df1a04100b1d
+250f1fd813f8d3eb
+0ff8ec2def02ff14
+0f04edc0251709e1
+de2702219a030cf4
+feecf7e1f90ddc29
+f51bd21e1309fc10
+0ac32eac2ac1e409
+3435fafee00a1d30
+2df00f080419fbe0
+44f9e320f0fcf628
+47e41aff11caede6
+2006020ff60106f0
+d1ad0f161f1bd600
+2115e929e6fd45f8
+fdf5f331140019e1
+2df91ecb161127ff
+250e1ed713f7d3ed
+0ff8ed2eef030014
+0f04ebc1261607e1
+e02803219a070cf3
+e1f5edda0324fde7
+d501d60ce0f52b02
+eafc17d90ada0cca
+000aace304152031
+f3d5ebb24d31e5f7
+0112e614f3db1801
+eefcb60fda0cfd01
+e9e8061c033312ff
+02f306f70f0ac3f8
+1f2b2af716f3f4e2
+07bb13de2df60dcb
+2e07c4dcda170d08
+03d125fc2acddd28
+f03305ecf3141401
+e50221b938e3f3e7
+01190547d81624fd
+e1f6ebdb0424fce7
+d502d60de0f62b00
+eafd16d809da0aca
+000aabe604152130
+15e3eefafbeeb4e5
+e9f7e91faf0d1fea
+dee630ea0cd9c90f
+18221b1103193827
+f8ff060737e6011f
+1f0dc32ff1f51017
+00f10ec817daeaf2
+11102819d5f7fb34
+1da2e2fee9010019
+01dad40afe11fee8
+d1bc02f1ff19f3d3
+4115001290ec1022
+fdcf04effff526b0
+050ffef6ddf01113
+22112bd7f7fee616
+f4fdf70e130916cd
+14e2eefbfaefb3e8
+e9f8ea20b0101ee9
+dde72fe80bd9c911
+19221c1004183925
+fdf01ff5d9d6e8ce
+d31dce2ee90e02d5
+ec242a2604e6040b
+3804bce1f0fe0c0e
+e305fedf0703e6ce
+10300c24dffe322e
+2fe705ff1ee9defb
+1e070d1ffd0f1302
+f9f0dcf21917061c
+c0080d2c0e0b3921
+cdc9fa06efefdbfb
+dafcf816c9f017ca
+d5ecd1c839000618
+1302c740df000447
+edafe8051ff80608
+2723f422c41c2d0d
+fcf01ef4d8d8e6cf
+d41fcf2fea0f00d5
+ed252b2503e6050a
+3802bbe4f0ff0c0d
+1ee01aebef0a27e6
+123c0138f52620ce
+02e311e817edc5fb
+05fb04f4f71c380d
+07dad4dc00c603f9
+e7070205d52616ca
+f7b20dfb18e0ce01
+39121b13ecd3160f
+ebf500e41d10fae5
+09f005e9ec1e3a5f
+e42a1d04e4e8f00a
+132ced3f0b2033ef
+06ef12e7421320d5
+fb08ed19fe2117d7
+d2d731f82341f3ce
+10e7062db9eef3fb
+1dde19eaf00b26e5
+143b0338f6261fcd
+01e310e816edc5fe
+05fb04f4f81c380b
+f7e6ddaf06da0d05
+f814e715de2d081e
+fed71e0d1abdd4de
+2df9eb01d81c4128
+1acb25edeef7103f
+2d0cf1dc0f352b24
+fae71f07f932bbe4
+e21002070924022f
+0320efe93f04da24
+161b1b4bf70f11f3
+0aedefe62b0ef512
+43e4ee140f18f240
+eabc0ecf37edd405
+092b231fe4f40cdf
+f10efd101330f30a
+0a0fea2ce4e201f1
+f6e7dab005d90d05
+f914e815df2f091d
+fdd71e0c18bcd2e0
+2df7eb01d91d4225
+1fbff9e411c1ce29
+fe0d0f31fd012b19
+cbd4dcbb180de8f7
+e71cff1eb123e2e5
+f00901f62fa22026
+f90101f2fed70b11
+e820f6f6ec151aec
+09fdbf0ae3f626ef
+cee8ecdee3e0f105
+d60b03fbecec0314
+d0eb1bf627efc5fc
+f02a3d3810031cf9
+00f218dd22f6e0dd
+2615f723f4fa4ff8
+cde3351e2fe0d3d3
+1904de040c11fa1a
+1cbef8e40ec1cf2b
+fe0d1031fd012c17
+c9d6d9bc180ce8f8
+e81d001eb326e1e6
+05ed40e923fbe822
+17040005f5f0d72c
+162219ea14e421f2
+08f031190d23170f
+01e3ecfb12e8d10b
+e8291ef5ceee27f7
+10fbffcef4d1f216
+292f061011041bfe
+f8f6350306fad53d
+060dee212bf43b27
+ccf1cde539dfd7f2
+3e51e306b61a1f22
+d6fde00c07fd13e4
+e311d54c021730fc
+04efeccb41f5c01c
+4706f412fb0adf12
+04ed3fe723faea23
+17030005f4f1d92e
+182119e913e321f1
+07f032180f22170e
+f8e619111517d1e9
+3ffaf11c01023edc
+edeefde214e5f704
+f0181cf0a9fe29e4
+d6fc0ab424fbff0f
+122009ffe81b0227
+27e0f8e522a6d30a
+2e12001ac6fc032c
+f0d0efcedbffcef6
+03f70d64e31f22fd
+ddf82805fcdbec0b
+dde4bdfdd5faedf8
+f6bb391dcce4d5ee
+1efc12fe0900f2e6
+ed16dae1f6f6f601
+07274323f900fe17
+f7e61a101616d0ea
+3ef8f21d01023dda
+eceffce213e5f704
+f1181cefa90128e3
+0cc2fddee31cf12b
+f6e4f1f8dbee2222
+d6fc071d24e8fd3e
+3503fe2efa1ff116
+c31a34f61cfbd7f2
+1949023fcdeb1524
+ded8efda04f10515
+1e201b21cc49291c
+0cdbf8e9f205d5f2
+fa120c26d00af7fe
+26d5edfdf0fabdee
+04150211fb4721d0
+f40d162013da112e
+18eaee00d0104413
+dce3dbc3e3fcebc2
+ffd9fd260f14f9df
+0ac1fbdfe41df22b
+f5e4f1f9daf02320
+d6fe081c23e7ff3e
+3501002efb1ff216
+d9e1fbc7f4e2d50a
+ffe6220429303003
+e3f9d8ec21f314df
+e61bcafe181af804
+dbeae7030eef1108
+e4f1121fed0b20ae
+0a0cf1bb1f13ecda
+0f38e01db13912f4
+fbe0fe2908e4efe9
+5021cf2ee316f800
+c90ffc0b0bdec523
+34fee308e307f90d
+ecbff4d134edefce
+fcf70918edfa3eeb
+2e15e2ece2f9c6f3
+292b002501de12da
+d8e2f9c7f3e3d60c
+fee622022a2e3001
+e3fad8ed21f212df
+e71cca001919f805
+d4b9e3c511a603fe
+fd3ff627f1dd1622
+d2e9ba02e12bfeeb
+ecee1107090e28dd
+f9230debe9e6f7ed
+150bdf07ec0b32e3
+c3e7f53014cad4cd
+fe16d108fb160bdf
+c30e1ed105d9eee5
+f0f1f505f30dff24
+f1d1e4e04fe7fd36
+24fe233ceb2724e7
+dafffde91e0b1912
+fe140d12d90a4efc
+0cea0ee6fbf2c742
+fae8021efc03f316
+d2bae1c60ea503fe
+ff40f827f0de1821
+d1eaba05e32cfeeb
+ebee1207090d27dc
+d208fec634eeabe6
+41153916bcf60a0b
+e211ede904e10ae9
+fc02fbe50ae70029
+f41518d6e5d30f04
+e2fcf5fcf23434e6
+fde41b130ae6fefd
+28350712de372aff
+ece2dbefd7faf7f3
+4d0ed6ed9e2ce3d3
+dae90ec0e4edc915
+e111f23eefd81dda
+f313dff7eefedb1d
+3024171ed81523f1
+21f0eae50be5f4f5
+f50908182c0b09ea
+d209fcc634edaae9
+42133a14bcf80b0a
+e312ecea02e109e8
+fc02fae609e70229
+01de0ade2bebeedd
+2f1d1823060aecef
+fed1de0407dbdc06
+fe23be4bf0f01007
+c0ff130526d3dd02
+f105ea5edd12e6e3
+f60deecff7bdb222
+1acd1810152922f9
+f8d705e6dde2f8fb
+17eb1be4c230e4e3
+d4fafff91817c751
+1d0a200ee9e0f612
+0df5dde92b1ecbcc
+1c161b1706192df7
+cff61918d2c7faf8
+fafb0ff406fd15fb
+00de09de2be9eddd
+301b19220709ebf0
+fdd2de0606dbdc07
+ff23c14df0f11007
+edfb0df44fd8d9fe
+07110958fc0e3305
+fa0206fbe7c6e6f2
+28e9fa05150a02cd
+decb16fd0fc9f0e4
+11e6be14fb0c0000
+b4d109dc24e3edf6
+21f43af7240ee8f7
+2ec3e4ee0af6c009
+1b1d110f0c011cf2
+da3cfcfd22e9ba32
+dee84622dbdf0be9
+18e902e3f9fb031f
+35f71902ede126ff
+f2ecffefdffafef0
+2c2c1925da5ae902
+ecfc0df44dd5d9ff
+08100d58fc0e3303
+fb0205fbe5c7e6f3
+27e8fa06150900cd
+04ee29ed2bde1b05
+cf203704de00fe09
+c803f9d5010dcae8
+121c13fb171531bd
+08edefe9e8c6e1cd
+fef4f92ff83319f6
+ba090509e4f3e40a
+16fb1f322132f2f5
+f50015e51dfbdafe
+44cd14f0c73601ee
+e1d3f2f406e0b9f0
+1af6f5060b062fcf
+f6fed8d1443eec2b
+1afb142aebf51dbb
+f2d3fff2f6dd44e1
+161cfb0410271a10
+04ee28ec2adc1b04
+d0223702de01fe09
+c905f7d5020dc9ea
+131b12fa17142fbb
+cb0efdbf0909e020
+160d0cd801ff1b05
+e7ca03c80708f20b
+51fbd016c7ff10d9
+1916331314ec0436
+1ff5f6f7373e2efb
+f3db03ed0ee1e506
+1ef10f03fe0912f9
+0002c4e6322603df
+0be02020ed41e1c8
+00ffdcfa1bd1acf8
+2d1afb09eaf5e4e8
+e2caf5edcfdaf5fd
+f6f23a36ff3004de
+0dcdcee4ffe6efdd
+1bedfd1816294620
+cc10fbbf0909e121
+170c0ad801ff1c04
+e5ca01c80708f20c
+51f8d118c7010ed8
+0301edd720c7e112
+3c2b101ef91838dc
+f5f0dd241ce2dc13
+0ff43f522106e5e9
+fb030ae4f8b94821
+1aee1ffa15daf70e
+f2add60cecf8dafe
+16070631201d34f5
+0b1bfddb2dfb0510
+db1de7fef70f3ef7
+d616f9ec47d11b16
+21e2012029f136e2
+c926e7121a1bdbfd
+02f9df14e5252d07
+cfe110fde2e0e703
+2a1c0616ea2cf915
+0301ebd71ec6e213
+3d29111efa1937da
+f5f0df251ae1dd15
+0ff442502105e4ea
+01e5dd3909f3d2de
+1be42336cf0d45c6
+eef4e8d40ed3ed19
+072c18351d000619
+e6e509f0c7f0fe15
+143b18ecf3541400
+fbe511f303152d06
+22d4eb1415fc3bc8
+1b0926bc1fdd1022
+2e0a21fdd61ef412
+ea29f00b07121c06
+0de90f07fe0717fb
+ee04f6d6faf4f309
+17fe423009393319
+cbe8d61aedcfef08
+2aebd31cdf0d34c1
+00e5df3a08f3d1e0
+1ae32535cf0e43c3
+edf4e7d50dd2ee1a
+092c1a341dff0719
+9bf201030fcdef03
+fa0511dbc50e290c
+f6eef7e0e8e7e726
+1d2318f6c0160b00
+fb0ef9e8f0e8040f
+14e929f41a2ef7cd
+f50b13d416f1051d
+e0f12a051cdfe9f8
+ca03f0da1ec40b24
+15f6041aef04171a
+c313cc01ee03be20
+d3f20cfc4a2814f7
+00d8f9e7d7a9d6eb
+19270e47eb27191a
+cb210ef70f2fce0a
+1a1efe38eaf3fdc1
+9bf501030dccef04
+fa0610dac610290b
+f5eff6e1e7e8e927
+1e2218f6c1190b00
+d906bfe3f9faca3c
+10f3fa0acb21e5f7
+f700fbd7f6fbeb18
+03f8071dcd031e20
+daecdbe7ccd9ef52
+05fdfe0e214a21e4
+fdcd230cf5dcc107
+2c02111c1ced161f
+bf04f91900c3f8fd
+28d424f4de1618ec
+f0f50bdfe20fc023
+f30eede1f8d0fcf6
+e13ee5e321040b00
+0009271d35fff6fe
+f9d5c7d12eab2a1d
+2108020df0390811
+d907bee6f9facc3e
+0ff2fa0acd23e5f8
+f700f9d7f5fcec19
+03f8081dcd051f1f

@@ -1,0 +1,31 @@
+# Release 1.1: patched copies of the RTL, model, benches and cases
+
+ECO_COPY ?= $(BUILD)/eco
+ECO_PATCHES = eco/cp_sync.patch eco/model.patch eco/bench.patch
+
+# cases that the patched generator adds or changes, kept in eco/cases
+ECO_CASES = band_acq_gap band_acq_restart reset_smp resync
+
+.PHONY: eco-copy eco-sources eco-cases
+
+# The copy is cheap, so it is rebuilt every time. --fuzz=0 makes a patch that no longer matches the frozen
+# sources fail here instead of landing somewhere near.
+eco-sources:
+	rm -rf $(ECO_COPY)
+	mkdir -p $(ECO_COPY)/tests
+	cp -r rtl model tb $(ECO_COPY)/
+	cp -r tests/cases $(ECO_COPY)/tests/
+	set -e; for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_COPY) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet < $$patch; \
+	done
+
+eco-copy: eco-sources
+	set -e; for name in $(ECO_CASES); do \
+	  test -d eco/cases/$$name; \
+	  rm -rf $(ECO_COPY)/tests/cases/$$name; \
+	  cp -r eco/cases/$$name $(ECO_COPY)/tests/cases/; \
+	done
+
+# writes eco/cases from the patched generator; eco-copy takes them from there
+eco-cases: eco-sources
+	$(PYTHON) $(ECO_COPY)/model/gen_cases.py --out eco/cases --only $(ECO_CASES)
