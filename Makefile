@@ -14,12 +14,13 @@ include flow/common.mk
 include flow/band.mk
 include flow/top.mk
 include flow/top_route.mk
+include flow/eco_function.mk
+include flow/eco_band.mk
+include flow/eco_top.mk
 include flow/handoff.mk
 include flow/checks.mk
 include flow/sim.mk
 include flow/report.mk
-include flow/eco_function.mk
-include flow/eco_band.mk
 
 .PHONY: all tables cases place signoff check check-band check-top coverage coverage-band coverage-top
 .PHONY: mutants mutants-band mutants-top early early-band early-top ci ci-early-top images clean
@@ -36,20 +37,34 @@ cases:
 # both levels through placement, and the partition on to GDS
 place: band-place top-place
 
-# every level to GDS with the hand-off views, the sign-off runs, then the own checks, which read the
-# runs' netlists and parasitics; every step runs even when an earlier one fails. Under make -j the
-# partition's sign-off run overlaps the top's flow, and its status is kept for the last step.
-signoff: signoff-band-run top-gds handoff xcheck scan-shift-top
-	@status=$$(cat $(BUILD)/signoff_band.status); \
-	  $(SIGNOFF) run signoff/ofdmrx.toml $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_JOBS) || status=1; \
-	  $(MAKE) --no-print-directory report-targets || status=1; \
+# Release 1.1: the 1.0 databases, both ECOs, the hand-off views, the two ECO sign-off runs, then the own
+# checks, which read the runs' netlists and parasitics; every step runs even when an earlier one fails.
+# Under make -j the partition's run overlaps the top's ECO, and its status is kept for the last step.
+signoff: signoff-band-eco-run top-eco-gds handoff eco-xcheck eco-scan-shift-top
+	@status=$$(cat $(BUILD)/signoff_band_eco.status); \
+	  $(SIGNOFF) run signoff/ofdmrx_eco.toml $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_JOBS) || status=1; \
+	  $(MAKE) --no-print-directory eco-reports || status=1; \
 	  $(MAKE) --no-print-directory handoff-check || status=1; \
 	  exit $$status
 
 # cores of the partition's run while the top's flow goes on beside it
 SIGNOFF_BAND_JOBS ?= 3
 
-.PHONY: signoff-band-run
+.PHONY: signoff-band-eco-run signoff-1.0 signoff-band-run
+signoff-band-eco-run: band-eco-gds eco-scan-shift-band
+	@rm -f $(BUILD)/signoff_band_eco.status
+	@status=0; $(SIGNOFF) run signoff/ofdmrx_band_eco.toml $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_BAND_JOBS) || status=1; \
+	  echo $$status > $(BUILD)/signoff_band_eco.status
+
+# Release 1.0 on the same databases, with its own hand-off views and checks
+signoff-1.0: signoff-band-run top-gds xcheck scan-shift-top
+	@status=$$(cat $(BUILD)/signoff_band.status); \
+	  $(SIGNOFF) run signoff/ofdmrx.toml $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_JOBS) || status=1; \
+	  $(MAKE) --no-print-directory report-targets || status=1; \
+	  $(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.0 || status=1; \
+	  $(MAKE) --no-print-directory handoff-check HANDOFF_RELEASE=1.0 || status=1; \
+	  exit $$status
+
 signoff-band-run: band-gds scan-shift-band
 	@rm -f $(BUILD)/signoff_band.status
 	@status=0; $(SIGNOFF) run signoff/ofdmrx_band.toml $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_BAND_JOBS) || status=1; \
@@ -94,7 +109,7 @@ early-top: top-synth $(TOP_BAND_LEF)
 # The partition's chain through placement is the longest, so it comes first, and it is placed without
 # setup repair.
 ci: BAND_PLACE_REPAIR_SETUP = 0
-ci: band-place mutants-top mutants-band check coverage check-floorplan-band early-band ci-early-top
+ci: band-place mutants-top mutants-band check coverage check-floorplan-band early-band ci-early-top eco-check
 
 # CI does not route the partition, so the top's early run takes views of the placed one.
 ci-early-top: band-place top-synth

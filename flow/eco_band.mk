@@ -32,7 +32,7 @@ $(BAND_ECO_DIR)/1_synth.v: $(BAND_ECO_DIR)/1_synth.key
 
 # netlist edit at the loss decode, on the 1.0 database
 $(BAND_ECO_DIR)/7_1_edit.key: $(BAND_DIR)/6_final.odb band-force
-	$(call band_key,$(BAND_DIR)/6_final.key flow/scripts/eco_band_edit.tcl,true)
+	$(call band_key,$(BAND_DIR)/6_final.key flow/scripts/eco_band_edit.tcl flow/scripts/eco_place.tcl,true)
 
 $(BAND_ECO_DIR)/7_1_edit.odb: $(BAND_DIR)/6_final.odb $(BAND_ECO_DIR)/7_1_edit.key
 	@mkdir -p $(BAND_ECO_DIR)/logs $(BAND_ECO_DIR)/reports
@@ -41,23 +41,24 @@ $(BAND_ECO_DIR)/7_1_edit.odb: $(BAND_DIR)/6_final.odb $(BAND_ECO_DIR)/7_1_edit.k
 	  || { tail -n 25 $(BAND_ECO_DIR)/logs/7_1_edit.log; exit 1; }
 	@mv -f $@.partial $@
 
-# the changed nets routed with every other net held, then spliced into the edited DEF
+# the changed nets routed with every other net held, their wiring copied into the edited database
 $(BAND_ECO_DIR)/7_2_route.key: $(BAND_ECO_DIR)/7_1_edit.odb band-force
-	$(call band_key,$(BAND_ECO_DIR)/7_1_edit.key flow/scripts/eco_route_held.py flow/scripts/eco_splice.py,true)
+	$(call band_key,$(BAND_ECO_DIR)/7_1_edit.key flow/scripts/eco_route_held.py,true)
 
-$(BAND_ECO_DIR)/7_2_route.def: $(BAND_ECO_DIR)/7_1_edit.odb $(BAND_ECO_DIR)/7_2_route.key
-	ECO_LEFS="$(BAND_ECO_LEFS)" ECO_DEF=$(BAND_ECO_DIR)/7_1_edit.def ECO_ROUTED_DEF=$(BAND_ECO_DIR)/7_2_scratch.def \
+$(BAND_ECO_DIR)/7_2_route.odb: $(BAND_ECO_DIR)/7_1_edit.odb $(BAND_ECO_DIR)/7_2_route.key
+	ECO_LEFS="$(BAND_ECO_LEFS)" ECO_DEF=$(BAND_ECO_DIR)/7_1_edit.def ECO_EDIT_DB=$< ECO_OUTPUT_DB=$@.partial \
 	  ECO_NETS=$(BAND_ECO_DIR)/7_1_edit.nets ECO_ROUTING_LAYERS="-signal M2-M6 -clock M4-M6" \
 	  STAGE_REPORTS=$(BAND_ECO_DIR)/reports \
 	  openroad -python -exit -threads $(BAND_THREADS) -log $(BAND_ECO_DIR)/logs/7_2_route.log \
 	  flow/scripts/eco_route_held.py > $(BAND_ECO_DIR)/logs/7_2_route.out 2>&1 \
 	  || { tail -n 25 $(BAND_ECO_DIR)/logs/7_2_route.out; exit 1; }
-	$(PYTHON) flow/scripts/eco_splice.py $(BAND_ECO_DIR)/7_1_edit.def $(BAND_ECO_DIR)/7_2_scratch.def \
-	  $(BAND_ECO_DIR)/7_1_edit.nets $@.partial
 	@mv -f $@.partial $@
 
-$(BAND_ECO_DIR)/7_final.odb: $(BAND_ECO_DIR)/7_2_route.def
-	ECO_LEFS="$(BAND_ECO_LEFS)" ECO_DEF=$< STAGE_OUTPUT=$@.partial \
+$(BAND_ECO_DIR)/7_final.key: $(BAND_ECO_DIR)/7_2_route.odb band-force
+	$(call band_key,$(BAND_ECO_DIR)/7_2_route.key flow/scripts/eco_final.tcl,true)
+
+$(BAND_ECO_DIR)/7_final.odb: $(BAND_ECO_DIR)/7_2_route.odb $(BAND_ECO_DIR)/7_final.key
+	STAGE_INPUT=$< STAGE_OUTPUT=$@.partial \
 	  $(BAND_OPENROAD) -log $(BAND_ECO_DIR)/logs/7_final.log flow/scripts/eco_final.tcl > /dev/null \
 	  || { tail -n 25 $(BAND_ECO_DIR)/logs/7_final.log; exit 1; }
 	@mv -f $@.partial $@

@@ -29,3 +29,9 @@ eco-copy: eco-sources
 # writes eco/cases from the patched generator; eco-copy takes them from there
 eco-cases: eco-sources
 	$(PYTHON) $(ECO_COPY)/model/gen_cases.py --out eco/cases --only $(ECO_CASES)
+
+# lock, design and the patched benches of both ECO configurations, on the patched copies
+.PHONY: eco-check
+eco-check: eco-copy
+	$(SIGNOFF) run signoff/ofdmrx_band_eco.toml --only lock,design,bench -j 2 --out $(BUILD)/signoff_check/ofdmrx_band_eco
+	$(SIGNOFF) run signoff/ofdmrx_eco.toml --only lock,design,bench -j 2 --out $(BUILD)/signoff_check/ofdmrx_eco

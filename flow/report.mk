@@ -3,7 +3,7 @@
 
 BUILD ?= build
 SIGNOFF_OUT ?= $(BUILD)/signoff
-REPORT_DIR = $(BUILD)/reports
+REPORT_DIR ?= $(BUILD)/reports
 REPORT_OPENROAD = openroad -exit -no_init -threads 4
 REPORT_STA = sta -no_init -no_splash -threads 4 -exit
 REPORT_PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -12,6 +12,7 @@ REPORT_PLATFORM = $(FLOW_HOME)/platforms/asap7
 BAND_REPORT_DB ?= $(BUILD)/ofdmrx_band/6_final.odb
 TOP_REPORT_DB ?= $(BUILD)/ofdmrx/6_final.odb
 TOP_REPORT_GDS ?= $(BUILD)/ofdmrx/6_final.gds
+TOP_REPORT_VIEWS ?= $(BUILD)/ofdmrx/views
 REPORT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Each level's sign-off run leaves its final netlist and the SPEF of each corner.
@@ -23,7 +24,7 @@ REPORT_ENV = FLOW_HOME=$(FLOW_HOME) ASAP7_USE_VT="$(FLOW_VT)" TIMING_BLOCK=ofdmr
   CLOCK_OFFSETS=constraints/offsets.csv
 BAND_REPORT_ENV = $(REPORT_ENV) TIMING_DB=$(BAND_REPORT_DB) TIMING_SDC=constraints/ofdmrx_band_func.sdc
 TOP_REPORT_ENV = $(REPORT_ENV) TIMING_DB=$(TOP_REPORT_DB) TIMING_SDC=constraints/ofdmrx_func.sdc \
-  MACRO_LIBS_SLOW="$(BUILD)/ofdmrx/views/ofdmrx_band_slow.lib $(SRAM_LIB)"
+  MACRO_LIBS_SLOW="$(TOP_REPORT_VIEWS)/ofdmrx_band_slow.lib $(SRAM_LIB)"
 FLAT_REPORT_ENV = $(REPORT_ENV) TIMING_TOP=ofdmrx TIMING_NETLISTS="$(FLAT_NETLISTS)" \
   TIMING_SPEF_DIRS="$(FLAT_SPEF_DIRS)" TIMING_WORK=$(REPORT_DIR)/flat \
   MACRO_LIBS_SLOW=$(SRAM_LIB) MACRO_LIBS_FAST=$(SRAM_LIB)

@@ -8,10 +8,9 @@
 # only case that 1.1 adds. The decode's subterms stay as they are, because the position, align and
 # second-half logic and the FIFO's read pointer also read them and do not change.
 
+source [file join [file dirname [info script]] eco_place.tcl]
 read_db $::env(STAGE_INPUT)
 set block [ord::get_db_block]
-set db [ord::get_db]
-set changed_nets_file $::env(ECO_NETS)
 
 proc cell_of {name} {
   set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
@@ -133,67 +132,12 @@ add_cell u_cp_sync/eco_drop AND2x2_ASAP7_75t_L \
   {A u_cp_sync/drop_1_0 B u_cp_sync/acquire_gap_n Y u_cp_sync/_127_}
 
 # legalization
-# Every 1.0 cell is locked, so only the new cells move. Fillers in a window round each new cell are
-# taken out to make room, and the gaps are filled again after legalization.
 set new_cells {}
 foreach name {eco_acquire eco_acquire_gap_n eco_loss eco_not_loss eco_drop} {
   lappend new_cells [cell_of u_cp_sync/$name]
 }
-set window 1500
-set removed_fill 0
-foreach inst $new_cells {
-  set location [$inst getLocation]
-  set x [lindex $location 0]
-  set y [lindex $location 1]
-  foreach other [$block getInsts] {
-    if {[[$other getMaster] getType] ne "CORE_SPACER"} continue
-    set box [$other getBBox]
-    if {[$box xMax] < $x - $window || [$box xMin] > $x + $window} continue
-    if {[$box yMax] < $y - $window || [$box yMin] > $y + $window} continue
-    odb::dbInst_destroy $other
-    incr removed_fill
-  }
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_cells $inst] >= 0} continue
-  lappend locked $inst [$inst getPlacementStatus]
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach {inst status} $locked {
-  $inst setPlacementStatus $status
-}
-set fill_cells {}
-foreach vt $::env(ASAP7_USE_VT) {
-  set vt_tag [string map {VT ""} $vt]
-  lappend fill_cells FILLER_ASAP7_75t_$vt_tag FILLERxp5_ASAP7_75t_$vt_tag
-}
-filler_placement -prefix ECO_FILLER_ $fill_cells
-global_connect
-if {[catch {check_placement -verbose} message]} {
-  utl::error FLW 1106 "illegal placement after the edit: $message"
-}
-foreach inst $new_cells {
-  utl::info FLW 1107 "[$inst getName] [[$inst getMaster] getName] at [$inst getLocation]"
-}
+set removed_fill [eco_make_room $new_cells 1500]
+eco_legalize $new_cells
 utl::info FLW 1108 "$removed_fill fillers taken out for [llength $new_cells] new cells"
 
-# Each changed net loses its wires, to be routed again with every other net held.
-set changed_nets [lsort -unique $changed_nets]
-set channel [open $changed_nets_file w]
-foreach name $changed_nets {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  puts $channel $name
-}
-close $channel
-utl::info FLW 1109 "[llength $changed_nets] nets to route: $changed_nets"
-
-set output_base [file rootname [file rootname $::env(STAGE_OUTPUT)]]
-write_def $output_base.def
-write_verilog $output_base.v
-write_db $::env(STAGE_OUTPUT)
+eco_write $changed_nets

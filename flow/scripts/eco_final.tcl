@@ -1,15 +1,9 @@
-# ECO database from the spliced DEF
-# The DEF holds the edited netlist with every 1.0 wire as it was and the changed nets' new wiring.
+# ECO database: the edited 1.0 database with the changed nets' new wiring
 
-set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
-read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach lef $::env(ECO_LEFS) {
-  read_lef $lef_dir/$lef
-}
-read_def $::env(ECO_DEF)
+read_db $::env(STAGE_INPUT)
 
 if {[catch {check_placement -verbose} message]} {
-  utl::error FLW 1121 "illegal placement in the spliced DEF: $message"
+  utl::error FLW 1121 "illegal placement in the ECO database: $message"
 }
 
 # the same cells and nets as the edit, and no net left without wires

@@ -3,7 +3,8 @@
 # The router moves wires of nets beside the ones it routes, clock trunks too, and neither FIXED wiring
 # nor dont_touch stops it. So this scratch session reads the patched DEF, turns every net that is not
 # listed into a special net whose shapes are special wires, and routes what is left. Only the listed
-# nets' wiring is taken from it: eco_splice.py puts that into the patched DEF.
+# nets' wiring is taken from it, copied shape by shape into the edited database, which keeps the 1.0
+# hierarchy and names that a DEF round trip would lose.
 import os
 import sys
 
@@ -12,7 +13,8 @@ from openroad import Design, Tech
 
 platform_lef = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 edit_def = os.environ["ECO_DEF"]
-routed_def = os.environ["ECO_ROUTED_DEF"]
+edit_db = os.environ["ECO_EDIT_DB"]
+output_db = os.environ["ECO_OUTPUT_DB"]
 reports = os.environ["STAGE_REPORTS"]
 changed = set(line.strip() for line in open(os.environ["ECO_NETS"]) if line.strip())
 
@@ -84,4 +86,92 @@ unrouted = [net.getName() for net in block.getNets()
 if unrouted:
     print(f"[ERROR ECO] changed nets left without wires: {unrouted}")
     sys.exit(1)
-odb.write_def(block, routed_def)
+
+# wiring of the changed nets into the edited database
+target_db = odb.dbDatabase.create()
+odb.read_db(target_db, edit_db)
+target_block = target_db.getChip().getBlock()
+target_tech = target_db.getTech()
+
+
+def shapes(wire):
+    found = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(piece):
+            shape = piece.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                found.append(("via", via.getName(), tuple(shape.getViaXY())))
+            else:
+                box = shape.getBox()
+                found.append((shape.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return sorted(found)
+
+
+def copy_wire(source, target_net):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(source)
+    wire = odb.dbWire_create(target_net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    junctions = {}
+    wire_type = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if decoder.getColor() or decoder.getViaColor():
+            raise RuntimeError("mask colours in routed wiring are not copied")
+        if opcode == odb.dbWireDecoder.PATH:
+            wire_type = decoder.getWireType()
+            encoder.newPath(target_tech.findLayer(decoder.getLayer().getName()), wire_type)
+        elif opcode == odb.dbWireDecoder.JUNCTION:
+            wire_type = decoder.getWireType()
+            encoder.newPath(junctions[decoder.getJunctionValue()], wire_type)
+        elif opcode == odb.dbWireDecoder.POINT:
+            x, y = decoder.getPoint()
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            x, y, extension = decoder.getPoint_ext()
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, extension)
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            via = target_tech.findVia(decoder.getTechVia().getName())
+            junctions[decoder.getJunctionId()] = encoder.addTechVia(via)
+        elif opcode == odb.dbWireDecoder.VIA:
+            via = target_block.findVia(decoder.getVia().getName())
+            if via is None:
+                raise RuntimeError(f"block via {decoder.getVia().getName()} is not in {edit_db}")
+            junctions[decoder.getJunctionId()] = encoder.addVia(via)
+        elif opcode == odb.dbWireDecoder.RECT:
+            encoder.addRect(*decoder.getRect())
+        elif opcode in (odb.dbWireDecoder.ITERM, odb.dbWireDecoder.BTERM):
+            continue
+        else:
+            raise RuntimeError(f"wire opcode {opcode} on {target_net.getName()} is not copied")
+    encoder.end()
+    return wire
+
+
+copied = 0
+for name in sorted(changed):
+    source_net = block.findNet(name)
+    target_net = target_block.findNet(name)
+    if target_net is None:
+        print(f"[ERROR ECO] {name} is not in {edit_db}")
+        sys.exit(1)
+    if target_net.getWire() is not None:
+        print(f"[ERROR ECO] {name} still has wires in {edit_db}")
+        sys.exit(1)
+    if source_net.getWire() is None:
+        continue
+    target_wire = copy_wire(source_net.getWire(), target_net)
+    if shapes(target_wire) != shapes(source_net.getWire()):
+        print(f"[ERROR ECO] the wiring of {name} differs after the copy")
+        sys.exit(1)
+    copied += 1
+print(f"[INFO ECO] wiring of {copied} nets copied into the edited database, shape for shape")
+odb.write_db(target_db, output_db)

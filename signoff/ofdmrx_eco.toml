@@ -1,0 +1,132 @@
+# top level of release 1.1: the 1.0 top with the ECO partition and one offset trim
+include = "signoff/ofdmrx_eco.limits.toml"
+design = "designs/ofdmrx_eco.json"
+
+[files]
+# The patched RTL is synthesised for the equivalence check only.
+synth = "build/ofdmrx_eco/1_synth.v"
+odb = "build/ofdmrx_eco/7_final.odb"
+gds = "build/ofdmrx_eco/7_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ofdmrx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ofdmrx_shift.sdc"]
+
+# The kit's view of the SRAM carries power tables (5.85 mW a macro at SS in top-11's run), which came on
+# top of the 4 mW that the specification takes for IR analysis. The flow's copy of the view has them
+# taken out and is otherwise the kit's, so each macro counts 4 mW in all.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/fakeregfile_128x64.v"]
+lib = "build/ofdmrx/views/fakeregfile_128x64.lib"
+
+# The ECO partition, placed four times. Its views are written from its ECO database, and each corner's
+# Liberty holds the arcs of both modes.
+[[macro]]
+name = "ofdmrx_band"
+lef = "build/ofdmrx_eco/views/ofdmrx_band.lef"
+gds = "build/ofdmrx_band_eco/7_final.gds"
+lib = { slow = "build/ofdmrx_eco/views/ofdmrx_band_slow.lib", typical = "build/ofdmrx_eco/views/ofdmrx_band_typical.lib", fast = "build/ofdmrx_eco/views/ofdmrx_band_fast.lib" }
+report = "build/signoff/ofdmrx_band_eco/report.json"
+
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
+
+# Clock-domain crossings and asynchronous inputs, as the plan's Clocks and resets section gives them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_toggle", "u_register_file.acknowledge_toggle", "u_register_file.core_ready"]
+reason = "the ring handshake: the ring node's request toggle and the register file's acknowledge toggle and ready level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.request_write"]
+reason = "a request is held from its toggle until the acknowledge returns, and the register file acts on it only once the synchronized toggle differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.read_data"]
+reason = "read data is held from the acknowledge toggle on, and the ring node loads it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst_sync.meta", "u_core_rst_sync.settled"]
+reason = "the core reset, asynchronous at the pin, enters only its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rst_sync.meta", "u_ring_rst_sync.settled"]
+reason = "the ring reset, asynchronous at the pin, enters only its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["smp_rst_n*"]
+to = ["u_band*.smp_rst_n"]
+reason = "each converter's reset goes straight to its partition, where a reset synchronizer takes it; the partition's own crossings check covers that synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flip-flops and stitches the chains, and the RTL ties scan_out low"
+
+# Port drivers and loads, and the budgets the locked limits leave to the design: the scan ports in
+# func (held by case analysis, but timed against the top's chain ends) and every port in shift.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.03, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# The ECO against the routed 1.0 top: one delay buffer ahead of the joint phase offset's leaf, and the
+# fillers round it taken out and placed again.
+[frozen]
+start = "build/ofdmrx/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["offset_joint_phase_cordic_input_trim*", "FILLER*", "ECO_FILLER*"]
+reason = "the trim buffer delays the joint phase offset's sinks by the specification's 3.3 to 16.4 ps; fillers round it are taken out for it and the gaps filled again"
+
+[[goal]]
+figure = "cells_added"
+max = 1
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2
