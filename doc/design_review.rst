@@ -329,8 +329,10 @@ added state term.
        70 registers, with the repaired loss buffer tree and its hold buffers,
        and no repair step follows, on a partition with +1.7 ps of hold slack.
      - serious
-     - Only the logic that drives the 1.0 ``loss`` net is changed. The net
-       and its buffer tree stay, and equivalence proves the rest.
+     - The loss net and its buffer tree stay. Its driver gains the new term,
+       and the 23 sequencer and status registers into which synthesis merged
+       the decode are gated at their D pins, with no fan-in cone copied.
+       Equivalence proves the rest.
      - ``signoff run signoff/ofdmrx_band_eco.toml``: the ``[frozen]`` table
        and the goals on cells added, removed, resized and moved and nets
        rerouted, equivalence of the ECO netlist with the resynthesized

@@ -1267,16 +1267,21 @@ release 1.0 unchanged. ``eco/`` holds the change as patches to the RTL of
 cases, and ``make`` applies them to copies under ``build/eco/``. The patched
 RTL is synthesized only as the reference for equivalence.
 
-In the partition we edit the netlist only at the logic that drives the 1.0
-``loss`` net. The net and its buffer tree stay, because ``loss`` also clears
-the correlator and reaches about 70 registers through a tree that hold repair
-has already tuned. Unchanged cells are locked. Only the changed nets are
-routed, with every other net held as special wiring, and their wiring is
-spliced back, so that no clock or signal wire beside them moves. Pins,
-outline, clock tree and the placement of unchanged cells stay where they
-were. Clock arrivals are compared before and after the ECO, and flat timing
-and the offset check run on the ECO views. A hold repair round is kept in
-reserve.
+In the partition the loss net keeps its buffer tree, because ``loss`` also
+clears the correlator and reaches about 70 registers through a tree that hold
+repair has already tuned. Its driver becomes an OAI21 that adds the new term,
+``take && gap && state == ACQUIRE``. Synthesis merged the loss decode into the
+next state of the sequencer and status registers as well, so each of those 23
+registers gets its value under a loss at its D pin while the new term holds,
+and the FIFO pop is held off for that word. The new term is built over every
+code of the one-hot state register, not only the four legal ones, because
+equivalence compares register by register from any start state. Unchanged
+cells are locked. Only the changed nets are routed, with every other net held
+as special wiring, and their wiring is copied into the edited database, so
+that no clock or signal wire beside them moves. Pins, outline, clock tree and
+the placement of unchanged cells stay where they were. Clock arrivals are
+compared before and after the ECO, and flat timing and the offset check run on
+the ECO views. A hold repair round is kept in reserve.
 
 The top takes the new partition views (LEF, Liberty at SS, TT and FF,
 netlist, SPEF and GDS) and one offset trim. In 1.0 the sinks of the joint

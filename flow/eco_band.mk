@@ -42,26 +42,36 @@ $(BAND_ECO_DIR)/7_1_edit.odb: $(BAND_DIR)/6_final.odb $(BAND_ECO_DIR)/7_1_edit.k
 	@mv -f $@.partial $@
 
 # the changed nets routed with every other net held, their wiring copied into the edited database
-$(BAND_ECO_DIR)/7_2_route.key: $(BAND_ECO_DIR)/7_1_edit.odb band-force
-	$(call band_key,$(BAND_ECO_DIR)/7_1_edit.key flow/scripts/eco_route_held.py,true)
-
-$(BAND_ECO_DIR)/7_2_route.odb: $(BAND_ECO_DIR)/7_1_edit.odb $(BAND_ECO_DIR)/7_2_route.key
-	ECO_LEFS="$(BAND_ECO_LEFS)" ECO_DEF=$(BAND_ECO_DIR)/7_1_edit.def ECO_EDIT_DB=$< ECO_OUTPUT_DB=$@.partial \
-	  ECO_NETS=$(BAND_ECO_DIR)/7_1_edit.nets ECO_ROUTING_LAYERS="-signal M2-M6 -clock M4-M6" \
-	  STAGE_REPORTS=$(BAND_ECO_DIR)/reports \
-	  openroad -python -exit -threads $(BAND_THREADS) -log $(BAND_ECO_DIR)/logs/7_2_route.log \
-	  flow/scripts/eco_route_held.py > $(BAND_ECO_DIR)/logs/7_2_route.out 2>&1 \
-	  || { tail -n 25 $(BAND_ECO_DIR)/logs/7_2_route.out; exit 1; }
+# A design rule marker between a changed net and a held one sends the held neighbour back through the
+# route with the changed nets, at most three rounds. Arguments: folder, edited database, LEFs, routing
+# layers.
+define eco_route_rounds
+	@: > $(1)/7_2_extra.nets
+	@set -e; for round in 1 2 3; do \
+	  echo "ECO route round $$round: $$(wc -l < $(1)/7_2_extra.nets) neighbours"; \
+	  ECO_LEFS="$(3)" ECO_DEF=$(basename $(2)).def ECO_EDIT_DB=$(2) ECO_OUTPUT_DB=$(1)/7_2_route.odb \
+	    ECO_NETS=$(basename $(2)).nets ECO_EXTRA_NETS=$(1)/7_2_extra.nets ECO_ROUTING_LAYERS="$(4)" \
+	    STAGE_REPORTS=$(1)/reports \
+	    openroad -python -exit -threads $(BAND_THREADS) -log $(1)/logs/7_2_route_$$round.log \
+	    flow/scripts/eco_route_held.py > $(1)/logs/7_2_route_$$round.out 2>&1 \
+	    || { tail -n 25 $(1)/logs/7_2_route_$$round.out; exit 1; }; \
+	  if STAGE_INPUT=$(1)/7_2_route.odb STAGE_OUTPUT=$(1)/7_final.odb.partial ECO_NETS=$(basename $(2)).nets \
+	    ECO_EXTRA_NETS=$(1)/7_2_extra.nets ECO_EXTRA_OUT=$(1)/7_2_neighbours.nets \
+	    openroad -exit -no_init -threads $(BAND_THREADS) -log $(1)/logs/7_final_$$round.log \
+	    flow/scripts/eco_final.tcl > /dev/null; then break; fi; \
+	  tail -n 3 $(1)/logs/7_final_$$round.log; \
+	  test $$round -lt 3; \
+	  cat $(1)/7_2_neighbours.nets >> $(1)/7_2_extra.nets; echo >> $(1)/7_2_extra.nets; \
+	  sort -u -o $(1)/7_2_extra.nets $(1)/7_2_extra.nets; sed -i '/^$$/d' $(1)/7_2_extra.nets; \
+	done
 	@mv -f $@.partial $@
+endef
 
-$(BAND_ECO_DIR)/7_final.key: $(BAND_ECO_DIR)/7_2_route.odb band-force
-	$(call band_key,$(BAND_ECO_DIR)/7_2_route.key flow/scripts/eco_final.tcl,true)
+$(BAND_ECO_DIR)/7_final.key: $(BAND_ECO_DIR)/7_1_edit.odb band-force
+	$(call band_key,$(BAND_ECO_DIR)/7_1_edit.key flow/scripts/eco_route_held.py flow/scripts/eco_final.tcl,true)
 
-$(BAND_ECO_DIR)/7_final.odb: $(BAND_ECO_DIR)/7_2_route.odb $(BAND_ECO_DIR)/7_final.key
-	STAGE_INPUT=$< STAGE_OUTPUT=$@.partial \
-	  $(BAND_OPENROAD) -log $(BAND_ECO_DIR)/logs/7_final.log flow/scripts/eco_final.tcl > /dev/null \
-	  || { tail -n 25 $(BAND_ECO_DIR)/logs/7_final.log; exit 1; }
-	@mv -f $@.partial $@
+$(BAND_ECO_DIR)/7_final.odb: $(BAND_ECO_DIR)/7_1_edit.odb $(BAND_ECO_DIR)/7_final.key
+	$(call eco_route_rounds,$(BAND_ECO_DIR),$<,$(BAND_ECO_LEFS),-signal M2-M6 -clock M4-M6)
 
 # GDS, streamed by the ORFS recipe as the 1.0 partition's
 $(BAND_ECO_DIR)/7_final.gds: $(BAND_ECO_DIR)/7_final.odb

@@ -86,26 +86,11 @@ $(TOP_ECO_DIR)/7_1_trim.odb: $(TOP_DIR)/6_final.odb $(TOP_ECO_DIR)/7_1_trim.key
 # the two changed nets routed with every other net held, as in the partition
 TOP_ECO_LEFS = $(BAND_ECO_LEFS) $(abspath $(TOP_SRAM_LEF) $(TOP_BAND_LEF))
 
-$(TOP_ECO_DIR)/7_2_route.key: $(TOP_ECO_DIR)/7_1_trim.odb top-force
-	$(call top_key,$(TOP_ECO_DIR)/7_1_trim.key flow/scripts/eco_route_held.py,true)
+$(TOP_ECO_DIR)/7_final.key: $(TOP_ECO_DIR)/7_1_trim.odb top-force
+	$(call top_key,$(TOP_ECO_DIR)/7_1_trim.key flow/scripts/eco_route_held.py flow/scripts/eco_final.tcl,true)
 
-$(TOP_ECO_DIR)/7_2_route.odb: $(TOP_ECO_DIR)/7_1_trim.odb $(TOP_ECO_DIR)/7_2_route.key
-	ECO_LEFS="$(TOP_ECO_LEFS)" ECO_DEF=$(TOP_ECO_DIR)/7_1_trim.def ECO_EDIT_DB=$< ECO_OUTPUT_DB=$@.partial \
-	  ECO_NETS=$(TOP_ECO_DIR)/7_1_trim.nets ECO_ROUTING_LAYERS="-signal M2-M7 -clock M4-M7" \
-	  STAGE_REPORTS=$(TOP_ECO_DIR)/reports \
-	  openroad -python -exit -threads $(BAND_THREADS) -log $(TOP_ECO_DIR)/logs/7_2_route.log \
-	  flow/scripts/eco_route_held.py > $(TOP_ECO_DIR)/logs/7_2_route.out 2>&1 \
-	  || { tail -n 25 $(TOP_ECO_DIR)/logs/7_2_route.out; exit 1; }
-	@mv -f $@.partial $@
-
-$(TOP_ECO_DIR)/7_final.key: $(TOP_ECO_DIR)/7_2_route.odb top-force
-	$(call top_key,$(TOP_ECO_DIR)/7_2_route.key flow/scripts/eco_final.tcl,true)
-
-$(TOP_ECO_DIR)/7_final.odb: $(TOP_ECO_DIR)/7_2_route.odb $(TOP_ECO_DIR)/7_final.key
-	STAGE_INPUT=$< STAGE_OUTPUT=$@.partial \
-	  $(TOP_OPENROAD) -log $(TOP_ECO_DIR)/logs/7_final.log flow/scripts/eco_final.tcl > /dev/null \
-	  || { tail -n 25 $(TOP_ECO_DIR)/logs/7_final.log; exit 1; }
-	@mv -f $@.partial $@
+$(TOP_ECO_DIR)/7_final.odb: $(TOP_ECO_DIR)/7_1_trim.odb $(TOP_ECO_DIR)/7_final.key
+	$(call eco_route_rounds,$(TOP_ECO_DIR),$<,$(TOP_ECO_LEFS),-signal M2-M7 -clock M4-M7)
 
 # GDS
 # The top is streamed with the partition as an empty cell, and the ECO partition's GDS is then copied
@@ -133,10 +118,14 @@ ECO_REPORT_VARS = BAND_REPORT_DB=$(BAND_ECO_DIR)/7_final.odb TOP_REPORT_DB=$(TOP
 eco-reports:
 	$(MAKE) --no-print-directory report-targets $(ECO_REPORT_VARS)
 
-# RTL with the patched cp_sync, and the ECO partition's netlist
+# RTL with the patched cp_sync, and the ECO partition's routed netlist without its fill and tap cells,
+# which have no simulation models
 eco-xcheck: eco-copy $(BAND_ECO_DIR)/7_final.odb
+	@mkdir -p $(BUILD)/xcheck_eco
+	grep -Ev '^ *(FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$' $(BAND_ECO_DIR)/7_final.v \
+	  > $(BUILD)/xcheck_eco/ofdmrx_band_eco.v
 	XCHECK_WORK=$(BUILD)/xcheck_eco scripts/xcheck.sh --replace $(ECO_COPY)/rtl/cp_sync.sv \
-	  --netlist $(BAND_ECO_DIR)/7_final.v
+	  --netlist $(BUILD)/xcheck_eco/ofdmrx_band_eco.v
 
 eco-scan-shift-band: $(BAND_ECO_DIR)/7_final.odb
 	SCAN_WORK=$(BUILD)/scan_shift_eco scripts/scan_shift.sh ofdmrx_band $(BAND_ECO_DIR)/7_final.odb

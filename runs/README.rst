@@ -1,17 +1,21 @@
 Runs
 ====
 
-These are the runs that have been made so far on the way to sign-off, from
-the first synthesis that elaborated through placement at both levels. The
-partition runs use ``flow/band.mk`` and the top runs ``flow/top.mk``, both
-through our own floorplan, power grid, scan swap and placement stages. Timing
-is at SS with the 5% derate, 28 ps of setup uncertainty, ideal clocks and
-placement parasitics, with scan flops and clock gates in. The CORDIC runs are
-synthesis of that one unit, timed against the 700 ps stage budget. The
-acquisition runs are the reference model's self-check.
+These are the runs made on the way to sign-off, from the first synthesis that
+elaborated to the release builds of 1.0 and the ECO runs of 1.1. The partition
+runs use ``flow/band.mk`` and the top runs ``flow/top.mk`` and
+``flow/top_route.mk``, through our own floorplan, power grid, scan swap and
+placement stages and on through routing. Placement figures are at SS with the
+5% derate, 28 ps of setup uncertainty, ideal clocks and placement parasitics,
+with scan flops and clock gates in. The CORDIC runs are synthesis of that one
+unit, timed against the 700 ps stage budget. The acquisition runs are the
+reference model's self-check.
 
-The top runs place the top against a stand-in partition and the typical-only
-SRAM view, so every top figure is an estimate.
+top-1 and top-2 placed the top against a stand-in partition, so their figures
+are estimates. From top-3 on the top is built with views of the partition
+(placed for top-3, routed from top-4), and the SRAM has only its typical view
+throughout. The release 1.1 runs (band-eco and top-eco) are ECOs on the
+release 1.0 databases and are recorded in runs/release_1_1.rst.
 
 .. list-table::
    :header-rows: 1

@@ -78,17 +78,21 @@ scheme = "qualified"
 from = ["u_input_fifo.g_word[*].stored"]
 reason = "FIFO words, written on smp_clk and read on core_clk only once the synchronized write pointer shows them written"
 
-# The ECO against the routed 1.0 partition. It adds five cells at the loss decode and removes the 1.0
-# loss driver, and fillers round the new cells are taken out and placed again.
+# The ECO against the routed 1.0 partition. The 1.0 loss driver is replaced, and the new cells sit at
+# the loss decode and at the D pins of the sequencer and status registers.
 [frozen]
 start = "build/ofdmrx_band/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_cp_sync/_474_", "FILLER*", "ECO_FILLER*"]
-reason = "u_cp_sync/_474_ is the 1.0 loss driver, replaced by u_cp_sync/eco_loss; fillers round the five new cells are taken out for them and the gaps filled again"
+except = ["u_cp_sync/_474_"]
+reason = "u_cp_sync/_474_ is the 1.0 loss driver, replaced by u_cp_sync/eco_loss, which adds the acquisition term"
 
 [[goal]]
 figure = "cells_added"
-max = 5
+max = 39
+
+[[goal]]
+figure = "cells_removed"
+max = 1
 
 [[goal]]
 figure = "cells_resized"
@@ -100,4 +104,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 12
+max = 80

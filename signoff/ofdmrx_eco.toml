@@ -108,12 +108,12 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # The ECO against the routed 1.0 top: one delay buffer ahead of the joint phase offset's leaf, and the
-# fillers round it taken out and placed again.
+# its two nets routed again.
 [frozen]
 start = "build/ofdmrx/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["offset_joint_phase_cordic_input_trim*", "FILLER*", "ECO_FILLER*"]
-reason = "the trim buffer delays the joint phase offset's sinks by the specification's 3.3 to 16.4 ps; fillers round it are taken out for it and the gaps filled again"
+except = ["offset_joint_phase_cordic_input_trim*"]
+reason = "the trim buffer delays the joint phase offset's sinks by the specification's 3.3 to 16.4 ps"
 
 [[goal]]
 figure = "cells_added"

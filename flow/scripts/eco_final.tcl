@@ -20,6 +20,57 @@ if {[llength $unrouted] > 0} {
 }
 utl::info FLW 1123 "[llength [$block getInsts]] cells, [llength [$block getNets]] nets"
 
+# design rules round the changed nets
+# The router saw the held nets only as special wiring, and a corner spacing to them can slip through
+# (two on the first partition trial). Markers that touch a changed net name the neighbours to route
+# again with it; markers between unchanged nets alone come from the box's edge.
+set changed {}
+foreach list_file [list $::env(ECO_NETS) $::env(ECO_EXTRA_NETS)] {
+  set channel [open $list_file]
+  foreach name [split [read $channel] \n] {
+    if {$name ne ""} { lappend changed $name }
+  }
+  close $channel
+}
+set box_x0 1e12
+set box_y0 1e12
+set box_x1 -1e12
+set box_y1 -1e12
+# The box spans every pin of the changed nets, so it holds their wires.
+foreach name $changed {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set box_x0 [expr {min($box_x0, [$box xMin])}]
+    set box_y0 [expr {min($box_y0, [$box yMin])}]
+    set box_x1 [expr {max($box_x1, [$box xMax])}]
+    set box_y1 [expr {max($box_y1, [$box yMax])}]
+  }
+}
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set report [file rootname [file rootname $::env(STAGE_OUTPUT)]]_drc.rpt
+drt::check_drc -box [list [expr {int($box_x0) - $margin}] [expr {int($box_y0) - $margin}] \
+  [expr {int($box_x1) + $margin}] [expr {int($box_y1) + $margin}]] -output_file $report -marker_name eco
+set neighbours {}
+set markers 0
+set channel [open $report]
+foreach line [split [read $channel] \n] {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+  set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
+  if {![llength [lmap name $nets {expr {$name in $changed ? 1 : [continue]}}]]} continue
+  incr markers
+  foreach name $nets {
+    if {$name ni $changed} { lappend neighbours $name }
+  }
+}
+close $channel
+set channel [open $::env(ECO_EXTRA_OUT) w]
+puts -nonewline $channel [join [lsort -unique $neighbours] \n]
+close $channel
+if {$markers > 0} {
+  utl::error FLW 1124 "$markers design rule markers on changed nets, neighbours [lsort -unique $neighbours] ($report)"
+}
+utl::info FLW 1125 "no design rule marker on the [llength $changed] changed nets"
+
 set output_base [file rootname [file rootname $::env(STAGE_OUTPUT)]]
 write_def $output_base.def
 write_verilog $output_base.v

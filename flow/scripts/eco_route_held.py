@@ -18,6 +18,12 @@ output_db = os.environ["ECO_OUTPUT_DB"]
 reports = os.environ["STAGE_REPORTS"]
 changed = set(line.strip() for line in open(os.environ["ECO_NETS"]) if line.strip())
 
+# Neighbours that an earlier round left too close to a changed net are routed again with it.
+extra = set()
+if os.environ.get("ECO_EXTRA_NETS"):
+    extra = set(line.strip() for line in open(os.environ["ECO_EXTRA_NETS"]) if line.strip())
+changed |= extra
+
 tech = Tech()
 tech.readLef(os.path.join(platform_lef, "asap7_tech_1x_201209.lef"))
 for name in os.environ["ECO_LEFS"].split():
@@ -61,11 +67,17 @@ for net in block.getNets():
     net.setSpecial()
     held += 1
 
+for name in extra:
+    net = block.findNet(name)
+    if net is not None and net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+
 missing = [name for name in changed if block.findNet(name) is None]
 if missing:
     print(f"[ERROR ECO] changed nets not in the DEF: {missing}")
     sys.exit(1)
-print(f"[INFO ECO] {held} nets held as special wiring ({held_shapes} shapes), {len(changed)} nets to route")
+print(f"[INFO ECO] {held} nets held as special wiring ({held_shapes} shapes), {len(changed)} nets to route, "
+      f"{len(extra)} of them neighbours")
 
 # route
 layers = os.environ["ECO_ROUTING_LAYERS"]
@@ -112,47 +124,11 @@ def shapes(wire):
     return sorted(found)
 
 
+# The wire's opcodes go over as they are, since both databases read the same technology LEF, and the
+# shapes are compared by layer and via name afterwards.
 def copy_wire(source, target_net):
-    decoder = odb.dbWireDecoder()
-    decoder.begin(source)
     wire = odb.dbWire_create(target_net)
-    encoder = odb.dbWireEncoder()
-    encoder.begin(wire)
-    junctions = {}
-    wire_type = None
-    while True:
-        opcode = decoder.next()
-        if opcode == odb.dbWireDecoder.END_DECODE:
-            break
-        if decoder.getColor() or decoder.getViaColor():
-            raise RuntimeError("mask colours in routed wiring are not copied")
-        if opcode == odb.dbWireDecoder.PATH:
-            wire_type = decoder.getWireType()
-            encoder.newPath(target_tech.findLayer(decoder.getLayer().getName()), wire_type)
-        elif opcode == odb.dbWireDecoder.JUNCTION:
-            wire_type = decoder.getWireType()
-            encoder.newPath(junctions[decoder.getJunctionValue()], wire_type)
-        elif opcode == odb.dbWireDecoder.POINT:
-            x, y = decoder.getPoint()
-            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
-        elif opcode == odb.dbWireDecoder.POINT_EXT:
-            x, y, extension = decoder.getPoint_ext()
-            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, extension)
-        elif opcode == odb.dbWireDecoder.TECH_VIA:
-            via = target_tech.findVia(decoder.getTechVia().getName())
-            junctions[decoder.getJunctionId()] = encoder.addTechVia(via)
-        elif opcode == odb.dbWireDecoder.VIA:
-            via = target_block.findVia(decoder.getVia().getName())
-            if via is None:
-                raise RuntimeError(f"block via {decoder.getVia().getName()} is not in {edit_db}")
-            junctions[decoder.getJunctionId()] = encoder.addVia(via)
-        elif opcode == odb.dbWireDecoder.RECT:
-            encoder.addRect(*decoder.getRect())
-        elif opcode in (odb.dbWireDecoder.ITERM, odb.dbWireDecoder.BTERM):
-            continue
-        else:
-            raise RuntimeError(f"wire opcode {opcode} on {target_net.getName()} is not copied")
-    encoder.end()
+    wire.append(source)
     return wire
 
 
@@ -164,8 +140,10 @@ for name in sorted(changed):
         print(f"[ERROR ECO] {name} is not in {edit_db}")
         sys.exit(1)
     if target_net.getWire() is not None:
-        print(f"[ERROR ECO] {name} still has wires in {edit_db}")
-        sys.exit(1)
+        if name not in extra:
+            print(f"[ERROR ECO] {name} still has wires in {edit_db}")
+            sys.exit(1)
+        odb.dbWire_destroy(target_net.getWire())
     if source_net.getWire() is None:
         continue
     target_wire = copy_wire(source_net.getWire(), target_net)
