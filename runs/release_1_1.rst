@@ -30,6 +30,31 @@ hold +3.2 ps at FF in both modes, the joint phase offset 13.3 ps from its
 target, hold buffers 3.41% and 6.83%, SLVT 4.7% and 21.9%, 0 of 1,498 n-wells
 untapped, and every hand-off view read back.
 
+
+The patched benches on the 1.0 RTL
+----------------------------------
+
+``make eco-copy`` puts the patched RTL, model, benches and cases under
+build/eco/. Before any netlist edit, the patched benches were run on the 1.0
+RTL (a throw-away design list naming rtl/ with the patched benches and cases,
+``signoff run ... --only bench``). The new and changed cases fail there, and
+every other run passes:
+
+.. code-block:: text
+
+   FAIL  bench        15 of 17 items passed, 33 s
+     fail run/test=acq_gap: BENCH FAIL: 28 mismatches
+     fail run/test=acq_restart: BENCH FAIL: 59 mismatches
+   MISMATCH 0 stat_sync_loss pulses, expected 1                      (band_acq_gap)
+   MISMATCH symbol 0 pilot sum: expected i 580 q 1212, seen i -853 q -847   (band_acq_restart)
+   FAIL  bench        19 of 21 items passed, 40 s
+     fail run/test=reset_smp: BENCH FAIL: 1 mismatches
+     fail run/test=resync: BENCH FAIL: 35 mismatches
+   MISMATCH SYNC_LOSS_COUNT(0) 2 outside [295, 311]                  (reset_smp)
+
+On the patched RTL both benches pass (17 of 17 and 21 of 21, ``make
+eco-check``, which CI runs).
+
 The loss decode in the 1.0 netlist
 ----------------------------------
 
@@ -61,60 +86,82 @@ read the loss net itself.
 The netlist edit
 ----------------
 
-``flow/scripts/eco_band_edit.tcl`` checks the 1.0 cells and pins that it
-relies on, then adds the one case that 1.1 adds, ``acquire_gap = available &
-gap & ACQUIRE & ~second_half``, to each of the three places:
+The first edit followed the three places above and added five cells: the
+term ``available & gap & ACQUIRE & ~second_half`` into the loss driver (an
+OAI21 in place of ``_474_``), after ``_479_`` and after ``_618_``. It routed
+with no marker and kept every clock arrival, but the sign-off run failed
+equivalence on 86 registers (the sequencer, the status flags, the correlator
+and the FIFO read pointer). Equivalence compares each register's next state
+from any start state, so the one-hot state register's illegal codes count. In
+a code such as ACQUIRE and SYMBOL together, the resynthesized RTL takes a
+flagged word as a loss where the 1.0 decode and the short term do not, and
+synthesis had merged the decode into the next state of every sequencer and
+status register, not only the two places found by the gap-bit search.
+
+``flow/scripts/eco_band_edit.tcl`` now builds the RTL's term exactly,
+``take & gap & ACQUIRE`` with ``take & ACQUIRE = available & ACQUIRE &
+(~second_half | ALIGN | in_prefix)``, and gives each register that the loss
+reaches its value under a loss at its D pin while the term holds:
 
 .. list-table::
    :header-rows: 1
 
-   * - Cell
+   * - Cells
      - Function
-     - Place
-   * - ``eco_acquire`` INVx1 (L)
-     - ACQUIRE from ``state[0]``'s buffered QN
-     - new
-   * - ``eco_acquire_gap_n`` NAND3x1 (L)
-     - ``~acquire_gap``
-     - new
+   * - ``eco_acquire``, ``eco_align``, ``eco_symbol``, ``eco_in_prefix``,
+       ``eco_acquire_take``, ``eco_acquire_gap_n``
+     - the new term from the one-hot flops' QN, the position's upper bits,
+       ``_133_`` (``~second_half``) and ``_184_`` (available and gap)
    * - ``eco_loss`` OAI21x1 (SL)
-     - ``loss = ~((_187_ | _192_) & ~acquire_gap)``
-     - replaces ``_474_`` on the 1.0 loss net
-   * - ``eco_not_loss`` AND2x2 (L)
-     - ``_193_ = _479_'s output & ~acquire_gap``
-     - after ``_479_``
-   * - ``eco_drop`` AND2x2 (L)
-     - ``drop_word`` D = ``_618_``'s output & ``~acquire_gap``
-     - after ``_618_``
+     - ``loss = ~((_187_ | _192_) & ~acquire_gap)``, in place of ``_474_``;
+       the loss net keeps its name, buffer tree and loads
+   * - ``eco_acquire_run``, ``eco_acquire_run_n``
+     - the term and ``_193_`` (no 1.0 loss, out of reset)
+   * - 18 OR2 or AND2 (``eco_set_*``, ``eco_clear_*``)
+     - set: ``acq_clear``, ``acq_count[0]``, ``second_half``,
+       ``stat_sync_loss``, ``state[0]``; clear: ``acq_count[1]`` to ``[7]``,
+       ``drop_word``, ``stat_sync``, ``state[1]`` to ``[3]``, ``word_taken``
+   * - 5 INV and 5 AO22 (``eco_q_inv_*``, ``eco_hold_*``)
+     - hold: ``align_left[0]`` to ``[4]`` keep their value
+   * - ``eco_acquire_first_n``, ``eco_pop``
+     - the FIFO pop held off on the first word of a pair
 
-The loss net keeps its name, its buffer tree and every load. Every 1.0 cell is
-LOCKED during ``detailed_placement``, so only the five new cells move (0.5 um
-at most), and the fillers in a 1.5 um window round each are taken out (380)
-and placed again with the prefix ``ECO_FILLER_``. Twelve nets change: the five
-new ones, the loss net, ``_193_`` and ``_127_`` (new drivers), ``_187_`` and
-``_192_`` (the removed cell's pins) and ``_133_``, ``_145_`` and ``_184_``
-(one more load each).
+That is 39 new cells and the one removed. The edit was worked out against the
+resynthesized netlist with a Yosys SAT miter of the ``cp_sync`` module, cut at
+its flops and at the correlator (a working aid, not kept in the repository):
+the five-cell edit differed on 25 outputs and this one on none. Every 1.0
+cell stays LOCKED during ``detailed_placement``, so only the new cells move,
+and the fillers within 3 um of each (1,733) are taken out and placed again
+with the prefix ``ECO_FILLER_``. 79 nets change.
 
 Held-wiring route
 -----------------
 
 ``flow/scripts/eco_route_held.py`` reads the edited DEF in a scratch session,
-turns the other 65,942 nets into special nets whose 1,129,781 wire and via
-shapes are special wiring, and routes the twelve nets (global, then detailed
-route). ``flow/scripts/eco_splice.py`` puts their wiring into the edited DEF,
-and ``flow/scripts/eco_final.tcl`` reads that DEF back, checks placement and
-that no net is left without wires, and writes the ECO database. On the trial
-(4 threads):
+turns the other nets into special nets whose wire and via shapes are special
+wiring, and routes the changed nets (global, then detailed route). Their
+wiring is then copied into the edited database with ``dbWire::append`` and
+compared shape by shape. ``flow/scripts/eco_final.tcl`` checks placement, that
+no net is left without wires, and the design rules round the changed nets
+(``drt::check_drc``), and writes the ECO database.
 
-.. code-block:: text
+Three faults came up on the way:
 
-   [INFO ECO] 65942 nets held as special wiring (1129781 shapes), 12 nets to route
-   [INFO ECO] detailed route of the changed nets: 0 markers
-   eco_splice: 12 nets and 0 vias spliced into build/eco_try/7_3_spliced.def
-   [INFO FLW-1123] 260111 cells, 65956 nets
-
-The route took 2 min 46 s. ``make band-eco-gds`` runs the same steps as make
-stages on the rebuilt 1.0 partition.
+- The first trial spliced the wiring into the edited DEF and read it back.
+  That flattened the 1.0 hierarchy (113 module instances to none), and the
+  clock-arrival script then lost 1,001 nets between its SPEF and the netlist
+  (STA-1650), with arrivals about 15 ps low. Copying the wires into the
+  hierarchical database removed both: 0 STA-1650, and every clock sink within
+  0.04 ps of 1.0 on the five-cell edit.
+- The router does not hold corner spacing (M2 and M3, 0.02 um) against
+  special wiring. The five-cell edit's sign-off run failed routing on two
+  such markers between a changed net and a held one, and routing the held
+  neighbours again in later rounds only moved the markers (8, 6, then 12 in
+  three rounds of the 39-cell edit).
+- So signal nets whose pins all lie within 2 um of the changed cells now stay
+  regular in the scratch session. The router may move them, and every one
+  that it moves is copied as a rerouted net and counted by [frozen]. Clock
+  nets and every net reaching outside that region stay held.
 
 Not yet run
 -----------

@@ -22,10 +22,10 @@ utl::info FLW 1123 "[llength [$block getInsts]] cells, [llength [$block getNets]
 
 # design rules round the changed nets
 # The router saw the held nets only as special wiring, and a corner spacing to them can slip through
-# (two on the first partition trial). Markers that touch a changed net name the neighbours to route
+# (two on the first partition trial), and the nets that the router moved count as changed. Markers that touch a changed net name the neighbours to route
 # again with it; markers between unchanged nets alone come from the box's edge.
 set changed {}
-foreach list_file [list $::env(ECO_NETS) $::env(ECO_EXTRA_NETS)] {
+foreach list_file [list $::env(ECO_NETS) $::env(ECO_EXTRA_NETS) $::env(ECO_MOVED_NETS)] {
   set channel [open $list_file]
   foreach name [split [read $channel] \n] {
     if {$name ne ""} { lappend changed $name }

@@ -23,6 +23,7 @@ extra = set()
 if os.environ.get("ECO_EXTRA_NETS"):
     extra = set(line.strip() for line in open(os.environ["ECO_EXTRA_NETS"]) if line.strip())
 changed |= extra
+changed_plain = set(name.replace("\\", "") for name in changed)
 
 tech = Tech()
 tech.readLef(os.path.join(platform_lef, "asap7_tech_1x_201209.lef"))
@@ -37,14 +38,71 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+def shapes(wire):
+    found = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(piece):
+            shape = piece.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                found.append(("via", via.getName(), tuple(shape.getViaXY())))
+            else:
+                box = shape.getBox()
+                found.append((shape.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return sorted(found)
+
+
+# free region
+# The router checks corner spacing against regular wires only, not against special wiring (the held
+# nets of the first partition trial came out 2 to 12 markers short of it). So signal nets whose pins
+# all lie within a margin of the changed cells stay regular: the router may move them, and any that
+# it moves are copied with the changed nets.
+def inst_box(inst):
+    box = inst.getBBox()
+    return box.xMin(), box.yMin(), box.xMax(), box.yMax()
+
+
+margin = int(float(os.environ.get("ECO_FREE_MARGIN", "2")) * block.getDbUnitsPerMicron())
+region = None
+for name in changed_plain - extra:
+    net = block.findNet(name)
+    if net is None or len(net.getITerms()) > 40:
+        continue
+    for iterm in net.getITerms():
+        x0, y0, x1, y1 = inst_box(iterm.getInst())
+        if region is None:
+            region = [x0, y0, x1, y1]
+        region = [min(region[0], x0), min(region[1], y0), max(region[2], x1), max(region[3], y1)]
+region = [region[0] - margin, region[1] - margin, region[2] + margin, region[3] + margin]
+
+
+def local(net):
+    if net.getSigType() in ("CLOCK", "POWER", "GROUND") or len(net.getBTerms()) > 0 or not net.getITerms():
+        return False
+    for iterm in net.getITerms():
+        x0, y0, x1, y1 = inst_box(iterm.getInst())
+        if x0 < region[0] or y0 < region[1] or x1 > region[2] or y1 > region[3]:
+            return False
+    return True
+
+
+
 # held nets
 held = 0
 held_shapes = 0
+free = {}
 for net in block.getNets():
-    if unescape(net.getName()) in changed or net.isSpecial():
+    if unescape(net.getName()) in changed_plain or net.isSpecial():
         continue
     wire = net.getWire()
     if wire is None:
+        continue
+    if local(net):
+        free[net.getName()] = shapes(wire)
         continue
     swire = odb.dbSWire_create(net, "ROUTED")
     paths = odb.dbWirePathItr()
@@ -68,7 +126,7 @@ for net in block.getNets():
     held += 1
 
 for name in extra:
-    net = block.findNet(name)
+    net = block.findNet(name) or block.findNet(name.replace("\\", ""))
     if net is not None and net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
 
@@ -77,7 +135,7 @@ if missing:
     print(f"[ERROR ECO] changed nets not in the DEF: {missing}")
     sys.exit(1)
 print(f"[INFO ECO] {held} nets held as special wiring ({held_shapes} shapes), {len(changed)} nets to route, "
-      f"{len(extra)} of them neighbours")
+      f"{len(extra)} of them neighbours, {len(free)} free nets in the region {region}")
 
 # route
 layers = os.environ["ECO_ROUTING_LAYERS"]
@@ -94,7 +152,7 @@ if markers:
     sys.exit(1)
 
 unrouted = [net.getName() for net in block.getNets()
-            if unescape(net.getName()) in changed and net.getWire() is None and len(net.getITerms()) > 1]
+            if unescape(net.getName()) in changed_plain and net.getWire() is None and len(net.getITerms()) > 1]
 if unrouted:
     print(f"[ERROR ECO] changed nets left without wires: {unrouted}")
     sys.exit(1)
@@ -106,24 +164,6 @@ target_block = target_db.getChip().getBlock()
 target_tech = target_db.getTech()
 
 
-def shapes(wire):
-    found = []
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    piece = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(piece):
-            shape = piece.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                found.append(("via", via.getName(), tuple(shape.getViaXY())))
-            else:
-                box = shape.getBox()
-                found.append((shape.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-    return sorted(found)
-
-
 # The wire's opcodes go over as they are, since both databases read the same technology LEF, and the
 # shapes are compared by layer and via name afterwards.
 def copy_wire(source, target_net):
@@ -132,11 +172,29 @@ def copy_wire(source, target_net):
     return wire
 
 
+def find_net(in_block, name):
+    plain = name.replace("\\", "")
+    for candidate in (name, plain, plain.replace("[", "\\[").replace("]", "\\]")):
+        net = in_block.findNet(candidate)
+        if net is not None:
+            return net
+    return None
+
+
+moved = sorted(name for name, before in free.items()
+               if block.findNet(name).getWire() is None or shapes(block.findNet(name).getWire()) != before)
+print(f"[INFO ECO] {len(moved)} of the {len(free)} free nets were moved by the router: {moved}")
+extra |= set(moved)
+changed |= set(moved)
+if os.environ.get("ECO_MOVED_NETS"):
+    with open(os.environ["ECO_MOVED_NETS"], "w") as moved_file:
+        moved_file.write("".join(name + "\n" for name in moved))
+
 copied = 0
 for name in sorted(changed):
-    source_net = block.findNet(name)
-    target_net = target_block.findNet(name)
-    if target_net is None:
+    source_net = find_net(block, name)
+    target_net = find_net(target_block, name)
+    if source_net is None or target_net is None:
         print(f"[ERROR ECO] {name} is not in {edit_db}")
         sys.exit(1)
     if target_net.getWire() is not None:
@@ -145,6 +203,9 @@ for name in sorted(changed):
             sys.exit(1)
         odb.dbWire_destroy(target_net.getWire())
     if source_net.getWire() is None:
+        if len(source_net.getITerms()) + len(source_net.getBTerms()) > 1:
+            print(f"[ERROR ECO] {name} was not routed")
+            sys.exit(1)
         continue
     target_wire = copy_wire(source_net.getWire(), target_net)
     if shapes(target_wire) != shapes(source_net.getWire()):

@@ -19,12 +19,18 @@ final database by `make images`.
 
 ## State
 
-Release 1.1 (acquisition restart on a gap, made as an ECO on the 1.0 databases) is in progress and not
-signed off: the specification, the partition's netlist edit and its held-wiring route are in, and the
-patches under eco/, the ECO sign-off runs and the top's ECO are not yet run (runs/release_1_1.rst). On
-this commit's checkout, with build/ empty, `make` rebuilt both 1.0 levels, and their release runs gave
-SIGNOFF PASS again (27 and 30 checks, the lock check included) with every own script passing and the
-same figures as below.
+Release 1.1 (a gap flag on a word popped in acquisition restarts the acquisition, made as an ECO on
+the routed 1.0 databases) is in progress and not signed off. What stands: the specification, the
+patches under eco/ (the patched benches fail on the 1.0 RTL in the new cases and pass on the patched
+RTL, `make eco-check`, which CI runs), the partition's netlist edit, and the ECO stages of both levels
+as make targets. The partition's first ECO run (five cells) failed sign-off equivalence on states that
+the one-hot sequencer never reaches, and its routing check on two corner-spacing markers; the edit was
+redone to 39 cells and the route to leave the nets round the changed cells free (runs/release_1_1.rst,
+which holds every figure of 1.1 so far). The top's ECO (partition views, offset trim, route, merged GDS)
+and the sign-off runs of `ofdmrx_eco` have not been run, so no sign-off run judges the top of 1.1 yet. `make signoff`
+now builds release 1.1, and `make signoff-1.0` the 1.0 runs. On this commit's checkout, with build/
+empty, `make -j3 top-gds` rebuilt both 1.0 levels in 3 h 26 min beside other runs, and record runs of
+the 1.0 configurations on those databases gave the figures of runs/signoff.csv again.
 
 This is release 1.0, commit `17903c8`. Both levels are signed off. One `make -j3 signoff SIGNOFF_JOBS=12
 SIGNOFF_RUN_ARGS=--release` on a fresh clone of `17903c8`, with build/ empty, ran through without a change
@@ -86,7 +92,7 @@ Icarus Verilog, KLayout, GNU make and Python 3 with NumPy (for the model and cas
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench`, coverage and mutants at both levels, the partition through placement (without setup repair), the floorplan check, and `signoff run --early` at both levels (from a clean checkout with an empty HOME on this 15-core machine: 13 min 23 s on commit `addd0bc`, with nothing else running) |
+| `make ci` | the test command: `signoff run --only lock,design,bench` (on the 1.0 and the ECO configurations), coverage and mutants at both levels, the partition through placement (without setup repair), the floorplan check, and `signoff run --early` at both levels (from a clean checkout with an empty HOME on this 15-core machine: 13 min 23 s on commit `addd0bc`, with nothing else running; `make eco-check`, added since, took 2 min 6 s alone, and CI has not been run again) |
 | `make place` | both levels through placement (synthesis, floorplan, power grid, scan swap, placement) |
 | `make check` | `signoff run --only lock,design,bench` at both levels |
 | `make cases` | regenerates tests/cases/ from the reference model (model/gen_cases.py) |
@@ -94,7 +100,11 @@ Icarus Verilog, KLayout, GNU make and Python 3 with NumPy (for the model and cas
 | `make check-floorplan-band`, `make check-floorplan-top` | the floorplan and scan targets on the placed databases |
 | `make xcheck`, `make scan-shift-band`, `make scan-shift-top` | the four-state reset run and the scan shift runs of each level (the top's in Verilator, about 7 minutes) |
 | `make band-gds`, `make top-gds` | the partition and the top to GDS |
-| `make signoff`, `make handoff` | every level rebuilt and signed off with the own checks; the hand-off views under build/handoff. `make -j3 signoff` runs the partition's sign-off beside the top's flow, and `SIGNOFF_RUN_ARGS=--release` makes both sign-off runs release runs. The partition's stages run at 8 threads and the top's at 12 (`BAND_THREADS`, `TOP_THREADS`), the counts of the recorded runs |
+| `make signoff`, `make handoff` | release 1.1: every 1.0 level rebuilt, both ECOs applied, the two ECO sign-off runs with the own checks on the ECO databases, and the 1.1 hand-off views under build/handoff. `make -j3 signoff` runs the partition's sign-off beside the top's flow, and `SIGNOFF_RUN_ARGS=--release` makes both sign-off runs release runs. The partition's stages run at 8 threads and the top's at 12 (`BAND_THREADS`, `TOP_THREADS`), the counts of the recorded runs |
+| `make signoff-1.0`, `make handoff HANDOFF_RELEASE=1.0` | the 1.0 sign-off runs and own checks on the rebuilt 1.0 databases, and the 1.0 hand-off under build/handoff_1_0 |
+| `make eco-copy`, `make eco-check`, `make eco-cases` | the patched copies of RTL, model, benches and cases under build/eco; lock, design and bench of both ECO configurations; the ECO cases written again from the patched generator |
+| `make band-eco-gds`, `make top-eco-gds` | the partition ECO (netlist edit, held-wiring route, GDS) and the top ECO (ECO partition views, offset trim, route, merged GDS) |
+| `make eco-clock-compare`, `make eco-reports`, `make eco-xcheck`, `make eco-scan-shift-band`, `make eco-scan-shift-top` | the partition's clock arrivals at every sink against 1.0, and the own checks on the ECO databases |
 | `make report-targets` | the own checks of insertion, skew, offsets, hold share and SLVT share across the hierarchy, n-well taps of the top GDS and flat timing |
 | `make handoff-check`, `make handoff-check-bad` | every hand-off view read back in fresh sessions, and the same check failing on five spoiled views |
 | `make well-taps-bad` | the bad inputs of the n-well tap check (a missing GDS, taps taken out of the top and of the partition), each of which must fail it |
