@@ -31,6 +31,17 @@ target, hold buffers 3.41% and 6.83%, SLVT 4.7% and 21.9%, 0 of 1,498 n-wells
 untapped, and every hand-off view read back.
 
 
+The machine was replaced once more before the ECO runs. ``make -j3
+top-gds`` rebuilt both levels again (19:17 to 22:43, beside the ECO runs), and
+record runs of the 1.0 configurations on those databases (``signoff run
+--record --only size,parasitics,slack,corners,power,sdc,constrained,
+exceptions,electrical``, with bench at the top) gave partition setup +15.0 ps
+and hold +1.7 ps, as band-15, and top setup +11.6 ps and hold +12.7 ps, as
+top-17. runs/signoff.csv now holds these figures in place of top-16's. Its
+``ofdmrx`` power row stays at top-17's 116.62 mW, because a run limited by
+``--only`` leaves out the partitions' power (it read 44.2 mW). The 1.0 release
+runs were not repeated on this machine.
+
 The patched benches on the 1.0 RTL
 ----------------------------------
 

@@ -9,11 +9,11 @@ ofdmrx,cycles_per_256_subcarriers,40
 ofdmrx,die_area_um2,91455.1
 ofdmrx,excepted_endpoints,930
 ofdmrx,exceptions,13
-ofdmrx,hold_slack_ns,0.012461
+ofdmrx,hold_slack_ns,0.012656
 ofdmrx,max_delays_ns,0.941
 ofdmrx,period_ns,0.941
 ofdmrx,power_mw,116.62
-ofdmrx,setup_slack_ns,0.004244
+ofdmrx,setup_slack_ns,0.011643
 ofdmrx,synth_cells,27103
 ofdmrx,timed_endpoints,15276
 ofdmrx,wire_length_um,331344
