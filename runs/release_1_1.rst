@@ -174,11 +174,34 @@ Three faults came up on the way:
   that it moves is copied as a rerouted net and counted by [frozen]. Clock
   nets and every net reaching outside that region stay held.
 
+First partition sign-off run
+----------------------------
+
+The five-cell edit was signed off once (``signoff run
+signoff/ofdmrx_band_eco.toml --release -j 6``) before the faults above
+were known. 25 checks passed, among them bench (17 of 17 on the patched RTL),
+gatesim, rtl, lvs, drc, power and slack, and four failed:
+
+.. code-block:: text
+
+   FAIL  frozen       2 frozen.except names that match no change: FILLER*, ECO_FILLER*
+   FAIL  equiv        86 of 8145 registers' next states differ from the synthesised netlist
+   FAIL  routing      rules/Corner_Spacing/M2: 2 (u_cp_sync/_133_ and u_cp_sync/_137_, u_cp_sync/_145_ and u_cp_sync/_271_)
+   ERROR record       runs/signoff.csv has no row for ofdmrx_band_eco
+
+Its setup slack was +11.1 ps at SS (1.0: +15.0 ps) and hold +1.5 ps at FF
+(1.0: +1.7 ps). [frozen] counted 5 cells added, 1 removed, 0 resized, 0 moved
+and 12 nets rerouted, and no filler, so the filler entries are gone from the
+exceptions. On the same database ``make eco-clock-compare`` passed (8,145
+sinks, 1,814 moved, worst by -0.04 ps), ``make eco-xcheck`` passed (the
+netlist without fill and tap cells) and ``make eco-scan-shift-band`` passed
+(8,139 scan flops on two chains, 0 wrong bits).
+
 Not yet run
 -----------
 
-At this commit the patches under eco/ (RTL, reference model, case generator,
-testbench and cases), the resynthesis of the patched partition, both ECO
-sign-off runs, the clock-arrival comparison, flat timing and the offset check
-on the ECO databases, the top's ECO with its offset trim, and the 1.1 hand-off
-have not been run.
+At this commit the 39-cell edit's route is running, and its sign-off run, the
+clock-arrival comparison and the own checks on it have not been run. The top's
+ECO (the ECO partition's views, the offset trim of 3.3 to 16.4 ps, its route
+and the merged GDS), the ``ofdmrx_eco`` sign-off run, flat timing and the
+offset check on the ECO views, and the 1.1 hand-off have not been run.
