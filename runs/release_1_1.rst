@@ -169,10 +169,12 @@ Three faults came up on the way:
   such markers between a changed net and a held one, and routing the held
   neighbours again in later rounds only moved the markers (8, 6, then 12 in
   three rounds of the 39-cell edit).
-- So signal nets whose pins all lie within 2 um of the changed cells now stay
-  regular in the scratch session. The router may move them, and every one
-  that it moves is copied as a rerouted net and counted by [frozen]. Clock
-  nets and every net reaching outside that region stay held.
+- Leaving the 4,224 signal nets whose pins all lie within 2 um of the changed
+  cells regular in the scratch session, so that the router sees them, did not
+  close either: detailed route stalled at 26 violations in its stubborn-tile
+  iterations (the region's edge, where regular wires meet held ones), and
+  the run was stopped. Pin access alone takes 12 to 30 minutes a round,
+  single-threaded, on the 260,000 cells.
 
 First partition sign-off run
 ----------------------------
@@ -200,8 +202,9 @@ netlist without fill and tap cells) and ``make eco-scan-shift-band`` passed
 Not yet run
 -----------
 
-At this commit the 39-cell edit's route is running, and its sign-off run, the
-clock-arrival comparison and the own checks on it have not been run. The top's
+At this commit the 39-cell edit has no routed database without markers, so
+its sign-off run, the clock-arrival comparison and the own checks on it have
+not been run. The top's
 ECO (the ECO partition's views, the offset trim of 3.3 to 16.4 ps, its route
 and the merged GDS), the ``ofdmrx_eco`` sign-off run, flat timing and the
 offset check on the ECO views, and the 1.1 hand-off have not been run.

@@ -25,8 +25,8 @@ patches under eco/ (the patched benches fail on the 1.0 RTL in the new cases and
 RTL, `make eco-check`, which CI runs), the partition's netlist edit, and the ECO stages of both levels
 as make targets. The partition's first ECO run (five cells) failed sign-off equivalence on states that
 the one-hot sequencer never reaches, and its routing check on two corner-spacing markers; the edit was
-redone to 39 cells and the route to leave the nets round the changed cells free (runs/release_1_1.rst,
-which holds every figure of 1.1 so far). The top's ECO (partition views, offset trim, route, merged GDS)
+redone to 39 cells, equivalent to the resynthesised RTL, but its route has not yet closed without
+corner-spacing markers (runs/release_1_1.rst, which holds every figure of 1.1 so far). The top's ECO (partition views, offset trim, route, merged GDS)
 and the sign-off runs of `ofdmrx_eco` have not been run, so no sign-off run judges the top of 1.1 yet. `make signoff`
 now builds release 1.1, and `make signoff-1.0` the 1.0 runs. On this commit's checkout, with build/
 empty, `make -j3 top-gds` rebuilt both 1.0 levels in 3 h 26 min beside other runs, and record runs of
