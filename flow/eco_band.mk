@@ -42,28 +42,27 @@ $(BAND_ECO_DIR)/7_1_edit.odb: $(BAND_DIR)/6_final.odb $(BAND_ECO_DIR)/7_1_edit.k
 	@mv -f $@.partial $@
 
 # the changed nets routed with every other net held, their wiring copied into the edited database
-# A design rule marker between a changed net and a held one sends the held neighbour back through the
-# route with the changed nets, at most five rounds. Arguments: folder, edited database, LEFs, routing
-# layers.
+# A design rule marker on a changed net becomes a small routing blockage, and the changed nets are
+# routed again, at most five rounds. Arguments: folder, edited database, LEFs, routing layers.
 define eco_route_rounds
 	@: > $(1)/7_2_extra.nets
+	@: > $(1)/7_2_blockages.txt
 	@set -e; for round in 1 2 3 4 5; do \
-	  echo "ECO route round $$round: $$(wc -l < $(1)/7_2_extra.nets) neighbours"; \
+	  echo "ECO route round $$round: $$(grep -c . $(1)/7_2_blockages.txt) blockages"; \
 	  ECO_LEFS="$(3)" ECO_DEF=$(basename $(2)).def ECO_EDIT_DB=$(2) ECO_OUTPUT_DB=$(1)/7_2_route.odb \
 	    ECO_NETS=$(basename $(2)).nets ECO_EXTRA_NETS=$(1)/7_2_extra.nets ECO_MOVED_NETS=$(1)/7_2_moved.nets \
-	    ECO_ROUTING_LAYERS="$(4)" \
-	    STAGE_REPORTS=$(1)/reports \
+	    ECO_BLOCKAGES=$(1)/7_2_blockages.txt ECO_ROUTING_LAYERS="$(4)" STAGE_REPORTS=$(1)/reports \
 	    openroad -python -exit -threads $(BAND_THREADS) -log $(1)/logs/7_2_route_$$round.log \
 	    flow/scripts/eco_route_held.py > $(1)/logs/7_2_route_$$round.out 2>&1 \
 	    || { tail -n 25 $(1)/logs/7_2_route_$$round.out; exit 1; }; \
 	  if STAGE_INPUT=$(1)/7_2_route.odb STAGE_OUTPUT=$(1)/7_final.odb.partial ECO_NETS=$(basename $(2)).nets \
-	    ECO_EXTRA_NETS=$(1)/7_2_extra.nets ECO_MOVED_NETS=$(1)/7_2_moved.nets ECO_EXTRA_OUT=$(1)/7_2_neighbours.nets \
+	    ECO_EXTRA_NETS=$(1)/7_2_extra.nets ECO_MOVED_NETS=$(1)/7_2_moved.nets \
+	    ECO_BLOCKAGES_OUT=$(1)/7_2_new_blockages.txt \
 	    openroad -exit -no_init -threads $(BAND_THREADS) -log $(1)/logs/7_final_$$round.log \
 	    flow/scripts/eco_final.tcl > /dev/null; then break; fi; \
 	  tail -n 3 $(1)/logs/7_final_$$round.log; \
 	  test $$round -lt 5; \
-	  cat $(1)/7_2_neighbours.nets >> $(1)/7_2_extra.nets; echo >> $(1)/7_2_extra.nets; \
-	  sort -u -o $(1)/7_2_extra.nets $(1)/7_2_extra.nets; sed -i '/^$$/d' $(1)/7_2_extra.nets; \
+	  cat $(1)/7_2_new_blockages.txt >> $(1)/7_2_blockages.txt; echo >> $(1)/7_2_blockages.txt; \
 	done
 	@mv -f $@.partial $@
 endef

@@ -21,9 +21,9 @@ if {[llength $unrouted] > 0} {
 utl::info FLW 1123 "[llength [$block getInsts]] cells, [llength [$block getNets]] nets"
 
 # design rules round the changed nets
-# The router saw the held nets only as special wiring, and a corner spacing to them can slip through
-# (two on the first partition trial), and the nets that the router moved count as changed. Markers that touch a changed net name the neighbours to route
-# again with it; markers between unchanged nets alone come from the box's edge.
+# The router does not hold corner spacing against the held nets' special wiring (two markers on the
+# first partition trial). The nets that it moved count as changed, and markers between unchanged nets
+# alone come from the box's edge.
 set changed {}
 foreach list_file [list $::env(ECO_NETS) $::env(ECO_EXTRA_NETS) $::env(ECO_MOVED_NETS)] {
   set channel [open $list_file]
@@ -50,24 +50,28 @@ set margin [expr {2 * [$block getDbUnitsPerMicron]}]
 set report [file rootname [file rootname $::env(STAGE_OUTPUT)]]_drc.rpt
 drt::check_drc -box [list [expr {int($box_x0) - $margin}] [expr {int($box_y0) - $margin}] \
   [expr {int($box_x1) + $margin}] [expr {int($box_y1) + $margin}]] -output_file $report -marker_name eco
-set neighbours {}
+# Each marker on a changed net becomes a blockage 30 nm round the marker for the next round.
+set blockages {}
 set markers 0
 set channel [open $report]
+set nets {}
 foreach line [split [read $channel] \n] {
-  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-  set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
+    continue
+  }
+  if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} continue
   if {![llength [lmap name $nets {expr {$name in $changed ? 1 : [continue]}}]]} continue
   incr markers
-  foreach name $nets {
-    if {$name ni $changed} { lappend neighbours $name }
-  }
+  lappend blockages [format "%s %.3f %.3f %.3f %.3f" $layer [expr {$x0 - 0.03}] [expr {$y0 - 0.03}] \
+    [expr {$x1 + 0.03}] [expr {$y1 + 0.03}]]
 }
 close $channel
-set channel [open $::env(ECO_EXTRA_OUT) w]
-puts -nonewline $channel [join [lsort -unique $neighbours] \n]
+set channel [open $::env(ECO_BLOCKAGES_OUT) w]
+puts -nonewline $channel [join $blockages \n]
 close $channel
 if {$markers > 0} {
-  utl::error FLW 1124 "$markers design rule markers on changed nets, neighbours [lsort -unique $neighbours] ($report)"
+  utl::error FLW 1124 "$markers design rule markers on changed nets ($report)"
 }
 utl::info FLW 1125 "no design rule marker on the [llength $changed] changed nets"
 

@@ -66,7 +66,7 @@ def inst_box(inst):
     return box.xMin(), box.yMin(), box.xMax(), box.yMax()
 
 
-margin = int(float(os.environ.get("ECO_FREE_MARGIN", "2")) * block.getDbUnitsPerMicron())
+margin = int(float(os.environ.get("ECO_FREE_MARGIN", "0")) * block.getDbUnitsPerMicron())
 region = None
 for name in changed_plain - extra:
     net = block.findNet(name)
@@ -81,6 +81,8 @@ region = [region[0] - margin, region[1] - margin, region[2] + margin, region[3] 
 
 
 def local(net):
+    if margin == 0:
+        return False
     if net.getSigType() in ("CLOCK", "POWER", "GROUND") or len(net.getBTerms()) > 0 or not net.getITerms():
         return False
     for iterm in net.getITerms():
@@ -136,6 +138,19 @@ if missing:
     sys.exit(1)
 print(f"[INFO ECO] {held} nets held as special wiring ({held_shapes} shapes), {len(changed)} nets to route, "
       f"{len(extra)} of them neighbours, {len(free)} free nets in the region {region}")
+
+# Where an earlier round left a corner-spacing marker, a small routing blockage keeps the changed net
+# off that spot.
+blockages = 0
+if os.environ.get("ECO_BLOCKAGES") and os.path.exists(os.environ["ECO_BLOCKAGES"]):
+    for line in open(os.environ["ECO_BLOCKAGES"]):
+        if not line.strip():
+            continue
+        layer_name, *box = line.split()
+        x0, y0, x1, y1 = (int(round(float(value) * block.getDbUnitsPerMicron())) for value in box)
+        odb.dbObstruction_create(block, block.getTech().findLayer(layer_name), x0, y0, x1, y1)
+        blockages += 1
+print(f"[INFO ECO] {blockages} routing blockages from earlier rounds")
 
 # route
 layers = os.environ["ECO_ROUTING_LAYERS"]
