@@ -175,6 +175,12 @@ Three faults came up on the way:
   iterations (the region's edge, where regular wires meet held ones), and
   the run was stopped. Pin access alone takes 12 to 30 minutes a round,
   single-threaded, on the 260,000 cells.
+- The make stages now turn each marker on a changed net into a routing
+  blockage 30 nm round it for the next round. The second round, with the
+  eight blockages of the first (its check report), stalled in detailed route
+  at 2 violations after seven iterations (8 threads), where the first round
+  had reached 0 in the router and 8 only in the check. It is not closed at
+  this commit.
 
 First partition sign-off run
 ----------------------------
