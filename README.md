@@ -25,12 +25,14 @@ patches under eco/ (the patched benches fail on the 1.0 RTL in the new cases and
 RTL, `make eco-check`, which CI runs), the partition's netlist edit, and the ECO stages of both levels
 as make targets. The partition's first ECO run (five cells) failed sign-off equivalence on states that
 the one-hot sequencer never reaches, and its routing check on two corner-spacing markers; the edit was
-redone to 39 cells, equivalent to the resynthesised RTL, but its route has not yet closed without
+redone to 39 cells, equivalent to the resynthesised RTL in a Yosys miter of the sequencer module
+(sign-off's equivalence has not run on it), but its route has not yet closed without
 corner-spacing markers (runs/release_1_1.rst, which holds every figure of 1.1 so far). The top's ECO (partition views, offset trim, route, merged GDS)
 and the sign-off runs of `ofdmrx_eco` have not been run, so no sign-off run judges the top of 1.1 yet. `make signoff`
-now builds release 1.1, and `make signoff-1.0` the 1.0 runs. On this commit's checkout, with build/
-empty, `make -j3 top-gds` rebuilt both 1.0 levels in 3 h 26 min beside other runs, and record runs of
-the 1.0 configurations on those databases gave the figures of runs/signoff.csv again.
+now builds release 1.1, and `make signoff-1.0` the 1.0 runs. On a checkout of this release's work, with
+build/ empty and the 1.0 sources unchanged, `make -j3 top-gds` rebuilt both 1.0 levels in 3 h 26 min beside other runs, and record runs of
+the 1.0 configurations on those databases wrote runs/signoff.csv (partition figures as band-15's, top
+setup and hold as top-17's, in place of top-16's).
 
 This is release 1.0, commit `17903c8`. Both levels are signed off. One `make -j3 signoff SIGNOFF_JOBS=12
 SIGNOFF_RUN_ARGS=--release` on a fresh clone of `17903c8`, with build/ empty, ran through without a change
