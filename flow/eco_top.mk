@@ -1,4 +1,5 @@
-# Release 1.1 top ECO on the routed 1.0 top: the ECO partition's views and one offset trim
+# Release 1.1 top ECO on the routed 1.0 top: the ECO partition's views and one offset trim (a swap of
+# the joint phase offset's leaf buffer to a slower threshold-voltage flavour)
 
 TOP_ECO_DIR = $(BUILD)/ofdmrx_eco
 TOP_ECO_VIEWS = $(TOP_ECO_DIR)/views
@@ -21,13 +22,12 @@ TOP_ECO_STAGE_ENV = $(TOP_STAGE_ENV) \
 # Flat, the 1.0 joint phase offset sinks read +61.7 to +68.6 ps against +75 ps. Any delay of 3.3 to
 # 16.4 ps brings every sink within 10 ps, and 9.9 ps centres them.
 TOP_TRIM_ENV = CLOCK_OFFSETS=$(TOP_OFFSETS) TRIM_OFFSET=joint_phase_cordic_input TRIM_PS=9.9 TRIM_MIN_PS=3.3 \
-  TRIM_MAX_PS=16.4 TRIM_CELLS="BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L \
-  BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L"
+  TRIM_MAX_PS=16.4
 
 .PHONY: top-eco top-eco-gds top-eco-synth top-eco-views
 
 top-eco: $(TOP_ECO_DIR)/7_final.odb
-top-eco-gds: $(TOP_ECO_DIR)/7_final.gds
+top-eco-gds: $(TOP_ECO_DIR)/7_final.gds $(TOP_ECO_BAND_LEF)
 top-eco-synth: $(TOP_ECO_DIR)/1_synth.v
 top-eco-views: $(TOP_ECO_BAND_LIBS) $(TOP_ECO_BAND_LEF)
 
@@ -83,14 +83,17 @@ $(TOP_ECO_DIR)/7_1_trim.odb: $(TOP_DIR)/6_final.odb $(TOP_ECO_DIR)/7_1_trim.key
 	  || { tail -n 25 $(TOP_ECO_DIR)/logs/7_1_trim.log; exit 1; }
 	@mv -f $@.partial $@
 
-# the two changed nets routed with every other net held, as in the partition
-TOP_ECO_LEFS = $(BAND_ECO_LEFS) $(abspath $(TOP_SRAM_LEF) $(TOP_BAND_LEF))
-
+# The trim swaps one cell for a flavour of the same footprint and changes no net, so nothing is routed
+# again: the final stage checks placement and connectivity and writes the database.
 $(TOP_ECO_DIR)/7_final.key: $(TOP_ECO_DIR)/7_1_trim.odb top-force
-	$(call top_key,$(TOP_ECO_DIR)/7_1_trim.key flow/scripts/eco_route_held.py flow/scripts/eco_final.tcl,true)
+	$(call top_key,$(TOP_ECO_DIR)/7_1_trim.key flow/scripts/eco_final.tcl,true)
 
 $(TOP_ECO_DIR)/7_final.odb: $(TOP_ECO_DIR)/7_1_trim.odb $(TOP_ECO_DIR)/7_final.key
-	$(call eco_route_rounds,$(TOP_ECO_DIR),$<,$(TOP_ECO_LEFS),-signal M2-M7 -clock M4-M7)
+	STAGE_INPUT=$< STAGE_OUTPUT=$@.partial ECO_NETS=$(TOP_ECO_DIR)/7_1_trim.nets ECO_EXTRA_NETS=/dev/null \
+	  ECO_MOVED_NETS=/dev/null ECO_BLOCKAGES_OUT=$(TOP_ECO_DIR)/7_2_new_blockages.txt \
+	  $(TOP_OPENROAD) -log $(TOP_ECO_DIR)/logs/7_final.log flow/scripts/eco_final.tcl > /dev/null \
+	  || { tail -n 25 $(TOP_ECO_DIR)/logs/7_final.log; exit 1; }
+	@mv -f $@.partial $@
 
 # GDS
 # The top is streamed with the partition as an empty cell, and the ECO partition's GDS is then copied
@@ -102,8 +105,8 @@ $(TOP_ECO_DIR)/7_final.gds: $(TOP_ECO_DIR)/7_final.odb $(BAND_ECO_DIR)/7_final.g
 	$(TOP_ECO_ORFS_MAKE) ADDITIONAL_LEFS="$(TOP_GDS_LEFS)" GDS_ALLOW_EMPTY='fakeregfile_.*|ofdmrx_band' \
 	  do-gds > $(TOP_ECO_DIR)/logs/7_gds.log 2>&1 || { tail -n 25 $(TOP_ECO_DIR)/logs/7_gds.log; exit 1; }
 	$(REPORT_PYTHON) flow/scripts/stream_merge.py $(TOP_ECO_ORFS_RESULTS)/6_final.gds $(BAND_ECO_DIR)/7_final.gds \
-	  $@.partial --layers $(TOP_PLATFORM)/KLayout/asap7.lyp
-	@mv -f $@.partial $@
+	  $(TOP_ECO_DIR)/7_final.partial.gds --layers $(TOP_PLATFORM)/KLayout/asap7.lyp
+	@mv -f $(TOP_ECO_DIR)/7_final.partial.gds $@
 
 # own checks on the ECO databases
 # The report targets read the ECO databases, views and sign-off netlists in place of 1.0's, and keep

@@ -34,7 +34,7 @@ lib = { slow = "build/ofdmrx_eco/views/ofdmrx_band_slow.lib", typical = "build/o
 report = "build/signoff/ofdmrx_band_eco/report.json"
 
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=build/eco/tests/cases"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
 
@@ -107,21 +107,21 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# The ECO against the routed 1.0 top: one delay buffer ahead of the joint phase offset's leaf, and the
-# its two nets routed again.
+# The ECO against the routed 1.0 top: the joint phase offset's leaf buffer swapped from SLVT to LVT, one
+# footprint, so no cell moves and no net is routed again.
 [frozen]
 start = "build/ofdmrx/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["offset_joint_phase_cordic_input_trim*"]
-reason = "the trim buffer delays the joint phase offset's sinks by the specification's 3.3 to 16.4 ps"
+except = ["offset_joint_phase_cordic_input7146"]
+reason = "the joint phase offset's leaf buffer, BUFx8 in SLVT in 1.0, is the LVT BUFx8 in 1.1: the specification's trim of 3.3 to 16.4 ps on that offset"
 
 [[goal]]
 figure = "cells_added"
-max = 1
+max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 1
 
 [[goal]]
 figure = "cells_moved"
@@ -129,4 +129,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2
+max = 0

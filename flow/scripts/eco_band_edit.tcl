@@ -201,4 +201,16 @@ set removed_fill [eco_make_room $new_cells 3000]
 eco_legalize $new_cells
 utl::info FLW 1108 "$removed_fill fillers taken out for [llength $new_cells] new cells"
 
+# setup at SS
+# The OAI21 drives the loss net more slowly than the NOR2x2 did, and the first partition ECO run read
+# -11.6 ps of setup in func at SS from u_input_fifo/read_binary[1] through _465_, _468_ and the loss
+# net to the correlator's word_total[7]. The AND3 _465_ on that path (83 ps there) is swapped from RVT
+# to SLVT: the same footprint and pins, so no cell moves and no wire changes.
+set swapped [cell_of u_cp_sync/_465_]
+if {[[$swapped getMaster] getName] ne "AND3x1_ASAP7_75t_R"} {
+  utl::error FLW 1111 "u_cp_sync/_465_ is [[$swapped getMaster] getName], not the 1.0 AND3x1_ASAP7_75t_R"
+}
+$swapped swapMaster [master_of AND3x1_ASAP7_75t_SL]
+utl::info FLW 1112 "u_cp_sync/_465_ AND3x1_ASAP7_75t_R to AND3x1_ASAP7_75t_SL"
+
 eco_write $changed_nets

@@ -48,32 +48,46 @@ foreach name $changed {
 }
 set margin [expr {2 * [$block getDbUnitsPerMicron]}]
 set report [file rootname [file rootname $::env(STAGE_OUTPUT)]]_drc.rpt
-drt::check_drc -box [list [expr {int($box_x0) - $margin}] [expr {int($box_y0) - $margin}] \
-  [expr {int($box_x1) + $margin}] [expr {int($box_y1) + $margin}]] -output_file $report -marker_name eco
-# Each marker on a changed net becomes a blockage 30 nm round the marker for the next round.
-set blockages {}
-set markers 0
-set channel [open $report]
-set nets {}
-foreach line [split [read $channel] \n] {
-  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-    set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
-    continue
+# An edit that changes no net (a swap between flavours of one footprint) has no wiring to check here;
+# the sign-off run's design rule check reads the streamed layout.
+if {[llength $changed] == 0} {
+  utl::info FLW 1126 "no changed net: the edit moved no wire, so there is no routing to check here"
+  set channel [open $::env(ECO_BLOCKAGES_OUT) w]
+  close $channel
+} else {
+  drt::check_drc -box [list [expr {int($box_x0) - $margin}] [expr {int($box_y0) - $margin}] \
+    [expr {int($box_x1) + $margin}] [expr {int($box_y1) + $margin}]] -output_file $report -marker_name eco
+  # Each marker on a changed net becomes a blockage 30 nm round the marker for the next round.
+  set blockages {}
+  set markers 0
+  set channel [open $report]
+  set nets {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
+      continue
+    }
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} continue
+    if {![llength [lmap name $nets {expr {$name in $changed ? 1 : [continue]}}]]} continue
+    incr markers
+    lappend blockages [format "%s %.3f %.3f %.3f %.3f" $layer [expr {$x0 - 0.03}] [expr {$y0 - 0.03}] \
+      [expr {$x1 + 0.03}] [expr {$y1 + 0.03}]]
   }
-  if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} continue
-  if {![llength [lmap name $nets {expr {$name in $changed ? 1 : [continue]}}]]} continue
-  incr markers
-  lappend blockages [format "%s %.3f %.3f %.3f %.3f" $layer [expr {$x0 - 0.03}] [expr {$y0 - 0.03}] \
-    [expr {$x1 + 0.03}] [expr {$y1 + 0.03}]]
+  close $channel
+  set channel [open $::env(ECO_BLOCKAGES_OUT) w]
+  puts -nonewline $channel [join $blockages \n]
+  close $channel
+  # ECO_MARKERS_ALLOWED lets a known count of markers through to the sign-off run, where routing
+  # fails on them and the miss is listed; one more than that stops the stage.
+  set allowed [expr {[info exists ::env(ECO_MARKERS_ALLOWED)] ? $::env(ECO_MARKERS_ALLOWED) : 0}]
+  if {$markers > $allowed} {
+    utl::error FLW 1124 "$markers design rule markers on changed nets, $allowed allowed ($report)"
+  } elseif {$markers > 0} {
+    utl::warn FLW 1127 "$markers design rule markers on changed nets, as many as the $allowed allowed ($report)"
+  } else {
+    utl::info FLW 1125 "no design rule marker on the [llength $changed] changed nets"
+  }
 }
-close $channel
-set channel [open $::env(ECO_BLOCKAGES_OUT) w]
-puts -nonewline $channel [join $blockages \n]
-close $channel
-if {$markers > 0} {
-  utl::error FLW 1124 "$markers design rule markers on changed nets ($report)"
-}
-utl::info FLW 1125 "no design rule marker on the [llength $changed] changed nets"
 
 set output_base [file rootname [file rootname $::env(STAGE_OUTPUT)]]
 write_def $output_base.def

@@ -29,6 +29,23 @@ tech = Tech()
 tech.readLef(os.path.join(platform_lef, "asap7_tech_1x_201209.lef"))
 for name in os.environ["ECO_LEFS"].split():
     tech.readLef(os.path.join(platform_lef, name))
+# ECO_HOLD=fixed keeps the other nets regular, with their wiring typed FIXED in a copy of the DEF: the
+# router then neither rips them up nor writes them back, and checks every rule against them, while
+# special wiring escapes its corner-spacing check.
+hold = os.environ.get("ECO_HOLD", "special")
+if hold == "fixed":
+    fixed_def = os.path.join(os.path.dirname(output_db), os.path.basename(edit_def) + ".fixed.def")
+    in_nets = False
+    with open(edit_def) as source, open(fixed_def, "w") as target:
+        for line in source:
+            if line.startswith("NETS "):
+                in_nets = True
+            elif line.startswith("END NETS"):
+                in_nets = False
+            elif in_nets and "+ ROUTED " in line:
+                line = line.replace("+ ROUTED ", "+ FIXED ", 1)
+            target.write(line)
+    edit_def = fixed_def
 design = Design(tech)
 design.readDef(edit_def)
 block = design.getBlock()
@@ -98,7 +115,7 @@ held = 0
 held_shapes = 0
 free = {}
 for net in block.getNets():
-    if unescape(net.getName()) in changed_plain or net.isSpecial():
+    if unescape(net.getName()) in changed_plain or net.isSpecial() or hold == "fixed":
         continue
     wire = net.getWire()
     if wire is None:
@@ -136,6 +153,32 @@ missing = [name for name in changed if block.findNet(name) is None]
 if missing:
     print(f"[ERROR ECO] changed nets not in the DEF: {missing}")
     sys.exit(1)
+
+# scratch window
+# The router finds access points on every cell of the block before it routes, which took 10 to 30
+# minutes a round on the partition. Cells wholly outside a margin round every pin of the nets to
+# route are taken out of this scratch session: the changed nets cannot reach them, and the held
+# wiring stays as it is. The edited database keeps every cell.
+window_margin = int(float(os.environ.get("ECO_WINDOW_MARGIN", "10")) * block.getDbUnitsPerMicron())
+window = None
+for name in changed:
+    net = block.findNet(name)
+    boxes = [inst_box(iterm.getInst()) for iterm in net.getITerms()]
+    boxes += [(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+              for bterm in net.getBTerms() for box in [bterm.getBBox()]]
+    for x0, y0, x1, y1 in boxes:
+        if window is None:
+            window = [x0, y0, x1, y1]
+        window = [min(window[0], x0), min(window[1], y0), max(window[2], x1), max(window[3], y1)]
+window = [window[0] - window_margin, window[1] - window_margin, window[2] + window_margin,
+          window[3] + window_margin]
+outside = [inst for inst in block.getInsts()
+           if inst_box(inst)[2] < window[0] or inst_box(inst)[0] > window[2]
+           or inst_box(inst)[3] < window[1] or inst_box(inst)[1] > window[3]]
+for inst in outside:
+    odb.dbInst_destroy(inst)
+print(f"[INFO ECO] window {window}: {len(outside)} cells outside it taken out of the scratch session, "
+      f"{len(block.getInsts())} left")
 print(f"[INFO ECO] {held} nets held as special wiring ({held_shapes} shapes), {len(changed)} nets to route, "
       f"{len(extra)} of them neighbours, {len(free)} free nets in the region {region}")
 
@@ -156,6 +199,14 @@ print(f"[INFO ECO] {blockages} routing blockages from earlier rounds")
 layers = os.environ["ECO_ROUTING_LAYERS"]
 design.evalTclString(f"set_routing_layers {layers}")
 design.evalTclString("global_route -verbose")
+# Held nets that stay regular keep no route guide, so that the router takes them only as fixed wiring.
+if hold == "fixed":
+    cleared = 0
+    for net in block.getNets():
+        if unescape(net.getName()) not in changed_plain and net.getWire() is not None:
+            net.clearGuides()
+            cleared += 1
+    print(f"[INFO ECO] route guides of {cleared} held regular nets cleared")
 drc_report = os.path.join(reports, "eco_route_drc.rpt")
 design.evalTclString(f"detailed_route -output_drc {drc_report} -droute_end_iter 64 -verbose 1")
 markers = 0

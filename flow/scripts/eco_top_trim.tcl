@@ -1,9 +1,9 @@
-# Release 1.1 offset trim of the routed top: one delay buffer ahead of the joint phase offset's leaf
+# Release 1.1 offset trim of the routed top: one threshold-voltage swap on the joint phase offset's chain
 #
-# The 1.0 offset sinks arrive 6.4 to 13.3 ps short of their +75 ps target flat. The buffer goes on the
-# net into the leaf buffer, so every sink moves by the same delay. Its size is picked by the delay it
-# adds under placement estimates, taken before and after on the same model, which is what the routed
-# net will add within a picosecond or two, since both nets are a few microns long.
+# The 1.0 offset sinks arrive 6.4 to 13.3 ps short of their +75 ps target flat. A buffer added ahead of
+# the leaf buffer was tried first: the smallest one added 16.1 ps under placement estimates, at the
+# top of the 3.3 to 16.4 ps window. A swap between threshold-voltage flavours of one buffer of the
+# chain adds less, keeps every cell and wire where it is, and moves every sink by the same delay.
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load_timing.tcl]
@@ -35,8 +35,6 @@ set leaf_buffer [[[$block findNet [lindex $leaf_nets 0]] getFirstOutput] getInst
 if {![string match offset_$::env(TRIM_OFFSET)* [$leaf_buffer getName]]} {
   utl::error FLW 1132 "the sinks' leaf is driven by [$leaf_buffer getName], not the offset buffer"
 }
-set leaf_input [$leaf_buffer findITerm A]
-set input_net [$leaf_input getNet]
 
 proc sink_arrivals {sinks} {
   lmap pin $sinks {get_property $pin arrival_max_rise}
@@ -47,42 +45,74 @@ proc mean {values} {
 }
 
 # candidates
-# Each size is tried in place of the one before, and the whole move of every sink is measured.
+# Each buffer of the offset's chain (the leaf and the delay buffers that drive only it) is tried in
+# each threshold-voltage flavour of its own size. The flavours share footprint and pins, so a swap
+# moves no cell and no wire, and every sink moves by the same delay. Each swap is measured alone, on
+# the same placement estimate, against the arrivals before it. Under the 1.0 top's estimate, the leaf
+# BUFx8 in SLVT added 7.3 ps as LVT and 19.6 ps as RVT; each BUFx4 of the delay chain, 7.7 to 7.9 ps
+# as RVT.
 estimate_parasitics -placement
 set before [sink_arrivals $sinks]
-lassign [$leaf_input getAvgXY] found x y
-set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-insert_buffer -net [get_nets [$input_net getName]] -load_pins [get_pins [$leaf_buffer getName]/A] \
-  -buffer_cell [lindex $::env(TRIM_CELLS) 0] -buffer_name offset_$::env(TRIM_OFFSET)_trim -location $location
-set trim [[[$leaf_buffer findITerm A] getNet] getFirstOutput]
-set trim [$trim getInst]
+set chain [list $leaf_buffer]
+set inst $leaf_buffer
+while {1} {
+  set net [[$inst findITerm A] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getITerms]] != 2} break
+  set inst [$driver getInst]
+  if {![string match offset_$::env(TRIM_OFFSET)* [$inst getName]]} break
+  lappend chain $inst
+}
+
+proc flavours {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$master getName] -> stem vt]} { return {} }
+  set found {}
+  foreach other {L R SL} {
+    if {$other eq $vt} continue
+    set candidate [[ord::get_db] findMaster $stem$other]
+    if {$candidate eq "NULL" || [$candidate getWidth] != [$master getWidth]
+        || [$candidate getHeight] != [$master getHeight]} continue
+    if {[llength [get_lib_cells -quiet */$stem$other]] == 0} continue
+    lappend found $stem$other
+  }
+  return $found
+}
+
 set best ""
 set best_error 1e9
-foreach cell $::env(TRIM_CELLS) {
-  replace_cell [get_cells [$trim getName]] $cell
-  estimate_parasitics -placement
-  set moves [lmap after [sink_arrivals $sinks] was $before {expr {$after - $was}}]
-  set delay [mean $moves]
-  set spread [expr {[tcl::mathfunc::max {*}$moves] - [tcl::mathfunc::min {*}$moves]}]
-  utl::info FLW 1133 [format "%s adds %.1f ps (spread %.2f ps)" $cell $delay $spread]
-  if {$delay < $::env(TRIM_MIN_PS) || $delay > $::env(TRIM_MAX_PS)} continue
-  set error [expr {abs($delay - $::env(TRIM_PS))}]
-  if {$error < $best_error} {
-    set best $cell
-    set best_error $error
+foreach inst $chain {
+  set original [[$inst getMaster] getName]
+  foreach cell [flavours [$inst getMaster]] {
+    replace_cell [get_cells [$inst getName]] $cell
+    estimate_parasitics -placement
+    set moves [lmap after [sink_arrivals $sinks] was $before {expr {$after - $was}}]
+    set delay [mean $moves]
+    set spread [expr {[tcl::mathfunc::max {*}$moves] - [tcl::mathfunc::min {*}$moves]}]
+    utl::info FLW 1133 [format "%s %s to %s adds %.1f ps (spread %.2f ps)" [$inst getName] $original $cell \
+      $delay $spread]
+    if {$delay >= $::env(TRIM_MIN_PS) && $delay <= $::env(TRIM_MAX_PS)} {
+      set error [expr {abs($delay - $::env(TRIM_PS))}]
+      if {$error < $best_error} {
+        set best [list $inst $original $cell]
+        set best_error $error
+      }
+    }
   }
+  replace_cell [get_cells [$inst getName]] $original
+  # the leaf itself first; a buffer ahead of it only if no flavour of the leaf fits
+  if {$best ne ""} break
 }
 if {$best eq ""} {
-  utl::error FLW 1134 "no cell of $::env(TRIM_CELLS) adds $::env(TRIM_MIN_PS) to $::env(TRIM_MAX_PS) ps"
+  utl::error FLW 1134 "no flavour swap on the offset chain adds $::env(TRIM_MIN_PS) to $::env(TRIM_MAX_PS) ps"
 }
-replace_cell [get_cells [$trim getName]] $best
+lassign $best trim original cell
+replace_cell [get_cells [$trim getName]] $cell
 estimate_parasitics -placement
-utl::info FLW 1135 [format "trim %s, %s: sinks move by %.1f ps" [$trim getName] $best \
+utl::info FLW 1135 [format "trim %s, %s to %s: sinks move by %.1f ps" [$trim getName] $original $cell \
   [mean [lmap after [sink_arrivals $sinks] was $before {expr {$after - $was}}]]]
+if {[catch {check_placement -verbose} message]} {
+  utl::error FLW 1106 "illegal placement after the trim: $message"
+}
 
-# legalization, with the fillers round the buffer taken out
-set removed_fill [eco_make_room [list $trim] 1500]
-eco_legalize [list $trim]
-utl::info FLW 1108 "$removed_fill fillers taken out for the trim buffer"
-
-eco_write [list [$input_net getName] [[[$trim findITerm Y] getNet] getName]]
+# no net changes, so none is routed again
+eco_write {}
