@@ -47,18 +47,22 @@ $(BAND_ECO_DIR)/7_1_edit.odb: $(BAND_DIR)/6_final.odb $(BAND_ECO_DIR)/7_1_edit.k
 # Arguments: folder, edited database, LEFs, routing layers.
 # The router holds corner spacing (M2 and M3, 0.02 um) against regular wiring but not against the held
 # nets' special wiring, and neither neighbour rounds, a free region nor blockage rounds removed the
-# markers that this leaves: the partition's one round lets its 8 through, and sign-off lists them.
+# markers that this leaves. The partition's one round starts from two small blockages where the kit's
+# DRC deck also saw a marker, and lets the 8 that are left through; sign-off lists them.
 ECO_ROUTE_ROUNDS ?= 1
 ECO_MARKERS_ALLOWED ?= 8
+# routing blockages of the first round (layer and box in um, a line each), and the held route's threads
+BAND_ECO_BLOCKAGES ?= flow/ofdmrx_band/eco_blockages.txt
+ECO_ROUTE_THREADS ?= 4
 define eco_route_rounds
 	@: > $(1)/7_2_extra.nets
-	@: > $(1)/7_2_blockages.txt
+	@cp $(BAND_ECO_BLOCKAGES) $(1)/7_2_blockages.txt
 	@set -e; for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
-	  echo "ECO route round $$round: $$(grep -c . $(1)/7_2_blockages.txt) blockages"; \
+	  echo "ECO route round $$round: $$(grep -c '^[A-Z]' $(1)/7_2_blockages.txt) blockages"; \
 	  ECO_LEFS="$(3)" ECO_DEF=$(basename $(2)).def ECO_EDIT_DB=$(2) ECO_OUTPUT_DB=$(1)/7_2_route.odb \
 	    ECO_NETS=$(basename $(2)).nets ECO_EXTRA_NETS=$(1)/7_2_extra.nets ECO_MOVED_NETS=$(1)/7_2_moved.nets \
 	    ECO_BLOCKAGES=$(1)/7_2_blockages.txt ECO_ROUTING_LAYERS="$(4)" STAGE_REPORTS=$(1)/reports \
-	    openroad -python -exit -threads $(BAND_THREADS) -log $(1)/logs/7_2_route_$$round.log \
+	    openroad -python -exit -threads $(ECO_ROUTE_THREADS) -log $(1)/logs/7_2_route_$$round.log \
 	    flow/scripts/eco_route_held.py > $(1)/logs/7_2_route_$$round.out 2>&1 \
 	    || { tail -n 25 $(1)/logs/7_2_route_$$round.out; exit 1; }; \
 	  if STAGE_INPUT=$(1)/7_2_route.odb STAGE_OUTPUT=$(1)/7_final.odb.partial ECO_NETS=$(basename $(2)).nets \
@@ -75,8 +79,8 @@ define eco_route_rounds
 endef
 
 $(BAND_ECO_DIR)/7_final.key: $(BAND_ECO_DIR)/7_1_edit.odb band-force
-	$(call band_key,$(BAND_ECO_DIR)/7_1_edit.key flow/scripts/eco_route_held.py flow/scripts/eco_final.tcl, \
-	  echo "$(ECO_ROUTE_ROUNDS) $(ECO_MARKERS_ALLOWED)")
+	$(call band_key,$(BAND_ECO_DIR)/7_1_edit.key flow/scripts/eco_route_held.py flow/scripts/eco_final.tcl \
+	  $(BAND_ECO_BLOCKAGES),echo "$(ECO_ROUTE_ROUNDS) $(ECO_MARKERS_ALLOWED) $(ECO_ROUTE_THREADS)")
 
 $(BAND_ECO_DIR)/7_final.odb: $(BAND_ECO_DIR)/7_1_edit.odb $(BAND_ECO_DIR)/7_final.key
 	$(call eco_route_rounds,$(BAND_ECO_DIR),$<,$(BAND_ECO_LEFS),-signal M2-M6 -clock M4-M6)

@@ -175,12 +175,64 @@ Three faults came up on the way:
   iterations (the region's edge, where regular wires meet held ones), and
   the run was stopped. Pin access alone takes 12 to 30 minutes a round,
   single-threaded, on the 260,000 cells.
-- The make stages now turn each marker on a changed net into a routing
+- The make stages then turned each marker on a changed net into a routing
   blockage 30 nm round it for the next round. The second round, with the
   eight blockages of the first (its check report), stalled in detailed route
   at 2 violations after seven iterations (8 threads), where the first round
-  had reached 0 in the router and 8 only in the check. It is not closed at
-  this commit.
+  had reached 0 in the router and 8 only in the check.
+
+The later trials ran in a scratch window (see below), at 4 threads each:
+
+- Blockages 10 nm round each of the eight markers in place of 30 nm: the
+  router stalled at 1 violation, and the run was stopped.
+- The held nets kept regular in the scratch DEF, their wiring typed FIXED
+  (which the router neither rips up nor writes back), so that every rule is
+  checked against them: the router stopped in its first iteration with
+  DRT-1231 (a scan-enable pin of a held flop without an access point) after
+  20 minutes, and with the held nets' route guides cleared as well it stopped
+  the same way after 23. No wiring came out of either.
+- Each held via's enclosures added as metal rectangles of the special net,
+  on the guess that the router finds no corner at a special via: the router
+  then reported 82 violations in its first iteration and closed to 0, but the
+  check found 9 markers on changed nets, again at held via enclosures.
+
+All eight markers of the first round lie between a changed net's via
+enclosure or wire end and a held net's via enclosure on the next track, 18 nm
+apart across the track and 2 to 5 nm along it. Lengthening the changed end
+until it runs beside the held one would clear the four on M3 and trade the
+four on M2 for end-of-line spacing (0.02 um side reach on M2), so no shape
+was patched by hand. The partition's route is therefore one round, with the
+two blockages of the next section, and ``ECO_MARKERS_ALLOWED = 8`` lets
+exactly its eight markers through ``flow/scripts/eco_final.tcl``; one more
+stops the stage. Sign-off's routing check fails on them, and signoff/pending
+lists them.
+
+Blockages where the kit's deck also sees a marker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record run of the first round's database (below) failed drc as well as
+routing: the kit's deck reports two of the eight markers as M2.S.6
+(corner-to-corner 20 nm), both at pin vias of ``u_cp_sync/_042_``, and none
+of the other six. Three trial rounds with a blockage on just those two spots
+(30, 15 and 5 nm round the marker) gave: 30 nm stalled at 2 router
+violations; 15 and 5 nm routed clean in the router, with both ``_042_``
+markers gone and eight left (two on M2 and six on M3, two of them new). The
+5 nm boxes are committed as flow/ofdmrx_band/eco_blockages.txt, read by the
+first round (``BAND_ECO_BLOCKAGES``), and ``make band-eco-gds`` gave the same
+eight markers as the trial at the same 4 threads (``ECO_ROUTE_THREADS``).
+One of the eight lies between two changed nets (``_042_`` and
+``eco_q_align_left_4``), so the router's iterations miss some corner-spacing
+markers between its own wires as well, not only against special wiring.
+
+Scratch window
+~~~~~~~~~~~~~~
+
+The router finds access points on every cell before it routes. The scratch
+session now removes every cell that lies wholly outside a 10 um margin round
+the pins of the changed nets (219,466 of 260,043 cells); the held wiring
+stays. Round 1 then took 7 minutes in place of 25, with its 8 markers at the
+same places as those of the whole-block session (the wiring itself was not
+compared).
 
 First partition sign-off run
 ----------------------------

@@ -83,8 +83,8 @@ reason = "FIFO words, written on smp_clk and read on core_clk only once the sync
 [frozen]
 start = "build/ofdmrx_band/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_cp_sync/_474_", "u_cp_sync/_465_"]
-reason = "u_cp_sync/_474_ is the 1.0 loss driver, replaced by u_cp_sync/eco_loss, which adds the acquisition term; u_cp_sync/_465_, an AND3 ahead of the loss decode, goes from RVT to SLVT to win back the setup slack that the slower loss driver costs"
+except = ["u_cp_sync/_474_"]
+reason = "u_cp_sync/_474_ is the 1.0 loss driver, replaced by u_cp_sync/eco_loss, which adds the acquisition term"
 
 [[goal]]
 figure = "cells_added"
@@ -94,6 +94,8 @@ max = 39
 figure = "cells_removed"
 max = 1
 
+# u_cp_sync/_465_, an AND3 ahead of the loss decode, goes from RVT to SLVT (the same footprint) to win
+# back the setup slack that the slower loss driver costs.
 [[goal]]
 figure = "cells_resized"
 max = 1

@@ -29,23 +29,6 @@ tech = Tech()
 tech.readLef(os.path.join(platform_lef, "asap7_tech_1x_201209.lef"))
 for name in os.environ["ECO_LEFS"].split():
     tech.readLef(os.path.join(platform_lef, name))
-# ECO_HOLD=fixed keeps the other nets regular, with their wiring typed FIXED in a copy of the DEF: the
-# router then neither rips them up nor writes them back, and checks every rule against them, while
-# special wiring escapes its corner-spacing check.
-hold = os.environ.get("ECO_HOLD", "special")
-if hold == "fixed":
-    fixed_def = os.path.join(os.path.dirname(output_db), os.path.basename(edit_def) + ".fixed.def")
-    in_nets = False
-    with open(edit_def) as source, open(fixed_def, "w") as target:
-        for line in source:
-            if line.startswith("NETS "):
-                in_nets = True
-            elif line.startswith("END NETS"):
-                in_nets = False
-            elif in_nets and "+ ROUTED " in line:
-                line = line.replace("+ ROUTED ", "+ FIXED ", 1)
-            target.write(line)
-    edit_def = fixed_def
 design = Design(tech)
 design.readDef(edit_def)
 block = design.getBlock()
@@ -115,7 +98,7 @@ held = 0
 held_shapes = 0
 free = {}
 for net in block.getNets():
-    if unescape(net.getName()) in changed_plain or net.isSpecial() or hold == "fixed":
+    if unescape(net.getName()) in changed_plain or net.isSpecial():
         continue
     wire = net.getWire()
     if wire is None:
@@ -187,7 +170,7 @@ print(f"[INFO ECO] {held} nets held as special wiring ({held_shapes} shapes), {l
 blockages = 0
 if os.environ.get("ECO_BLOCKAGES") and os.path.exists(os.environ["ECO_BLOCKAGES"]):
     for line in open(os.environ["ECO_BLOCKAGES"]):
-        if not line.strip():
+        if not line.strip() or line.startswith("#"):
             continue
         layer_name, *box = line.split()
         x0, y0, x1, y1 = (int(round(float(value) * block.getDbUnitsPerMicron())) for value in box)
@@ -199,14 +182,6 @@ print(f"[INFO ECO] {blockages} routing blockages from earlier rounds")
 layers = os.environ["ECO_ROUTING_LAYERS"]
 design.evalTclString(f"set_routing_layers {layers}")
 design.evalTclString("global_route -verbose")
-# Held nets that stay regular keep no route guide, so that the router takes them only as fixed wiring.
-if hold == "fixed":
-    cleared = 0
-    for net in block.getNets():
-        if unescape(net.getName()) not in changed_plain and net.getWire() is not None:
-            net.clearGuides()
-            cleared += 1
-    print(f"[INFO ECO] route guides of {cleared} held regular nets cleared")
 drc_report = os.path.join(reports, "eco_route_drc.rpt")
 design.evalTclString(f"detailed_route -output_drc {drc_report} -droute_end_iter 64 -verbose 1")
 markers = 0
