@@ -105,3 +105,15 @@ eco-clock-compare: $(BAND_ECO_DIR)/7_final.odb
 	  > $(REPORT_DIR)/clock_arrivals_eco.txt 2>&1 || { tail -n 5 $(REPORT_DIR)/clock_arrivals_eco.txt; exit 1; }
 	$(PYTHON) scripts/clock_compare.py $(REPORT_DIR)/clock_arrivals_1_0.csv $(REPORT_DIR)/clock_arrivals_eco.csv 0.5 \
 	  > $(REPORT_DIR)/clock_compare.txt; status=$$?; cat $(REPORT_DIR)/clock_compare.txt; exit $$status
+
+# close-up of the partition ECO: the new cells (first highlight colour) and the nets routed again
+# (second), over the cell outlines; the picture in doc/images is reduced from it
+.PHONY: eco-images
+eco-images: $(BAND_ECO_DIR)/reports/7_final_eco.png
+	convert $< -resize 960x -colors 64 doc/images/ofdmrx_band_eco.png
+
+$(BAND_ECO_DIR)/reports/7_final_eco.png: $(BAND_ECO_DIR)/7_final.odb flow/scripts/eco_image.tcl
+	@mkdir -p $(@D)
+	STAGE_INPUT=$< STAGE_IMAGE=$@ ECO_CELLS="u_cp_sync/eco_*" ECO_NETS=$(BAND_ECO_DIR)/7_1_edit.nets \
+	  QT_QPA_PLATFORM=offscreen $(BAND_OPENROAD) -log $(BAND_ECO_DIR)/logs/7_final_image.log \
+	  flow/scripts/eco_image.tcl > /dev/null || { tail -n 5 $(BAND_ECO_DIR)/logs/7_final_image.log; exit 1; }

@@ -220,9 +220,11 @@ markers gone and eight left (two on M2 and six on M3, two of them new). The
 5 nm boxes are committed as flow/ofdmrx_band/eco_blockages.txt, read by the
 first round (``BAND_ECO_BLOCKAGES``), and ``make band-eco-gds`` gave the same
 eight markers as the trial at the same 4 threads (``ECO_ROUTE_THREADS``).
-One of the eight lies between two changed nets (``_042_`` and
-``eco_q_align_left_4``), so the router's iterations miss some corner-spacing
-markers between its own wires as well, not only against special wiring.
+Sign-off's routing check reports seven of them, two on M2 and five on M3,
+each between a changed net's via and a held net's via enclosure; the eighth,
+between two changed nets (``_042_`` and ``eco_q_align_left_4``, 18 nm across
+and 8 nm along), is one that the project's ``drt::check_drc`` reports and
+sign-off's check does not.
 
 Scratch window
 ~~~~~~~~~~~~~~
@@ -256,6 +258,48 @@ exceptions. On the same database ``make eco-clock-compare`` passed (8,145
 sinks, 1,814 moved, worst by -0.04 ps), ``make eco-xcheck`` passed (the
 netlist without fill and tap cells) and ``make eco-scan-shift-band`` passed
 (8,139 scan flops on two chains, 0 wrong bits).
+
+Setup through the new loss driver
+---------------------------------
+
+The record run of the first round's database (``signoff run
+signoff/ofdmrx_band_eco.toml --record``) passed equiv (5 of 5) and frozen on
+the 39-cell edit, and failed setup in func at SS by 11.6 ps, one endpoint:
+
+.. code-block:: text
+
+   u_input_fifo/read_binary[1] (QN)  0.3009
+   u_input_fifo/_5694_ AO21x1_SL     0.5544
+   u_cp_sync/_465_ AND3x1_R          0.6373   (+83 ps)
+   u_cp_sync/_468_ NAND2x1_L         0.6750
+   u_cp_sync/eco_loss OAI21x1_SL     0.7295   (+55 ps; 1.0: NOR2x2_SL)
+   u_cp_sync/_579_ OR3x4_SL          0.7804
+   ... correlator clear ...
+   u_cp_sync/u_correlator/word_total[7] D  1.1186 against 1.1070 required
+
+The OAI21 drives the four loads of the loss net more slowly than the 1.0
+NOR2x2 did (the library has no OAI21x2). The edit script now swaps the AND3
+``_465_`` on that path from RVT to SLVT, a cell of the same footprint and
+pins, so nothing moves and no wire changes. [frozen] counts it as one resized
+cell (goal ``cells_resized`` at most 1); as a resize it is no exception to
+the kept placement, and sign-off's frozen check rejects it under except.
+
+Top offset trim
+---------------
+
+``flow/scripts/eco_top_trim.tcl`` first added a buffer ahead of the joint
+phase offset's leaf buffer. On the 1.0 top under placement estimates the
+smallest candidate (BUFx2 in SLVT) added 16.1 ps and the others 17.6 to
+25.7 ps, at or over the 16.4 ps that keeps every sink within 10 ps of its
+target. The script now tries the leaf buffer itself (BUFx8 in SLVT) in the
+other threshold-voltage flavours of its size: LVT added 7.3 ps (spread
+0.05 ps over the 33 sinks) and RVT 19.6 ps. The buffers of the delay chain
+ahead of it are tried only if no flavour of the leaf fits (each BUFx4 added
+7.7 to 7.9 ps as RVT in the trial). The leaf goes to LVT: the same footprint
+and pins, so no cell moves and no net is routed again, and the top's route
+stage is a check of placement and connectivity only. [frozen] of
+``ofdmrx_eco`` lists the leaf under except (the clock tree's cells changed)
+with goals of 0 cells added, at most 1 resized, 0 moved and 0 nets rerouted.
 
 Not yet run
 -----------
