@@ -451,6 +451,28 @@ release 1.0 databases and are recorded in runs/release_1_1.rst.
      - 4,130
      - 32,953
      - Release build
+   * - band-eco
+     - partition
+     - release 1.1 ECO on band-15's rebuilt database: 39 cells added, the loss driver replaced, _465_ to SLVT, 79 nets routed with the rest held; record and release runs: 28 checks pass, routing fails on 7 corner-spacing markers (signoff/pending)
+     - +15.0
+     - 0
+     - +1.0
+     - \-
+     - 7
+     - 9,189
+     - 66,609
+     - release_1_1.rst
+   * - top-eco
+     - top
+     - release 1.1 ECO on top-17's rebuilt database: band-eco's views, the joint phase offset's leaf from SLVT to LVT; record run: 28 checks pass, drc fails on band-eco's markers in the top's windows and levels on band-eco's report (signoff/pending)
+     - +18.3
+     - 0
+     - +10.7
+     - \-
+     - 0
+     - 4,130
+     - 32,953
+     - release_1_1.rst
 
 WNS and TNS are for ``core_clk``. Hold is the worst hold slack at the fast
 corner with ideal clocks, before any hold repair. Overflow is global-route
@@ -481,3 +503,6 @@ build repeated top-13 up to that round), and its DRC count is the markers
 left by the second route pass. top-15's, top-16's and top-17's WNS and hold are
 sign-off's, worst over both modes and all corners, and their area and cells
 sign-off's.
+
+band-eco's and top-eco's WNS and hold are sign-off's, worst over both modes and all corners, and
+their area and cells sign-off's; band-eco's DRC count is sign-off's routing markers.

@@ -281,8 +281,9 @@ The OAI21 drives the four loads of the loss net more slowly than the 1.0
 NOR2x2 did (the library has no OAI21x2). The edit script now swaps the AND3
 ``_465_`` on that path from RVT to SLVT, a cell of the same footprint and
 pins, so nothing moves and no wire changes. [frozen] counts it as one resized
-cell (goal ``cells_resized`` at most 1); as a resize it is no exception to
-the kept placement, and sign-off's frozen check rejects it under except.
+cell (goal ``cells_resized`` at most 1). Listed under except as well, it
+failed the frozen check ("names that match no change"), since a swap of one
+footprint changes none of the kept items, so it stands as a goal only.
 
 Top offset trim
 ---------------
@@ -301,12 +302,101 @@ stage is a check of placement and connectivity only. [frozen] of
 ``ofdmrx_eco`` lists the leaf under except (the clock tree's cells changed)
 with goals of 0 cells added, at most 1 resized, 0 moved and 0 nets rerouted.
 
-Not yet run
------------
+Sign-off runs of the ECO
+------------------------
 
-At this commit the 39-cell edit has no routed database without markers, so
-its sign-off run, the clock-arrival comparison and the own checks on it have
-not been run. The top's
-ECO (the ECO partition's views, the offset trim of 3.3 to 16.4 ps, its route
-and the merged GDS), the ``ofdmrx_eco`` sign-off run, flat timing and the
-offset check on the ECO views, and the 1.1 hand-off have not been run.
+Each configuration had a record run of its own (``--record``, writing
+runs/signoff.csv) and then a release run (``--release``), on the databases of
+commit ``2e97d89`` (the partition's route and edit as committed since; the
+later commits change documents, pending rows and the picture only).
+
+Partition, ``ofdmrx_band_eco`` (``-j 4``, about 31 minutes each):
+
+.. code-block:: text
+
+   record run:  SIGNOFF OPEN ofdmrx_band_eco (not signed off): 27 passed; open: routing
+   release run: SIGNOFF FAIL ofdmrx_band_eco (not signed off): 28 passed; failed: routing
+   figures: synth_cells=59790 power_mw=18.098 setup_slack_ns=0.015015 hold_slack_ns=0.001006
+
+Equivalence with the resynthesized patched RTL passed (5 of 5), frozen
+passed (39 cells added, 1 removed, 1 resized, 0 moved, 79 nets rerouted,
+within the goals), and bench (17 of 17 on the patched benches), gatesim,
+rtl, lvs, power, ir, coverage and mutants passed. Setup is +15.0 ps at SS
+(1.0: +15.0 ps) and hold +1.0 ps at FF (1.0: +1.7 ps). drc passed, but its
+deck ran on 36 of the 169 windows and none covers the ECO: the top's run
+below shows that the deck reports the routing markers too. The release run
+failed only on routing, whose seven markers stand in signoff/pending.
+
+Top, ``ofdmrx_eco`` (``-j 7``, about 44 minutes for the record run):
+
+.. code-block:: text
+
+   record run: SIGNOFF FAIL ofdmrx_eco (not signed off): 28 passed; failed: drc, levels
+   FAIL  drc     rule/M2.S.6: 2 ... (63.49, 37.20), (63.91, 36.86) in ofdmrx
+                 rule/M3.S.6: 7 ... (61.72, 35.85), (63.05, 35.27), (62.76, 35.57) and 4 more
+   FAIL  levels  ofdmrx_band: build/signoff/ofdmrx_band_eco/report.json says FAIL
+   figures: power_mw=116.63 setup_slack_ns=0.018275 hold_slack_ns=0.01074 cycles_per_256_subcarriers=40
+
+Setup is +18.3 ps (1.0: +11.6 ps) and hold +10.7 ps (1.0: +12.7 ps).
+Equivalence (6 of 6), frozen (0 cells added, 1 resized, 0 moved, 0 nets
+rerouted), bench (21 of 21, the new top case among them), routing, lvs,
+power, ir, macros and mutants passed. The drc markers lie at band 0's copy
+of the partition (placed at 1.104, 2.700 um): the two M2 markers are
+``_098_`` and ``_133_`` against ``_137_``, and five of the M3 markers the
+five M3 routing markers, two of them again in band 1's copy. The partition's
+markers are therefore rule breaks in the kit's deck, not only in the
+router's rules. Both top items and the partition's report stand in
+signoff/pending. The release run of ``ofdmrx_eco`` was started eleven minutes
+after the record run; see the README for its result.
+
+Own checks on the ECO databases
+-------------------------------
+
+``make eco-reports SIGNOFF_OUT=build/signoff_record`` (the record runs'
+netlists and parasitics, the same databases as the release runs):
+
+- Flat timing, both netlists: setup +12.5 ps (func, SS); hold +3.0 ps (func
+  and shift, FF), +17.6 ps (func, SS), +6.3 ps (shift, SS). 1.0: setup
+  +11.6 ps and hold +3.2 ps at FF. No report called for the hold repair
+  round held in reserve, so it was not used.
+- core_clk insertion 556.9 ps across the hierarchy (at most 600 ps; 1.0:
+  549.9 ps), skew 80.9 ps with the offset sinks left out (1.0: 80.9 ps).
+  Inside the partition: insertion 244.5 ps, skew 35.5 ps; smp_clk 189.2 ps
+  and 16.3 ps, as in 1.0.
+- Offsets, flat: the joint phase offset's 32 sinks at +68.7 to +75.6 ps
+  against +75 ps, 6.3 ps from the target at worst (1.0: +61.7 to +68.6 ps,
+  13.3 ps). The trim moved them by 7.0 ps, against the 7.3 ps estimated.
+  The SRAM rows stay not needed (-36.3 to -15.1 ps, -23.1 to -18.3 ps).
+- Hold buffers 3.41% and 6.83% of cell area, SLVT 4.7% and 21.9% of cells,
+  as in 1.0 (the swaps move one cell each between flavours); 0 of 1,498
+  merged n-wells untapped in the top's GDS.
+
+Also on these databases: ``make eco-xcheck`` passed (RTL with the patched
+``cp_sync`` and the ECO partition's netlist), ``make eco-scan-shift-band``
+passed (8,139 scan flops on two chains, 0 wrong bits), ``make
+eco-scan-shift-top`` passed (10 chains, 0 wrong bits), ``make handoff`` and
+``make handoff-check`` passed (every 1.1 view read back).
+
+``make eco-clock-compare`` failed: the same 8,145 sinks, 7,243 of them moved,
+92 by more than its 0.5 ps bar, the worst +0.96 ps at
+``u_cp_sync/state[1]``. Every clock wire is held, so the move comes from the
+extraction: the leaf net of the edited ``cp_sync`` registers
+(``clknet_leaf_315_core_clock_regs``) reads 1.369 fF of wire capacitance
+against 1.202 fF in 1.0, with the same pins and wires, since the new signal
+wires beside it add coupling that the extractor lumps to ground. The bar
+stays at 0.5 ps and the check stands as a miss; the sign-off's slack checks
+above include the move.
+
+Not run
+-------
+
+- The 1.0 configurations were not run again on this machine's rebuilt 1.0
+  databases (their record runs are above, and the release runs passed on the
+  first rebuild).
+- ``make signoff`` as one command from a clean checkout was not run; its
+  stages were run one by one, as above.
+- The remaining partition markers were not closed. A trial with a 5 nm
+  blockage at each of the eight remaining markers and the two committed ones
+  was started at the end of the session; its result is not part of this
+  record.
+- CI was not run again after ``make eco-check`` was added.

@@ -20,21 +20,55 @@ final database by `make images`.
 ## State
 
 Release 1.1 (a gap flag on a word popped in acquisition restarts the acquisition, made as an ECO on
-the routed 1.0 databases) is in progress and not signed off. What stands: the specification, the
-patches under eco/ (the patched benches fail on the 1.0 RTL in the new cases and pass on the patched
-RTL, `make eco-check`, which CI runs), the partition's netlist edit, and the ECO stages of both levels
-as make targets. The partition's first ECO run (five cells) failed sign-off equivalence on states that
-the one-hot sequencer never reaches, and its routing check on two corner-spacing markers; the edit was
-redone to 39 cells, equivalent to the resynthesised RTL in a Yosys miter of the sequencer module
-(sign-off's equivalence has not run on it), but its route has not yet closed without
-corner-spacing markers (runs/release_1_1.rst, which holds every figure of 1.1 so far). The top's ECO (partition views, offset trim, route, merged GDS)
-and the sign-off runs of `ofdmrx_eco` have not been run, so no sign-off run judges the top of 1.1 yet. `make signoff`
-now builds release 1.1, and `make signoff-1.0` the 1.0 runs. On a checkout of this release's work, with
-build/ empty and the 1.0 sources unchanged, `make -j3 top-gds` rebuilt both 1.0 levels in 3 h 26 min beside other runs, and record runs of
-the 1.0 configurations on those databases wrote runs/signoff.csv (partition figures as band-15's, top
-setup and hold as top-17's, in place of top-16's).
+the routed 1.0 databases) is built and not signed off. Its figures come from the databases of commit
+`2e97d89` (runs/release_1_1.rst holds every figure and run of 1.1; later commits change documents,
+signoff/pending and pictures only). What stands:
 
-This is release 1.0, commit `17903c8`. Both levels are signed off. One `make -j3 signoff SIGNOFF_JOBS=12
+- The specification, the patches under eco/ (the patched benches fail on the 1.0 RTL in the new cases
+  and pass on the patched RTL; `make eco-check`, which CI runs), and both ECOs as make stages.
+- Partition (`ofdmrx_band_eco`): a 39-cell netlist edit at the loss decode, one AND3 swapped to SLVT for
+  setup, 79 nets routed with every other net held. Sign-off passes 28 checks, among them equivalence
+  with the resynthesised patched RTL, frozen, bench, gatesim, setup +15.0 ps and hold +1.0 ps. It fails
+  routing on 7 corner-spacing markers (M2 and M3, 0.02 um) between changed and held via enclosures,
+  which the held-wiring route did not see; the kit's deck reports them too (M2.S.6, M3.S.6) where its
+  windows cover them.
+- Top (`ofdmrx_eco`): the ECO partition's views and one offset trim, the joint phase offset's leaf
+  buffer swapped from SLVT to LVT (no cell moved, no net rerouted). Its record run passes 28 checks
+  (setup +18.3 ps, hold +10.7 ps, bench 21 of 21, power 116.63 mW) and fails drc on the partition's
+  markers in the top's windows and levels on the partition's report.
+- Own checks on the ECO databases: flat timing (setup +12.5 ps, hold +3.0 ps at FF in both modes), the
+  offset now 6.3 ps from its target at worst (1.0: 13.3 ps), core_clk insertion 556.9 ps and skew
+  80.9 ps, hold and SLVT shares, n-well taps, the four-state run, scan shift at both levels and the
+  hand-off read-back all pass. The partition's clock-arrival comparison fails its own 0.5 ps bar
+  (92 sinks, worst +0.96 ps), from coupling of the new wires onto held clock wires.
+- Open, in signoff/pending: the 7 routing markers, the top's 9 drc markers that are the same markers
+  in two partition copies, and the top's levels item. `make signoff` as one command from a clean
+  checkout, CI after `make eco-check` was added, and the 1.0 release runs on this machine's rebuild
+  were not run.
+
+![Partition ECO: the 39 new cells (green) and the 79 nets routed again (yellow) in cp_sync](doc/images/ofdmrx_band_eco.png)
+
+The picture is the partition's ECO database of run band-eco, drawn by `make eco-images`.
+
+Release 1.1 targets, from the record runs band-eco and top-eco and `make eco-reports` on their databases:
+
+| Target (specification) | Limit | Measured | State |
+|---|---|---|---|
+| Partition sign-off | SIGNOFF PASS | 28 checks pass; routing fails (7 markers) | open |
+| Top sign-off | SIGNOFF PASS | 28 checks pass; drc (9 markers, the partition's) and levels fail | open |
+| Partition setup / hold, extracted | no negative slack | +15.0 ps / +1.0 ps | met |
+| Top setup / hold, extracted | no negative slack | +18.3 ps / +10.7 ps | met |
+| Flat timing across the hierarchy | no negative slack | setup +12.5 ps (func, SS); hold +3.0 ps (func and shift, FF) | met |
+| core_clk insertion / skew across the hierarchy | 600 ps / 100 ps | 556.9 ps / 80.9 ps | met |
+| Joint phase offset, flat (1.1 trim) | every sink within 10 ps of +75 ps | +68.7 to +75.6 ps, 6.3 ps at worst | met |
+| Hold buffers / SLVT share | under 8% / at most 28% | 3.41% and 6.83% / 4.7% and 21.9% | met |
+| Aligned symbol spacing | at most 40 cycles | 40 cycles (bench) | met |
+| Power at SS, sustained workload | none | 116.63 mW | estimate |
+| ECO size (partition / top) | set from the patch | 39 added, 1 removed, 1 resized, 79 nets / 1 resized, 0 nets | met |
+
+`make signoff` builds release 1.1, and `make signoff-1.0` the 1.0 runs.
+
+Release 1.0, commit `17903c8`, stays signed off at both levels, and `make` still rebuilds it. One `make -j3 signoff SIGNOFF_JOBS=12
 SIGNOFF_RUN_ARGS=--release` on a fresh clone of `17903c8`, with build/ empty, ran through without a change
 in 4 h 17 min (partition run band-15, top run top-17). Its release runs gave SIGNOFF PASS at
 `ofdmrx_band` (26 checks) and at `ofdmrx` (29 checks), and every one of the project's own scripts
@@ -105,7 +139,8 @@ Icarus Verilog, KLayout, GNU make and Python 3 with NumPy (for the model and cas
 | `make signoff`, `make handoff` | release 1.1: every 1.0 level rebuilt, both ECOs applied, the two ECO sign-off runs with the own checks on the ECO databases, and the 1.1 hand-off views under build/handoff. `make -j3 signoff` runs the partition's sign-off beside the top's flow, and `SIGNOFF_RUN_ARGS=--release` makes both sign-off runs release runs. The partition's stages run at 8 threads and the top's at 12 (`BAND_THREADS`, `TOP_THREADS`), the counts of the recorded runs |
 | `make signoff-1.0`, `make handoff HANDOFF_RELEASE=1.0` | the 1.0 sign-off runs and own checks on the rebuilt 1.0 databases, and the 1.0 hand-off under build/handoff_1_0 |
 | `make eco-copy`, `make eco-check`, `make eco-cases` | the patched copies of RTL, model, benches and cases under build/eco; lock, design and bench of both ECO configurations; the ECO cases written again from the patched generator |
-| `make band-eco-gds`, `make top-eco-gds` | the partition ECO (netlist edit, held-wiring route, GDS) and the top ECO (ECO partition views, offset trim, route, merged GDS) |
+| `make band-eco-gds`, `make top-eco-gds` | the partition ECO (netlist edit, held-wiring route in a scratch window, GDS) and the top ECO (ECO partition views, the offset trim as a threshold-voltage swap, merged GDS) |
+| `make eco-images` | doc/images/ofdmrx_band_eco.png, the partition ECO's new cells and rerouted nets |
 | `make eco-clock-compare`, `make eco-reports`, `make eco-xcheck`, `make eco-scan-shift-band`, `make eco-scan-shift-top` | the partition's clock arrivals at every sink against 1.0, and the own checks on the ECO databases |
 | `make report-targets` | the own checks of insertion, skew, offsets, hold share and SLVT share across the hierarchy, n-well taps of the top GDS and flat timing |
 | `make handoff-check`, `make handoff-check-bad` | every hand-off view read back in fresh sessions, and the same check failing on five spoiled views |
