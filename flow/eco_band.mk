@@ -45,12 +45,12 @@ $(BAND_ECO_DIR)/7_1_edit.odb: $(BAND_DIR)/6_final.odb $(BAND_ECO_DIR)/7_1_edit.k
 # A design rule marker on a changed net becomes a small routing blockage, and the changed nets are
 # routed again, for ECO_ROUTE_ROUNDS rounds. The last round lets ECO_MARKERS_ALLOWED markers through.
 # Arguments: folder, edited database, LEFs, routing layers.
-# The router holds corner spacing (M2 and M3, 0.02 um) against regular wiring but not against the held
-# nets' special wiring, and neither neighbour rounds, a free region nor blockage rounds removed the
-# markers that this leaves. The partition's one round starts from two small blockages where the kit's
-# DRC deck also saw a marker, and lets the 8 that are left through; sign-off lists them.
+# The router does not hold corner spacing (M2 and M3, 0.02 um) against the held nets' special wiring.
+# Neighbour rounds, a free region and blockages 10 to 30 nm round the markers did not close it; blockages
+# 5 nm round each marker did, in three rounds. The partition's one round starts from the twelve that those
+# rounds found (flow/ofdmrx_band/eco_blockages.txt) and allows no marker.
 ECO_ROUTE_ROUNDS ?= 1
-ECO_MARKERS_ALLOWED ?= 8
+ECO_MARKERS_ALLOWED ?= 0
 # routing blockages of the first round (layer and box in um, a line each), and the held route's threads
 BAND_ECO_BLOCKAGES ?= flow/ofdmrx_band/eco_blockages.txt
 ECO_ROUTE_THREADS ?= 4
