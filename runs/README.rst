@@ -473,6 +473,28 @@ release 1.0 databases and are recorded in runs/release_1_1.rst.
      - 4,130
      - 32,953
      - release_1_1.rst
+   * - band-eco-2
+     - partition
+     - band-eco's edit with the held route closed by twelve 5 nm blockages (commit ``d83470f``); record run, then release run: SIGNOFF PASS, 29 checks
+     - +15.0
+     - 0
+     - +1.0
+     - \-
+     - 0
+     - 9,189
+     - 66,609
+     - release_1_1.rst
+   * - top-eco-2
+     - top
+     - top-eco's database with band-eco-2's views; release run: SIGNOFF PASS, 31 checks
+     - +18.3
+     - 0
+     - +10.7
+     - \-
+     - 0
+     - 4,130
+     - 32,953
+     - release_1_1.rst
 
 WNS and TNS are for ``core_clk``. Hold is the worst hold slack at the fast
 corner with ideal clocks, before any hold repair. Overflow is global-route
@@ -504,5 +526,5 @@ left by the second route pass. top-15's, top-16's and top-17's WNS and hold are
 sign-off's, worst over both modes and all corners, and their area and cells
 sign-off's.
 
-band-eco's and top-eco's WNS and hold are sign-off's, worst over both modes and all corners, and
+band-eco's, band-eco-2's, top-eco's and top-eco-2's WNS and hold are sign-off's, worst over both modes and all corners, and
 their area and cells sign-off's; band-eco's DRC count is sign-off's routing markers.

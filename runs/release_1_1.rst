@@ -226,6 +226,23 @@ between two changed nets (``_042_`` and ``eco_q_align_left_4``, 18 nm across
 and 8 nm along), is one that the project's ``drt::check_drc`` reports and
 sign-off's check does not.
 
+Closing the markers with 5 nm blockages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's record run of that database (below) showed that the kit's deck
+reports the other markers too, where its windows cover them. Two more trial
+rounds at 4 threads, each adding a blockage 5 nm round every marker that the
+round before had left: with ten blockages the router closed to 0 and the
+check found 2 markers (``_133_`` and ``_137_`` again, M2, and one on M3 at
+63.71 35.85 um); with those two added, twelve in all, the router closed to 0
+after one iteration at 1 violation, and the check found no marker on a
+changed net. The twelve boxes replace the two in
+flow/ofdmrx_band/eco_blockages.txt, ``ECO_MARKERS_ALLOWED`` is back at 0,
+and ``make band-eco-gds`` at commit ``d83470f`` gave a database with no
+marker (``FLW-1125``). The sign-off runs of that database are in "Sign-off
+runs on the closed route" below; the sections between record the runs of the
+database with markers (commit ``2e97d89``).
+
 Scratch window
 ~~~~~~~~~~~~~~
 
@@ -302,8 +319,8 @@ stage is a check of placement and connectivity only. [frozen] of
 ``ofdmrx_eco`` lists the leaf under except (the clock tree's cells changed)
 with goals of 0 cells added, at most 1 resized, 0 moved and 0 nets rerouted.
 
-Sign-off runs of the ECO
-------------------------
+Sign-off runs of the database with markers
+------------------------------------------
 
 Each configuration had a record run of its own (``--record``, writing
 runs/signoff.csv) and then a release run (``--release``), on the databases of
@@ -346,14 +363,56 @@ of the partition (placed at 1.104, 2.700 um): the two M2 markers are
 five M3 routing markers, two of them again in band 1's copy. The partition's
 markers are therefore rule breaks in the kit's deck, not only in the
 router's rules. Both top items and the partition's report stand in
-signoff/pending. The release run of ``ofdmrx_eco`` was started eleven minutes
-after the record run; see the README for its result.
+signoff/pending at the time. The release run of ``ofdmrx_eco``, started
+eleven minutes after the record run, ended ``SIGNOFF FAIL ofdmrx_eco (not
+signed off): 29 passed; failed: drc, levels``, with the record check passing
+(20 of 20) on the figures above.
+
+Sign-off runs on the closed route
+---------------------------------
+
+The database of commit ``d83470f`` (twelve blockages, no marker) had a
+record run and then, started two and a half minutes later, a release run of
+``ofdmrx_band_eco`` (``-j 5`` each, about 30 minutes):
+
+.. code-block:: text
+
+   record run:  SIGNOFF PASS ofdmrx_band_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   release run: SIGNOFF PASS ofdmrx_band_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   figures: synth_cells=59790 power_mw=18.098 setup_slack_ns=0.015015 hold_slack_ns=0.001029
+
+Routing passed (5 of 5) and drc passed (on the deck's 36 sampled windows of
+169), with equiv, frozen (39 added, 1 removed, 1 resized, 0 moved, 79 nets
+rerouted), bench, gatesim, rtl, lvs, power, ir, coverage, mutants and record.
+Setup +15.0 ps at SS, hold +1.0 ps at FF (1.0: +15.0 and +1.7 ps).
+
+Then a release run of ``ofdmrx_eco`` on the same top database with the
+views of the closed partition (``make top-eco-gds`` rebuilt the views, trim,
+final stage and merged GDS; the trim again chose the leaf's LVT flavour at
+7.3 ps), ``-j 12``, 34 minutes. It had no record run of its own: its record
+check compared against top-eco's rows, made from the same top database with
+the earlier partition views, and passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS ofdmrx_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS  drc          3 of 3 items passed, 2032 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: power_mw=116.63 setup_slack_ns=0.018275 hold_slack_ns=0.01074 cycles_per_256_subcarriers=40
+
+The deck again ran on 189 of the top's 945 windows, as in the run that had
+found the partition's markers in band 0's and band 1's copies on the
+earlier database.
 
 Own checks on the ECO databases
 -------------------------------
 
-``make eco-reports SIGNOFF_OUT=build/signoff_record`` (the record runs'
-netlists and parasitics, the same databases as the release runs):
+All of these ran on the databases of commit ``d83470f`` (the closed route),
+and had run with the same results on those of ``2e97d89`` before, except
+where noted. ``make eco-reports SIGNOFF_OUT=build/signoff_record`` reads the
+record runs' netlists and parasitics: band-eco-2's for the partition, and
+top-eco's for the top, whose database the closed route did not change.
 
 - Flat timing, both netlists: setup +12.5 ps (func, SS); hold +3.0 ps (func
   and shift, FF), +17.6 ps (func, SS), +6.3 ps (shift, SS). 1.0: setup
@@ -377,12 +436,13 @@ passed (8,139 scan flops on two chains, 0 wrong bits), ``make
 eco-scan-shift-top`` passed (10 chains, 0 wrong bits), ``make handoff`` and
 ``make handoff-check`` passed (every 1.1 view read back).
 
-``make eco-clock-compare`` failed: the same 8,145 sinks, 7,243 of them moved,
-92 by more than its 0.5 ps bar, the worst +0.96 ps at
-``u_cp_sync/state[1]``. Every clock wire is held, so the move comes from the
+``make eco-clock-compare`` failed: the same 8,145 sinks, 7,269 of them moved,
+92 by more than its 0.5 ps bar, the worst +0.91 ps at
+``u_cp_sync/acq_count[0]`` (on the database with markers: 7,243 moved, worst
++0.96 ps). Every clock wire is held, so the move comes from the
 extraction: the leaf net of the edited ``cp_sync`` registers
 (``clknet_leaf_315_core_clock_regs``) reads 1.369 fF of wire capacitance
-against 1.202 fF in 1.0, with the same pins and wires, since the new signal
+against 1.202 fF in 1.0 (database with markers), with the same pins and wires, since the new signal
 wires beside it add coupling that the extractor lumps to ground. The bar
 stays at 0.5 ps and the check stands as a miss; the sign-off's slack checks
 above include the move.
@@ -395,8 +455,4 @@ Not run
   first rebuild).
 - ``make signoff`` as one command from a clean checkout was not run; its
   stages were run one by one, as above.
-- The remaining partition markers were not closed. A trial with a 5 nm
-  blockage at each of the eight remaining markers and the two committed ones
-  was started at the end of the session; its result is not part of this
-  record.
 - CI was not run again after ``make eco-check`` was added.

@@ -20,42 +20,43 @@ final database by `make images`.
 ## State
 
 Release 1.1 (a gap flag on a word popped in acquisition restarts the acquisition, made as an ECO on
-the routed 1.0 databases) is built and not signed off. Its figures come from the databases of commit
-`2e97d89` (runs/release_1_1.rst holds every figure and run of 1.1; later commits change documents,
-signoff/pending and pictures only). What stands:
+the routed 1.0 databases) is built from the databases of commit `d83470f`; its figures come from the
+sign-off runs band-eco-2 and top-eco-2 on them and from the project's own checks on the same
+databases (runs/release_1_1.rst holds every figure and run of 1.1; later commits change documents,
+records and pictures only). What stands:
 
 - The specification, the patches under eco/ (the patched benches fail on the 1.0 RTL in the new cases
   and pass on the patched RTL; `make eco-check`, which CI runs), and both ECOs as make stages.
-- Partition (`ofdmrx_band_eco`): a 39-cell netlist edit at the loss decode, one AND3 swapped to SLVT for
-  setup, 79 nets routed with every other net held. Sign-off passes 28 checks, among them equivalence
-  with the resynthesised patched RTL, frozen, bench, gatesim, setup +15.0 ps and hold +1.0 ps. It fails
-  routing on 7 corner-spacing markers (M2 and M3, 0.02 um) between changed and held via enclosures,
-  which the held-wiring route did not see; the kit's deck reports them too (M2.S.6, M3.S.6) where its
-  windows cover them.
+- Partition (`ofdmrx_band_eco`): SIGNOFF PASS in a release run (29 checks) after a record run of its
+  own. A 39-cell netlist edit at the loss decode, one AND3 swapped to SLVT for setup, 79 nets routed
+  with every other net held, twelve 5 nm routing blockages (flow/ofdmrx_band/eco_blockages.txt) that
+  keep the new vias off corner-spacing conflicts with held vias. Equivalence with the resynthesised
+  patched RTL, frozen, bench, gatesim, routing and drc pass; setup +15.0 ps, hold +1.0 ps.
 - Top (`ofdmrx_eco`): the ECO partition's views and one offset trim, the joint phase offset's leaf
-  buffer swapped from SLVT to LVT (no cell moved, no net rerouted). Its record run passes 28 checks
-  (setup +18.3 ps, hold +10.7 ps, bench 21 of 21, power 116.63 mW) and fails drc on the partition's
-  markers in the top's windows and levels on the partition's report.
+  buffer swapped from SLVT to LVT (no cell moved, no net rerouted). SIGNOFF PASS in a release run
+  (31 checks, levels among them on the partition's passing report), with the record check on figures
+  recorded from the same top database with the earlier partition views (top-eco): setup +18.3 ps,
+  hold +10.7 ps, bench 21 of 21, power 116.63 mW.
 - Own checks on the ECO databases: flat timing (setup +12.5 ps, hold +3.0 ps at FF in both modes), the
-  offset now 6.3 ps from its target at worst (1.0: 13.3 ps), core_clk insertion 556.9 ps and skew
-  80.9 ps, hold and SLVT shares, n-well taps, the four-state run, scan shift at both levels and the
-  hand-off read-back all pass. The partition's clock-arrival comparison fails its own 0.5 ps bar
-  (92 sinks, worst +0.96 ps), from coupling of the new wires onto held clock wires.
-- Open, in signoff/pending: the 7 routing markers, the top's 9 drc markers that are the same markers
-  in two partition copies, and the top's levels item. `make signoff` as one command from a clean
-  checkout, CI after `make eco-check` was added, and the 1.0 release runs on this machine's rebuild
-  were not run.
+  offset 6.3 ps from its target at worst (1.0: 13.3 ps), core_clk insertion 556.9 ps and skew 80.9 ps,
+  hold and SLVT shares, n-well taps, the four-state run, scan shift at both levels and the hand-off
+  read-back all pass. The partition's clock-arrival comparison fails its own 0.5 ps bar (92 sinks,
+  worst +0.91 ps), from coupling of the new wires onto held clock wires; sign-off's slack includes it.
+- Not run: `make signoff` as one command from a clean checkout (its stages were run one by one), CI
+  since `make eco-check` was added, and the 1.0 release runs on this machine's rebuild of 1.0.
+
+`make signoff` builds release 1.1, and `make signoff-1.0` the 1.0 runs.
 
 ![Partition ECO: the 39 new cells (green) and the 79 nets routed again (yellow) in cp_sync](doc/images/ofdmrx_band_eco.png)
 
-The picture is the partition's ECO database of run band-eco, drawn by `make eco-images`.
+The picture is the partition's ECO database of run band-eco-2, drawn by `make eco-images`.
 
-Release 1.1 targets, from the record runs band-eco and top-eco and `make eco-reports` on their databases:
+Release 1.1 targets, from the runs band-eco-2 and top-eco-2 and `make eco-reports` on their databases:
 
 | Target (specification) | Limit | Measured | State |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | 28 checks pass; routing fails (7 markers) | open |
-| Top sign-off | SIGNOFF PASS | 28 checks pass; drc (9 markers, the partition's) and levels fail | open |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run, 29 checks | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run, 31 checks | met |
 | Partition setup / hold, extracted | no negative slack | +15.0 ps / +1.0 ps | met |
 | Top setup / hold, extracted | no negative slack | +18.3 ps / +10.7 ps | met |
 | Flat timing across the hierarchy | no negative slack | setup +12.5 ps (func, SS); hold +3.0 ps (func and shift, FF) | met |
@@ -66,7 +67,6 @@ Release 1.1 targets, from the record runs band-eco and top-eco and `make eco-rep
 | Power at SS, sustained workload | none | 116.63 mW | estimate |
 | ECO size (partition / top) | set from the patch | 39 added, 1 removed, 1 resized, 79 nets / 1 resized, 0 nets | met |
 
-`make signoff` builds release 1.1, and `make signoff-1.0` the 1.0 runs.
 
 Release 1.0, commit `17903c8`, stays signed off at both levels, and `make` still rebuilds it. One `make -j3 signoff SIGNOFF_JOBS=12
 SIGNOFF_RUN_ARGS=--release` on a fresh clone of `17903c8`, with build/ empty, ran through without a change
