@@ -37,33 +37,39 @@ cases:
 # both levels through placement, and the partition on to GDS
 place: band-place top-place
 
-# Release 1.1: the 1.0 databases, both ECOs, the hand-off views, the two ECO sign-off runs, then the own
-# checks, which read the runs' netlists and parasitics; every step runs even when an earlier one fails.
-# Under make -j the partition's run overlaps the top's ECO, and its status is kept for the last step.
-signoff: signoff-band-eco-run top-eco-gds handoff eco-xcheck eco-scan-shift-top
-	@status=$$(cat $(BUILD)/signoff_band_eco.status); \
+# Release 1.1: the 1.0 databases with their two sign-off runs, both ECOs, the hand-off views, the two ECO
+# sign-off runs, then the own checks, which read the runs' netlists and parasitics; every step runs even
+# when an earlier one fails. Under make -j the partitions' runs overlap the top's flow and ECO, and their
+# status is kept for the last step.
+signoff: signoff-1.0-run signoff-band-eco-run top-eco-gds handoff eco-xcheck eco-scan-shift-top
+	@status=0; \
+	  for run in signoff_1_0 signoff_band_eco; do [ "$$(cat $(BUILD)/$$run.status)" = 0 ] || status=1; done; \
 	  $(SIGNOFF) run signoff/ofdmrx_eco.toml $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_JOBS) || status=1; \
 	  $(MAKE) --no-print-directory eco-reports || status=1; \
 	  $(MAKE) --no-print-directory handoff-check || status=1; \
 	  exit $$status
 
-# cores of the partition's run while the top's flow goes on beside it
+# cores of a partition's run while the top's flow goes on beside it
 SIGNOFF_BAND_JOBS ?= 3
 
-.PHONY: signoff-band-eco-run signoff-1.0 signoff-band-run
+.PHONY: signoff-band-eco-run signoff-1.0 signoff-1.0-run signoff-band-run
 signoff-band-eco-run: band-eco-gds eco-scan-shift-band
 	@rm -f $(BUILD)/signoff_band_eco.status
 	@status=0; $(SIGNOFF) run signoff/ofdmrx_band_eco.toml $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_BAND_JOBS) || status=1; \
 	  echo $$status > $(BUILD)/signoff_band_eco.status
 
 # Release 1.0 on the same databases, with its own hand-off views and checks
-signoff-1.0: signoff-band-run top-gds xcheck scan-shift-top
+signoff-1.0: signoff-1.0-run
+	@exit $$(cat $(BUILD)/signoff_1_0.status)
+
+signoff-1.0-run: signoff-band-run top-gds xcheck scan-shift-top
+	@rm -f $(BUILD)/signoff_1_0.status
 	@status=$$(cat $(BUILD)/signoff_band.status); \
 	  $(SIGNOFF) run signoff/ofdmrx.toml $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_JOBS) || status=1; \
 	  $(MAKE) --no-print-directory report-targets || status=1; \
 	  $(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.0 || status=1; \
 	  $(MAKE) --no-print-directory handoff-check HANDOFF_RELEASE=1.0 || status=1; \
-	  exit $$status
+	  echo $$status > $(BUILD)/signoff_1_0.status
 
 signoff-band-run: band-gds scan-shift-band
 	@rm -f $(BUILD)/signoff_band.status
