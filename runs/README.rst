@@ -495,6 +495,17 @@ release 1.0 databases and are recorded in runs/release_1_1.rst.
      - 4,130
      - 32,953
      - release_1_1.rst
+   * - top-eco-3
+     - top
+     - top-eco-2's databases; record run: SIGNOFF PASS, 30 checks, the same figures as top-eco's rows
+     - +18.3
+     - 0
+     - +10.7
+     - \-
+     - 0
+     - 4,130
+     - 32,953
+     - release_1_1.rst
 
 WNS and TNS are for ``core_clk``. Hold is the worst hold slack at the fast
 corner with ideal clocks, before any hold repair. Overflow is global-route
@@ -526,5 +537,5 @@ left by the second route pass. top-15's, top-16's and top-17's WNS and hold are
 sign-off's, worst over both modes and all corners, and their area and cells
 sign-off's.
 
-band-eco's, band-eco-2's, top-eco's and top-eco-2's WNS and hold are sign-off's, worst over both modes and all corners, and
+band-eco's, band-eco-2's, top-eco's, top-eco-2's and top-eco-3's WNS and hold are sign-off's, worst over both modes and all corners, and
 their area and cells sign-off's; band-eco's DRC count is sign-off's routing markers.

@@ -405,6 +405,31 @@ The deck again ran on 189 of the top's 945 windows, as in the run that had
 found the partition's markers in band 0's and band 1's copies on the
 earlier database.
 
+Top record run on the closed partition's views (top-eco-3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A record run of ``ofdmrx_eco`` on the same databases (``-j 4``, 80
+minutes) then gave the top's rows a run of their own on the final views.
+It wrote the same 18 figures that top-eco had recorded, so
+runs/signoff.csv did not change:
+
+.. code-block:: text
+
+   SIGNOFF PASS ofdmrx_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   figures: synth_cells=27103 cell_area_um2=4129.5 power_mw=116.63 setup_slack_ns=0.018275 hold_slack_ns=0.01074
+
+Two more draws of the partition's drc windows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The deck checks a sample of 36 of the partition's 169 windows, and the
+first draw had passed on the database whose corner-spacing breaks the top's
+windows later showed. On the closed route, ``signoff run
+signoff/ofdmrx_band_eco.toml --only drc`` ran twice more with ``--seed 11``
+and ``--seed 12`` (``-j 2``, 24 minutes each). Both passed: 0 markers in the
+judged rules, 11,581 and 10,661 markers in the 17 rules that stock blocks
+break too. The draws may overlap, so the part of the die that has been
+checked is not stated.
+
 Own checks on the ECO databases
 -------------------------------
 
@@ -455,4 +480,6 @@ Not run
   first rebuild).
 - ``make signoff`` as one command from a clean checkout was not run; its
   stages were run one by one, as above.
-- CI was not run again after ``make eco-check`` was added.
+
+CI (``.ci/run``, with ``make eco-check`` in it) passed in 14 min 13 s on the
+landing of commit ``f41889f``.

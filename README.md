@@ -42,10 +42,14 @@ records and pictures only). What stands:
   hold and SLVT shares, n-well taps, the four-state run, scan shift at both levels and the hand-off
   read-back all pass. The partition's clock-arrival comparison fails its own 0.5 ps bar (92 sinks,
   worst +0.91 ps), from coupling of the new wires onto held clock wires; sign-off's slack includes it.
-- Not run: `make signoff` as one command from a clean checkout (its stages were run one by one), CI
-  since `make eco-check` was added, and the 1.0 release runs on this machine's rebuild of 1.0.
+- Also on the closed route: a record run of the top on the final partition views (top-eco-3, SIGNOFF
+  PASS, the same figures as recorded), and two more draws of the partition's drc windows (`--seed`
+  11 and 12, 0 markers).
+- Not run: `make signoff` as one command from a clean checkout (its stages were run one by one), and
+  the 1.0 release runs on this machine's rebuild of 1.0.
 
-`make signoff` builds release 1.1, and `make signoff-1.0` the 1.0 runs.
+`make signoff` builds release 1.1 and signs off all four configurations, the 1.0 ones on the rebuilt
+1.0 databases; `make signoff-1.0` runs the 1.0 part alone.
 
 ![Partition ECO: the 39 new cells (green) and the 79 nets routed again (yellow) in cp_sync](doc/images/ofdmrx_band_eco.png)
 
@@ -128,7 +132,7 @@ Icarus Verilog, KLayout, GNU make and Python 3 with NumPy (for the model and cas
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench` (on the 1.0 and the ECO configurations), coverage and mutants at both levels, the partition through placement (without setup repair), the floorplan check, and `signoff run --early` at both levels (from a clean checkout with an empty HOME on this 15-core machine: 13 min 23 s on commit `addd0bc`, with nothing else running; `make eco-check`, added since, took 2 min 6 s alone, and CI has not been run again) |
+| `make ci` | the test command: `signoff run --only lock,design,bench` (on the 1.0 and the ECO configurations), coverage and mutants at both levels, the partition through placement (without setup repair), the floorplan check, and `signoff run --early` at both levels (CI on the landing of commit `f41889f`: 14 min 13 s) |
 | `make place` | both levels through placement (synthesis, floorplan, power grid, scan swap, placement) |
 | `make check` | `signoff run --only lock,design,bench` at both levels |
 | `make cases` | regenerates tests/cases/ from the reference model (model/gen_cases.py) |
@@ -136,8 +140,8 @@ Icarus Verilog, KLayout, GNU make and Python 3 with NumPy (for the model and cas
 | `make check-floorplan-band`, `make check-floorplan-top` | the floorplan and scan targets on the placed databases |
 | `make xcheck`, `make scan-shift-band`, `make scan-shift-top` | the four-state reset run and the scan shift runs of each level (the top's in Verilator, about 7 minutes) |
 | `make band-gds`, `make top-gds` | the partition and the top to GDS |
-| `make signoff`, `make handoff` | release 1.1: every 1.0 level rebuilt, both ECOs applied, the two ECO sign-off runs with the own checks on the ECO databases, and the 1.1 hand-off views under build/handoff. `make -j3 signoff` runs the partition's sign-off beside the top's flow, and `SIGNOFF_RUN_ARGS=--release` makes both sign-off runs release runs. The partition's stages run at 8 threads and the top's at 12 (`BAND_THREADS`, `TOP_THREADS`), the counts of the recorded runs |
-| `make signoff-1.0`, `make handoff HANDOFF_RELEASE=1.0` | the 1.0 sign-off runs and own checks on the rebuilt 1.0 databases, and the 1.0 hand-off under build/handoff_1_0 |
+| `make signoff`, `make handoff` | release 1.1: every 1.0 level rebuilt with its two sign-off runs, own checks and 1.0 hand-off, both ECOs applied, the two ECO sign-off runs with the own checks on the ECO databases, and the 1.1 hand-off views under build/handoff. `make -j3 signoff` runs the partitions' sign-off beside the top's flow, and `SIGNOFF_RUN_ARGS=--release` makes every sign-off run a release run. The partition's stages run at 8 threads and the top's at 12 (`BAND_THREADS`, `TOP_THREADS`), the counts of the recorded runs |
+| `make signoff-1.0`, `make handoff HANDOFF_RELEASE=1.0` | the 1.0 part of `make signoff` alone: the 1.0 sign-off runs and own checks on the rebuilt 1.0 databases, and the 1.0 hand-off under build/handoff_1_0 |
 | `make eco-copy`, `make eco-check`, `make eco-cases` | the patched copies of RTL, model, benches and cases under build/eco; lock, design and bench of both ECO configurations; the ECO cases written again from the patched generator |
 | `make band-eco-gds`, `make top-eco-gds` | the partition ECO (netlist edit, held-wiring route in a scratch window, GDS) and the top ECO (ECO partition views, the offset trim as a threshold-voltage swap, merged GDS) |
 | `make eco-images` | doc/images/ofdmrx_band_eco.png, the partition ECO's new cells and rerouted nets |
