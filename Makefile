@@ -41,7 +41,7 @@ place: band-place top-place
 # sign-off runs, then the own checks, which read the runs' netlists and parasitics; every step runs even
 # when an earlier one fails. Under make -j the partitions' runs overlap the top's flow and ECO, and their
 # status is kept for the last step.
-signoff: signoff-1.0-run signoff-band-eco-run top-eco-gds handoff eco-xcheck eco-scan-shift-top
+signoff: signoff-1.0-run signoff-band-eco-run top-eco-gds top-eco-synth handoff eco-xcheck eco-scan-shift-top
 	@status=0; \
 	  for run in signoff_1_0 signoff_band_eco; do [ "$$(cat $(BUILD)/$$run.status)" = 0 ] || status=1; done; \
 	  $(SIGNOFF) run signoff/ofdmrx_eco.toml $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_JOBS) || status=1; \
@@ -53,7 +53,7 @@ signoff: signoff-1.0-run signoff-band-eco-run top-eco-gds handoff eco-xcheck eco
 SIGNOFF_BAND_JOBS ?= 3
 
 .PHONY: signoff-band-eco-run signoff-1.0 signoff-1.0-run signoff-band-run
-signoff-band-eco-run: band-eco-gds eco-scan-shift-band
+signoff-band-eco-run: band-eco-gds band-eco-synth eco-scan-shift-band
 	@rm -f $(BUILD)/signoff_band_eco.status
 	@status=0; $(SIGNOFF) run signoff/ofdmrx_band_eco.toml $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_BAND_JOBS) || status=1; \
 	  echo $$status > $(BUILD)/signoff_band_eco.status
