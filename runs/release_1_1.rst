@@ -418,8 +418,8 @@ runs/signoff.csv did not change:
    SIGNOFF PASS ofdmrx_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
    figures: synth_cells=27103 cell_area_um2=4129.5 power_mw=116.63 setup_slack_ns=0.018275 hold_slack_ns=0.01074
 
-Two more draws of the partition's drc windows
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+More draws of the drc windows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The deck checks a sample of 36 of the partition's 169 windows, and the
 first draw had passed on the database whose corner-spacing breaks the top's
@@ -429,6 +429,11 @@ and ``--seed 12`` (``-j 2``, 24 minutes each). Both passed: 0 markers in the
 judged rules, 11,581 and 10,661 markers in the 17 rules that stock blocks
 break too. The draws may overlap, so the part of the die that has been
 checked is not stated.
+
+The top had the same kind of draw: ``signoff run signoff/ofdmrx_eco.toml
+--only drc --seed 11`` (``-j 3``, 113 minutes) ran the deck on another 189
+of the 945 windows and passed, with 0 markers in the judged rules and
+213,825 in the 19 rules that stock blocks break too.
 
 Own checks on the ECO databases
 -------------------------------

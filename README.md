@@ -43,8 +43,8 @@ records and pictures only). What stands:
   read-back all pass. The partition's clock-arrival comparison fails its own 0.5 ps bar (92 sinks,
   worst +0.91 ps), from coupling of the new wires onto held clock wires; sign-off's slack includes it.
 - Also on the closed route: a record run of the top on the final partition views (top-eco-3, SIGNOFF
-  PASS, the same figures as recorded), and two more draws of the partition's drc windows (`--seed`
-  11 and 12, 0 markers).
+  PASS, the same figures as recorded), two more draws of the partition's drc windows (`--seed`
+  11 and 12) and one of the top's (`--seed` 11), all with 0 markers.
 - Not run: `make signoff` as one command from a clean checkout (its stages were run one by one), and
   the 1.0 release runs on this machine's rebuild of 1.0.
 
