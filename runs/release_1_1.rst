@@ -445,7 +445,7 @@ record runs' netlists and parasitics: band-eco-2's for the partition, and
 top-eco's for the top, whose database the closed route did not change.
 
 - Flat timing, both netlists: setup +12.5 ps (func, SS); hold +3.0 ps (func
-  and shift, FF), +17.6 ps (func, SS), +6.3 ps (shift, SS). 1.0: setup
+  and shift, FF), +17.6 ps (func, SS), +5.2 ps (shift, SS). 1.0: setup
   +11.6 ps and hold +3.2 ps at FF. No report called for the hold repair
   round held in reserve, so it was not used.
 - core_clk insertion 556.9 ps across the hierarchy (at most 600 ps; 1.0:
@@ -477,14 +477,83 @@ wires beside it add coupling that the extractor lumps to ground. The bar
 stays at 0.5 ps and the check stands as a miss; the sign-off's slack checks
 above include the move.
 
+Release build from a clean checkout
+-----------------------------------
+
+``make signoff`` now signs off all four configurations: the 1.0 runs, with
+their own checks and hand-off, joined the target (commit ``982bb0f``), each
+level's status kept to the last step as before. A fresh clone of that commit,
+with build/ an empty folder and the lock beside it, ran ``make -j3 signoff
+SIGNOFF_JOBS=8 SIGNOFF_RUN_ARGS=--release``. The partition was routed at
+08:35, 1 h 17 min after the start, and its 1.0 release run passed with 27
+checks. The partition ECO's release run failed:
+
+.. code-block:: text
+
+   ERROR size         0 of 1 items passed, 0 s
+           error run: files.synth: there is no file build/ofdmrx_band_eco/1_synth.v
+   ERROR equiv        0 of 1 items passed, 102 s
+   ERROR gatesim      12 of 13 items passed, 2661 s
+   FAIL  record       13 of 14 items passed, 0 s
+           fail measured: 1 recorded figures were not measured: synth_cells
+   SIGNOFF FAIL ofdmrx_band_eco (not signed off): 25 passed; failed: gatesim, size, equiv, record
+
+The resynthesised patched netlists, which only equivalence, size and gatesim
+read, were not prerequisites of the sign-off runs, and in the working build
+they had been made by hand with ``make band-eco-synth`` and ``make
+top-eco-synth``. Commit ``e43c78e`` adds both to the graph. The run was
+stopped while the top was in its repair rounds, the clone was brought
+to that commit, and ``make -j3 signoff`` started again in the same build/
+(10:04). Stages are keyed by the content of their inputs, so no stage of
+either level was built again; the two netlists were made, and every sign-off
+run and own check ran anew.
+
+Every database that the rebuild wrote equals the working build's: the
+partition's and the partition ECO's byte for byte, and the top's with the
+same router log line for line (internal object ids differ by one).
+
+.. code-block:: text
+
+   SIGNOFF PASS ofdmrx_band: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS ofdmrx_band_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   figures: ofdmrx_band setup_slack_ns=0.015019 hold_slack_ns=0.001667; ofdmrx_band_eco setup_slack_ns=0.015015 hold_slack_ns=0.001029
+
+The top's 1.0 release run then passed with figures equal to top-17's, and
+make's 1.0 steps went on to the own checks and the 1.0 hand-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS ofdmrx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   figures: setup_slack_ns=0.011643 hold_slack_ns=0.012656 power_mw=116.61
+
+make starts the top ECO's run only once the 1.0 steps are done, and that run
+was still in its mutants check when the session had to end, so make's own
+top ECO run has no result. A release run of ``ofdmrx_eco`` on the same
+databases of the clean build, started by hand beside make at 12:59
+(``--out build/signoff/ofdmrx_eco.early-start``, ``-j 6``), passed with
+figures equal to top-eco-2's:
+
+.. code-block:: text
+
+   SIGNOFF PASS ofdmrx_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   figures: setup_slack_ns=0.018275 hold_slack_ns=0.01074 power_mw=116.63
+
+``make eco-reports`` on that run's and the partition ECO run's netlists and
+parasitics passed every check with the figures above (flat setup +12.5 ps,
+hold +3.0 ps at FF in both modes, insertion 556.9 ps, skew 80.9 ps, offset
+sinks +68.7 to +75.6 ps, hold shares 3.41% and 6.83%, SLVT 4.7% and 21.9%,
+0 of 1,498 n-wells untapped). ``make eco-xcheck``, ``make
+eco-scan-shift-band`` and ``make eco-scan-shift-top`` passed inside make.
+The 1.1 ``make handoff-check`` was not run on this build.
+
 Not run
 -------
 
-- The 1.0 configurations were not run again on this machine's rebuilt 1.0
-  databases (their record runs are above, and the release runs passed on the
-  first rebuild).
-- ``make signoff`` as one command from a clean checkout was not run; its
-  stages were run one by one, as above.
+- ``make signoff`` has not yet run to its end as one command: its top ECO
+  run did not finish in the session, and the run above was resumed once
+  after the fix of commit ``e43c78e``. The top ECO's release run on the
+  clean build passed when started by hand.
+- The 1.1 hand-off read-back (``make handoff-check``) on the clean build.
 
 CI (``.ci/run``, with ``make eco-check`` in it) passed in 14 min 13 s on the
 landing of commit ``f41889f``.

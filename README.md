@@ -45,8 +45,13 @@ records and pictures only). What stands:
 - Also on the closed route: a record run of the top on the final partition views (top-eco-3, SIGNOFF
   PASS, the same figures as recorded), two more draws of the partition's drc windows (`--seed`
   11 and 12) and one of the top's (`--seed` 11), all with 0 markers.
-- Not run: `make signoff` as one command from a clean checkout (its stages were run one by one), and
-  the 1.0 release runs on this machine's rebuild of 1.0.
+- A clean checkout with an empty build/ (commit `e43c78e`, `make -j3 signoff SIGNOFF_JOBS=8
+  SIGNOFF_RUN_ARGS=--release`) rebuilt every database identical to the working build's and gave
+  SIGNOFF PASS in release runs of `ofdmrx_band` (27 checks), `ofdmrx` (30), `ofdmrx_band_eco` (29) and,
+  started by hand beside make on the same databases, `ofdmrx_eco` (31), with the own checks passing.
+  Its first attempt found the resynthesised ECO netlists missing from make's graph (fixed in `e43c78e`,
+  then resumed in the same build). Still open: make's own top ECO run did not finish in the session,
+  so one `make signoff` has not run to its end, and the 1.1 hand-off read-back was not repeated there.
 
 `make signoff` builds release 1.1 and signs off all four configurations, the 1.0 ones on the rebuilt
 1.0 databases; `make signoff-1.0` runs the 1.0 part alone.
