@@ -39,20 +39,28 @@ place: band-place top-place
 
 # Release 1.1: the 1.0 databases with their two sign-off runs, both ECOs, the hand-off views, the two ECO
 # sign-off runs, then the own checks, which read the runs' netlists and parasitics; every step runs even
-# when an earlier one fails. Under make -j the partitions' runs overlap the top's flow and ECO, and their
-# status is kept for the last step.
-signoff: signoff-1.0-run signoff-band-eco-run top-eco-gds top-eco-synth handoff eco-xcheck eco-scan-shift-top
+# when an earlier one fails. Under make -j the partitions' runs overlap the top's flow and ECO, the 1.0 and
+# the ECO top runs overlap each other, and each chain keeps its status for the last step.
+signoff: signoff-1.0-run signoff-eco-run
 	@status=0; \
-	  for run in signoff_1_0 signoff_band_eco; do [ "$$(cat $(BUILD)/$$run.status)" = 0 ] || status=1; done; \
-	  $(SIGNOFF) run signoff/ofdmrx_eco.toml $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_JOBS) || status=1; \
-	  $(MAKE) --no-print-directory eco-reports || status=1; \
-	  $(MAKE) --no-print-directory handoff-check || status=1; \
+	  for run in signoff_1_0 signoff_eco; do [ "$$(cat $(BUILD)/$$run.status)" = 0 ] || status=1; done; \
 	  exit $$status
 
 # cores of a partition's run while the top's flow goes on beside it
 SIGNOFF_BAND_JOBS ?= 3
 
-.PHONY: signoff-band-eco-run signoff-1.0 signoff-1.0-run signoff-band-run
+.PHONY: signoff-eco signoff-eco-run signoff-band-eco-run signoff-1.0 signoff-1.0-run signoff-band-run
+signoff-eco: signoff-eco-run
+	@exit $$(cat $(BUILD)/signoff_eco.status)
+
+signoff-eco-run: signoff-band-eco-run top-eco-gds top-eco-synth handoff eco-xcheck eco-scan-shift-top
+	@rm -f $(BUILD)/signoff_eco.status
+	@status=$$(cat $(BUILD)/signoff_band_eco.status); \
+	  $(SIGNOFF) run signoff/ofdmrx_eco.toml $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_JOBS) || status=1; \
+	  $(MAKE) --no-print-directory eco-reports || status=1; \
+	  $(MAKE) --no-print-directory handoff-check || status=1; \
+	  echo $$status > $(BUILD)/signoff_eco.status
+
 signoff-band-eco-run: band-eco-gds band-eco-synth eco-scan-shift-band
 	@rm -f $(BUILD)/signoff_band_eco.status
 	@status=0; $(SIGNOFF) run signoff/ofdmrx_band_eco.toml $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_BAND_JOBS) || status=1; \

@@ -9,12 +9,14 @@ HANDOFF_BAND_BASE = $(BAND_DIR)/6_final
 HANDOFF_BAND_VIEWS = $(TOP_VIEWS)
 HANDOFF_TOP_BASE = $(TOP_DIR)/6_final
 HANDOFF_SYMMETRY =
+HANDOFF_CHECK_REPORT = handoff_check_1_0
 else
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_BAND_BASE = $(BAND_ECO_DIR)/7_final
 HANDOFF_BAND_VIEWS = $(TOP_ECO_VIEWS)
 HANDOFF_TOP_BASE = $(TOP_ECO_DIR)/7_final
 HANDOFF_SYMMETRY = X Y
+HANDOFF_CHECK_REPORT = handoff_check
 endif
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_BAND = $(HANDOFF_DIR)/ofdmrx_band
@@ -81,11 +83,12 @@ $(HANDOFF_OFFSETS): $(HANDOFF_TOP_BASE).odb $(HANDOFF_BAND_VIEWS)/ofdmrx_band_sl
 	  test -s $@ || { tail -n 25 $(HANDOFF_LOGS)/handoff_offsets.log; exit 1; }
 
 # every hand-off view read back in fresh sessions, and the same check on spoiled copies
-HANDOFF_CHECK_ENV = HANDOFF_DIR=$(HANDOFF_DIR) READBACK_WORK=$(BUILD)/handoff_check FLOW_HOME=$(FLOW_HOME) \
+# Each release reads back in a folder and a report of its own, because make signoff runs both at once.
+HANDOFF_CHECK_ENV = HANDOFF_DIR=$(HANDOFF_DIR) READBACK_WORK=$(HANDOFF_DIR)_check FLOW_HOME=$(FLOW_HOME) \
   PYTHON_EXE=$(REPORT_PYTHON)
 
 handoff-check:
-	$(call run_report,$(HANDOFF_CHECK_ENV) tclsh scripts/handoff_readback.tcl,handoff_check)
+	$(call run_report,$(HANDOFF_CHECK_ENV) tclsh scripts/handoff_readback.tcl,$(HANDOFF_CHECK_REPORT))
 
 handoff-check-bad:
 	$(call run_report,$(HANDOFF_CHECK_ENV) BAD_DIR=$(BUILD)/bad/handoff tclsh tests/bad/handoff_bad.tcl,handoff_check_bad)
