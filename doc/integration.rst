@@ -438,7 +438,9 @@ committed.
      - abstracts of the top and of ``ofdmrx_band`` with their pins and
        obstructions, the top's with ``SYMMETRY X Y`` from release 1.1 on. The top's abstract obstructs the whole outline on every
        layer that the block uses, the keep-out included, so the chip's
-       floorplan has to take the keep-out from these notes.
+       floorplan has to take the keep-out from these notes. The
+       partition's abstract has no SYMMETRY statement and so allows R0
+       only, which is how all four copies stand in the top.
    * - Liberty
      - timing models of ``ofdmrx`` and of ``ofdmrx_band`` at SS (0.63 V,
        100 C), TT and FF, each written in a session of its own from the
