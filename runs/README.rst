@@ -506,6 +506,50 @@ release 1.0 databases and are recorded in runs/release_1_1.rst.
      - 4,130
      - 32,953
      - release_1_1.rst
+   * - band-16
+     - partition
+     - the 1.0 partition of ``make -j3 signoff`` from a clean checkout (database built from an empty build/ at ``982bb0f``); release run in the last part at ``4edb8ba``: SIGNOFF PASS, 27 checks
+     - +15.0
+     - 0
+     - +1.7
+     - \-
+     - 0
+     - 9,186
+     - 66,571
+     - release_1_1.rst
+   * - top-18
+     - top
+     - the 1.0 top of the same ``make signoff`` (database built at ``982bb0f`` and ``e43c78e``); release run beside top-eco-4: SIGNOFF PASS, 30 checks, and every own check passed
+     - +11.6
+     - 0
+     - +12.7
+     - \-
+     - 0
+     - 4,130
+     - 32,953
+     - release_1_1.rst
+   * - band-eco-3
+     - partition
+     - the partition ECO of the same ``make signoff``, byte for byte band-eco-2's database; release run: SIGNOFF PASS, 29 checks
+     - +15.0
+     - 0
+     - +1.0
+     - \-
+     - 0
+     - 9,189
+     - 66,609
+     - release_1_1.rst
+   * - top-eco-4
+     - top
+     - the top ECO of the same ``make signoff``; release run beside top-18: SIGNOFF PASS, 31 checks, and every own check on the ECO databases passed
+     - +18.3
+     - 0
+     - +10.7
+     - \-
+     - 0
+     - 4,130
+     - 32,953
+     - release_1_1.rst
 
 WNS and TNS are for ``core_clk``. Hold is the worst hold slack at the fast
 corner with ideal clocks, before any hold repair. Overflow is global-route
@@ -537,5 +581,5 @@ left by the second route pass. top-15's, top-16's and top-17's WNS and hold are
 sign-off's, worst over both modes and all corners, and their area and cells
 sign-off's.
 
-band-eco's, band-eco-2's, top-eco's, top-eco-2's and top-eco-3's WNS and hold are sign-off's, worst over both modes and all corners, and
+The WNS and hold of band-16, top-18 and every band-eco and top-eco run are sign-off's, worst over both modes and all corners, and
 their area and cells sign-off's; band-eco's DRC count is sign-off's routing markers.

@@ -526,34 +526,99 @@ make's 1.0 steps went on to the own checks and the 1.0 hand-off:
    SIGNOFF PASS ofdmrx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    figures: setup_slack_ns=0.011643 hold_slack_ns=0.012656 power_mw=116.61
 
-make starts the top ECO's run only once the 1.0 steps are done, and that run
-was still in its mutants check when the session had to end, so make's own
-top ECO run has no result. A release run of ``ofdmrx_eco`` on the same
-databases of the clean build, started by hand beside make at 12:59
-(``--out build/signoff/ofdmrx_eco.early-start``, ``-j 6``), passed with
-figures equal to top-eco-2's:
+make started the top ECO's run only once the 1.0 steps were done, and that
+run was still in its mutants check when the session had to end. A release
+run of ``ofdmrx_eco`` on the same databases, started by hand beside make at
+12:59 (``--out build/signoff/ofdmrx_eco.early-start``, ``-j 6``), passed with
+figures equal to top-eco-2's, and ``make eco-reports`` on its netlists and
+parasitics passed.
+
+The wait was in the graph, not in the work. The ECO top run reads only the
+ECO databases and the partition ECO's report, yet it sat behind the 1.0 top
+run, its own checks and the 1.0 hand-off, which put the whole command at
+about 7 h. Commit ``4edb8ba`` splits ``make signoff`` into two chains that
+make runs side by side, ``signoff-1.0-run`` and ``signoff-eco-run``, each
+writing its status for the last step, and gives the two hand-off read-backs
+their own folders and reports (``handoff_check`` and ``handoff_check_1_0``),
+since they now run at the same time.
+
+The clone was brought to ``4edb8ba`` and ``make -j3 signoff SIGNOFF_JOBS=7
+SIGNOFF_RUN_ARGS=--release`` started again in the same build/ at 15:02. No
+stage was built again (the content stamps matched), so this last part ran
+every sign-off run and own check on the databases that the first part had
+built, and it ended at 17:06 with exit status 0 and all four status files
+at 0:
 
 .. code-block:: text
 
+   SIGNOFF PASS ofdmrx_band: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS ofdmrx_band_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS ofdmrx_eco: 31 passed; not applicable: antenna, rebuilt, faults
-   figures: setup_slack_ns=0.018275 hold_slack_ns=0.01074 power_mw=116.63
+   SIGNOFF PASS ofdmrx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-``make eco-reports`` on that run's and the partition ECO run's netlists and
-parasitics passed every check with the figures above (flat setup +12.5 ps,
-hold +3.0 ps at FF in both modes, insertion 556.9 ps, skew 80.9 ps, offset
-sinks +68.7 to +75.6 ps, hold shares 3.41% and 6.83%, SLVT 4.7% and 21.9%,
-0 of 1,498 n-wells untapped). ``make eco-xcheck``, ``make
-eco-scan-shift-band`` and ``make eco-scan-shift-top`` passed inside make.
-The 1.1 ``make handoff-check`` was not run on this build.
+The two partition runs ended at 15:48, about 45 min at ``-j 3`` each. The
+two top runs then ran side by side at ``-j 7`` each (load about 14 on 15
+cores) and ended at 16:28 (ECO) and 16:43 (1.0).
+Every figure equals the earlier runs' on these databases (band-16, top-18,
+band-eco-3 and top-eco-4 in the runs table). The own checks passed on both
+sets of databases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Own check
+     - 1.0 databases
+     - ECO databases
+   * - flat setup, func, SS
+     - +11.6 ps
+     - +12.5 ps
+   * - flat hold at FF, func / shift
+     - +3.2 / +3.2 ps
+     - +3.0 / +3.0 ps
+   * - flat hold at SS, shift
+     - +5.7 ps
+     - +5.2 ps
+   * - core_clk insertion / skew, flat
+     - 549.9 / 80.9 ps
+     - 556.9 / 80.9 ps
+   * - joint phase offset, worst from its target
+     - 13.3 ps (+61.7 to +68.6 ps)
+     - 6.3 ps (+68.7 to +75.6 ps)
+   * - hold buffers, partition / top
+     - 3.41% / 6.83%
+     - 3.41% / 6.83%
+   * - SLVT, partition / top
+     - 4.7% / 21.9%
+     - 4.7% / 21.9%
+   * - n-wells without a tap
+     - 0 of 1,498
+     - 0 of 1,498
+   * - scan shift, four-state run
+     - pass at both levels
+     - pass at both levels
+   * - hand-off read-back
+     - 22 items, 0 failed
+     - 22 items, 0 failed
+
+The partition ECO's database is again byte for byte the working build's,
+and the top ECO's differs only in internal object ids, as before.
+
+So ``make signoff`` has run to its end on a clean checkout, in three parts
+in one build/: the first (``982bb0f``) built every database from an empty
+folder, the second (``e43c78e``) added the two resynthesised netlists, and
+the third (``4edb8ba``) ran the four sign-off runs and every own check.
+It has not run as a single command from an empty build/ at the current
+commit. With the two chains side by side, the longest path is the
+partition's flow, the top's flow and ECO, the top ECO's sign-off run and its
+own checks. From the times of the three parts that path is about 6 h on
+this machine, an estimate that no single run has measured.
 
 Not run
 -------
 
-- ``make signoff`` has not yet run to its end as one command: its top ECO
-  run did not finish in the session, and the run above was resumed once
-  after the fix of commit ``e43c78e``. The top ECO's release run on the
-  clean build passed when started by hand.
-- The 1.1 hand-off read-back (``make handoff-check``) on the clean build.
+- ``make signoff`` as a single command from an empty build/ at commit
+  ``4edb8ba`` or later (see above).
 
 CI (``.ci/run``, with ``make eco-check`` in it) passed in 14 min 13 s on the
 landing of commit ``f41889f``.

@@ -20,10 +20,12 @@ final database by `make images`.
 ## State
 
 Release 1.1 (a gap flag on a word popped in acquisition restarts the acquisition, made as an ECO on
-the routed 1.0 databases) is built from the databases of commit `d83470f`; its figures come from the
-sign-off runs band-eco-2 and top-eco-2 on them and from the project's own checks on the same
-databases (runs/release_1_1.rst holds every figure and run of 1.1; later commits change documents,
-records and pictures only). What stands:
+the routed 1.0 databases) is signed off at commit `4edb8ba`, whose `make signoff` on a clean checkout
+gave SIGNOFF PASS at all four configurations; its databases are those of commit `d83470f`, unchanged
+since. Its figures come from the sign-off runs band-eco-2 and top-eco-2, repeated by that `make
+signoff` as band-eco-3 and top-eco-4 with the same figures, and from the project's own checks on the
+same databases (runs/release_1_1.rst holds every figure and run of 1.1; later commits change
+documents and records only). What stands:
 
 - The specification, the patches under eco/ (the patched benches fail on the 1.0 RTL in the new cases
   and pass on the patched RTL; `make eco-check`, which CI runs), and both ECOs as make stages.
@@ -45,22 +47,25 @@ records and pictures only). What stands:
 - Also on the closed route: a record run of the top on the final partition views (top-eco-3, SIGNOFF
   PASS, the same figures as recorded), two more draws of the partition's drc windows (`--seed`
   11 and 12) and one of the top's (`--seed` 11), all with 0 markers.
-- A clean checkout with an empty build/ (commit `e43c78e`, `make -j3 signoff SIGNOFF_JOBS=8
-  SIGNOFF_RUN_ARGS=--release`) rebuilt every database identical to the working build's and gave
-  SIGNOFF PASS in release runs of `ofdmrx_band` (27 checks), `ofdmrx` (30), `ofdmrx_band_eco` (29) and,
-  started by hand beside make on the same databases, `ofdmrx_eco` (31), with the own checks passing.
-  Its first attempt found the resynthesised ECO netlists missing from make's graph (fixed in `e43c78e`,
-  then resumed in the same build). Still open: make's own top ECO run did not finish in the session,
-  so one `make signoff` has not run to its end, and the 1.1 hand-off read-back was not repeated there.
+- `make -j3 signoff SIGNOFF_RUN_ARGS=--release` on a clean checkout ran to its end with exit status 0,
+  in three parts in one build/: the first (commit `982bb0f`) built every database from an empty
+  folder, identical to the working build's; the second (`e43c78e`) added the resynthesised ECO
+  netlists that make's graph had lacked; the third (`4edb8ba`, 2 h 4 min, no stage rebuilt) ran the
+  four release runs, SIGNOFF PASS at `ofdmrx_band` (27 checks, band-16), `ofdmrx` (30, top-18),
+  `ofdmrx_band_eco` (29, band-eco-3) and `ofdmrx_eco` (31, top-eco-4), and every own check on the
+  1.0 and the ECO databases, the two hand-off read-backs included. It has not run as one command
+  from an empty build/ at the current commit; that path is estimated at about 6 h.
 
 `make signoff` builds release 1.1 and signs off all four configurations, the 1.0 ones on the rebuilt
-1.0 databases; `make signoff-1.0` runs the 1.0 part alone.
+1.0 databases, in two chains that make runs side by side; `make signoff-1.0` and `make signoff-eco`
+run one chain alone.
 
 ![Partition ECO: the 39 new cells (green) and the 79 nets routed again (yellow) in cp_sync](doc/images/ofdmrx_band_eco.png)
 
 The picture is the partition's ECO database of run band-eco-2, drawn by `make eco-images`.
 
-Release 1.1 targets, from the runs band-eco-2 and top-eco-2 and `make eco-reports` on their databases:
+Release 1.1 targets, from the release runs band-eco-3 and top-eco-4 of `make signoff` on a clean checkout
+and the own checks that it ran on their databases (the same figures as band-eco-2 and top-eco-2):
 
 | Target (specification) | Limit | Measured | State |
 |---|---|---|---|
@@ -145,7 +150,7 @@ Icarus Verilog, KLayout, GNU make and Python 3 with NumPy (for the model and cas
 | `make check-floorplan-band`, `make check-floorplan-top` | the floorplan and scan targets on the placed databases |
 | `make xcheck`, `make scan-shift-band`, `make scan-shift-top` | the four-state reset run and the scan shift runs of each level (the top's in Verilator, about 7 minutes) |
 | `make band-gds`, `make top-gds` | the partition and the top to GDS |
-| `make signoff`, `make handoff` | release 1.1: every 1.0 level rebuilt with its two sign-off runs, own checks and 1.0 hand-off, both ECOs applied, the two ECO sign-off runs with the own checks on the ECO databases, and the 1.1 hand-off views under build/handoff. `make -j3 signoff` runs the partitions' sign-off beside the top's flow, and `SIGNOFF_RUN_ARGS=--release` makes every sign-off run a release run. The partition's stages run at 8 threads and the top's at 12 (`BAND_THREADS`, `TOP_THREADS`), the counts of the recorded runs |
+| `make signoff`, `make handoff` | release 1.1: every 1.0 level rebuilt with its two sign-off runs, own checks and 1.0 hand-off, both ECOs applied, the two ECO sign-off runs with the own checks on the ECO databases, and the 1.1 hand-off views under build/handoff. `make -j3 signoff` runs the partitions' sign-off beside the top's flow and the 1.0 and ECO top sign-off runs side by side (`SIGNOFF_JOBS=7` each on 15 cores), and `SIGNOFF_RUN_ARGS=--release` makes every sign-off run a release run. The partition's stages run at 8 threads and the top's at 12 (`BAND_THREADS`, `TOP_THREADS`), the counts of the recorded runs |
 | `make signoff-1.0`, `make handoff HANDOFF_RELEASE=1.0` | the 1.0 part of `make signoff` alone: the 1.0 sign-off runs and own checks on the rebuilt 1.0 databases, and the 1.0 hand-off under build/handoff_1_0 |
 | `make eco-copy`, `make eco-check`, `make eco-cases` | the patched copies of RTL, model, benches and cases under build/eco; lock, design and bench of both ECO configurations; the ECO cases written again from the patched generator |
 | `make band-eco-gds`, `make top-eco-gds` | the partition ECO (netlist edit, held-wiring route in a scratch window, GDS) and the top ECO (ECO partition views, the offset trim as a threshold-voltage swap, merged GDS) |
