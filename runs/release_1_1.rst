@@ -474,8 +474,9 @@ extraction: the leaf net of the edited ``cp_sync`` registers
 (``clknet_leaf_315_core_clock_regs``) reads 1.369 fF of wire capacitance
 against 1.202 fF in 1.0 (database with markers), with the same pins and wires, since the new signal
 wires beside it add coupling that the extractor lumps to ground. The bar
-stays at 0.5 ps and the check stands as a miss; the sign-off's slack checks
-above include the move.
+stays at 0.5 ps and the check stands as a miss, listed in signoff/pending
+as ``eco_clock_compare``; the sign-off's slack checks above include the
+move.
 
 Release build from a clean checkout
 -----------------------------------

@@ -44,6 +44,7 @@ documents and records only). What stands:
   hold and SLVT shares, n-well taps, the four-state run, scan shift at both levels and the hand-off
   read-back all pass. The partition's clock-arrival comparison fails its own 0.5 ps bar (92 sinks,
   worst +0.91 ps), from coupling of the new wires onto held clock wires; sign-off's slack includes it.
+  It stands in signoff/pending as `eco_clock_compare`, the only row there.
 - Also on the closed route: a record run of the top on the final partition views (top-eco-3, SIGNOFF
   PASS, the same figures as recorded), two more draws of the partition's drc windows (`--seed`
   11 and 12) and one of the top's (`--seed` 11), all with 0 markers.
@@ -55,6 +56,11 @@ documents and records only). What stands:
   `ofdmrx_band_eco` (29, band-eco-3) and `ofdmrx_eco` (31, top-eco-4), and every own check on the
   1.0 and the ECO databases, the two hand-off read-backs included. It has not run as one command
   from an empty build/ at the current commit; that path is estimated at about 6 h.
+
+Open in release 1.1: `make signoff` as one command from an empty build/ (the run above came in three
+parts), the partition's clock-arrival comparison (signoff/pending), and the items below that stay open
+after release 1.0. The 1.0 hand-off keeps its doubled partition cells and layer 31/0, which the 1.1
+stream removes (integration notes, "GDS merge").
 
 `make signoff` builds release 1.1 and signs off all four configurations, the 1.0 ones on the rebuilt
 1.0 databases, in two chains that make runs side by side; `make signoff-1.0` and `make signoff-eco`
@@ -88,7 +94,7 @@ in 4 h 17 min (partition run band-15, top run top-17). Its release runs gave SIG
 `ofdmrx_band` (26 checks) and at `ofdmrx` (29 checks), and every one of the project's own scripts
 passed on the same databases: flat timing in both modes at SS and FF, insertion and skew across the
 hierarchy, the offset table, hold-buffer and SLVT shares, n-well taps, the scan shift through every
-chain, the four-state runs and the read-back of every hand-off view. signoff/pending is empty. The lock
+chain, the four-state runs and the read-back of every hand-off view, with no row for 1.0 in signoff/pending. The lock
 check is not applicable in a clone without the lock beside it, and passed at both levels in the working
 checkout on the same limits. The RTL is frozen at commit `be2b068`, and the die outline is fixed at
 342.144 x 267.300 um (91,455 um2). Every figure below comes from that build unless its row names another
