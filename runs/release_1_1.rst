@@ -612,14 +612,51 @@ the third (``4edb8ba``) ran the four sign-off runs and every own check.
 It has not run as a single command from an empty build/ at the current
 commit. With the two chains side by side, the longest path is the
 partition's flow, the top's flow and ECO, the top ECO's sign-off run and its
-own checks. From the times of the three parts that path is about 6 h on
-this machine, an estimate that no single run has measured.
+own checks.
+
+A single command from an empty build/ was then started on a fresh clone of
+``824d259`` (``make -j3 signoff SIGNOFF_JOBS=7 SIGNOFF_BAND_JOBS=2
+SIGNOFF_RUN_ARGS=--release``, 17:16). It had to be left running when the
+session ended, so it has no result. What it reached:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Step
+     - Ended
+     - Result
+   * - partition routed and filled (6_final)
+     - 18:08
+     - byte for byte the working build's
+   * - partition ECO (7_final)
+     - 18:17
+     - byte for byte the working build's
+   * - ``ofdmrx_band`` release run
+     - 19:05
+     - SIGNOFF PASS, 27 checks
+   * - ``ofdmrx_band_eco`` release run
+     - 19:18
+     - SIGNOFF PASS, 29 checks
+   * - top routed and filled (6_final)
+     - 20:11
+     - byte for byte the first clean build's
+   * - top ECO (7_final)
+     - 20:13
+     - not compared
+   * - ``ofdmrx`` and ``ofdmrx_eco`` release runs
+     - started after 20:13
+     - no result
+
+From the parts measured here and above (top runs about 55 min side by side,
+own checks and read-backs about 25 min), one command from an empty build/
+takes about 4 h 20 min, which is an estimate until a run ends.
 
 Not run
 -------
 
-- ``make signoff`` as a single command from an empty build/ at commit
-  ``4edb8ba`` or later (see above).
+- ``make signoff`` as a single command from an empty build/ to its end: the
+  run above was stopped with the session during its two top sign-off runs.
 
 CI (``.ci/run``, with ``make eco-check`` in it) passed in 14 min 13 s on the
 landing of commit ``f41889f``.

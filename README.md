@@ -54,8 +54,10 @@ documents and records only). What stands:
   netlists that make's graph had lacked; the third (`4edb8ba`, 2 h 4 min, no stage rebuilt) ran the
   four release runs, SIGNOFF PASS at `ofdmrx_band` (27 checks, band-16), `ofdmrx` (30, top-18),
   `ofdmrx_band_eco` (29, band-eco-3) and `ofdmrx_eco` (31, top-eco-4), and every own check on the
-  1.0 and the ECO databases, the two hand-off read-backs included. It has not run as one command
-  from an empty build/ at the current commit; that path is estimated at about 6 h.
+  1.0 and the ECO databases, the two hand-off read-backs included. One command from an empty build/
+  (commit `824d259`) reached both top sign-off runs in about 3 h, with the partition, partition ECO
+  and top databases byte for byte as before and both partition runs passing, and was stopped there
+  with the session; about 4 h 20 min is estimated for the whole.
 
 Open in release 1.1: `make signoff` as one command from an empty build/ (the run above came in three
 parts), the partition's clock-arrival comparison (signoff/pending), and the items below that stay open
