@@ -550,6 +550,50 @@ release 1.0 databases and are recorded in runs/release_1_1.rst.
      - 4,130
      - 32,953
      - release_1_1.rst
+   * - band-17
+     - partition
+     - the 1.0 partition of one ``make -j3 signoff`` from an empty build/ (commit ``b43456a``); release run: SIGNOFF PASS, 27 checks
+     - +15.0
+     - 0
+     - +1.7
+     - \-
+     - 0
+     - 9,186
+     - 66,571
+     - release_1_1.rst
+   * - top-19
+     - top
+     - the 1.0 top of the same command; release run beside top-eco-5: SIGNOFF PASS, 30 checks, and every own check passed
+     - +11.6
+     - 0
+     - +12.7
+     - \-
+     - 0
+     - 4,130
+     - 32,953
+     - release_1_1.rst
+   * - band-eco-4
+     - partition
+     - the partition ECO of the same command; release run: SIGNOFF PASS, 29 checks
+     - +15.0
+     - 0
+     - +1.0
+     - \-
+     - 0
+     - 9,189
+     - 66,609
+     - release_1_1.rst
+   * - top-eco-5
+     - top
+     - the top ECO of the same command, which ended with exit status 0 after 3 h 14 min; release run: SIGNOFF PASS, 31 checks, and every own check on the ECO databases passed
+     - +18.3
+     - 0
+     - +10.7
+     - \-
+     - 0
+     - 4,130
+     - 32,953
+     - release_1_1.rst
 
 WNS and TNS are for ``core_clk``. Hold is the worst hold slack at the fast
 corner with ideal clocks, before any hold repair. Overflow is global-route
@@ -581,5 +625,5 @@ left by the second route pass. top-15's, top-16's and top-17's WNS and hold are
 sign-off's, worst over both modes and all corners, and their area and cells
 sign-off's.
 
-The WNS and hold of band-16, top-18 and every band-eco and top-eco run are sign-off's, worst over both modes and all corners, and
+The WNS and hold of band-16, band-17, top-18, top-19 and every band-eco and top-eco run are sign-off's, worst over both modes and all corners, and
 their area and cells sign-off's; band-eco's DRC count is sign-off's routing markers.

@@ -609,15 +609,19 @@ So ``make signoff`` has run to its end on a clean checkout, in three parts
 in one build/: the first (``982bb0f``) built every database from an empty
 folder, the second (``e43c78e``) added the two resynthesised netlists, and
 the third (``4edb8ba``) ran the four sign-off runs and every own check.
-It has not run as a single command from an empty build/ at the current
-commit. With the two chains side by side, the longest path is the
-partition's flow, the top's flow and ECO, the top ECO's sign-off run and its
-own checks.
+With the two chains side by side, the longest path is the partition's flow,
+the top's flow and ECO, the top ECO's sign-off run and its own checks.
 
-A single command from an empty build/ was then started on a fresh clone of
-``824d259`` (``make -j3 signoff SIGNOFF_JOBS=7 SIGNOFF_BAND_JOBS=2
-SIGNOFF_RUN_ARGS=--release``, 17:16). It had to be left running when the
-session ended, so it has no result. What it reached:
+One command from an empty build/
+--------------------------------
+
+``make -j3 signoff SIGNOFF_JOBS=7 SIGNOFF_BAND_JOBS=2 SIGNOFF_RUN_ARGS=--release``
+then ran as a single command on a fresh clone of ``b43456a`` (the records of
+``824d259`` on top of the sign-off commit ``4edb8ba``), with build/ a link to
+an empty folder, from 03:28 to 06:42, 3 h 14 min, and ended with exit status
+0. Every sign-off status file reads 0. The machine had been replaced once more,
+so the databases could not be compared with the earlier builds byte for byte;
+every figure equals theirs.
 
 .. list-table::
    :header-rows: 1
@@ -626,37 +630,48 @@ session ended, so it has no result. What it reached:
    * - Step
      - Ended
      - Result
-   * - partition routed and filled (6_final)
-     - 18:08
-     - byte for byte the working build's
-   * - partition ECO (7_final)
-     - 18:17
-     - byte for byte the working build's
-   * - ``ofdmrx_band`` release run
-     - 19:05
+   * - partition routed, filled and streamed (6_final.gds)
+     - 04:04
+     - \-
+   * - partition ECO (7_final.gds)
+     - 04:11
+     - \-
+   * - ``ofdmrx_band`` release run (band-17)
+     - 04:46
      - SIGNOFF PASS, 27 checks
-   * - ``ofdmrx_band_eco`` release run
-     - 19:18
+   * - ``ofdmrx_band_eco`` release run (band-eco-4)
+     - 05:00
      - SIGNOFF PASS, 29 checks
-   * - top routed and filled (6_final)
-     - 20:11
-     - byte for byte the first clean build's
-   * - top ECO (7_final)
-     - 20:13
-     - not compared
-   * - ``ofdmrx`` and ``ofdmrx_eco`` release runs
-     - started after 20:13
-     - no result
+   * - top and top ECO streamed
+     - 05:31 and 05:32
+     - \-
+   * - ``ofdmrx_eco`` release run (top-eco-5)
+     - 06:12
+     - SIGNOFF PASS, 31 checks
+   * - ``ofdmrx`` release run (top-19)
+     - 06:20
+     - SIGNOFF PASS, 30 checks
+   * - own checks of both chains, both hand-offs and their read-backs
+     - 06:42
+     - every script passed
 
-From the parts measured here and above (top runs about 55 min side by side,
-own checks and read-backs about 25 min), one command from an empty build/
-takes about 4 h 20 min, which is an estimate until a run ends.
+.. code-block:: text
 
-Not run
--------
+   SIGNOFF PASS ofdmrx_band: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS ofdmrx_band_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ofdmrx_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS ofdmrx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   EXIT 0 06:42:01
 
-- ``make signoff`` as a single command from an empty build/ to its end: the
-  run above was stopped with the session during its two top sign-off runs.
+Sign-off gave partition setup +15.0 ps and hold +1.7 ps (ECO +1.0 ps), top
+setup +11.6 ps and hold +12.7 ps (ECO +18.3 ps and +10.7 ps), and power
+116.61 mW (ECO 116.63 mW). The own checks gave the figures of the table above
+on both sets of databases: flat setup +11.6 and +12.5 ps, flat hold +3.2 and
++3.0 ps at FF in both modes, insertion 549.9 and 556.9 ps, skew 80.9 ps, the
+offset 13.3 and 6.3 ps from its target, hold buffers 3.41% and 6.83%, SLVT
+4.7% and 21.9%, 0 of 1,498 n-wells untapped, the scan shift and four-state
+runs, and 22 of 22 read-back items for each hand-off. The partition's
+clock-arrival comparison, which is not part of ``make signoff``, was not run.
 
 CI (``.ci/run``, with ``make eco-check`` in it) passed in 14 min 13 s on the
 landing of commit ``f41889f``.

@@ -48,21 +48,16 @@ documents and records only). What stands:
 - Also on the closed route: a record run of the top on the final partition views (top-eco-3, SIGNOFF
   PASS, the same figures as recorded), two more draws of the partition's drc windows (`--seed`
   11 and 12) and one of the top's (`--seed` 11), all with 0 markers.
-- `make -j3 signoff SIGNOFF_RUN_ARGS=--release` on a clean checkout ran to its end with exit status 0,
-  in three parts in one build/: the first (commit `982bb0f`) built every database from an empty
-  folder, identical to the working build's; the second (`e43c78e`) added the resynthesised ECO
-  netlists that make's graph had lacked; the third (`4edb8ba`, 2 h 4 min, no stage rebuilt) ran the
-  four release runs, SIGNOFF PASS at `ofdmrx_band` (27 checks, band-16), `ofdmrx` (30, top-18),
-  `ofdmrx_band_eco` (29, band-eco-3) and `ofdmrx_eco` (31, top-eco-4), and every own check on the
-  1.0 and the ECO databases, the two hand-off read-backs included. One command from an empty build/
-  (commit `824d259`) reached both top sign-off runs in about 3 h, with the partition, partition ECO
-  and top databases byte for byte as before and both partition runs passing, and was stopped there
-  with the session; about 4 h 20 min is estimated for the whole.
+- One `make -j3 signoff SIGNOFF_JOBS=7 SIGNOFF_BAND_JOBS=2 SIGNOFF_RUN_ARGS=--release` on a fresh
+  clone of commit `b43456a`, with build/ empty, ran to its end in 3 h 14 min with exit status 0:
+  SIGNOFF PASS at `ofdmrx_band` (27 checks, band-17), `ofdmrx` (30, top-19), `ofdmrx_band_eco` (29,
+  band-eco-4) and `ofdmrx_eco` (31, top-eco-5), with every figure as before, and every own check on the
+  1.0 and the ECO databases passed, the two hand-off read-backs included (runs/release_1_1.rst, "One
+  command from an empty build/"). An earlier build on a clean checkout had run the same in three parts.
 
-Open in release 1.1: `make signoff` as one command from an empty build/ (the run above came in three
-parts), the partition's clock-arrival comparison (signoff/pending), and the items below that stay open
-after release 1.0. The 1.0 hand-off keeps its doubled partition cells and layer 31/0, which the 1.1
-stream removes (integration notes, "GDS merge").
+Open in release 1.1: the partition's clock-arrival comparison (signoff/pending), and the items below
+that stay open after release 1.0. The 1.0 hand-off keeps its doubled partition cells and layer 31/0,
+which the 1.1 stream removes (integration notes, "GDS merge").
 
 `make signoff` builds release 1.1 and signs off all four configurations, the 1.0 ones on the rebuilt
 1.0 databases, in two chains that make runs side by side; `make signoff-1.0` and `make signoff-eco`
