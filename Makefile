@@ -15,15 +15,14 @@ include flow/band.mk
 include flow/top.mk
 include flow/top_route.mk
 include flow/eco_function.mk
-include flow/eco_band.mk
-include flow/eco_top.mk
+include flow/release.mk
 include flow/handoff.mk
 include flow/checks.mk
 include flow/sim.mk
 include flow/report.mk
 
 .PHONY: all tables cases place signoff check check-band check-top coverage coverage-band coverage-top
-.PHONY: mutants mutants-band mutants-top early early-band early-top ci ci-early-top images clean
+.PHONY: mutants mutants-band mutants-top early early-band early-top ci ci-level ci-early-top images clean
 
 all: place
 
@@ -37,10 +36,9 @@ cases:
 # both levels through placement, and the partition on to GDS
 place: band-place top-place
 
-# Release 1.1: the 1.0 databases with their two sign-off runs, both ECOs, the hand-off views, the two ECO
-# sign-off runs, then the own checks, which read the runs' netlists and parasitics; every step runs even
-# when an earlier one fails. Under make -j the partitions' runs overlap the top's flow and ECO, the 1.0 and
-# the ECO top runs overlap each other, and each chain keeps its status for the last step.
+# Release 1.2 and release 1.0, each with its sign-off runs and own checks, in two chains that make -j
+# runs side by side; every step runs even when an earlier one fails, and each chain keeps its status
+# for the last step.
 signoff: signoff-1.0-run signoff-eco-run
 	@status=0; \
 	  for run in signoff_1_0 signoff_eco; do [ "$$(cat $(BUILD)/$$run.status)" = 0 ] || status=1; done; \
@@ -53,20 +51,22 @@ SIGNOFF_BAND_JOBS ?= 3
 signoff-eco: signoff-eco-run
 	@exit $$(cat $(BUILD)/signoff_eco.status)
 
-signoff-eco-run: signoff-band-eco-run top-eco-gds top-eco-synth handoff eco-xcheck eco-scan-shift-top
+# Release 1.2, laid out anew from the patched RTL, under the two ECO configurations
+signoff-eco-run: signoff-band-eco-run release-top eco-xcheck eco-scan-shift-top
 	@rm -f $(BUILD)/signoff_eco.status
 	@status=$$(cat $(BUILD)/signoff_band_eco.status); \
 	  $(SIGNOFF) run signoff/ofdmrx_eco.toml $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_JOBS) || status=1; \
 	  $(MAKE) --no-print-directory eco-reports || status=1; \
+	  $(MAKE) --no-print-directory handoff || status=1; \
 	  $(MAKE) --no-print-directory handoff-check || status=1; \
 	  echo $$status > $(BUILD)/signoff_eco.status
 
-signoff-band-eco-run: band-eco-gds band-eco-synth eco-scan-shift-band
+signoff-band-eco-run: release-band eco-scan-shift-band
 	@rm -f $(BUILD)/signoff_band_eco.status
 	@status=0; $(SIGNOFF) run signoff/ofdmrx_band_eco.toml $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_BAND_JOBS) || status=1; \
 	  echo $$status > $(BUILD)/signoff_band_eco.status
 
-# Release 1.0 on the same databases, with its own hand-off views and checks
+# Release 1.0 on its own databases, with its own hand-off views and checks
 signoff-1.0: signoff-1.0-run
 	@exit $$(cat $(BUILD)/signoff_1_0.status)
 
@@ -93,39 +93,47 @@ check-band:
 check-top:
 	$(SIGNOFF) run signoff/ofdmrx.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ofdmrx.check
 
+# Configurations of the targets below; release 1.2's chain names its own (release.mk).
+BAND_CONFIG ?= ofdmrx_band
+TOP_CONFIG ?= ofdmrx
+
 # line and branch coverage of all bench runs
 coverage: coverage-band coverage-top
 
 coverage-band:
-	$(SIGNOFF) run signoff/ofdmrx_band.toml --only coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ofdmrx_band.coverage
+	$(SIGNOFF) run signoff/$(BAND_CONFIG).toml --only coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(BAND_CONFIG).coverage
 
 coverage-top:
-	$(SIGNOFF) run signoff/ofdmrx.toml --only coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ofdmrx.coverage
+	$(SIGNOFF) run signoff/$(TOP_CONFIG).toml --only coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP_CONFIG).coverage
 
 # error-injection runs of both benches
 mutants: mutants-band mutants-top
 
 mutants-band:
-	$(SIGNOFF) run signoff/ofdmrx_band.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ofdmrx_band.mutants
+	$(SIGNOFF) run signoff/$(BAND_CONFIG).toml --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(BAND_CONFIG).mutants
 
 mutants-top:
-	$(SIGNOFF) run signoff/ofdmrx.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ofdmrx.mutants
+	$(SIGNOFF) run signoff/$(TOP_CONFIG).toml --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP_CONFIG).mutants
 
 # constraints and taps of every level before routing: the placed partition, the top's synthesized netlist
 early: early-band early-top
 
 early-band: band-place
-	$(SIGNOFF) run signoff/ofdmrx_band.toml --early $(BUILD)/ofdmrx_band/5_place.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ofdmrx_band.early
+	$(SIGNOFF) run signoff/$(BAND_CONFIG).toml --early $(BUILD)/ofdmrx_band/5_place.odb -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/$(BAND_CONFIG).early
 
 early-top: top-synth $(TOP_BAND_LEF)
-	$(SIGNOFF) run signoff/ofdmrx.toml --early $(BUILD)/ofdmrx/1_synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ofdmrx.early
+	$(SIGNOFF) run signoff/$(TOP_CONFIG).toml --early $(BUILD)/ofdmrx/1_synth.v -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/$(TOP_CONFIG).early
 
-# The partition's chain through placement is the longest, so it comes first, and it is placed without
-# setup repair.
-ci: BAND_PLACE_REPAIR_SETUP = 0
-ci: band-place mutants-top mutants-band check coverage check-floorplan-band early-band ci-early-top eco-check
+# CI: the function checks of release 1.0 and 1.2, then mutants, coverage, placement, floorplan check and
+# early runs of release 1.2, the design under work. The partition's chain through placement is the
+# longest, so it comes first, and it is placed without setup repair.
+ci: check eco-check release-ci
 
 # CI does not route the partition, so the top's early run takes views of the placed one.
+ci-level: band-place mutants-top mutants-band coverage check-floorplan-band early-band ci-early-top
+
 ci-early-top: band-place top-synth
 	$(MAKE) --no-print-directory early-top BAND_VIEW_ODB=$(BUILD)/ofdmrx_band/5_place.odb BAND_CLOCK_TREE=0 \
 	  BAND_PLACE_REPAIR_SETUP=$(BAND_PLACE_REPAIR_SETUP)

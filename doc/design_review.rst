@@ -377,3 +377,155 @@ added state term.
      - The specification states the threshold as 140 + p words, at most 159.
      - ``band_acq_restart``, whose last part has gaps every 145 words, inside
        140 to 159, and counts the rises of ``stat_sync``
+
+Review of the release 1.2 rules
+-------------------------------
+
+The rules that release 1.2 repairs were reviewed from the requirements, the
+specification and the ports and registers document alone, with no RTL, model
+or bench. The review worked gaps of one, two and twelve symbols, converters
+200 ppm fast and slow, rejoins at the skew limit, lead and window writes, and
+the detector one and two samples off. These cases held: gaps of whole symbols
+with an empty FIFO, the framing check's values and word numbers, the widths
+of M', E, e and A + e, the detector's gain and its decision at about 1/16
+sample, step spacing across a lead write and across a loss of sync, a skew of
+19 and rejoin skews of 18 to 22 cycles, and ring reads near a core reset. The
+findings below were fixed in the RTL, the model and the documents before the
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 28
+     - A valid gap that is not a whole number of symbols but ends where the
+       band expects a first prefix word. Seven words lost after word 19 of a
+       symbol leave the band in sync seven words off, which the framing check
+       finds only by chance.
+     - serious
+     - The FIFO's write side counts the ``adc_valid``-low cycles of a gap
+       modulo ``SYMBOL_WORDS`` and carries, with the flagged word, whether the
+       gap was a whole number of symbols. Only such a gap on a first prefix
+       word keeps the band in sync.
+     - ``band_gap`` (seven words lost at the start of a symbol)
+   * - 29
+     - A passed symbol did not advance the NCO, and the frequency estimator
+       paired the first symbol after a gap with the last one before it. After
+       twelve passed symbols at f = 0x010000 the accumulator lags by 3/4 turn
+       and the first estimate moves f by about 4,096.
+     - serious
+     - A pass advances the accumulator by 80f (``SYMBOL_WORDS`` times 4f) and
+       marks the next symbol, whose pilot sum starts the estimator afresh, so
+       the first symbol after a gap gives no estimate.
+     - ``band_gap`` (a whole symbol lost with the estimator on) and
+       ``stop_gap``
+   * - 30
+     - A rejoining band's symbol 0 started late by the words queued during the
+       wait for p. A band at the 16-cycle skew limit with p = 0 opens a window
+       that the other bands' next starts join, and a complete group holds
+       symbols one apart.
+     - serious
+     - Symbol 0 is the first word with w >= 160 and w mod 20 = p, one symbol
+       later, so the read side drains the queue while it drops words. The
+       threshold becomes 160 + p words, at most 179.
+     - ``skew`` (band 0 at 16 cycles rejoins with p = 0; the generator checks
+       the window margin over every timing variant), and every case moved
+       with symbol 0
+   * - 31
+     - The active set that an estimate sums over was not fixed when an active
+       member delivers after the close at which a joining band enters.
+     - serious
+     - The RTL already took the set to sum over when the group's window opens.
+       The specification states it, and that a group opened with the set empty
+       gets no estimate, the one whose close refills the set included.
+     - no case aims at it; the model and the RTL follow the same rule
+   * - 32
+     - The plan and the interface disagreed on a decision taken in the cycle
+       of a pop that can issue it.
+     - minor
+     - A decision taken in cycle T can be issued by a pop in cycle T or
+       later, and a new decision replaces a pending one, which is then never
+       issued. The RTL did this already. The documents state it once.
+     - measured in a probe of the detector (run record "Release 1.2"); the
+       generator keeps steps that a write moved by up to two cycles would
+       change out of the cases, so no case holds it
+   * - 33
+     - The framing window had no last word when a valid gap took out one of
+       its symbols.
+     - minor
+     - The window counts started symbols (96 metrics from popped words), so a
+       passed symbol is not counted, and a wrong framing is lost on word 13 of
+       the next symbol that starts.
+     - no case has a passed symbol inside a window with a wrong framing
+   * - 34
+     - ``SPD_WINDOW`` written to 0 after a decision and before its issuing pop
+       still gave a step.
+     - minor
+     - A window of 0 drops a pending decision.
+     - ``band_steps`` (window 0 written between decision and issue)
+   * - 35
+     - The framing loss on word 13 could fall on the pop that issues a step.
+     - minor
+     - A pop that loses sync issues no step, and the clear drops the pending
+       decision. The RTL did this already.
+     - stated in the specification, no case
+   * - 36
+     - The pass timer counted on the read side being idle only in a gap. With
+       15 or 16 words queued a lost symbol leaves it idle for 10 or 8 cycles.
+     - minor
+     - A band in sync holds at most 7 words, the 6 that arrive during the wait
+       for p and one for the synchronizer, and the level only falls after
+       that, so the N-th pass comes at least 18 cycles before the next word.
+       The specification derives the bound.
+     - an RTL assertion that no word comes in the cycle after a pass, in every
+       run
+   * - 37
+     - The 19-cycle skew example of "Why corrections apply at symbol n + 3"
+       could not happen as written.
+     - minor
+     - The example now takes a skew of 16 cycles, the limit, with the
+       correction held at 16 + D + 16 = 92 cycles (D = 60, measured).
+     - reasoning
+   * - 38
+     - Three figures: the FFT's latency to output cycle 3 (22 or 20 cycles),
+       "2q + 1", and the metric values 511 and 1040.
+     - minor
+     - Measured in a probe: output cycle 3 comes 22 cycles after the last
+       kept pop, word q of the next symbol 2q + 2 cycles after it, and e is
+       513 and 1044. With words queued only a lead up to 5 issues in the next
+       symbol, and the specification says so.
+     - run record "Release 1.2"
+   * - 39
+     - A band that comes back from a loss of sync carries c = 0 on its symbols
+       n' to n' + 2, and their groups are released, so those aligned symbols
+       carry two corrections.
+     - minor
+     - None in release 1.2. The band's NCO starts afresh after an
+       acquisition, so no correction of the loop fits it until the first one
+       it receives, and withholding its first three groups would change the
+       alignment rules. The ports and registers document states the
+       behaviour.
+     - ``resync``, ``skew`` and ``stop_gap`` check these symbols against the
+       model as they are
+   * - 40
+     - If every active band loses sync while another band in sync is in a
+       valid gap, the top forgets that band's numbering, and it comes back
+       with an older c on its symbols n' to n' + 2.
+     - minor
+     - None. Every active band out of sync at once is a reset or loss of the
+       whole block in practice.
+     - none, found by reasoning
+   * - 41
+     - A loss of sync on a gap about 18 cycles after a symbol's last pop lets
+       that symbol's first output beat leave the partition after
+       ``stat_sync`` has fallen.
+     - minor
+     - None in release 1.2, which repairs only the faults above. What the
+       top makes of that beat has not been worked through.
+     - none; the generator's safety check tries latencies of 4, 10 and 24
+       cycles, and the RTL's is about 21

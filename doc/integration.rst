@@ -51,7 +51,7 @@ The top's LEF declares these four orientations as ``SYMMETRY X Y``. X allows
 MX, Y allows MY, and the two together allow R180. The abstract that OpenROAD
 writes has no SYMMETRY statement, and the LEF of release 1.0 went out without
 one, so a placer that honours the LEF keeps that view at R0. The hand-off LEF
-of release 1.1 passes through ``flow/scripts/lef_symmetry.tcl``, which adds
+of release 1.1 and later passes through ``flow/scripts/lef_symmetry.tcl``, which adds
 the statement after SIZE. Mirroring keeps the block on the chip's grid, since
 its width and height are whole numbers of sites and rows.
 
@@ -498,9 +498,9 @@ GDS:
   stream whose layer setup did not find the technology LEF, the same four
   rectangles came out on 1/0, the n-well layer.
 
-The stream of release 1.1 therefore leaves the partition cell empty (ORFS
+The streams of release 1.1 and release 1.2 therefore leave the partition cell empty (ORFS
 ``do-gds`` with ``ofdmrx_band`` added to ``GDS_ALLOW_EMPTY`` and no
-``ADDITIONAL_GDS``) and then runs ``flow/scripts/stream_merge.py``. It copies
+``ADDITIONAL_GDS``) and then run ``flow/scripts/stream_merge.py``. It copies
 the partition's GDS into that cell, keeps one definition of every cell that
 both files hold with the same content, gives a partition via cell whose
 content differs the prefix ``ofdmrx_band_``, stops on any other clash, and

@@ -305,8 +305,8 @@ inside the partition.
      - 1
      - north
      - ``core_clk``
-     - pulse at each loss of sync, a restart of acquisition included, not
-       at reset
+     - pulse at each loss of sync, a restart of acquisition and a wrong
+       framing found in sync included, not at reset
    * - ``stat_overflow``
      - out
      - 1
@@ -330,17 +330,25 @@ Converter and demapper ports
 A converter sends one word per ``smp_clk`` cycle with ``adc_valid`` high.
 There is no backpressure. A word that finds the FIFO full is dropped and
 counted in ``OVERFLOW_COUNT``. A valid gap is a loss of sync for that band, in
-acquisition as well as in sync, unless the first word after it is the first
-prefix word of a symbol (see "Acquisition" in the specification). A phase step
-is a 4-cycle pulse on ``adc_step_fwd`` or ``adc_step_bwd``, never both, and
-the pulses of one band are at least one symbol apart. The converter samples it
-on its own clock. It must apply the step within the latency that the
-``STEP_LEAD`` setting was chosen for.
+acquisition as well as in sync, unless it lasted a whole number of symbols
+(a multiple of ``SYMBOL_WORDS`` ``smp_clk`` cycles with ``adc_valid`` low) and
+the first word after it is the first prefix word of a symbol (see "Symbol
+timing in sync" in the specification). A phase step
+is a 4-cycle pulse on ``adc_step_fwd`` or ``adc_step_bwd``, never both. A
+forward step asks the converter to sample one step earlier and a backward step
+one step later, so a band that is sampled late is stepped forward. The
+testbench takes a step as 1/8 sample. The pulses of one band are at least
+one symbol of popped words apart (``SYMBOL_WORDS`` words, at least 36 cycles),
+also across a ``STEP_LEAD`` write (see "Sampling-phase detector and phase
+steps" in the specification). The converter samples a pulse on its own clock.
+It must apply the step within the latency that the ``STEP_LEAD`` setting was
+chosen for.
 
 The demapper port has no backpressure either. A symbol leaves as 32
 consecutive beats with ``dm_valid`` high and ``dm_sym_start`` high on the
-first. Between symbols ``dm_valid`` is low, and ``dm_data`` has no meaning
-then. The beat order is given in "SRAM map and output order" of the
+first. A symbol can follow the previous one with no idle cycle, and
+``dm_sym_start`` marks the first beat of each. Between symbols ``dm_valid`` is
+low, and ``dm_data`` has no meaning then. The beat order is given in "SRAM map and output order" of the
 specification. In the steady state a symbol leaves every 40 cycles, so 8 of
 every 40 cycles are idle.
 
@@ -367,7 +375,9 @@ four bytes on consecutive ``ring_clk`` cycles. The idle byte is 0x00.
      - data bits 7:0
 
 Every byte leaves ``ring_out`` exactly ``RING_LATENCY`` (6) ``ring_clk``
-cycles after it entered ``ring_in``. The node handles a frame by its CMD byte:
+cycles after it entered ``ring_in``. A byte that the node takes from
+``ring_in`` at ``ring_clk`` edge e is driven on ``ring_out`` at edge e + 5, so
+the next node takes it at edge e + 6. The node handles a frame by its CMD byte:
 
 * ack = 1: forwarded unchanged;
 * ack = 0 and hop > 0: forwarded with the hop count less one;
@@ -385,9 +395,14 @@ was executed exactly once.
 The register file is in the core domain. The ring node hands each request
 across with a toggle handshake: a request toggle is synchronized into
 ``core_clk`` while the address and data are held, and an acknowledge toggle
-comes back. The register file drives the ``cfg_*`` pins of all four
-partitions, and a new setting reaches every band after the same number of core
-cycles.
+comes back. A read's data are loaded with the acknowledge toggle and held
+until the next request, so the node takes them without a synchronizer once
+the acknowledge has passed its own. The register file drives the ``cfg_*``
+pins of all four partitions. A written value is at the ``cfg_*`` pins of
+every band from the third ``core_clk`` edge after the ``ring_clk`` edge at
+which the node acts on the write, or the fourth when the first of those edges
+comes too close to the ring edge for the synchronizer, and each band
+registers it at its pin one edge later.
 
 Register map
 ------------
@@ -430,17 +445,20 @@ cleared by a ring write of any value. They are 16 bits and saturate at
      - ``SPD_WINDOW``
      - RW
      - 0x0004
-     - [3:0] ``cfg_spd_window``
+     - [3:0] ``cfg_spd_window``, symbols per phase decision, 0 turns the
+       detector off
    * - 0x05
      - ``SPD_THRESHOLD``
      - RW
      - 0x0400
-     - [15:0] ``cfg_spd_threshold``
+     - [15:0] ``cfg_spd_threshold``, unsigned, against the accumulated
+       pilot metric
    * - 0x06
      - ``STEP_LEAD``
      - RW
      - 0x0005
-     - [4:0] ``cfg_step_lead``, 0 to ``SYMBOL_WORDS`` - 1
+     - [4:0] ``cfg_step_lead``, words between a step's issue and the end of
+       the symbol, 0 to ``SYMBOL_WORDS`` - 1
    * - 0x10 + 2b
      - ``FREQ_INIT_LO`` (band b)
      - RW
@@ -501,7 +519,8 @@ cleared by a ring write of any value. They are 16 bits and saturate at
      - ``SYNC_LOSS_COUNT`` (band b)
      - RC
      - 0x0000
-     - ``stat_sync_loss`` pulses, restarts of acquisition included
+     - ``stat_sync_loss`` pulses, restarts of acquisition and wrong framings
+       included
    * - 0x38 + b
      - ``OVERFLOW_COUNT`` (band b)
      - RC
@@ -521,8 +540,12 @@ cleared by a ring write of any value. They are 16 bits and saturate at
 Each setting takes effect where it is used. ``FREQ_INIT`` is loaded only at an
 entry into acquisition, a restart included. ``CONTROL``, ``FREQ_SHIFT`` and
 ``MU_SHIFT`` apply from the next estimate. ``SPD_WINDOW`` and
-``SPD_THRESHOLD`` apply from the next decision and ``STEP_LEAD`` from the next
-word popped. A gain applies from the next beat that it scales. So a write
+``SPD_THRESHOLD`` apply from the next decision, a new window counting the
+symbols of the window already running. A write of ``SPD_WINDOW`` = 0 makes no
+step, and it drops a pending decision in the cycle in which the band
+registers it, so the only step that can follow the write is one whose issue
+word was popped earlier. ``STEP_LEAD`` applies from the next word popped, and
+the next step still comes at least one symbol after the last. A gain applies from the next beat that it scales. So a write
 while traffic runs can leave one symbol with the old setting on one beat and
 the new one on another, and the order there is free.
 
@@ -582,7 +605,22 @@ Where requests meet
        acquisition ignores ``phase_valid``. When it rejoins as a joining member
        of a group with its symbol n', it receives that group's correction for
        its symbol n' + 3 and carries c = 0 on symbols n' to n' + 2. Its pilot
-       sums enter the joint sum from the next group on.
+       sums enter the joint sum from symbol n' + 3 on. A group that it opens
+       alone gets no estimate and leaves the active set as it was, and n' is
+       then its next symbol. A band that stays in sync through a valid gap of
+       whole symbols is not a member of the groups that it misses, but it
+       receives their corrections for its own symbols (see "Joint phase loop"
+       in the specification), so every symbol carries the same c in all four
+       bands. It rejoins as a joining member with that c. Its NCO advances
+       over the lost symbols, and its first symbol after the gap gives no
+       frequency estimate.
+   * - Pilot sum of an active member after the window has closed, with a
+       joining band entering the active set at that close
+     - The estimate sums over the bands that were active when the group's
+       window opened and are still in sync. The joining band's pilot sum for
+       that symbol is left out, and its sums enter from its next symbol on.
+       A group that opened while the active set was empty, including the one
+       whose close refills the set, gets no estimate.
    * - Band loses sync between its pilot sum and the correction
      - The band leaves the active set at once and enters acquisition, which
        clears its tables. The correction that arrives later is ignored.
@@ -605,9 +643,9 @@ Where requests meet
    * - Correction table write in the cycle of an entry into acquisition
      - The write is dropped, and the tables are cleared.
    * - Step decision while one is pending
-     - The new decision replaces the pending one. A decision in the cycle of
-       an issue is kept pending for a later symbol, and the step issued is
-       the older decision.
+     - The new decision replaces the pending one, which is never issued, also
+       when the issue word is popped in the cycle of the new decision (see
+       "Sampling-phase detector and phase steps" in the specification).
    * - Pending step and a symbol marked "after gap"
      - No step is issued in that symbol. The decision stays pending.
    * - Starts of two or more bands in one cycle
@@ -620,7 +658,15 @@ Where requests meet
      - Refused and counted. Nothing is written and the group counter does not
        move.
    * - Word on a full FIFO
-     - Dropped, counted, and the next accepted word carries the gap flag.
+     - Dropped, counted, and the next accepted word carries the gap flag,
+       never as a gap of whole symbols.
+   * - Valid gap that is not a whole number of symbols and ends where the band
+       expects a first prefix word
+     - Loss of sync on the first word after the gap, which is word 0 of the
+       new acquisition.
+   * - Loss of sync on the issue position of a pending decision
+     - No step is issued. The word is not taken in sync, and the entry into
+       acquisition clears the decision.
    * - FIFO read and write of one word
      - Cannot occur. The read side sees a word only after its write pointer
        has crossed two synchronizer stages, and the write side counts a word
@@ -645,15 +691,12 @@ a faster ``smp_clk`` two drops within one core cycle can cancel and go
 uncounted. A drop in the last three core cycles before the read side enters
 reset can also be lost from the count, because its toggle is still crossing.
 
-The flagged word is handled like the first word after a valid gap (see
-"Acquisition" and "Symbol timing in sync" in the specification). A band in
-acquisition restarts on it. A band in sync loses sync on it before symbol 0
-and inside a symbol, and marks the symbol "after gap" when it is a first
-prefix word. Unlike a valid gap, a drop takes words out of the sample
-stream, so the band's word count no longer follows the converter. When the
-flagged word is a first prefix word, the band can keep a framing that is off
-by the number of dropped words until its next loss of sync, and its symbols
-then carry wrong data into their groups.
+The flagged word is handled like the first word after a valid gap that was
+not a whole number of symbols (see "Acquisition" and "Symbol timing in sync"
+in the specification), because a drop takes words out of the sample stream
+and the band's word count no longer follows the converter. A band in
+acquisition restarts on it, and a band in sync loses sync on it at any
+position, a first prefix word included.
 
 While the FIFO stays full, nearly every word written follows a drop. For
 example, with ``smp_clk`` at the ``core_clk`` frequency a band in acquisition
@@ -665,12 +708,14 @@ every group is discarded as for a band out of sync. Each restart counts in
 by about half the words sent. The other bands, the ring and the register file
 are not affected.
 
-When the converter is back at its rate, the FIFO drains in sync by two words
-a symbol. Every acquisition that completes has seen no drop, but a drop whose
-flagged word was a first prefix word can still have left the framing off. To
-recover a band whose ``OVERFLOW_COUNT`` has moved, hold its ``smp_rst_n`` low
-for at least two ``smp_clk`` cycles. That empties the FIFO and starts a fresh
-acquisition, and the band rejoins as after any ``smp_rst_n`` (see "Resets").
+When the converter is back at its rate, the band acquires again on its own,
+since every acquisition that completes has seen no drop, and the FIFO drains
+as the band drops words before symbol 0 and then by two words a symbol in
+sync. A backlog left at the end of an acquisition can delay that band's
+symbol 0 (see "Acquisition" in the specification). Holding its
+``smp_rst_n`` low for at least two ``smp_clk`` cycles empties the FIFO and
+starts a fresh acquisition at once, and the band rejoins as after any
+``smp_rst_n`` (see "Resets").
 
 Resets
 ------
@@ -725,14 +770,18 @@ the gap flag clear.
    * - ``smp_rst_n`` of band b
      - Both pointers of band b's FIFO are held and its contents are lost.
        ``adc_valid`` of band b is ignored without counting. The band's read
-       side enters acquisition, which drops ``stat_sync`` without a
-       ``stat_sync_loss`` pulse and clears a pending step. A symbol that the
-       band is sending stops at once and its group is discarded, while groups
-       that are already COMPLETE leave in full. The top takes band b out of
-       the active set, and groups without it are discarded. A step pulse
-       already on ``adc_step_fwd`` or ``adc_step_bwd`` runs to the end of its
-       4 cycles, because the pulse is timed in the core domain and only a core
-       reset stops it. The other bands, the ring and the register file are
+       side enters reset at the first ``core_clk`` edge after the fall and
+       then acquisition, which drops ``stat_sync`` without a
+       ``stat_sync_loss`` pulse and clears a pending step. ``stat_sync`` is
+       low at the partition pin one edge later. A symbol that the band is
+       sending stops at that first edge and its group is discarded, while
+       groups that are already COMPLETE leave in full. The top takes band b
+       out of the active set, and groups without it are discarded. A step
+       whose issue word was popped before the fall is sent in full and
+       counted in ``STEP_COUNT``, and a step pulse already on
+       ``adc_step_fwd`` or ``adc_step_bwd`` runs to the end of its 4 cycles,
+       because the pulse is timed in the core domain and only a core reset
+       stops it. The other bands, the ring and the register file are
        unaffected.
      - The band's reset synchronizer releases at ``smp_clk`` edge 2. That
        release is carried into the core domain, and the read side leaves
@@ -764,12 +813,16 @@ the CMD byte from ``ring_in``. It executes the frame only if the core domain
 was ready at the second of those edges, and it takes a read's data three edges
 after it acts. The core domain stops being ready at ``core_clk`` edge 2 after
 ``core_rst_n`` falls. A frame can therefore be acknowledged although the core
-domain was in reset when its request arrived, or although the reset cleared
-the read data before the node took them. At the specified clocks, a write that the node acts on
-from about 2 ns before the fall to about 22 ns after it is acknowledged and
-lost, and the register then holds its reset value. A read acted on from about
-29 ns before the fall to about 22 ns after it returns 0. Frames acted on after
-that, while the reset lasts, come back with ack = 0. A core reset shorter than
-one ``ring_clk`` cycle may not be seen by the node at all, and the same rule
-applies to the frames around it. A request that the core domain had not
+domain was in reset when its request arrived. The register file then does not
+act on the request, and it answers a read with 0. At the specified clocks,
+this applies to frames that the node acts on from about 2 ns before the fall
+to about 22 ns after it. A write among them is lost, and the register holds
+its reset value. A read among them returns 0, and a read acted on earlier
+returns the register's value from before the reset. The read data change only
+when a request is acknowledged, and a core reset leaves them as they are, so
+a read near a core reset returns either the register's value or 0, never a
+mix of the two. Frames acted on after that window, while the reset lasts,
+come back with ack = 0. A core reset shorter than one ``ring_clk`` cycle may
+not be seen by the node at all, and the same rule applies to the frames
+around it. A request that the core domain had not
 executed when the reset came is never executed after it.

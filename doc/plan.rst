@@ -69,7 +69,7 @@ the block every 40 cycles.
    * - 4
      - band
      - sampling-phase detector
-     - timing metric from sample differences, forward or backward step to the
+     - timing metric from the pilots, forward or backward step to the
        converter at a symbol boundary
    * - 5
      - band
@@ -210,21 +210,31 @@ Sample *i* of a converter word (*i* = 0 to 3, 0 earliest) has I in bits
 ``16i+7:16i`` and Q in bits ``16i+15:16i+8``, both 8-bit two's complement. One
 word arrives per ``smp_clk`` cycle in which ``adc_valid`` is high.
 
-The FIFO holds 16 words of 65 bits, the 64 data bits and a gap flag. The write
-side writes a word when ``adc_valid`` is high, both of the FIFO's resets are
-released as the write side sees them, and the FIFO is not full. A word that
-finds the FIFO full is dropped. The drop is carried into the core domain by a
-toggle synchronizer and pulses ``stat_overflow``. The gap flag is set on the
-first word written after any ``smp_clk`` cycle with ``adc_valid`` low that
-followed an accepted word, and on the first word written after a drop. The
-first word after a reset has the flag clear.
+The FIFO holds 16 words of 66 bits, the 64 data bits, a gap flag and a
+whole-symbol bit. The write side writes a word when ``adc_valid`` is high,
+both of the FIFO's resets are released as the write side sees them, and the
+FIFO is not full. A word that finds the FIFO full is dropped. The drop is
+carried into the core domain by a toggle synchronizer and pulses
+``stat_overflow``. The gap flag is set on the first word written after any
+``smp_clk`` cycle with ``adc_valid`` low that followed an accepted word, and on
+the first word written after a drop. The first word after a reset has the
+flag clear.
+
+The write side also counts the ``smp_clk`` cycles with ``adc_valid`` low since
+the last word written, modulo ``SYMBOL_WORDS``. A flagged word carries the
+whole-symbol bit set when that count is 0 and no word was dropped since the
+last word written, that is when the gap took a whole number of symbols out
+of the stream. A drop also sets the gap flag, but it is never a whole-symbol
+gap, so its flagged word has the bit clear. The bit is written with the data
+and crosses with them, and the read side uses it only on a flagged word.
 
 Acquisition
 ~~~~~~~~~~~
 
 The read side is in one of two states, ACQUIRE and SYNC. It enters ACQUIRE at
 a reset of the core domain or of its own ``smp_clk`` domain, and at a loss of
-sync, which includes a restart of an acquisition (below). Entry into ACQUIRE
+sync, which includes a restart of an acquisition (below) and a wrong framing
+found in SYNC (see "Symbol timing in sync"). Entry into ACQUIRE
 sets the NCO accumulator to 0, the frequency word to ``cfg_freq_init`` and the
 common correction to 0, clears both correction tables, the local symbol count,
 the FFT pipeline, the pilot history and the sampling-phase detector, and drops
@@ -247,15 +257,35 @@ n = 4w + i::
 
 At 64 points the offset 64 is ``FFT_POINTS``, 20 is ``SYMBOL_WORDS`` and 119 is
 ``ACQ_SYMBOLS * SYMBOL_WORDS - 1``. A[k] needs words 0 to 138. The read side
-pops exactly words 0 to 139, stops popping until p is known, and then enters
-SYNC. In SYNC it first drops words 140, 141 and on until the first word with
-w >= 140 and w mod 20 = p, which is the first prefix word of symbol 0.
+pops exactly words 0 to 139, stops popping until p is known, and enters SYNC
+12 cycles after the pop of word 139, so word 140 is popped 13 cycles after it
+at the earliest. In SYNC it first drops words 140, 141 and on until the first
+word with w >= 160 and w mod 20 = p, which is the first prefix word of symbol
+0, and the NCO advances by 4f for each of them.
+
+Symbol 0 is taken one symbol after the first word with w mod 20 = p so that it
+starts on the converter's timing. The converter sends a word every two
+cycles, so words 140 to 145 are queued when the read side enters SYNC. The
+dropped words go at one a cycle and the queue shrinks by one word for every
+two dropped, so word 151 is dropped as soon as it is visible and every later
+word as well. Symbol 0, 20 + p words after word 140, therefore starts with
+the FIFO empty, as in steady sync. With p = 0,
+for example, word 160 is popped 42 cycles after word 139, when it becomes
+visible, whereas a symbol 0 on word 140 started 11 cycles behind the
+converter. Symbol 0 stays on time for any wait for p of up to 21 cycles.
+
+This holds while at most 4 + p / 2 words are queued at the pop of word 139,
+and every further queued word makes symbol 0 two cycles late (the lag is
+2B - 9 - p cycles for a backlog of B words). A reset empties the FIFO, and a
+band in sync or in acquisition with its converter within 200 ppm keeps it
+close to empty, so only the backlog that a FIFO overflow leaves can delay
+symbol 0.
 
 Six symbols are summed because two were not enough on random QPSK data. In the
 reference model's self-check the argmax was one word off in about one start in
 four with two symbols, and in 2 of 190 starts with six (run record
-"Acquisition length").
-``stat_sync`` rises on entry into SYNC.
+"Acquisition length"). The framing check in SYNC finds such a p and leaves
+it. ``stat_sync`` rises on entry into SYNC.
 
 A word popped in ACQUIRE with the gap flag set restarts the acquisition,
 because a gap inside the correlation mixes two framings and p can come out
@@ -272,14 +302,14 @@ Once the band has entered SYNC, a gap flag on any word dropped before symbol 0
 is a loss of sync, because the gap has made the word count, and with it the
 boundary, wrong. ``stat_sync`` is already high there. It falls,
 ``stat_sync_loss`` pulses, and the band enters ACQUIRE with the flagged word
-as word 0. For example, with p = 15 a flag on any of words 140 to 154 is a
-loss of sync, while a flag on word 155, the first prefix word of symbol 0,
-marks that symbol "after gap" as described below.
+as word 0. For example, with p = 15 a flag on any of words 140 to 174 is a
+loss of sync, while a flag on word 175, the first prefix word of symbol 0, is
+handled as on any first prefix word (see "Symbol timing in sync").
 
-A band therefore reaches symbol 0 only if no gap comes within 140 + p words
-(at most 159) of the last one, that is on none of words 1 to 139 + p after
+A band therefore reaches symbol 0 only if no gap comes within 160 + p words
+(at most 179) of the last one, that is on none of words 1 to 159 + p after
 its entry into ACQUIRE. Gaps less than 140 words apart hold the band in
-ACQUIRE for as long as they last. Gaps 140 to 159 words apart can fall after
+ACQUIRE for as long as they last. Gaps 140 to 179 words apart can fall after
 p is known and before symbol 0, and then ``stat_sync`` rises and falls again
 with every gap, with a ``stat_sync_loss`` pulse each time.
 
@@ -299,11 +329,83 @@ entry j = m mod 4 of its two correction tables. A valid common entry sets c to
 its value, a valid frequency entry adds its delta to f (24-bit wrap), and both
 entries are cleared. So f and c are constant over a symbol, prefix included.
 
-A popped word that carries the gap flag is handled by its position. On the
-first prefix word of a symbol the band stays in sync and marks the symbol
-"after gap", so no phase step is issued during it. On any other word it is a
-loss of sync: ``stat_sync`` falls, ``stat_sync_loss`` pulses, the band
-enters ACQUIRE, and that word becomes word 0 of the new acquisition.
+Symbols are numbered by the converter's time, not by the starts alone. A valid
+gap of whole symbols leaves the read side idle, and the band passes one symbol
+after 10 idle cycles and one more every 40 cycles after that. A passed symbol
+takes the next number and its table entries as a start would, and the NCO
+advances over it as over its 20 words (see "NCO and derotator"). So c, f and
+the phase follow the lost symbols, and the count stays in step with the
+converter's time. For example, a band whose symbol 21 is followed by a gap of
+one symbol passes number 22 ten cycles after the last word of symbol 21, and
+its next start takes number 23.
+
+The pass count is exact because the FIFO of a band in sync holds at most seven
+words. In ACQUIRE the read side pops every word as it arrives. Six more words
+arrive in the 13 cycles from the pop of word 139 to the pop of word 140, and
+one more can be visible early through the synchronizer. The drop phase pops
+one word a cycle, and from symbol 0 on the read side takes a symbol's 20 words
+in 36 cycles while the converter sends them in 40. The level can therefore
+only fall in sync, by two words a symbol until the FIFO runs empty. N lost
+symbols with L words queued leave the read side idle for 40N + 2 - 2L cycles,
+at least 40N - 12. The N-th pass comes at 40N - 30, at least 18 cycles before
+the next word, and an (N + 1)-th would need 40N + 10. A band in sync is
+otherwise idle for a few cycles at most (two or fewer for a converter within
+200 ppm), far below the 10 cycles of a pass.
+
+A popped word that carries the gap flag is handled by its position and its
+whole-symbol bit. A gap of whole symbols that began after the last word of a
+symbol ends on a first prefix word, where the band stays in sync and marks
+the symbol "after gap", so no phase step is issued during it. Any other
+flagged word is a loss of sync: ``stat_sync`` falls, ``stat_sync_loss``
+pulses, the band enters ACQUIRE, and that word becomes word 0 of the new
+acquisition. This includes a first prefix word after a gap that was not a
+whole number of symbols, because the band's word count has then left the
+converter's framing. For example, 7 words lost after word 19 of symbol 21
+leave the read side waiting for a first prefix word, and the converter's
+word 7 of symbol 22 comes there. The band loses sync on it. It also includes
+every flagged word after a FIFO drop. The word on which sync is lost, for a
+gap or a wrong framing, is not taken in sync and issues no phase step, and
+the entry into ACQUIRE clears a pending decision.
+
+The band keeps checking its framing in SYNC with the correlator of
+"Acquisition". Words are still counted by w, and since a prefix word is
+popped in one cycle, the correlator takes only samples 0 and 1 of each word.
+M'(w) is M(w) with the sums over i running over 0 and 1 only. Every symbol
+m >= 1 of a sync period, with its first prefix word at w\ :sub:`m`, gives
+three values::
+
+    E(m) = M'(w_m - 1)      early, one word before the first prefix word
+    O(m) = M'(w_m)          on time
+    L(m) = M'(w_m - 19)     late, one word after the previous first prefix word
+
+These are the values that words 18, 19 and 0 of symbol m complete. The band
+sums them over windows of 32 symbols that it starts, from the second symbol
+of the sync period on, and after the last word of a window compares the
+sums. A symbol that a valid gap took out and the band passed gives no values
+and is not counted, so a window that meets such a gap closes after the last
+word of its 32nd started symbol, and its values on either side of the gap
+come from the words as they were popped. If the early or the late sum
+exceeds O + (O >> 4), where O is the on-time sum, the framing is wrong, and
+the band loses sync on word 13 of the next symbol that it starts. This loss
+has every effect listed in "Acquisition" (``stat_sync`` falls,
+``stat_sync_loss`` pulses, ``SYNC_LOSS_COUNT`` counts it, and the band enters
+ACQUIRE with that word as word 0). By word 13 the last symbol of the window
+has begun to leave the band, and it is cut short as at any loss inside a
+symbol. For example, a band whose symbol 0 starts at word 175 (p = 15) ends
+its first window with word 834 and, if the framing is wrong, loses sync on
+word 848. Every sync period starts its sums afresh. M' is below
+2\ :sup:`19`, so 32 of them fit a 24-bit fold ring entry.
+
+The window and the margin come from the reference model's self-check on
+10,240 symbols of random QPSK with real pilots, 320 windows of 32 symbols. On
+a correct framing no window was left, and the larger of the early and late
+sums was on average 0.886 of the on-time sum (standard deviation 0.023, at
+most 0.971), which puts the limit of 1.0625 more than seven standard
+deviations away. A framing one word early was kept in 4 of the 320 windows,
+one word late in 2 and two words off in none, and a framing that one window
+keeps is left at a later one. A framing five or more words off, which only a
+FIFO drop can bring, puts no prefix word into any of the three windows and is
+found only by chance.
 
 NCO and derotator
 ~~~~~~~~~~~~~~~~~
@@ -322,6 +424,16 @@ Here ``>>>`` is an arithmetic shift, that is floor division. The results are
 12-bit signed and need no saturation, since their magnitude is at most 1024.
 The tables are a generated package, committed with its generator in
 ``model/``.
+
+A passed symbol (see "Symbol timing in sync") advances acc by 80f, that is 4f
+for each of its 20 words, with the f that it carries once its frequency
+entry is taken. The converter's carrier turns on through a gap, and without
+this advance the band's phase would lag by 80f for every lost symbol. We add
+the 80f as a registered third term of the accumulator, three cycles after the
+pass, so that the multiple of f stays out of the one-cycle loop. The next
+word comes at least 18 cycles after the last pass, so every phase of the next
+symbol includes the advance. For example, at f = 0x010000 a gap of 12 symbols
+moves acc by 12 x 80 x 65,536 = 62,914,560, which is 3.75 turns.
 
 FFT
 ~~~
@@ -375,15 +487,19 @@ Pilots and frequency estimator
 
 The pilots are the subcarriers f = 8, 24, 40 and 56 with signs +1, +1, -1 and
 +1. The transmitter must send them as real values (sign times one level),
-because the joint loop turns their sum onto the real axis. They leave the FFT
+because the joint loop turns their sum onto the real axis. The estimator and
+the sampling-phase detector are specified for pilots at twice the amplitude
+of a data subcarrier (2 sqrt 2 against QPSK points at 1 + j), which every
+testbench case uses. A weaker pilot serves as well, with more jitter on f and
+a detector that needs a larger offset to decide. They leave the FFT
 in output cycles 2 (f = 8 and 40) and 3 (f = 24 and 56). The pilot sum P is
 the signed sum of the four, 14-bit signed in I and Q. ``pilot_valid`` pulses
 once per symbol with P. The last pilot product of a symbol is formed in the
 cycle in which output beat 3 is accumulated, and the phase loop count starts
 there.
 
-For every symbol n >= 1 of one sync period the band estimates its frequency
-offset from P(n) and P(n-1)::
+The band estimates its frequency offset from P(n) and P(n-1) for every symbol
+n whose predecessor n - 1 it started in the same sync period::
 
     DI    = PI(n) * PI(n-1) + PQ(n) * PQ(n-1)
     DQ    = PQ(n) * PI(n-1) - PI(n) * PQ(n-1)
@@ -397,8 +513,19 @@ joint loop for a frequency error, and the two loops pulled against each other
 (in the model's workload case c moved by about 1600 units a symbol against a
 true drift of 104).
 
+Symbol 0 of a sync period gives no estimate, and neither does the first
+symbol after a valid gap. A pass marks the band's next symbol start, and the
+pilot sum of that symbol starts the pilot history afresh. A pair across the
+gap would take the residual drift of the lost symbols for a frequency error.
+The pilot sum of the last symbol before the gap leaves the FFT after the
+first pass, and it still pairs with its own predecessor.
+
 If ``cfg_freq_track`` is set, delta is written with its valid bit into entry
-(n + 3) mod 4 of the frequency table. Since the pilots lie within 8191 of 0,
+(n + 3) mod 4 of the frequency table. A passed symbol takes its entry and
+adds it to f like a start, so the estimates made before a gap are applied on
+the symbols that they were meant for. The passed symbols and the first
+symbol after the gap write no entry, so the symbols three later keep the f
+that they find. Since the pilots lie within 8191 of 0,
 DI and DQ shifted by 12 stay within 16-bit range. At the usual pilot level
 they are only about 440 in magnitude, and there the CORDIC's angle can be off
 by up to 111 units of 2\ :sup:`-16` turn (reference model self-check, radius
@@ -435,36 +562,95 @@ Sampling-phase detector and phase steps
 The detector follows the dynamic sampling-timing controller described in
 "Power Reduction with Dynamic Sampling and All-Digital I/Q-Mismatch
 Calibration for a MB-OFDM UWB Baseband Transceiver" (section 2 and Fig. 4). A
-real-valued metric from sample differences is accumulated over a window of
-symbols, a forced decision is taken on overflow or underflow, and every step
-reaches the converter between symbols, so that each symbol is sampled at one
-phase.
+real-valued metric is accumulated over a window of symbols, a forced decision
+is taken on overflow or underflow, and every step reaches the converter
+between symbols, so that each symbol is sampled at one phase.
 
-For each symbol in SYNC, on the raw kept samples k = 0 to 63::
+The reference runs its difference metric on preamble symbols, whose
+statistics repeat at the sample rate. The band carries no such symbols, and the samples
+of an OFDM symbol with data on every subcarrier have the same statistics at
+every sampling phase, so a metric from sample differences would average to
+zero. We take the metric from the pilots instead. When the converter samples
+t samples late, subcarrier f turns by 2 pi (f - 32) t / 64, so two pilots 16
+subcarriers apart differ by pi t / 2, while the common phase and the carrier
+offset cancel in their product. For each symbol in SYNC, on the subcarriers
+X\ :sub:`f` that leave the FFT (the pilots come in output cycles 2 and 3)::
 
-    E = sum over k = 2, 4, .., 62 of  I(k-1) * (I(k) - I(k-2)) + Q(k-1) * (Q(k) - Q(k-2))
-    e = E >>> 6
+    E = Im(X24 * conj(X8 + X40)) - Im(X56 * conj(X40))      Im(a * conj(b)) = aQ * bI - aI * bQ
+    e = E >>> 7
 
-The sum runs over even k only, one term per pair of samples, as in a Gardner
-detector at two samples per symbol. Summed over every k, the terms cancel in
-pairs and leave only the symbol's end samples.
+E is the sum over the pilot pairs (8, 24), (24, 40) and (40, 56) of
+Im(X\ :sub:`high` conj(X\ :sub:`low`)) times the two pilot signs. For pilots of
+magnitude p it is 3 p\ :sup:`2` sin(pi t / 2), so it rises with t for
+\|t\| up to one sample and keeps the sign of t up to two samples. A band
+sampled late has E > 0 and is stepped forward, which makes its converter
+sample earlier.
+
+The shift by 7 is set by the pilot level. At the usual level a pilot leaves
+the FFT at about 335, so e is about 2630 sin(pi t / 2): 513 for 1/8 sample and
+1044 for 0.26 sample. With the reset window of 4 and threshold of 0x0400 a
+window decides when \|t\| exceeds about 1/16 sample, half of a converter step
+of 1/8 sample, so a converter at the right phase is left alone and one a step
+off is brought back within a window. \|E\| stays below 2\ :sup:`25`, so e
+takes 19 bits and the trial sum A + e below is formed wide enough that it
+never wraps.
 
 The 16-bit signed accumulator A takes e once per symbol. If A + e would exceed
 32767 the detector decides forward at once, and if it would fall below -32768
 it decides backward. A forced decision clears A and restarts the window.
 Otherwise A becomes A + e, and after ``cfg_spd_window`` symbols the detector
 decides forward if A exceeds the threshold, backward if A is below minus the
-threshold, and nothing otherwise. A is then cleared and a new window starts. A
-window of 0 turns the detector off, which holds A at 0.
+threshold, and nothing otherwise. A is then cleared and a new window starts.
 
-A decision is pending until it is issued. It is issued in the cycle in which
-the read side pops word position q = (``SYMBOL_WORDS`` - ``cfg_step_lead``) mod
-``SYMBOL_WORDS`` of a symbol that is not marked "after gap" (q = 0 is the
-first prefix word). For a kept word, the pop is the cycle in which its first
-two samples are taken. The partition's ``adc_step_fwd`` or ``adc_step_bwd``
-pin rises three cycles after that pop and stays high for ``STEP_PULSE`` (4)
-cycles, and ``stat_step`` pulses once. A new decision while one is pending
-replaces it, and a loss of sync clears it.
+The decision on a symbol is taken 27 cycles after the pop of its last kept
+word, because output cycle 3 leaves the FFT 22 cycles after that pop and the
+products, their sum, the scaling and the trial add take five more. It is then
+pending from that cycle until it is issued, and a pop in that cycle or later
+can issue it. The issuing pop is of word position
+q = (``SYMBOL_WORDS`` - ``cfg_step_lead``) mod ``SYMBOL_WORDS``
+(q = 0 is the first prefix word) in a symbol that is not marked "after gap",
+and only once ``SYMBOL_WORDS`` words have been popped in sync since the pop
+that issued the last step. For a kept word, the pop is the cycle in which its
+first two samples are taken. The partition's ``adc_step_fwd`` or
+``adc_step_bwd`` pin rises three cycles after that pop and stays high for
+``STEP_PULSE`` (4) cycles, and ``stat_step`` pulses once. A new decision
+while one is pending replaces it, and a loss of sync clears it and lets the
+next issue come at any distance from the last one.
+
+At the nominal rate word position q of the next symbol is popped 2q + 2
+cycles after the last kept word, so a decision is issued in the next symbol
+for q of 13 or more (``cfg_step_lead`` up to 7) and one symbol later
+otherwise. With a fixed lead the issues are therefore a whole symbol apart.
+With words queued in the FIFO the prefix words are popped one a cycle, word q
+(q of 4 or more) comes 2q - 2 cycles after the last kept word, and the next
+symbol issues only for q of 15 or more (``cfg_step_lead`` up to the reset
+value of 5).
+The word count matters when ``STEP_LEAD`` is written to a larger value, which
+moves q earlier. With a decision every symbol and the lead changed from 3
+(q = 17) to 6 (q = 14), the step after the one at word 17 of symbol m is
+issued at word 14 of symbol m + 2, because word 14 of symbol m + 1 is only 17
+words after it. The pulses of a band are therefore at least one symbol of
+popped words, and at least 36 cycles, apart.
+
+The same write can bring an issue word onto the cycle of the next decision.
+With the lead changed from 3 to 7 (q = 13) after a step at word 17 of symbol
+m, the decision of m is blocked at word 13 of m + 1, which is only 16 words
+after the step. The decision of m + 1 is taken at t\ :sub:`0` + 27, where
+t\ :sub:`0` is the pop of its last kept word, and replaces it. Word 13 of m +
+2 is popped at t\ :sub:`0` + 28, or at t\ :sub:`0` + 27 with one word
+queued, and in both cases it issues the decision of m + 1. The decision of m
+is never issued, so one step follows.
+
+A window of 0 turns the detector off. It holds A and the count of symbols at
+0, and a symbol's metric is taken only if the window is nonzero both in the
+cycle of its decision and in the cycle before, so a write of 0 that meets an
+update makes no step. A window of 0 in some cycle also drops a pending
+decision, so neither the pop of that cycle nor a later one issues it. For
+example, with a lead of 5 a decision taken at t\ :sub:`0` + 27 waits for
+word 15 of the next symbol at t\ :sub:`0` + 32, and a window of 0 in any
+cycle from t\ :sub:`0` + 26 to t\ :sub:`0` + 32 leaves that symbol without
+a step. A new nonzero window applies to the symbols already counted, so a
+window no longer than that count ends at the next symbol.
 
 The lead is set so that the step reaches the converter in the middle of the
 next prefix. Let T\ :sub:`in` be the core cycles from the moment the
@@ -541,7 +727,12 @@ that symbol. The converter ports must therefore stay within the skew limit
 
 A band that loses sync stops starting symbols, so the groups that miss it are
 discarded. It rejoins with its first symbol start after it has found its
-timing again.
+timing again. The rejoin lands in the other bands' window when its skew
+against them plus the remaining lag of its symbol 0 is within ``SKEW_LIMIT``.
+The queue from the wait for p has drained before symbol 0 (see
+"Acquisition"), so the remaining lag is 0 and the bound is the same as for a
+band in sync. A band at the skew limit therefore rejoins the group of its
+first symbol. Only a backlog left by a FIFO overflow can add a lag.
 
 SRAM map and output order
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -609,21 +800,53 @@ The joint estimator removes the phase that all four bands share. It keeps an
 active set, the bands whose pilot sums enter the joint sum, which is empty
 after reset.
 
-* For each admitted group g, the estimate is formed once every active band
-  has joined g and delivered its pilot sum for that symbol. Then
-  S = sum of P\ :sub:`b` over the active members (16-bit signed),
-  theta = cordic_angle(S.I, S.Q) and c = c + (theta >>> ``MU_SHIFT``), in
-  16 bits with wrap.
+* The estimate for an admitted group g sums over the active set as it stood
+  when g's window opened, less any band whose ``stat_sync`` has fallen since.
+  It is formed once each of these bands has joined g and delivered its pilot
+  sum for that symbol. Then S = sum of P\ :sub:`b` over these bands (16-bit
+  signed), theta = cordic_angle(S.I, S.Q) and c = c + (theta >>> ``MU_SHIFT``),
+  in 16 bits with wrap.
 * The new c goes to every member of g, active or joining, with
   ``phase_slot`` = (``sc_sym_num`` of that band + 3) mod 4. A member that
-  joins g after the new c has been sent receives it at its join.
-* When g's window closes, the active set becomes the members of g that are
-  still in sync. An active band that has not joined g therefore leaves the
-  active set, and no estimate is made for g. A band that joined g while not
-  active enters the active set then, so its pilot sum is not in g's sum. A
-  band whose ``stat_sync`` falls leaves the active set at once.
-* No estimate is made while the active set is empty, nor for a refused group,
-  which leaves the active set as it was.
+  joins g after the new c has been sent receives it at its join. Every other
+  band in sync whose numbering is known receives it in the same cycle as the
+  members, for its own number of g's symbol + 3. A band that misses groups in
+  a valid gap therefore carries the same c as the other bands on every symbol.
+* The top keeps each band's numbering as an offset d from a reference
+  numbering, so that the band's number of a symbol is the reference number
+  plus d, mod 4. Because a band in sync numbers its symbols by time (see
+  "Symbol timing in sync"), d holds until its ``stat_sync`` falls, and the
+  numbering is forgotten then. When an admitted group's window closes with a
+  member whose numbering is known, every member takes d from the lowest such
+  member. When it closes with none and the active set is empty, its members
+  take their own numbers as the reference (d = ``sc_sym_num`` of that window)
+  and every other band's numbering is forgotten. Every active band's
+  numbering is known, and the estimate takes the reference number of g from
+  its lowest active member.
+* When g's window closes, an active band that has not joined g leaves the
+  active set, and no estimate is made for g. A band whose ``stat_sync`` falls
+  leaves the active set at once.
+* A joining band carries another c than the active bands until the first
+  correction that it receives takes effect. When that correction is for its
+  symbol n + 3, the band enters the active set as the window of its symbol
+  n + 2 closes, so its pilot sums enter the joint sum from symbol n + 3 on. A
+  joining band that misses a window which an active band joined waits for a
+  new first correction. Every band in sync outside the active set is joining
+  in this sense, and a correction counts whether it came as a member or not.
+* A window that no active band joined leaves the active set as it was. This
+  is the case of a rejoining band that opens a group alone. While the active
+  set is empty, the members of a window that are in sync become the active set
+  when it closes.
+* No estimate is made for a group that opens while the active set is empty,
+  nor for a refused group, which leaves the active set as it was. The group
+  whose close refills an empty set is one of the former, so the first
+  estimate after it is for the next admitted group.
+* A band that enters the active set as g's window closes is not in g's sum,
+  even when an active member delivers after the close. For example, with a
+  joining band at offset 5 of the window of its symbol n + 2 and an active
+  band at offset 16, the active band's pilot sum reaches the top after the
+  window has closed at offset 17. The joining band is active by then, but its
+  P(n + 2) was derotated with its old c and stays out of the sum.
 * A group that opens while the estimate of an earlier group still waits for
   pilot sums gets no estimate. A waiting estimate is dropped when one of its
   members starts its next symbol.
@@ -701,7 +924,8 @@ in different bands. We therefore number the symbols. A correction measured on
 the group that holds symbol n of a band is written into entry (n + 3) mod 4 of
 that band's table and applied at that band's start of symbol n + 3. Each band
 uses its own symbol count, but all members of one group hold the same symbol,
-so n + 3 is the same symbol in every band.
+and the count passes the symbols that a valid gap takes out (see "Symbol
+timing in sync"), so n + 3 is the same symbol in every band.
 
 Three is the smallest lead that always works. Let D be the cycles from the pop
 of a symbol's first prefix word to its last pilot product in the same band,
@@ -715,9 +939,10 @@ earliest member starts symbol n + K::
 D is at least the 36 cycles of the symbol, the FFT pipeline and three output
 beats. K = 2 would need D below 39, which leaves the FFT almost no pipeline.
 With K = 3 the band pipeline must keep D at most 74 cycles at 64 points (at
-32 points, 8 + D + 16 < 54 gives 29 cycles). In the RTL, D is about 55 cycles
-without input bubbles: 4 prefix words, 47 edges from the first kept samples to
-the first output beat, and 4 beats. The band's own frequency correction
+32 points, 8 + D + 16 < 54 gives 29 cycles). In the RTL, D is 60 cycles
+without input bubbles: 8 for the four prefix words, which arrive one every two
+cycles, 49 from the pop of the first kept word to output beat 0, and 3 more to
+beat 3 (measured in the partition bench). The band's own frequency correction
 involves no other band. It reaches the frequency table 26 cycles after the
 pilot sum leaves the back end at E0 + 1, so it needs only D + 27 < 108, which
 any D within the bound above meets. At most three corrections are pending at
@@ -725,10 +950,12 @@ a time, so four table entries are enough, and an entry is always written
 after it was last read and before it is read again.
 
 As an example we take band 0 starting symbols at cycles 0, 40, 80 and 120 and
-band 3, skewed by 19 cycles, at 19, 59, 99 and 139. Say the correction from
-symbol 0 is held in both bands' tables at cycle 50.
+band 3, skewed by 16 cycles, at 16, 56, 96 and 136. That is the skew limit, so
+both starts of each symbol fall in one window and every group is complete.
+Band 3 is the last member to deliver, so the correction from symbol 0 is
+held in both bands' tables at 16 + D + 16 = 92 cycles (D = 60).
 
-.. list-table:: A correction held at cycle 50, band 3 skewed by 19 cycles
+.. list-table:: The correction from symbol 0, held at cycle 92, band 3 skewed by 16 cycles
    :header-rows: 1
    :widths: 28 18 18 36
 
@@ -737,22 +964,15 @@ symbol 0 is held in both bands' tables at cycle 50.
      - Band 3
      - Result
    * - next symbol start
-     - symbol 2 (cycle 80)
-     - symbol 1 (cycle 59)
+     - symbol 3 (cycle 120)
+     - symbol 2 (cycle 96)
      - two phases inside one aligned symbol
    * - symbol n + 3
      - symbol 3 (cycle 120)
-     - symbol 3 (cycle 139)
+     - symbol 3 (cycle 136)
      - one phase per aligned symbol
 
-In the real pipeline the correction from symbol 0 is held at 19 + D + 16
-cycles, and with the n + 3 rule any arrival before cycle 120 gives the same
-result. Note that 19 cycles
-is beyond the skew limit. The window opened at cycle 0 closes after cycle 17,
-so band 3's start opens a group of its own. Both groups are discarded and
-counted, band 3 leaves the active set, and the estimates go on with bands 0 to
-2, which receive the corrections while band 3 receives none. Any skew up to 16
-cycles takes the path of the table above with complete groups.
+With the n + 3 rule any arrival before cycle 120 gives the same result.
 
 Clocks, resets and modes
 ------------------------
@@ -815,7 +1035,9 @@ chains and pass their input straight through when ``test_mode`` is 1.
   whole core domain therefore leaves reset on the same cycle, apart from the
   FIFO read sides, which leave it three cycles later. A core reset of one or
   two cycles then has reached each FIFO write side before its read side
-  resumes.
+  resumes. Such a reset is shorter than some pipelines that it empties, the
+  joint loop's CORDIC among them, so an RTL assertion that looks back over
+  several cycles applies only where its reset was high in every one of them.
 * ``smp_rst_n`` of a band is synchronized inside its partition. Each side of
   the input FIFO also gets the other side's reset through a reset synchronizer,
   so both pointers are held while either side is in reset. The read side is
@@ -1195,7 +1417,9 @@ every run.
        gives the activity for power
    * - ``reset_core``
      - ``core_rst_n`` alone in mid-traffic, with a transfer in the first cycle
-       after it ends
+       after it ends, then core resets of 2 to 8 cycles at several points of
+       the group period, and a ring read whose data the node takes just after
+       a core reset falls
    * - ``reset_smp``
      - one ``smp_rst_n`` alone in mid-traffic, with a word in the first cycle
        after it ends, then band 0's converter at twice its rate until its FIFO
@@ -1295,6 +1519,89 @@ Each level has its own ECO sign-off configuration, ``ofdmrx_band_eco`` and
 list naming the patched copies of the RTL and the bench. Their ``[frozen]``
 table compares the ECO database with the 1.0 one and lists every difference
 with its reason, and their goals on the frozen figures (cells added, removed,
-resized and moved, nets rerouted) are set from the patch. ``make signoff``
-rebuilds release 1.0, applies both ECOs and signs off all four
-configurations.
+resized and moved, nets rerouted) are set from the patch. Release 1.1 was
+signed off so, and the two configurations now sign off release 1.2.
+
+Release 1.2
+-----------
+
+Changes in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 repairs eight faults of releases 1.0 and 1.1, each seen at the
+ports with legal input. Every repaired rule stands where the rule is written
+in this specification and in the ports and registers document. Release 1.0
+keeps every one of these faults, and release 1.1 as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 32 28
+
+   * - Fault
+     - Repaired rule
+     - Testbench cases
+   * - A rejoining band that opened a group alone became the whole active
+       set, and a joining band's pilot sums, taken with c = 0, entered the
+       joint sum
+     - "Joint phase loop", "Symbol groups"
+     - ``skew``, ``resync``
+   * - A framing one or two words off, which the acquisition leaves in about
+       one start in a hundred, was kept for good
+     - framing check in "Symbol timing in sync"
+     - ``band_steady``, ``band_tie``
+   * - The detector's metric from sample differences averaged to zero at
+       every sampling phase, so its steps walked the converter's phase
+     - metric from the pilots in "Sampling-phase detector and phase steps"
+     - ``steps``, ``band_track``
+   * - A band that lost a whole symbol to a valid gap numbered its later
+       symbols one behind the others, so one aligned symbol carried two
+       corrections
+     - numbering by time in "Symbol timing in sync"
+     - ``stop_gap``, ``band_gap``
+   * - A ``STEP_LEAD`` write could bring two step pulses closer than one
+       symbol
+     - issue rule in "Sampling-phase detector and phase steps"
+     - ``band_steps``
+   * - An ``SPD_WINDOW`` write of 0 that met a metric update made one more
+       step
+     - window rule in "Sampling-phase detector and phase steps"
+     - ``band_steps``
+   * - Latency assertions fired after a legal core reset of two to eight
+       cycles
+     - "Clocks, resets and modes"
+     - ``reset_core``
+   * - A ring read near a core reset could return a mix of the register's
+       bits and 0
+     - "Resets" and "Register ring" in the ports and registers document
+     - ``reset_core``
+
+Each case fails on the release 1.1 RTL and passes on release 1.2 (run record
+"Release 1.2").
+
+The design review of these rules ("Review of the release 1.2 rules" in the
+review table) found more faults in the same places, which release 1.2 repairs
+as well. A valid gap that was not a whole number of symbols could keep a band
+in sync on a wrong framing, a passed symbol left the NCO and the frequency
+estimator behind the converter, a rejoining band's symbol 0 could start late
+enough to form a complete group of symbols one apart, and a window of 0 could
+still issue a pending step. A correction also reaches a band in sync that is
+in a valid gap, so that it carries the loop's c when its symbols come back.
+
+Building release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+The repairs reach the detector, the correlator, the derotator's numbering and
+the joint loop, far more than a netlist edit can carry, so release 1.2 is a
+new layout of the patched RTL. ``eco/`` holds the changes as patches, applied
+after those of 1.1 to the copies under ``build/eco/``, and ``make`` lays out
+both levels in ``build/release_1_2/`` with the 1.0 flow: the same scripts,
+settings, floorplan, pin plan and thread counts. The partition keeps the 1.0
+outline and pins, so the top's floorplan stands, and the top streams the
+partition as a cell of its own (see the integration notes, "GDS merge"). The
+ECO configurations ``ofdmrx_band_eco`` and ``ofdmrx_eco`` sign off release
+1.2 with the limits of release 1.0, and their ``[frozen]`` tables hold the
+ports, pins, pin order and outline of each level to the 1.0 database. The
+partition keeps the 1.0 core too, because the top's fixed outline leaves no
+room for a larger one (none in width and under 2 um in height), so the
+patched partition starts at about 60% utilization against the 58% of the
+plan. The netlist ECO of release 1.1 is no longer built.

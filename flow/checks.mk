@@ -3,6 +3,9 @@
 BUILD ?= build
 CHECK_OPENROAD = openroad -exit -no_init -threads 1
 
+# items of the partition's check that stand in signoff/pending as misses, comma-separated
+BAND_CHECK_LISTED ?=
+
 # 1 where the checked stage has stitched chains, so that open chains fail; both levels stitch at placement.
 BAND_CHAINS_STITCHED ?= 1
 TOP_CHAINS_STITCHED ?= 1
@@ -21,7 +24,8 @@ endef
 
 check-floorplan-band: $(BUILD)/ofdmrx_band/5_place.odb $(BUILD)/ofdmrx_band/4_scan.odb
 	$(call run_floorplan_check,ofdmrx_band,$<,$(BUILD)/ofdmrx_band,$(BAND_STAGE_ENV), \
-	  CHECK_FLOORPLAN=$(BUILD)/ofdmrx_band/4_scan.odb CHECK_STITCHED=$(BAND_CHAINS_STITCHED))
+	  CHECK_FLOORPLAN=$(BUILD)/ofdmrx_band/4_scan.odb CHECK_STITCHED=$(BAND_CHAINS_STITCHED) \
+	  $(if $(BAND_CHECK_LISTED),CHECK_LISTED="$(BAND_CHECK_LISTED)"))
 
 check-floorplan-top: $(BUILD)/ofdmrx/5_place.odb
 	$(call run_floorplan_check,ofdmrx,$<,$(BUILD)/ofdmrx,$(TOP_STAGE_ENV),CHECK_STITCHED=$(TOP_CHAINS_STITCHED))

@@ -1,10 +1,15 @@
-# Release 1.1: patched copies of the RTL, model, benches and cases
+# Releases 1.1 and 1.2: patched copies of the RTL, model, benches and cases
 
 ECO_COPY ?= $(BUILD)/eco
-ECO_PATCHES = eco/cp_sync.patch eco/model.patch eco/bench.patch
+# 1.1's three patches, then 1.2's, which are written against the copy that 1.1's leave
+ECO_PATCHES = eco/cp_sync.patch eco/model.patch eco/bench.patch \
+  eco/repair_rtl.patch eco/repair_model.patch eco/repair_bench.patch
 
-# cases that the patched generator adds or changes, kept in eco/cases
-ECO_CASES = band_acq_gap band_acq_restart reset_smp resync
+# cases that the patched generator adds or changes, kept in eco/cases; release 1.2 moves symbol 0 of
+# every acquisition, so that is every case
+ECO_CASES = band_acq_gap band_acq_restart band_align_gap band_gap band_loss band_phase band_release band_reset \
+  band_steady band_steps band_tie band_track ppm_fast ppm_slow reset_core reset_ring reset_smp resync ring skew \
+  skew_over steps stop_gap workload
 
 .PHONY: eco-copy eco-sources eco-cases
 

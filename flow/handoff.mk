@@ -1,8 +1,7 @@
 # Hand-off views of the partition and the top, one folder a level
 
-# Release 1.1 by default, from the ECO databases; HANDOFF_RELEASE=1.0 gives the 1.0 views in a folder of
-# their own.
-HANDOFF_RELEASE ?= 1.1
+# Release 1.2 by default; HANDOFF_RELEASE=1.0 gives the 1.0 views in a folder of their own.
+HANDOFF_RELEASE ?= 1.2
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_DIR = $(BUILD)/handoff_1_0
 HANDOFF_BAND_BASE = $(BAND_DIR)/6_final
@@ -12,9 +11,9 @@ HANDOFF_SYMMETRY =
 HANDOFF_CHECK_REPORT = handoff_check_1_0
 else
 HANDOFF_DIR = $(BUILD)/handoff
-HANDOFF_BAND_BASE = $(BAND_ECO_DIR)/7_final
-HANDOFF_BAND_VIEWS = $(TOP_ECO_VIEWS)
-HANDOFF_TOP_BASE = $(TOP_ECO_DIR)/7_final
+HANDOFF_BAND_BASE = $(RELEASE_BAND_DIR)/6_final
+HANDOFF_BAND_VIEWS = $(RELEASE_TOP_DIR)/views
+HANDOFF_TOP_BASE = $(RELEASE_TOP_DIR)/6_final
 HANDOFF_SYMMETRY = X Y
 HANDOFF_CHECK_REPORT = handoff_check
 endif

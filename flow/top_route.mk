@@ -137,12 +137,26 @@ $(TOP_DIR)/reports/6_final.png: $(TOP_DIR)/6_final.odb
 TOP_GDS_LEFS = $(TOP_SRAM_LEF) $(abspath $(TOP_BAND_LEF)) \
   $(foreach vt,R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
+# TOP_GDS_MERGE=1 (release 1.2) streams the partition as an empty cell and copies its GDS in afterwards,
+# so that every cell has one definition and no unmapped layer is left (see the integration notes, GDS
+# merge). Release 1.0 keeps the stream that it was released with.
+TOP_GDS_MERGE ?= 0
+ifeq ($(TOP_GDS_MERGE),1)
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_BAND_GDS) $(TOP_BAND_LEF) flow/scripts/stream_merge.py
+	cp $(TOP_DIR)/6_final.def $(TOP_ORFS_RESULTS)/6_final.def
+	$(TOP_ORFS_MAKE) ADDITIONAL_LEFS="$(TOP_GDS_LEFS)" GDS_ALLOW_EMPTY='fakeregfile_.*|ofdmrx_band' \
+	  do-gds > $(TOP_DIR)/logs/6_gds.log 2>&1 || { tail -n 25 $(TOP_DIR)/logs/6_gds.log; exit 1; }
+	$(REPORT_PYTHON) flow/scripts/stream_merge.py $(TOP_ORFS_RESULTS)/6_final.gds $(TOP_BAND_GDS) \
+	  $(TOP_DIR)/6_final.partial.gds --layers $(TOP_PLATFORM)/KLayout/asap7.lyp
+	@mv -f $(TOP_DIR)/6_final.partial.gds $@
+else
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_BAND_GDS) $(TOP_BAND_LEF)
 	cp $(TOP_DIR)/6_final.def $(TOP_ORFS_RESULTS)/6_final.def
 	$(TOP_ORFS_MAKE) ADDITIONAL_LEFS="$(TOP_GDS_LEFS)" \
 	  ADDITIONAL_GDS=$(abspath $(TOP_BAND_GDS)) GDS_ALLOW_EMPTY='fakeregfile_.*' \
 	  do-gds > $(TOP_DIR)/logs/6_gds.log 2>&1 || { tail -n 25 $(TOP_DIR)/logs/6_gds.log; exit 1; }
 	cp $(TOP_ORFS_RESULTS)/6_final.gds $@
+endif
 
 # timing on extracted parasitics, both modes
 top-report: $(TOP_DIR)/6_final.odb

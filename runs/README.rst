@@ -15,7 +15,9 @@ top-1 and top-2 placed the top against a stand-in partition, so their figures
 are estimates. From top-3 on the top is built with views of the partition
 (placed for top-3, routed from top-4), and the SRAM has only its typical view
 throughout. The release 1.1 runs (band-eco and top-eco) are ECOs on the
-release 1.0 databases and are recorded in runs/release_1_1.rst.
+release 1.0 databases and are recorded in runs/release_1_1.rst. band-18 and
+band-19 lay out the patched RTL of release 1.2 by the same flow and are
+recorded in runs/release_1_2.rst.
 
 .. list-table::
    :header-rows: 1
@@ -594,6 +596,28 @@ release 1.0 databases and are recorded in runs/release_1_1.rst.
      - 4,130
      - 32,953
      - release_1_1.rst
+   * - band-18
+     - partition
+     - release 1.2 RTL before the review's last repairs, 1.0 core kept (60.2% at the floorplan); routed and filled, 0 violations; figures at global route
+     - +3.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 8,896
+     - 63,338
+     - release_1_2.rst
+   * - band-19
+     - partition
+     - release 1.2 RTL as released, 1.0 core kept (60.6% at the floorplan); routed and filled, 0 violations; figures from the flow's report on extracted parasitics
+     - +18.8
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 8,958
+     - 63,723
+     - release_1_2.rst
 
 WNS and TNS are for ``core_clk``. Hold is the worst hold slack at the fast
 corner with ideal clocks, before any hold repair. Overflow is global-route
@@ -625,5 +649,7 @@ left by the second route pass. top-15's, top-16's and top-17's WNS and hold are
 sign-off's, worst over both modes and all corners, and their area and cells
 sign-off's.
 
-The WNS and hold of band-16, band-17, top-18, top-19 and every band-eco and top-eco run are sign-off's, worst over both modes and all corners, and
+band-18's WNS and hold are its global-route stage's, with estimated parasitics, and band-19's
+the flow's final report on extracted parasitics (SS and FF, both modes); their area and cells are
+placed figures. The WNS and hold of band-16, band-17, top-18, top-19 and every band-eco and top-eco run are sign-off's, worst over both modes and all corners, and
 their area and cells sign-off's; band-eco's DRC count is sign-off's routing markers.

@@ -269,3 +269,146 @@ Misses
 
 No top survivor is listed as a miss. Every survivor of the last top mutants
 run is in the table of equivalent mutants above.
+
+Release 1.2
+-----------
+
+The mutants runs of the repaired release (``signoff run
+signoff/ofdmrx_band_eco.toml --only mutants`` and ``signoff run
+signoff/ofdmrx_eco.toml --only mutants``) left seven survivors in the logic
+that the release changed. Five now have a test that kills them, and two are
+equivalent. The reasons for the equivalent ones were worked through on the
+RTL and checked in the bench's waveforms as described below, not proved. No
+RTL was changed, and both benches keep their twelve runs.
+
+We checked each new test on a copy of the RTL outside the repository with the
+mutant's change made by hand, built with Verilator as the sign-off command
+builds the bench and run with the same plusargs as the mutants check. Top 3
+was applied to ``u_band1`` alone, as drawn. Partition 97 also trips the RTL
+assertion ``a_write_latency``, which the mutants check leaves out, so that
+copy was built with ``--no-assert`` as well and the line below is from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 27 60
+
+   * - Mutant
+     - Case
+     - First failing lines with the mutant in
+   * - partition 91
+     - ``band_steps``
+     - ``MISMATCH 31 stat_step pulses, expected 32``, ``MISMATCH 31 steps at
+       the converter, expected 32``
+   * - partition 97
+     - ``band_phase``
+     - ``MISMATCH symbol 19 pilot sum: expected i -1240 q 520, seen i -1326 q
+       206``
+   * - partition 100
+     - ``band_track``
+     - ``MISMATCH symbol 32 pilot sum: expected i -1066 q 942, seen i -1172 q
+       620``, then every later symbol
+   * - top 3
+     - ``ring``
+     - ``MISMATCH band 1: bwd step seen at smp edge 4868 lands at word
+       position 13, outside the prefix``
+   * - top 94
+     - ``ring``
+     - ``MISMATCH ring final frame 14 (cmd 80 addr 3f): data 0000, expected
+       0009``
+
+Partition 91 takes the forced term out of the backward decision, and no case
+drove the accumulator below -32768. ``band_steps`` now runs 120 symbols in
+place of 102. From symbol 100 the converter samples 0.9 sample early and
+``SPD_WINDOW`` is 15. Each symbol's metric is then about -2,590, so the sum
+passes -32768 on the thirteenth symbol of the window, two symbols before the
+window ends, and the model takes a forced backward step that lands in symbol
+114. The random data of the first 102 symbols is unchanged, and so is every
+earlier step.
+
+Partition 97 inverts the take comparison of entry 3 of the common correction
+table, so a write to slot 3 is lost when another slot is taken in the same
+cycle. ``band_phase`` steps the delay of its slot 3 writes by one cycle each to
+make one of them meet a take. The release's pipeline puts that meeting at a
+delay of 16 cycles after the pilot sum, which the old series reached only with
+its last write, whose symbol falls after the last one checked. The series now
+runs from 13 to 19 cycles, so the write after pilot sum 16 meets the take of
+slot 2 and corrects symbol 19.
+
+Partition 100 lets word 139, the last word of an acquisition, form a product.
+Release 1.0 recorded it as equivalent because the extra metric arrives in the
+cycle in which the peak is found, which restarts the metric count and drops
+the increment. That holds only while word 139 is popped two cycles after word
+138. A converter 200 ppm slow leaves the FIFO dry now and then (see "FIFO
+depth and rate headroom" in the specification), and when that happens just
+before word 139 the metric comes one cycle later. It then counts as the first
+metric of the framing check in sync, so the check ends one metric early with
+its three sums one entry off and finds the framing wrong. We traced that on
+the RTL, and the run shows the band leaving sync after symbol 32.
+``band_track``'s converter now runs 200 ppm slow with its first edge at
+377.83 ps, which makes word 139 of the first acquisition wait one cycle. The
+phase was found by moving it against the RTL, and 377.65 to 378.0 ps all give
+that wait. The test therefore depends on the testbench's clock timing to a
+fraction of a picosecond and will need the phase found again if the converter
+model or the FIFO's synchronizers change.
+
+Top 3 clears bit 3 of the issue position for a ``STEP_LEAD`` above 20, which no
+case set. ``ring`` now writes ``STEP_LEAD`` 25, which the bands take modulo 20
+as 5, so the model's steps are those of the reset value. In the mutant band 1
+issues at word 7 in place of word 15. Top 94 makes the register file execute
+its last request in every cycle, which is seen only when a write that clears
+a counter is followed by counted events before the next request. ``ring`` now
+clears band 3's ``STEP_COUNT`` as its last frame before traffic, and the final
+read must still see the nine steps of the traffic.
+
+Regenerating every case changed ``band_phase``, ``band_steps``, ``band_track``
+and ``ring`` alone. The words and expected outputs of ``band_track`` and
+``ring`` are as before, and only their scenarios and descriptions changed.
+
+The mutants runs after the change passed both items at each level, the
+partition's in 294 s with ``-j 2`` and the top's in 700 s with ``-j 3``. The
+bench runs (``--only design,bench``) passed 17 of 17 items at the partition
+and 21 of 21 at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Before
+     - After
+   * - Partition
+     - 27 of 30, 16 of 20 in control logic
+     - 27 of 30, 19 of 20 in control logic
+   * - Top
+     - 26 of 30, 14 of 20 in control logic
+     - 27 of 30, 15 of 20 in control logic
+
+The partition's survivors are now 10, 16 and 19, of the kinds recorded as
+equivalent for release 1.0, and 109. The top's are 10, 25, 29, 91, 100, 104,
+105 and 107. Of the top survivors we looked again only at 107.
+
+Equivalent in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Partition 109 takes the clear and the reset away from the estimator's
+``step``. Every pilot sum still loads ``step`` with 0, and ``busy`` is set only
+by a pilot sum, so ``step`` counts alike in the RTL and the mutant whenever
+``busy`` is high. It is read only while ``busy`` is high, through the
+multiplier inputs and ``product_step``, which count only while
+``product_valid``, and ``product_valid`` follows ``busy`` with its own reset
+and clear. The release's change to the estimator, a pilot sum after a passed
+symbol that starts no estimate, only leaves ``busy`` low and still loads 0. In
+a copy of the RTL with the mutant's ``step`` kept beside the real one, the two
+differed for 397 to 1,114 cycles in ``band_steady``, ``band_reset``,
+``band_loss`` and ``band_tie`` (after a clear in mid-estimate) and never while
+``busy`` was high, in all twelve partition runs.
+
+Top 107 takes the reset away from band 3's ``word_check`` in the framing
+check. The correlator's reset is the FIFO read side's, which ``read_release``
+holds low for at least four core edges after any core or converter reset. The
+first of them clears ``split_check`` and the second loads that 0 into
+``word_check``, so both versions leave reset with ``word_check`` low. While the
+reset is low, ``word_check`` reaches only ``window_valid``, which has the same
+reset. In a copy of the RTL with the mutant's ``word_check`` kept beside the
+real one, the two differed for one cycle inside a reset in bands 0, 1 and 3 of
+``reset_core`` and never out of reset, in all twelve top runs.

@@ -5,10 +5,24 @@ source [file join [file dirname [info script]] floorplan_targets.tcl]
 set failures 0
 set items 0
 
+# CHECK_LISTED names items that stand in signoff/pending as misses. Such an item is still judged and
+# printed as MISS, and one that passes fails, so that its row is removed.
+set listed [expr {[info exists ::env(CHECK_LISTED)] ? [split $::env(CHECK_LISTED) ","] : {}}]
+set misses 0
+
 proc result {verdict item figure} {
-  global failures items
+  global failures items listed misses
   incr items
-  if {$verdict ne "PASS" && $verdict ne "N/A"} {
+  if {$item in $listed} {
+    if {$verdict eq "PASS" || $verdict eq "N/A"} {
+      set verdict FAIL
+      set figure "$figure; listed as a miss in signoff/pending, whose row must go"
+      incr failures
+    } else {
+      set verdict MISS
+      incr misses
+    }
+  } elseif {$verdict ne "PASS" && $verdict ne "N/A"} {
     set verdict FAIL
     incr failures
   }
@@ -40,8 +54,8 @@ proc some {names {count 4}} {
 }
 
 proc finish {} {
-  global failures items design
-  puts [format "check_floorplan %s: %d items, %d failed" $design $items $failures]
+  global failures items design misses
+  puts [format "check_floorplan %s: %d items, %d failed, %d listed misses" $design $items $failures $misses]
   exit [expr {$failures > 0 ? 1 : 0}]
 }
 

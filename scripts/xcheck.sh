@@ -10,14 +10,18 @@ netlist=build/ofdmrx_band/1_synth.v
 compile_seconds=600
 run_seconds=1800
 
-# arguments: [--replace FILE]... [--netlist FILE] [top] [band] [band-netlist]
-# --replace compiles FILE in place of the design file of the same name.
+# arguments: [--replace FILE]... [--netlist FILE] [--designs TOP BAND] [top] [band] [band-netlist]
+# --replace compiles FILE in place of the design file of the same name, and --designs reads the file
+# lists from other sign-off designs.
+top_design=design.json
+band_design=designs/ofdmrx_band.json
 replacements=()
 targets=()
 while [ $# -gt 0 ]; do
   case $1 in
     --replace) replacements+=("$2"); shift 2 ;;
     --netlist) netlist=$2; shift 2 ;;
+    --designs) top_design=$2; band_design=$3; shift 3 ;;
     top|band|band-netlist) targets+=("$1"); shift ;;
     *) echo "xcheck: unknown argument $1" >&2; exit 2 ;;
   esac
@@ -83,11 +87,11 @@ run() {
 for target in "${targets[@]}"; do
   case $target in
     top)
-      files=$(design_files design.json)
+      files=$(design_files $top_design)
       run top tests/xcheck/ofdmrx_xcheck_tb.sv ofdmrx_xcheck_tb $files tb/fakeregfile_128x64.v
       ;;
     band)
-      files=$(design_files designs/ofdmrx_band.json)
+      files=$(design_files $band_design)
       run band tests/xcheck/ofdmrx_band_xcheck_tb.sv ofdmrx_band_xcheck_tb $files
       ;;
     band-netlist)

@@ -1,12 +1,11 @@
-# band partition of release 1.1: the 1.0 partition with the acquisition restart made by ECO
+# band partition of release 1.2: the patched RTL, laid out anew by the 1.0 flow
 include = "signoff/ofdmrx_band_eco.limits.toml"
 design = "designs/ofdmrx_band_eco.json"
 
 [files]
-# The patched RTL is synthesised for the equivalence check only.
-synth = "build/ofdmrx_band_eco/1_synth.v"
-odb = "build/ofdmrx_band_eco/7_final.odb"
-gds = "build/ofdmrx_band_eco/7_final.gds"
+synth = "build/release_1_2/ofdmrx_band/1_synth.v"
+odb = "build/release_1_2/ofdmrx_band/6_final.odb"
+gds = "build/release_1_2/ofdmrx_band/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -78,32 +77,46 @@ scheme = "qualified"
 from = ["u_input_fifo.g_word[*].stored"]
 reason = "FIFO words, written on smp_clk and read on core_clk only once the synchronized write pointer shows them written"
 
-# The ECO against the routed 1.0 partition. The 1.0 loss driver is replaced, and the new cells sit at
-# the loss decode and at the D pins of the sequencer and status registers.
+# The new layout keeps the 1.0 partition's interface, so the top's floorplan and pin plan stand.
 [frozen]
 start = "build/ofdmrx_band/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_cp_sync/_474_"]
-reason = "u_cp_sync/_474_ is the 1.0 loss driver, replaced by u_cp_sync/eco_loss, which adds the acquisition term"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 lays the patched RTL out anew inside the 1.0 outline, with the 1.0 pins"
 
-[[goal]]
-figure = "cells_added"
-max = 39
+# Each repair of release 1.2 taken out again in a copy; the partition bench must fail on it.
 
-[[goal]]
-figure = "cells_removed"
-max = 1
+[[fault]]
+patch = "tests/faults/framing_kept.patch"
+fails = "bench"
 
-# u_cp_sync/_465_, an AND3 ahead of the loss decode, goes from RVT to SLVT (the same footprint) to win
-# back the setup slack that the slower loss driver costs.
-[[goal]]
-figure = "cells_resized"
-max = 1
+[[fault]]
+patch = "tests/faults/gap_any_length.patch"
+fails = "bench"
 
-[[goal]]
-figure = "cells_moved"
-max = 0
+[[fault]]
+patch = "tests/faults/metric_sign.patch"
+fails = "bench"
 
-[[goal]]
-figure = "nets_rerouted"
-max = 80
+[[fault]]
+patch = "tests/faults/step_spacing.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/window_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/window_zero_pending.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/no_pass.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pass_phase.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/estimate_across_gap.patch"
+fails = "bench"

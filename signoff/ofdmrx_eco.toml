@@ -1,12 +1,12 @@
-# top level of release 1.1: the 1.0 top with the ECO partition and one offset trim
+# top level of release 1.2: the patched RTL, laid out anew by the 1.0 flow, with the release 1.2 partition
 include = "signoff/ofdmrx_eco.limits.toml"
 design = "designs/ofdmrx_eco.json"
 
 [files]
 # The patched RTL is synthesised for the equivalence check only.
-synth = "build/ofdmrx_eco/1_synth.v"
-odb = "build/ofdmrx_eco/7_final.odb"
-gds = "build/ofdmrx_eco/7_final.gds"
+synth = "build/release_1_2/ofdmrx/1_synth.v"
+odb = "build/release_1_2/ofdmrx/6_final.odb"
+gds = "build/release_1_2/ofdmrx/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -22,15 +22,15 @@ sdc = ["constraints/ofdmrx_shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.v"]
-lib = "build/ofdmrx/views/fakeregfile_128x64.lib"
+lib = "build/release_1_2/ofdmrx/views/fakeregfile_128x64.lib"
 
 # The ECO partition, placed four times. Its views are written from its ECO database, and each corner's
 # Liberty holds the arcs of both modes.
 [[macro]]
 name = "ofdmrx_band"
-lef = "build/ofdmrx_eco/views/ofdmrx_band.lef"
-gds = "build/ofdmrx_band_eco/7_final.gds"
-lib = { slow = "build/ofdmrx_eco/views/ofdmrx_band_slow.lib", typical = "build/ofdmrx_eco/views/ofdmrx_band_typical.lib", fast = "build/ofdmrx_eco/views/ofdmrx_band_fast.lib" }
+lef = "build/release_1_2/ofdmrx/views/ofdmrx_band.lef"
+gds = "build/release_1_2/ofdmrx_band/6_final.gds"
+lib = { slow = "build/release_1_2/ofdmrx/views/ofdmrx_band_slow.lib", typical = "build/release_1_2/ofdmrx/views/ofdmrx_band_typical.lib", fast = "build/release_1_2/ofdmrx/views/ofdmrx_band_fast.lib" }
 report = "build/signoff/ofdmrx_band_eco/report.json"
 
 [power]
@@ -52,7 +52,7 @@ reason = "a request is held from its toggle until the acknowledge returns, and t
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_file.read_data"]
-reason = "read data is held from the acknowledge toggle on, and the ring node loads it only on the synchronized acknowledge"
+reason = "read data change only with the acknowledge toggle, in a core reset as well, and are held until the next request; the ring node loads them only on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
@@ -109,24 +109,30 @@ load_ff = 4
 
 # The ECO against the routed 1.0 top: the joint phase offset's leaf buffer swapped from SLVT to LVT, one
 # footprint, so no cell moves and no net is routed again.
+# The new layout keeps the 1.0 top's ports, pins and outline.
 [frozen]
 start = "build/ofdmrx/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["offset_joint_phase_cordic_input7146"]
-reason = "the joint phase offset's leaf buffer, BUFx8 in SLVT in 1.0, is the LVT BUFx8 in 1.1: the specification's trim of 3.3 to 16.4 ps on that offset"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 lays the patched RTL out anew inside the 1.0 outline, with the 1.0 pins"
 
-[[goal]]
-figure = "cells_added"
-max = 0
+# Each repair of release 1.2 at the top taken out again in a copy; the top bench must fail on it.
 
-[[goal]]
-figure = "cells_resized"
-max = 1
+[[fault]]
+patch = "tests/faults/active_set.patch"
+fails = "bench"
 
-[[goal]]
-figure = "cells_moved"
-max = 0
+[[fault]]
+patch = "tests/faults/members_only.patch"
+fails = "bench"
 
-[[goal]]
-figure = "nets_rerouted"
-max = 0
+[[fault]]
+patch = "tests/faults/no_pass.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/assertion_guard.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/read_data_reset.patch"
+fails = "bench"

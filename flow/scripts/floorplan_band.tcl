@@ -23,6 +23,13 @@ set side [expr {sqrt($cell_area / $utilization)}]
 set core_width [expr {ceil($side / $site_width) * $site_width}]
 set core_height [expr {ceil($side / $row_height) * $row_height}]
 
+# A later release keeps the outline that the top's floorplan was made for (BAND_CORE_SIZE, in um).
+if {[info exists ::env(BAND_CORE_SIZE)]} {
+  lassign $::env(BAND_CORE_SIZE) core_width core_height
+  utl::info FLW 204 [format "core kept at %.3f x %.3f um, utilization %.1f%%" $core_width $core_height \
+    [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
+}
+
 # Four rows of margin keep the edge pins clear of the first row's cells.
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]

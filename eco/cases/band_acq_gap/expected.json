@@ -1,8 +1,7 @@
 {
- "symbols": 12,
+ "symbols": 11,
  "optional_symbols": [],
  "transmitted_symbols": [
-  12,
   13,
   14,
   15,

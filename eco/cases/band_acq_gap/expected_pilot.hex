@@ -1,12 +1,11 @@
-00ff8366
-1107833a
-21128300
-3119c2d1
-012142a1
-11290270
-212f824c
-31334223
-013641f9
-113901de
-213cc1c1
-313d419f
+0107833a
+11128300
+2119c2d1
+312142a1
+0129c269
+112f4241
+21350214
+3137c1e7
+013b81c8
+113f41a5
+21404183

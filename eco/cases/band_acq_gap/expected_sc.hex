@@ -1,35 +1,3 @@
-00e0a6f5c00f
-f5a00f00f0a5
-f01f261010d8
-1000d90fe0db
-00c0a90a8ff3
-ff9f5c0a9ff4
-0a5ff2ff2f5c
-0100a80a6ff1
-0a8ff400d0a8
-f5b010f5900d
-f5900f0a8ff4
-f5c00cf5b00d
-f5500ff5a011
-0a5ff3ff3f5a
-ff5f590abff4
-ff6f82f5900c
-ff3f5a0a9ff6
-ff3f5bff3f59
-ff3f5bff5f58
-feff57f5800d
-0a4ff3ff3f5a
-0a9ff40a6ff5
-f5700f0100a8
-ff6f5900b0a8
-0a5ff4f5900d
-f5900dff6f5b
-ff4f5aff3f59
-ff2f5b0a7ff2
-00d0a40130aa
-f590100a7ff6
-feff5c0a5ff3
-ff7f83ff6f59
 fe8f5a0a8fef
 0130a50a6fe9
 ef8f311080cf
@@ -158,227 +126,227 @@ fd5f5df5f02d
 fd4f610a6fd7
 0a5fd8f6102c
 f8602002c0a0
-0340a10a3fcc
-0a2fcdf5f032
-ed7f6312909b
-12909a12909e
-f60032f61035
-f610310a0fce
+03309f0a2fcb
+0a1fcdf5f034
+ed7f6512b09a
+12909812a09c
+f61032f61035
+f620320a1fce
 fd0f62fcff63
-03209ff5d034
-fcff61fcff63
-f6002ff5e031
-0310a0fcff5f
-f5f02ffcef61
-fcff5ffcdf5f
-0a1fd103109d
-09dfd0fd0f61
-fdcf8af61031
-f6203309efd1
-03009f0300a1
-0340a1fcff5e
-fcef61fcbf5e
-0340a403309f
-fd0f61fcff62
-0a1fcf0340a1
-fcff61f61032
-f61031f61034
-fd0f5ff61033
-fd0f5ffcff62
-fd0f610310a0
-0a1fcff64034
-0310a20a2fcf
-f610300a0fd0
-f8a025f64032
-09efcd03809e
-fcaf6309dfcb
-ed1f6f130094
-12e095131092
-03809dfc8f62
-0360a0f63038
-09dfcbf63034
-f600350a1fcd
-0360a1fc7f60
-f6203609bfcb
-fc9f6709dfc9
-0380a103809f
-0350a003a09e
-fcaf65f64038
-03409c0a0fca
-077fd809ffca
-0380a203609e
-09efc809cfcc
-09efc809efc8
-f5f03a09ffca
-09dfcaf64039
-fc6f6303709e
-0340a0fcef63
-fcaf6409dfca
-0390a0f61035
-fc8f63f61039
-03a09ef5f036
-03509f09dfca
-fc9f63fcdf63
-fccf65fccf63
-f62038fcbf64
-f890270a3fc8
-f6303cfc7f65
-09dfc3f6403d
-ecff7813208a
-133088137089
-fc3f65fc4f65
-f63040f6503f
-f6503f03d09c
-f6303d03c09d
-fc6f6409ffc7
-fc4f66fc1f63
-fc2f65fc6f67
-03c09b03c09d
-fc2f6309cfc5
-03d09efc7f66
-fc6f62f6203b
-fd3f8b03e09b
-03a09bfc6f65
-fc2f6409cfc6
-09efc303c09b
-f6403d09cfc5
-f6403c03f09f
-f6604003d09b
-03c09b09bfc2
-fc6f6403f09d
-09afc403e09e
-fc4f6709efc7
-fc3f6703c09f
-09cfc309cfc6
-fc4f6403d09c
-f6703dfc7f64
-fc5f6309dfc4
-f8b03009afc2
-09dfc2fc0f65
-f6704004009b
-ecbf8313807f
-13508013707d
-f67042fc2f67
-09dfc004009d
-09cfbef67042
-fbef6704009c
-f6604009afc0
-f68040fc0f64
-fc4f68fc0f68
-09bfc1f67041
-09cfc0fc1f69
-09afc1fc1f64
-09afbe09cfbf
-fcff8cf6a040
-09afbf09cfc0
-09cfbf099fbf
-04309c09cfc3
-fbef63099fc2
-fc0f6609cfc3
-09bfc104209b
-042099fc2f67
-f67042fc1f64
-09cfbffc0f66
-09bfbd09afbf
-04009a04009e
-03e099f68041
-04109c09cfc3
-fc4f67f69042
-fbff65f66041
-f8c031f6a042
-04409bfbcf69
-fbcf67098fbd
-ec9f8913a078
-13c079137076
-09bfbef6a047
-09afbdf69046
-04509a097fba
-f68047fbaf67
-fbbf68099fbf
-fbbf65f68045
-fbcf69fbcf67
-fbcf69044097
-04309e044097
-043097f66048
-f69044044099
-f90036099fbb
-04409a09bfbb
-099fbbfbaf66
-04309c04209b
-099fba046097
-fbbf69099fbd
-fbaf6909cfbf
-04509afbcf69
-f68045fbdf6a
-fbdf69f67043
-fbcf67098fbd
-f69046046099
-09afbefbbf65
-09afbc09bfbb
-fbef6a047099
-09afbd099fbb
-035073099fbe
-097fba04709a
-f69049099fb7
-ec3f9113b070
-13e07213d070
-096fb7099fb9
-fb8f68098fbd
-09afb9f67048
-04809804b099
-f6804bfb9f67
-097fb9fb7f6a
-099fb9fb9f6a
-f6904cf68048
-049097f6b047
-fb8f6af6a04a
-f6a048099fb7
-fccf8ef69047
-09afb9048097
-04a098096fb8
-fb9f6af69046
-fb9f69f67049
-f6904c047095
-f6c049099fb9
-f68046fb9f66
-f6a047096fb6
-048096fb9f69
-f68047fb9f6a
-048099047096
-046098049097
-095fb9f6804c
-f6b04a04a099
-fb8f68fb7f69
-034074f6b047
-fb5f6bfb3f6d
-098fb604e098
-ec4f9a13f068
-13d06913d068
-096fb4fb7f6b
-f6a04b097fb4
-fb5f6c095fb5
-04a095f6b049
-fb7f6cfb4f6b
-f6a04c095fb3
-04b098fb7f6d
-04b093fb6f6b
-04d097f6d04c
-fb6f69097fb7
-f69049097fb6
-f8e03b04d093
-f6b04ef69049
+03309ff5c034
+fcff60fcdf63
+f60030f5f032
+03309ffcef60
+f5f02ffccf62
+fcff5ffcdf60
+0a0fd003309e
+09ffd1fcff62
+fdbf8af60032
+f6203209efd0
+03109e0310a0
+0360a1fccf5e
+fccf61fcbf5f
+0350a103409e
+fcff61fcef62
+0a1fce0350a0
+fcff60f61032
+f61032f5f034
+fcef5ff62033
+fcff5ffcff62
+fcdf610320a1
+0a2fcdf64034
+0320a20a1fce
+f6103109ffce
+f8c026f63034
+09efcd03909e
+fc9f6409efc9
+ed2f71131091
+12d09213108f
+03a09cfc8f63
+0380a0f6303a
+09dfcaf63037
+f610360a0fca
+0370a1fc6f62
+f62037099fcc
+fc9f6809dfc8
+03b0a003909e
+03709e03d0a0
+fc9f66f6503a
+03509d0a0fc9
+078fd80a0fc7
+03b0a303909e
+09dfc709cfc9
+09ffc909dfc6
+f6103b0a0fc7
+09dfc9f6503b
+fc6f6403809e
+0360a0fcdf62
+fc9f6209dfc9
+03b09ef61037
+fc8f63f6103b
+03b09ef60037
+03609e09ffc7
+fc5f63fcaf62
+fcbf67fccf62
+f63038fcaf65
+f890290a2fc8
+f6403dfc6f66
+09dfc2f6403e
+ecef7c135087
+135085138084
+fc0f65fc2f65
+f63043f65041
+f6604204009b
+f6303f03e09b
+fc3f6509dfc5
+fc1f69fbff63
+fc2f65fc4f65
+03f09b03f09b
+fc1f6309afc5
+03f09dfc5f66
+fc3f62f6203d
+fd1f8c040099
+03d09afc3f65
+fc1f6409cfc4
+09efc303f09a
+f6503e09cfc3
+f6403c04109e
+f6704203f09b
+03f09b09bfc0
+fc4f6504109b
+099fc203f09c
+fc2f6709cfc5
+fc1f6603f09e
+09bfc209bfc4
+fc1f6503e09b
+f69040fc5f65
+fc3f6409cfc3
+f8b03109afc0
+09bfbffbef66
+f6804304309a
+ecaf8713a07a
+13707c138078
+f67045fbff67
+09cfbe04209c
+09bfbdf69044
+fbcf6804309a
+f6704409afbe
+f69042fbdf65
+fc3f68fbbf68
+09afbef68044
+09afbcfbff6a
+09afc0fbef65
+098fba09bfbd
+fcdf8cf6c043
+09bfbd09cfbd
+09bfbd099fbc
+04509909afc1
+fbcf65098fbe
+fbff6909bfc2
+09afbe04309a
+044098fbff68
+f66045fbcf66
+09afbcfbef68
+09cfbc09afbe
+04309a04209e
+041099f69044
+04409c09bfc0
+fc2f67f6a046
+fbdf68f67045
+f8e032f6b044
+04709bfb9f6c
+fbaf68097fba
+ec6f9013d073
+13d07313a072
+099fbbf6b048
+098fbaf69048
+048099096fb8
+f6a049fb7f67
+fb8f69096fba
+fb9f68f6a04a
+fb9f6afb9f69
+fb9f6b046095
+04609c048096
+047096f6704a
+f6b047049099
+f91038099fb8
+04509909afba
+097fb9fb8f68
+04609a045099
+097fb7048096
+fb9f6b098fba
+fb8f6b09bfbc
+049099fb9f6a
+f69048fbaf6c
+fb9f6af67046
+fbaf69096fbb
+f6a048049099
+098fbbfb9f68
+099fb909afba
+fbbf6a04a097
+09afb9097fb8
+038072097fbb
+096fb704a098
+f6b04b098fb3
+ec0f9713e068
+14006b13f069
+096fb3098fb7
+fb4f68096fba
+098fb5f6904a
+04c09604d097
+f6904efb5f68
+097fb6fb5f6c
+097fb6fb6f6c
+f6a04ff6a04a
 04c096f6b04a
-f6a04a04c095
-097fb404a096
-fb4f6dfb8f6e
-fb4f6b095fb5
-f6b04dfb7f6a
-fb3f6b096fb5
-f6e04ef6d04b
-04b09604e097
-097fb3fb7f68
-fb3f6b04e097
-f6b049f6d04c
-097fb204c098
-04c097fb4f6c
-fc8f8ffb3f69
+fb5f6bf6b04e
+f6b04a098fb4
+fcaf91f6a04a
+096fb604a096
+04e096094fb6
+fb6f6bf6b049
+fb6f6bf6804c
+f6c04e04a094
+f6d04c097fb6
+f6804afb7f68
+f6b04b095fb2
+04d094fb5f6a
+f69049fb5f6b
+04b09904a096
+04a09704d096
+094fb6f6b04f
+f6d04d04c098
+fb6f6afb4f6b
+037074f6c04c
+fb1f6dfb0f6d
+096fb3052096
+ec1fa1141060
+141062140062
+094fb1fb3f6d
+f6c04e096fb1
+fb2f6d095faf
+04c093f6c04c
+fb3f6efb1f6c
+f6d04f093faf
+050095fb4f6e
+04e093fb1f6d
+04f095f6f051
+fb2f6c096fb4
+f6b04d095fb3
+f9003d050091
+f6d052f6b04e
+050094f6e04e
+f6d04e04f093
+094fb004d094
+fb0f70fb3f71
+fb0f6c093fb1
+f6b04ffb3f6c
+fb0f6d095fb1
+f6f051f6f04e
+04e093051095
+094faffb1f6b
+faff6c051095
+f6b04df6e04f
+097faf04f096
+050096fb0f6d
+fc6f8ffb1f6b

@@ -1,6 +1,6 @@
 {
  "name": "band_acq_gap",
- "description": "One band with a symbol's worth of words lost in the middle of its acquisition. The flagged word restarts the acquisition as its word 0 and counts one loss, so the first symbol out is transmitted symbol 12, three symbols later than when the flag was ignored.",
+ "description": "One band with a symbol's worth of words lost in the middle of its acquisition. The flagged word restarts the acquisition as its word 0 and counts one loss, so the first symbol out is transmitted symbol 13, three symbols later than when the flag was ignored.",
  "seed": 30,
  "core_period_ps": 941.0,
  "core_first_edge_ps": 500.0,

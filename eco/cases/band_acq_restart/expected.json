@@ -1,8 +1,7 @@
 {
- "symbols": 23,
+ "symbols": 21,
  "optional_symbols": [],
  "transmitted_symbols": [
-  24,
   25,
   26,
   27,
@@ -14,7 +13,6 @@
   33,
   34,
   35,
-  69,
   70,
   71,
   72,

@@ -1,23 +1,21 @@
-012f0244
-1130423d
-2130c22f
-31320220
-0131c217
-1134820e
-21354205
-31360200
-013741f7
-113881ea
-213801e8
-313881e2
-0003bac2
-1ffefac5
-2ffcfac5
-3ffa7ac5
-0ff73ac4
-1ff4bac8
-2ff37acd
-3ff07ac3
-0feefac9
-1fec3ac4
-2feafac7
+0130423d
+1130c22f
+21320220
+3131c217
+0134820e
+11350204
+2135c1ff
+313741f5
+013801ea
+113841e7
+213801e0
+0ffefac5
+1ffcfac5
+2ffa7ac5
+3ff63ac6
+0ff43ac8
+1ff23aca
+2feffac3
+3fedfac7
+0fea7ac5
+1fe83ac8

@@ -1,35 +1,3 @@
-fcaf6309efca
-fcbf61fc8f63
-ed2f70131093
-12e09112f090
-fc9f64f60039
-f60038f61035
-09ffc9fc9f62
-fc9f62fc8f62
-f61038fcbf64
-03509ef61036
-0a0fc903809e
-03809df65037
-f63037fc9f65
-03809f0a2fc9
-fcaf630390a0
-f8b02b03a09e
-f6303a09ffc9
-fcaf61f63037
-09efc9f65039
-03809dfcaf60
-09efccf62039
-03909ff64037
-fc8f6203509e
-fcaf65fcaf60
-03709cfc9f61
-f6203603b0a0
-0a0fc803909e
-fcaf6209efcb
-03809e03709e
-f63037f65036
-fc7f64f62036
-fd5f8af65039
 03b09ff63039
 03a09e09efc6
 ed0f7113008e
@@ -162,14 +130,14 @@ f6504009bfc2
 f6603ef6203e
 eccf7d134083
 134084136084
-09afc3f6403f
-f6403e03e09c
-03f09df6403d
+09bfc3f6503f
+f6503e03f09c
+04009ef6503e
 04109cfc5f63
 fc2f68fc2f64
 fc4f6609efc0
-09bfc103e09c
-f6603f09dfc4
+09cfc103f09c
+f6703f09efc4
 03e09c03f09d
 09bfc4fc4f65
 09bfc304009c
@@ -192,12 +160,12 @@ f6503f09efc1
 076fd309cfc2
 fbff67fc0f66
 03f09cfc0f65
-ecbf80134082
-136082136081
-03c09c04109a
+eccf80134082
+136081136081
+03d09c04209a
 fc0f6409afc3
-09bfc004009c
-03e099f66040
+09cfc004009b
+03f099f66041
 fc1f6809afc1
 09dfc2f66041
 09cfc104009b
@@ -206,214 +174,182 @@ fc0f64fc2f66
 04209a09dfc2
 f6603f09cfc0
 f8e03103f09d
-09efc304209a
-f67040f64040
+09efc3042099
+f67040f65040
 09afc1fbff66
 09dfc009cfc1
-09afc303e09d
-03f09b03f09b
-f6504109bfc1
-fc1f6409dfc2
-fc2f6604009a
-fc0f6709cfbf
-f6603e03c09b
+09afc203f09c
+03f09a03f09b
+f6504009bfc0
+fc1f6309dfc1
+fc1f6604009b
+fbff6709cfc0
+f6603f03c09c
 fc2f67f6703f
-098fc309dfbf
-09afc109cfc0
-fc0f67fbff66
-fd0f8d03f09c
-04209df65040
-f6603f04309a
-ec9f8113507f
-137081135081
-09bfbff67041
-09dfc1f63041
-09afc004209b
-04009cfc1f66
-04209b040098
-fc2f66fbff66
-03e09dfc0f68
-fbef66fc1f66
-03f09b04109b
-04209d04209d
-09afc0f67043
-031076fc2f65
-04309c04209b
-f6904204209b
-f66041fc2f63
+098fc209dfbf
+09bfc009cfbf
+fc0f66fc0f66
+fd0f8d04009b
+04309df65041
+f6604004209a
+ecaf8113507f
+137081135080
+09afbff69041
+09cfc0f64041
+099fbf04209b
+04109afc1f67
+04209c040099
+fc1f66fbef66
+03e09dfbff67
+fbdf67fc1f66
+04009a04209c
+04309c04109c
+099fc0f67044
+032075fc2f65
+04309b04209a
+f6804104109a
+f66042fc2f64
 09cfc0f64040
 09cfbe09cfc0
 04109bfbff67
-f6503f04009b
-09afc009afbf
-04109af6403f
-04209c099fc1
-f6604203f099
-f6704304209a
-f6804104409a
-fbff6704009b
-fc0f67fbff67
-fcef8ff68040
-09efc304109a
-098fbefc3f67
-ec8f8113607c
-13907f13607d
+f6504004009c
+09bfc009bfbf
+04209bf6503f
+04109b099fc0
+f6604303f09a
+f6804304309a
+f6704204409c
+fbff6603f09b
+fbff67fbef67
+fcff8ff69040
+09efc304209a
+098fbffc3f67
+ec9f8213707b
+13807f13707d
 04109a09bfc0
 04109a04309a
-fbef67fbff69
-09dfbf099fc0
-09afc0f69044
-f64041f66042
-09afbffbff63
-fbff6709bfbe
-043098041097
-fbff6709afbf
-f6504104209a
-075fd0fc0f65
+fbef66fbff6a
+09dfbe099fbf
+099fbff68043
+f65041f67042
+09afc0fc0f64
+fbef6709afbf
+04209a041098
+fbef6609afbf
+f6604104309a
+076fd0fc1f65
 fbdf6a03f098
 fbef67fc0f65
-04009af65041
-09bfbf04409c
-04209a046099
-f65042fc0f66
-04409bf66041
-09afbf09afbf
-f69046f66043
+04109af64041
+09bfbf04409a
+04009a04509a
+f66040fc0f65
+04309bf66041
+09afbe09afbf
+f68046f67043
 09cfc004509b
-f65043fc0f65
-fbdf6909dfbe
-04209bf6803f
-09bfc009bfbe
-099fbffbff67
-fcff8df69041
+f65043fbff65
+fbdf6a09dfbe
+04309bf68040
+09cfc009bfbf
+099fbffc0f68
+fd0f8df69042
 04409c042099
 fbdf67f66041
-ec7f8613907a
-13807b13807b
-fbef6604309a
-fbff6704109a
-fbef6503f09b
-f6704409bfbf
-fc0f6604009b
-fbdf6609cfbe
-09afc0fbdf69
-f67042042099
-f6604209afbe
-fbff68fc1f66
-09bfbcf65044
-073fd0099fbc
-f68042f67043
-fbff67f66044
-f65047fbff66
+ec7f8713807a
+13807b13707c
+fbef6604309b
+fbff6704209a
+fbff6604009b
+f6704409afbf
+fbff6604109a
+fbdf6709bfbd
+099fbffbdf69
+f67043043099
+f6504309afbe
+fbff69fc0f66
+09cfbcf65045
+073fcf09afbc
+f69043f68044
+fc0f67f67044
+f65048fbff67
 04509afbef68
-f68045f65043
-04609a044099
-f6704404509a
-fbef66f68042
-fbff66f64041
-f6604304109a
-f6804309afbd
+f68045f66042
+04609b043099
+f6704304509b
+fbdf66f69042
+fc0f67f64042
+f6604304109b
+f6804409afbe
 04309b09bfbd
-099fc004309a
-098fc3042099
+09afc004309b
+098fc2043099
 fbcf66099fbc
-03207309cfc0
-f69046f69044
-f6604404409a
-ecaf8713607b
-13907b13b079
-f66041fbdf66
-09afbdfbdf68
+03207209cfbf
+f6a045f69042
+f6704304409a
+ec9f8713707a
+13907b13a079
+f65042fbdf66
+09afbcfbcf68
 fbcf67f69043
 f6604409afbd
-04409a09cfbc
-fbdf66f67042
-fbdf65098fbf
-04209af68043
-f6504409cfbd
-09dfbefbef67
-04409b099fbe
-03507409afbb
-f67046f67044
-f68045098fbb
-09afbc099fbf
-098fbd043098
+04509a09cfbb
+fbcf67f67042
+fbef64097fbe
+042099f68044
+f6604309cfbd
+09dfbdfbff67
+04409b09afbe
+034073099fbd
+f67047f67044
+f69044098fba
+09bfbd098fbe
+099fbd044098
 04409a098fbd
 09afbdfbff67
-f67041043098
-fbdf6804409a
-04209809afbd
-09bfbdfbcf69
-f68046fbdf65
-09bfc0044099
-04309c09bfbe
-fbef66fbef68
-fbff67fbdf67
-f8e031f6a043
+f67044043098
+fbbf67045099
+04309a09cfbc
+09afbcfbcf69
+f69046fbef65
+09cfc0045099
+04309c09afbe
+fbdf67fbdf68
+fbff66fbcf67
+f8e031f6b044
 04409a096fbe
 04309af69044
-ec9f87139077
-13907a139078
-04409bf65045
-04509704309a
-f67044f65044
-f65045fbff67
-fbdf67fbcf67
-04509bfbbf68
-f6a04504509a
-04409afbdf67
-099fbefbdf67
+ec9f88138077
+139079138078
+04509af66044
+04609704409a
+f68045f65044
+f65044fbef67
+fbcf68fbbf67
+04509bfbaf68
+f6904504509a
+04509bfbef67
+09afbefbef67
 043098f68046
 043099043099
-fcff8ff69045
-04209a04409b
-09bfbb046099
-fbef6909cfbd
-fbdf67fbdf67
-fbbf67f67043
-09cfbd09afbb
-043097f68045
-f67044fbbf67
-fbdf69f66045
-045099fbdf66
+fcff8df69043
+04309a04509b
+09afbb045099
+fbdf6909bfbd
+fbcf67fbcf67
+fbcf68f69044
+09bfbd099fbc
+043097f69046
+f67044fbaf68
+fbcf68f66045
+04409bfbdf67
 fbdf6a04609a
-09afbdf68044
-f6904504509a
-f6704204409c
-09bfbef69043
-fcff8ef6a046
-f8a078f8cf88
-076f8a076078
-ffd150003eb0
-004eb2004eb0
-f8af8a079f8b
-f8a074075077
-07607907607b
-f89076075078
-f89076f8df8b
-077f8d076f8d
-f89f8af8d075
-07af8cf8bf8c
-076079078f8c
-078f8a07507a
-f8bf88075077
-05afa8f8df8a
-078078f8af88
-077f89f8b077
-076f89f8af87
-f8b076075078
-077f8b07607a
-076077f89f8a
-f8a074f87076
-f89076f89073
-f8b077f8af89
-f86077076f8c
-074077f8af89
-077f8c07bf8c
-076079f8a076
-f8b076f8a076
-f89076f8ef89
-fa6fa7f8b076
+099fbdf67044
+f68045045099
+f6804304409c
+09afbef69044
+fcef8ef6a045
 076079077f8a
 076f89f89f8a
 004150fffeb2
@@ -510,227 +446,227 @@ f88f8f073f87
 079076f89f8f
 077074f89f8d
 058fa607b076
-f9107a07a074
-079071f87f8c
-00a150ff7eb1
-ff9eb2ff6eb1
-07b074f8c079
-f8b07af86f8d
-06ff88073f86
-07a073f8c079
-073f86079072
-072f86f8e078
+f9107a07b073
+079070f86f8c
+00b150ff6eb1
+ff8eb3ff5eb2
+07c074f8d079
+f8b07bf86f8e
+071f87073f86
+079072f8c07a
+073f87079072
+072f87f8f077
 07c07607a074
-f88f8ef88f8e
-074f88f8e07b
-079072f8e076
-078074073f87
-fa4faaf8b079
-075f88f86f8b
-f8b07907a074
-f86f8df8c07b
-f8e07bf8e079
-07a076072f88
-f8d07bf8f079
-07b075072f85
-f89f8d077f88
-f8e07a072f87
-073f88f86f8e
-f8e078f8e079
-f8c07b075f87
-f8c07af88f8b
-f85f8d074f85
-f87f8d079075
-057fa3073f83
-f9207d073f86
+f88f8ff88f8d
+073f88f9007a
+079072f8f075
+079074073f86
+fa4fa9f8c079
+076f88f86f8c
+f8b07807b074
+f86f8ff8d07b
+f9007bf8e07a
+07b076071f88
+f8d07af8f07a
+07b075073f85
+f88f8d076f87
+f8d07a073f87
+073f87f86f8f
+f8e078f8e078
+f8b07b075f87
+f8c07af88f8a
+f85f8d073f85
+f86f8c079074
+056fa3074f84
+f9307d072f86
 f8c07cf8f07b
-00b14cff3eb2
-ff4eb1ff6eb1
-f85f90f8f07a
-f8e07b072f85
+00c14dff3eb2
+ff4eb1ff5eb2
+f85f90f9007a
+f8d07a071f85
+074f86f85f8f
+f85f8d072f86
+074f86f8e07b
+f8c07ef8f07a
+07b07107b073
+071f83071f85
+f8e07df84f8f
+f8f07b075f87
+07b07307c074
+05d057f9007a
+f8e07c071f86
+070f86f9007b
+073f85f91078
+072f8507d073
+072f8707f071
+f87f8ff85f8e
+072f8707a071
+f87f8ff87f93
+074f8507a071
+f9007b07c071
 073f87f85f8e
-f86f8d073f87
-074f87f8d07b
-f8d07df8f07a
-07b07107a074
-070f83071f86
-f8d07cf85f8f
-f8f07a074f88
-07b07307b074
-05c056f8f07a
-f9007b071f86
-072f86f8f07b
-073f85f90078
-071f8607c071
-073f8707e072
-f87f8ff86f8e
-072f8707a070
-f88f8df87f91
-074f8507a072
-f8f07b07c073
-073f87f86f8e
-f8b07d072f84
+f8d07d072f85
 f84f91071f85
-f8f07b073f86
-07a074072f86
-055fa4077f86
-075f85070f87
-f83f90f83f91
-00d14eff3eb5
-ff4eb3ff3eb3
-074f85f8f07a
-f8f07df86f8e
-070f8507c070
-f9107af9007c
-07b075f8d07b
-07c073f9007b
-070f86f9107a
-072f8407c071
-07b073f85f90
-f84f90071f84
-f8f07ef86f8e
-056fa3f86f8e
-f8f07cf8c07c
-07b070f85f91
-07b07007c072
-f8e07d072f86
-f86f90f8f07a
-f8f07e073f85
-07b071f87f91
-f87f8ff85f8d
-f8f07907d071
-07c07207c070
-07b073f84f90
-f8c07cf85f8d
-f8e07a07c06f
-07b071f84f8f
-06ef82071f85
-fad05d074f86
-f9007d07d06f
-f9007df84f90
-01114fff1eb0
-fefeb1ff2eb1
-f9107df9107e
-f84f91071f81
-07c070073f83
-f8d07af9007b
-07e07107d073
-071f84071f83
-f8f07e07c074
-07d071f8f07c
-07c07107c070
-07b070070f84
-07a070070f84
-faa05bf86f8f
-073f86f84f92
-06ff84f9107b
-f84f8ff83f8f
-079071f8f07e
-f9107ef85f90
-f9107d06ff85
-f8f07df83f91
-07d07407d070
-07e071f9007e
-f8f07c07c072
-06ff84f9007b
-f8e07bf85f8e
-f9107df83f8e
-07c07006ff86
-07c072f9007c
-fa5fad07d071
-f86f91f84f90
-f85f8e07e06e
-01214ffefeb3
-fefeb2fefeb3
-f83f9206ff82
-f83f9107f073
-07d070071f84
-06ff8307f071
-f83f8ff8f07c
-06ff84f84f92
-07d071f9107d
-070f83072f85
-f9107e070f83
-f9207cf81f8f
-f9007c07d070
-fac05e070f83
-f85f9307f06f
-07e072f84f92
-f9007c071f82
-f83f91f85f92
-06ff85071f82
-07e06ff83f91
-06ff8407e06f
-071f84f9207b
-f83f9107d071
-07c06f06ef83
-f82f91f90080
-070f8207f070
-f88f91f84f93
-f84f9107c06f
-07d06e07f072
-faf05ef9307a
-070f85f84f90
+f8f07a073f85
+07b074071f85
+055fa3076f87
+074f85070f87
+f82f8ff84f91
+00e14fff2eb5
+ff3eb2ff1eb2
+074f85f9007c
+f9007df85f8f
+070f8507c06f
+f9007af9007c
+07a075f8e07c
+07e072f9107a
+071f84f9107a
+071f8407d070
+07c073f85f90
+f84f90071f83
+f9007df85f8f
+055fa4f85f8f
+f9007cf8d07c
+07c070f84f91
+07b06f07d071
+f8f07c071f86
+f87f92f9007a
+f9007e072f85
+07b070f86f91
+f88f91f85f8e
+f9007b07d070
+07d07007e06f
+07b073f84f91
+f8e07cf84f8d
+f8d07a07c06f
+07b071f84f8e
+06ef82070f83
+fad05e074f86
+f9107e07d06e
+f9007cf84f90
+011150ff1eb1
+feeeb1ff1eb1
+f9207ef9207e
+f83f93071f81
+07c070072f83
+f8e07af9107c
+07e07007e072
+070f84072f84
+f9007f07d072
+07c071f8f07e
+07e07107c06f
+07b07006ff84
+07b070070f85
+fab05cf86f8f
+071f86f83f93
+06ef84f9307c
+f84f90f82f91
+07b06ff8e07f
+f9107ef84f90
+f9107e06ff83
+f8f07df83f90
+07e07407f070
+07e06ff9007e
+f9007d07d073
+06ef83f9107c
+f8f07cf84f8f
+f9007ef82f8f
+07d06f070f85
+07d070f9307c
+fa4fad07e06f
+f86f92f84f90
+f84f8f07e06f
+01314ffeeeb3
+feeeb2feeeb1
+f83f9306ff82
+f83f9207e072
+07e070071f84
+06ef82080071
+f83f91f9107d
+06ff83f83f93
+07e070f9107e
+06ff84071f85
+f9207e06ff82
+f9207df80f90
+f9207d07c070
+fab05f070f83
+f85f9207e06f
+07e071f83f92
+f9107c070f83
+f85f91f84f92
+06ef84071f82
+07e06ff82f92
+06ef8307e06f
+071f83f9307d
+f83f9107d070
+07e06e06ff84
+f82f92f9007e
+06ef8207e070
+f87f93f84f94
+f82f9107b06e
+07c06e07f071
+fae05df9107a
+06ff85f83f92
 f9307bf9407f
-01614ffeceb1
-feceb1feeeb1
-f82f92071f84
-06ef83072f84
-06ff82f81f90
-06ef81f9207d
-06df8407f070
-06ef83f82f93
-070f8506ff85
-f82f91f9207c
-f84f92f9107b
-070f85f9307e
-f83f8ff83f91
-faf05ef9507c
-f85f9607e06f
-f84f8f071f84
-f85f91f84f91
-f9007ff9207e
-f9108007e06e
-07e06ef84f91
-f9107df81f92
-f8f080f84f92
-07f06e06ef84
-07d07007d071
-f9007e07e070
-070f83f86f93
-f84f9406ff81
-f9207cf9107b
-f81f91f80f90
-faf05cf86f93
-f83f9506ef81
-f85f91f83f90
-015150febeb1
-fe9eb2feceb4
-f83f9307e06d
-f9307ef81f93
-f9207ef85f90
-070f82f82f91
-07e06f06df81
-f9307e07d06d
-06ff82f82f93
-f80f93f85f92
-f80f95f9007e
-f9307e070f82
-f85f92071f85
-fae060f9307e
-06ff84f9407f
-f84f93f93080
-06df8506ef83
-f9107e06ff81
-f84f93f9307e
-07f06bf9407c
-f9107d070f83
-f9207cf9407d
-07f06df84f92
-f83f9107e070
-07f06f07e06d
-f9307f07f070
-06cf8308006e
-f84f8ef83f92
-f81f9107f06f
-fa1fac071f82
+01814efeaeb1
+febeb1feceb1
+f82f92070f83
+06df82070f82
+06ff81f80f90
+06df80f9207f
+06cf8307f06e
+06ef82f81f95
+06ff8406ff83
+f82f93f9307d
+f83f92f9207c
+06ff84f9507f
+f81f90f82f93
+fb005df9507c
+f83f9707f06d
+f84f90070f82
+f85f91f84f94
+f91080f9407f
+f9208107e06f
+07f06ef85f92
+f9107ff81f93
+f9107ff85f91
+08006e06ef84
+07e07007e070
+f9107f07e070
+06ef83f85f94
+f82f93070f7f
+f9307cf9107c
+f82f92f80f91
+fb005df85f93
+f82f9706ef81
+f84f92f82f92
+01914ffe9eb1
+fe7eb2fe9eb4
+f82f9507e06d
+f9507ff81f93
+f9407ff84f92
+06ef81f81f91
+07e06e06df80
+f9507f07d06c
+06df82f82f93
+f7ff95f84f94
+f80f95f9207f
+f9308006ff80
+f83f9206ef82
+faf061f95080
+06ef84f96080
+f84f94f94080
+06af8306cf82
+f93080070f80
+f83f94f9407f
+08006cf9507f
+f9207e06ff82
+f9307cf9507f
+07f06cf81f92
+f81f9307f06d
+08006d07f06c
+f9308108006e
+06df8308006d
+f83f90f81f93
+f81f9207f06f
+fa1faf070f81

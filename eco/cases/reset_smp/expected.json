@@ -1,26 +1,19 @@
 {
- "symbols": 63,
+ "symbols": 56,
  "optional_symbols": [
+  20,
   21,
-  22,
-  27,
-  28,
-  33,
-  34,
-  39,
-  40,
-  41,
-  42,
-  44,
-  45
+  25,
+  26,
+  30,
+  31,
+  35,
+  36,
+  37,
+  38,
+  39
  ],
  "transmitted_symbols": [
-  [
-   8,
-   8,
-   8,
-   8
-  ],
   [
    9,
    9,
@@ -148,12 +141,6 @@
    29
   ],
   [
-   42,
-   42,
-   42,
-   42
-  ],
-  [
    43,
    43,
    43,
@@ -182,12 +169,6 @@
    47,
    47,
    47
-  ],
-  [
-   60,
-   60,
-   60,
-   60
   ],
   [
    61,
@@ -220,12 +201,6 @@
    65
   ],
   [
-   78,
-   78,
-   78,
-   78
-  ],
-  [
    79,
    79,
    79,
@@ -256,22 +231,10 @@
    83
   ],
   [
-   96,
-   96,
-   96,
-   96
-  ],
-  [
    97,
    97,
    97,
    97
-  ],
-  [
-   131,
-   131,
-   131,
-   131
   ],
   [
    132,
@@ -284,12 +247,6 @@
    133,
    133,
    133
-  ],
-  [
-   155,
-   155,
-   155,
-   155
   ],
   [
    156,
@@ -395,8 +352,8 @@
   ]
  ],
  "discards": [
-  102,
-  115
+  108,
+  120
  ],
  "refused": 0,
  "sync_losses": [
@@ -438,24 +395,17 @@
  "steps": {
   "0": [],
   "1": [],
-  "2": [
-   "fwd"
-  ],
+  "2": [],
   "3": []
  },
  "step_symbols": {
   "0": [],
   "1": [],
-  "2": [
-   [
-    162,
-    163
-   ]
-  ],
+  "2": [],
   "3": []
  },
  "figures": {},
- "final_phase": 5579,
+ "final_phase": 5366,
  "window_margin_cycles": 16,
  "corrections_out_of_sync": [
   1,

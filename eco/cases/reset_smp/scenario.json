@@ -235,7 +235,7 @@
     "addr": 62,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 1
+    "expect_data": 0
    },
    {
     "cmd": 128,
@@ -249,7 +249,7 @@
     "addr": 64,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 5579
+    "expect_data": 5366
    }
   ]
  }

@@ -1593,3 +1593,403 @@ d907bee6f9facc3e
 0ff2fa0acd23e5f8
 f700f9d7f5fcec19
 03f8081dcd051f1f
+cbfabff0fb05e315
+20f3dd1ae007f8ce
+e10cf125011ce6e4
+3cff1707181f3b06
+0d18d10af3fbfe14
+15f41b1deae94df2
+eaf0e4f818cdd62c
+1905253cf6eaf602
+0cff02f8feed1847
+14f8d4261a361907
+dd1a4608dabce7d4
+17d33e361b4b04e4
+1ebde2f40b06f71f
+2516021ded18ddfe
+d7f4d0fceaeb232d
+f70807ffe2402f01
+cbfcbff3fb05e416
+20f2de1be008f6ce
+e20df325021ce5e5
+3cfc1706191e3b04
+e649ff08034219db
+180814feee1df0dc
+fefd05f10ae0f829
+3809054f17441ab2
+f601190009e8f10f
+2cf4222506080bf9
+02f4c8e0f40a0609
+f0e72d15ed5f230f
+f810d4effcffea26
+2512e5efffd33fcd
+e20fe70926b0c9f0
+020e4623230b32e5
+e1e80a02e4d710ed
+290c15e134271007
+eef304e80ce4e7e2
+18020318eb01d4b1
+e84aff08064218db
+180714fdef1deedc
+fefd04f109e0fa29
+3907074f194317b2
+f7162115f6a0e01e
+f90804190f2002bf
+e00ac9f3e5e5f00d
+0df70a2f002ef61e
+ce0fda06ececefe8
+31fb49f3da03ead7
+df0801d8eaf6f409
+4224120904fb41fb
+09f313f8ccf3ed3c
+f21545ebf9ef2f23
+d8ebeef2fbef22d7
+f80c0133d91effca
+e00df2ecef00ef30
+2a2fe3f904f5e9e1
+d055c1df23c9eb27
+d3d9f50af6122bfd
+f8172214f3a0e11f
+f9080519101f00bf
+e00bc9f5e4e6f10d
+0cf70c2f012ef71e
+fdfbf400dee5e1de
+180e0d301c2f1729
+decfa6df1cee100d
+25ee20eee7151ede
+0811d3cbafc726ff
+34210a16190d29ea
+0422ec0006f4fb08
+06dbdf3b08363ab6
+cc0734281fe2db36
+22dd1c1d04d214f0
+f00ecfd600e6f112
+0cebf517fee600f9
+d9ecde16e3d11101
+e5f023c7eafe0ad7
+ced5eaf819e30a40
+06dcf0030114f7fb
+fdfbf401dde7e0e0
+190e0f2f1d2e1828
+dcd0a4e21ced100c
+25ed1fede8161ddd
+f50dccf109e9e3f6
+01e7251ae81403a6
+fdf6d920f3b1f1f9
+4de20d30df0e0ee3
+e70d07f4e6ff30f6
+53fb130141170214
+fa27f80509e9063c
+2afbf5c0da2a0112
+dfe211fc0b00c90c
+0c0bfc5e170a32bd
+11ebf900e80ef139
+ecdb350834121af7
+e6e2f3f909e8e400
+08f31e36f8010f0d
+ede0e3ffece75613
+0fd521fb081f33e7
+f60dcbf308e9e3f7
+00e72619e91500a6
+fdf6da21f0b1f0fa
+4cdf0f2fe0100de3
+f3ed0de51de1f734
+2d01243328da14e6
+e61eced014d1fffa
+13c6092a290916c9
+1aebd2daceeff814
+190c1fe9f428f1d9
+0c18d90517062102
+26de1e2b140e48eb
+ce3cf13001f5fb06
+1b0520e3f42afde8
+fb21e6d4fec9e002
+12e4e6590a1ff7f6
+fbefed40f9d5d6f1
+5615fef42b020800
+d4f7081523d61125
+d4320edc1ee904e1
+f3ed0ce41ce0f934
+2d00263227d813e5
+e71fccd213d0fffa
+10c60a2a2a0714c9
+e1fff9ab020c1923
+25f41df1182927e0
+cd22e3d3f3dff404
+1d02dd21fc0c18c5
+1f10c321dbf6cc09
+13050cd8b9edf1d2
+e125ea101be0fc2a
+1efe1105efbeddbf
+f6e800daddeaf2e1
+05ea2c17fd104013
+dcf0a005f1ec0f18
+0e12f4e8132ef9fc
+0a011de5ece6f819
+350ff8db0e3a15cd
+1328c8ebe2d408f7
+16cf1512312bfb1d
+e101f6ab020b1b22
+25f31cf01a2825de
+ce24e2d4f2dff405
+1d01de22fd0c16c4
+0920b9dfcdea2913
+35f31aff202330dd
+33e8dc2217c1ed01
+441120d5023210b1
+dfe9fe13021bf11b
+37cffb0619f32cd4
+ce2ce5e50bcf60f1
+05070514ff1a30f8
+cc1a19da0322ea0f
+062d11f4f6efe4d3
+f2f6f00df9edf10e
+08fd21042d14f3f8
+1e0cddc103ffff1d
+f5f50e1921241bc6
+e027c91afed9e9e9
+14cfef24071f0419
+0a20b8e1ccec2911
+35f11afe22222fdb
+32e6dd2315c1ed02
+450e1ed404320db1
+0029d1d6cef90b09
+02c3352903182f0f
+f0e414f01be80003
+1906d235262804e2
+d444e1f4f5e3fb39
+080ef6ee1b2a183c
+f20ac1fb2b3bf629
+fb03ff092621f9e7
+0ed1ff03f0e6132c
+0fdc1cf8093d16e1
+dc11c0f835fc0227
+2233fdeaf320f9f0
+edfef424edcc040f
+421028164be6fed3
+e31add2d01e0ec1b
+ffb01c0616de02ef
+0129cfd7cefb0b09
+00c3362804182f0d
+efe513f01ae70103
+1906d437282603e2
+d605e2e3b2fdf750
+2012f4f30d0016d9
+d7f6e1f4eab70816
+0afc182109150ecd
+dce70c0804bf06e4
+ec0224d7f1f601e1
+e13b000908cf2b06
+08ee0301f91df4d3
+e827c12cc9e6f311
+fce92c1d27120de2
+04fe1747140cd029
+1fce09132ae2d018
+d913e9decd05e8eb
+e3062235e3fff7d8
+0dfec1e32cba10f6
+34db110805f13ef6
+d606e1e4b200fa50
+2011f3f40d0015d8
+d6f8e0f5e8b80916
+09fb19210a140ccc
+ee2ce6d9decffa05
+f0063c1f09eadee6
+0c1bdcd2f0dcf4d8
+e8fe0c01f320cedc
+e619e3f2e6cb1473
+28f420dee7e5f2de
+d6d7d70bbadee724
+2afd23151df203e8
+01fe141cf0eaf521
+f7b65fee080f2514
+da100f0208f00117
+fc05070534251af3
+d403dfde08f7cdf2
+02cefecfeaea12f1
+e2df1f14f914fd3c
+2fd9f80d0f42e10c
+ef2ce5dadcd0fa06
+f1063e1d08e9dde7
+0d1adad4eeddf3d9
+e8ff0c00f521cddd
+f302032dfc2445fc
+02e1d5100a2f01f8
+b709f7e008e00222
+0e0bf9eb1550eecd
+f24006f0d5d81227
+c20533ed0f1604f6
+f108ee010817e4f3
+23da33eb441df3f2
+d812b907fffeca2e
+1efc3b0e12edf310
+e937ffee1311ef09
+2a1b001615e409d8
+e300dc02e3e4f806
+0e005626252cece8
+4f0d13062cddcf31
+2ee91eee220f01d8
+f302042dfd2445fa
+01e1d5110b2e00f8
+b70bf5e007e00322
+0f0bf9eb184fecce
+f9ddd2d9fecb0d08
+05f12af91629eec6
+c3070c21e5d21815
+19ed22f1ecfa12fc
+e109f218f5040f13
+2e17fa1dfb232de5
+3a24cf1fc8f7f9eb
+f6ae11fcf7021ac1
+e443030516031e15
+fef61a2a102d27ec
+2d17eee6f43b313e
+1bf603f5e0ffd2f3
+c736d113eefc0324
+0f2601f2484717f7
+de12f80df3f4f9d9
+0d0e33244cf31dde
+f8ded1dbfccb0d08
+05f129f81728ecc7
+c30a0e21e3d31914
+18ec21f0ecfb12fc
+ef0ee02412fadbf9
+0c072402201601c6
+2604cbd0f2d0121a
+39ce2be012241303
+140cf9fb07daf51d
+fddb05c84c45fd03
+d501f0f036cde6e1
+e0fe19f63e06f7f3
+db0901efbdfe294f
+17d64b17fcf0ecca
+e84ec7e1010eead3
+100b240012e802f9
+eb1c1d29f10f1228
+1709fe232c1dd0e3
+e7ee15f409ffe014
+0fea04dbfeecedbd
+ef0fe12512f9dafb
+0c0624002015ffc6
+2602c9d2f0d11319
+37cc29de13241303
+e3090f05f120fb23
+d4ef33fc2de6c8f7
+0803e83cff02dc11
+26dff7d60f1ce12d
+e914eedee8f1bf00
+16ed2cdbfe2f0211
+1b12cce1ed03f63b
+2ed217f7131c0ee4
+0226d7130ab0fe24
+161a360400e306e3
+e82af2e6d93b2135
+f903fdfa19dce7ce
+b801f9c9fffffc18
+fcfc0df22a46cccf
+133ede1adcd8030f
+250ff21cff4e090c
+e30a0f05f220fc23
+d4f132fa2ce5c8f9
+0802ea3dff02dd12
+24ddf5d6101ce32e
+cdffd9c5faf91f2c
+0ecf380cf91bf8eb
+fefdc301f3f91426
+ff07e3f21946ecf2
+de23d815e5f2d42d
+ebcd0bfbee0fd406
+f40a060afe1f3300
+1915f9f33df207f0
+cd43df26dec0d010
+0b22d1fd1a2102e0
+dd37d814040921fb
+eddecfe31f1618c4
+1323e51cff0d12f5
+f3ee55e6361ae7e8
+1d09d4ff0af8e326
+34121c4423d51efa
+cd01d7c7faf9202b
+0cce390afa1cf7ec
+fefdc303f2fa1626
+ff07e3f31c45ebf3
+2d12f736dde537e7
+01bc1ffc3a1306bb
+e8f5bc1a09df0137
+e90226f80c0feee4
+d22ccdd30be4fed3
+301326e93112e6c7
+c8e8d5d5ded1f90d
+33e905da2e0f23c5
+2e220219fb140006
+0bdfcfeafb041eef
+f513d62406ec0ffd
+09d903f32705d9f7
+2bee1ce5d10b1907
+0cf12122e5d9eefe
+eb45dc210819f117
+1ffc072e1f1f0cce
+2d10f936dce636e5
+ffbc1efb3a1103bb
+e8f6bd1d08de0337
+e90326f60d0fede5
+19f1c315beea3bfb
+fec81d1cf1250220
+ba02e52dda18d1f8
+05c300fe2df7f9db
+15f8dcdcf5e2fc06
+1f0105f80e3a0cd8
+19d2d3100701fb49
+0dbafafc22dfc2ee
+0563fef1dcfc012f
+e6b326da0ce8f3e8
+fcde0df910f6151b
+f9b41ffaf6fedee9
+d526ea1ae3f0da04
+3a2112f2f80feded
+f0f0dc17cf030d21
+1317f20818320af6
+19f0c417bdec3af9
+fcc81e1bf2260320
+ba04e72edb19d1fa
+03c300fe2cf6f8db
+00271e2fe430e4fa
+06e90edff72cffec
+e6f71630b6c5dd0e
+04ecf7fa07e710ff
+0420e70801192406
+f4cb0bef0dfbcbe2
+011eb6e126d51217
+11cc211515f608c0
+2324f327abefec09
+11c80409ed19f20f
+badc06d4d3e63624
+09e62dfb1b15e4cb
+f2ddc9ebf410160d
+06da20e2ff2925d5
+d7f4d016c5281339
+e20418fb0812e42a
+0127202de631e4fb
+05e90cdef92cfeec
+e5f8182fb4c8de0f
+03ecf7fa06e610fe
+e315c431d9c1f00e
+0b05f1e2f0faf5f2
+031e0d1bd6eff51d
+02ff2df91927d4d5
+eb093a02e5f9fe22
+d2bb380c2f05dff3
+9e29122204121afb
+26da2f02d51614f1
+e830fbfc0d0cf51b
+0b230319020ac3db
+f0f3ea1dc9050c03
+dee311e011e2f3f4
+30f0f5cb01c5e50c
+0dea3418f9fae702
+030cc113a4201808
+e8be17d535f90dd3
+e416c633d7c2f10f
+0c05f0e2f0faf5f3
+041e0e1bd6f0f61d
+02ff2df81a26d2d6

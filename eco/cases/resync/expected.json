@@ -1,13 +1,12 @@
 {
- "symbols": 59,
- "optional_symbols": [],
+ "symbols": 65,
+ "optional_symbols": [
+  29,
+  30,
+  43,
+  44
+ ],
  "transmitted_symbols": [
-  [
-   8,
-   8,
-   8,
-   8
-  ],
   [
    9,
    9,
@@ -189,12 +188,6 @@
    38
   ],
   [
-   52,
-   52,
-   52,
-   52
-  ],
-  [
    53,
    53,
    53,
@@ -279,87 +272,135 @@
    66
   ],
   [
-   67,
-   67,
-   67,
-   67
-  ],
-  [
-   68,
-   68,
-   68,
-   68
-  ],
-  [
-   69,
-   69,
-   69,
-   69
-  ],
-  [
-   70,
-   70,
-   70,
-   70
-  ],
-  [
-   71,
-   71,
-   71,
-   71
-  ],
-  [
-   72,
-   72,
-   72,
-   72
-  ],
-  [
-   73,
-   73,
-   73,
-   73
-  ],
-  [
-   74,
-   74,
-   74,
-   74
-  ],
-  [
-   75,
-   75,
-   75,
-   75
-  ],
-  [
-   76,
-   76,
-   76,
-   76
-  ],
-  [
-   77,
-   77,
-   77,
-   77
-  ],
-  [
-   78,
-   78,
-   78,
-   78
-  ],
-  [
    79,
    79,
    79,
    79
+  ],
+  [
+   80,
+   80,
+   80,
+   80
+  ],
+  [
+   81,
+   81,
+   81,
+   81
+  ],
+  [
+   82,
+   82,
+   82,
+   82
+  ],
+  [
+   83,
+   83,
+   83,
+   83
+  ],
+  [
+   84,
+   84,
+   84,
+   84
+  ],
+  [
+   85,
+   85,
+   85,
+   85
+  ],
+  [
+   86,
+   86,
+   86,
+   86
+  ],
+  [
+   87,
+   87,
+   87,
+   87
+  ],
+  [
+   88,
+   88,
+   88,
+   88
+  ],
+  [
+   89,
+   89,
+   89,
+   89
+  ],
+  [
+   90,
+   90,
+   90,
+   90
+  ],
+  [
+   91,
+   91,
+   91,
+   91
+  ],
+  [
+   92,
+   92,
+   92,
+   92
+  ],
+  [
+   93,
+   93,
+   93,
+   93
+  ],
+  [
+   94,
+   94,
+   94,
+   94
+  ],
+  [
+   95,
+   95,
+   95,
+   95
+  ],
+  [
+   96,
+   96,
+   96,
+   96
+  ],
+  [
+   97,
+   97,
+   97,
+   97
+  ],
+  [
+   98,
+   98,
+   98,
+   98
+  ],
+  [
+   99,
+   99,
+   99,
+   99
   ]
  ],
  "discards": [
-  13,
-  13
+  26,
+  30
  ],
  "refused": 0,
  "sync_losses": [
@@ -411,13 +452,13 @@
   "3": []
  },
  "figures": {},
- "final_phase": 8695,
+ "final_phase": 10767,
  "window_margin_cycles": 16,
  "corrections_out_of_sync": [
   0,
   0,
-  1,
-  1,
+  2,
+  2,
   0
  ]
 }

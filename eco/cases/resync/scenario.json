@@ -1,6 +1,6 @@
 {
  "name": "resync",
- "description": "Band 2 loses sync just after its pilot sum reached the joint estimate, so the correction for that symbol reaches a band that is out of sync. A gap of three words in the middle of its next acquisition restarts it while the other three bands stay in sync, and it acquires again from its preset frequency and rejoins.",
+ "description": "Band 2 loses sync just after its pilot sum reached the joint estimate, so the correction for that symbol reaches a band that is out of sync. A gap of three words in the middle of its next acquisition restarts it while the other three bands stay in sync, and it acquires again from its preset frequency and rejoins. Later smp_rst_n1 is pulsed and band 1 rejoins with its first symbol in the other bands' group, and the bands in sync keep their correction while it carries c = 0.",
  "seed": 12,
  "core_period_ps": 941.0,
  "core_first_edge_ps": 500.0,
@@ -14,7 +14,7 @@
   {
    "band": 0,
    "words_file": "adc0.hex",
-   "words": 1595,
+   "words": 1995,
    "ppm": 0.0,
    "smp_period_ps": 1882.0,
    "smp_first_edge_ps": 0.0,
@@ -27,20 +27,25 @@
   {
    "band": 1,
    "words_file": "adc1.hex",
-   "words": 1595,
+   "words": 1991,
    "ppm": 0.0,
    "smp_period_ps": 1882.0,
    "smp_first_edge_ps": 610.0,
    "first_capture_edge": 355,
    "first_word_position": 5,
    "start_delay_cycles": 710.117,
-   "gaps": [],
+   "gaps": [
+    [
+     1393,
+     4
+    ]
+   ],
    "clock_segments": []
   },
   {
    "band": 2,
    "words_file": "adc2.hex",
-   "words": 1582,
+   "words": 1982,
    "ppm": 0.0,
    "smp_period_ps": 1882.0,
    "smp_first_edge_ps": 1230.0,
@@ -62,7 +67,7 @@
   {
    "band": 3,
    "words_file": "adc3.hex",
-   "words": 1595,
+   "words": 1995,
    "ppm": 0.0,
    "smp_period_ps": 1882.0,
    "smp_first_edge_ps": 1570.0,
@@ -73,7 +78,14 @@
    "clock_segments": []
   }
  ],
- "resets": [],
+ "resets": [
+  {
+   "domain": "smp",
+   "band": 1,
+   "assert_ps": 3245178.0,
+   "release_ps": 3280536.0
+  }
+ ],
  "ring": {
   "setup": [
    {
@@ -147,7 +159,7 @@
     "addr": 49,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 13
+    "expect_data": null
    },
    {
     "cmd": 128,
@@ -245,7 +257,7 @@
     "addr": 64,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 8695
+    "expect_data": 10767
    }
   ]
  }

@@ -1,0 +1,16 @@
+{
+ "symbols": 7,
+ "optional_symbols": [],
+ "transmitted_symbols": [
+  17,
+  18,
+  19,
+  20,
+  21,
+  22,
+  23
+ ],
+ "sync_losses": 1,
+ "steps": [],
+ "step_landing_symbols": []
+}

@@ -1,0 +1,42 @@
+{
+ "name": "band_loss",
+ "description": "One band losing sync twice while its frequency estimator is busy, so that neither estimate may reach the frequency table after the loss.",
+ "seed": 27,
+ "core_period_ps": 941.0,
+ "core_first_edge_ps": 500.0,
+ "reset_release_ps": 47000.0,
+ "step_latency_smp": 2,
+ "drain_cycles": 200,
+ "band": {
+  "band": 0,
+  "words_file": "adc.hex",
+  "words": 871,
+  "ppm": 0.0,
+  "smp_period_ps": 1882.0,
+  "smp_first_edge_ps": 0.0,
+  "first_capture_edge": 185,
+  "first_word_position": 5,
+  "start_delay_cycles": 369.469,
+  "gaps": [
+   [
+    247,
+    2
+   ],
+   [
+    474,
+    2
+   ]
+  ],
+  "clock_segments": []
+ },
+ "cfg": {
+  "freq_init": 0,
+  "freq_track": 1,
+  "freq_shift": 2,
+  "spd_window": 4,
+  "spd_threshold": 1024,
+  "step_lead": 5
+ },
+ "corrections": [],
+ "resets": []
+}

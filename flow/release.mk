@@ -1,0 +1,76 @@
+# Release 1.2: the patched RTL laid out anew by the 1.0 flow, in a build folder of its own
+
+RELEASE_BUILD = $(BUILD)/release_1_2
+RELEASE_BAND_DIR = $(RELEASE_BUILD)/ofdmrx_band
+RELEASE_TOP_DIR = $(RELEASE_BUILD)/ofdmrx
+
+# Both file lists come from the sign-off designs of the patched copy, so a file that the patches add is
+# synthesised as well.
+RELEASE_BAND_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ofdmrx_band_eco.json"))["files"]))')
+RELEASE_TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ofdmrx_eco.json"))["files"]))')
+
+# The same stages, scripts and thread counts as 1.0. Only the RTL, the build folder, the partition's
+# kept core and the top's GDS merge differ; sign-off reports stay where the own checks look for them.
+# The kept core holds the patched partition at 60.2% where the plan asks 58%, which stands in
+# signoff/pending as band_utilization.
+RELEASE_BAND_LISTED = utilization floorplan
+
+# The partition keeps the 1.0 core, because the top's fixed outline has no room for a larger one (see
+# the specification, "Building release 1.2").
+RELEASE_BAND_CORE = 120.582 120.690
+RELEASE_MAKE = $(MAKE) --no-print-directory BUILD=$(RELEASE_BUILD) SIGNOFF_OUT=$(SIGNOFF_OUT) \
+  BAND_RTL="$(RELEASE_BAND_RTL)" TOP_RTL="$(RELEASE_TOP_RTL)" TOP_GDS_MERGE=1 BAND_CORE_SIZE="$(RELEASE_BAND_CORE)"
+
+.PHONY: release-band release-top release-band-place release-top-place release-band-report release-images
+release-band-place: eco-copy
+	$(RELEASE_MAKE) band-place
+
+release-band: eco-copy
+	$(RELEASE_MAKE) band-synth band-gds
+
+release-top-place: release-band
+	$(RELEASE_MAKE) top-place
+
+release-top: release-band
+	$(RELEASE_MAKE) top-synth top-gds $(RELEASE_TOP_DIR)/reports/6_final.png
+
+# timing of the routed partition on extracted parasitics, both modes
+release-band-report: release-band
+	$(RELEASE_MAKE) band-report
+
+release-images: release-top
+	convert $(RELEASE_TOP_DIR)/reports/6_final.png -resize 640x -colors 64 doc/images/ofdmrx_release_1_2.png
+
+# own checks on the release 1.2 databases, with reports apart from 1.0's
+RELEASE_REPORT_VARS = BAND_REPORT_DB=$(RELEASE_BAND_DIR)/6_final.odb TOP_REPORT_DB=$(RELEASE_TOP_DIR)/6_final.odb \
+  TOP_REPORT_GDS=$(RELEASE_TOP_DIR)/6_final.gds TOP_REPORT_VIEWS=$(RELEASE_TOP_DIR)/views REPORT_DIR=$(BUILD)/reports_eco \
+  FLAT_NETLISTS="$(SIGNOFF_OUT)/ofdmrx_eco/layout/final.v $(SIGNOFF_OUT)/ofdmrx_band_eco/layout/final.v" \
+  FLAT_SPEF_DIRS="$(SIGNOFF_OUT)/ofdmrx_eco/parasitics $(SIGNOFF_OUT)/ofdmrx_band_eco/parasitics"
+
+.PHONY: eco-reports eco-xcheck eco-scan-shift-band eco-scan-shift-top
+
+eco-reports:
+	$(MAKE) --no-print-directory report-targets $(RELEASE_REPORT_VARS)
+
+# the four-state run on the patched RTL and on the partition's routed netlist without its fill and tap
+# cells, which have no simulation models
+eco-xcheck: release-band
+	@mkdir -p $(BUILD)/xcheck_eco
+	grep -Ev '^ *(FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$' $(RELEASE_BAND_DIR)/6_final.v \
+	  > $(BUILD)/xcheck_eco/ofdmrx_band.v
+	XCHECK_WORK=$(BUILD)/xcheck_eco scripts/xcheck.sh --designs designs/ofdmrx_eco.json designs/ofdmrx_band_eco.json \
+	  --netlist $(BUILD)/xcheck_eco/ofdmrx_band.v
+
+eco-scan-shift-band: release-band
+	SCAN_WORK=$(BUILD)/scan_shift_eco scripts/scan_shift.sh ofdmrx_band $(RELEASE_BAND_DIR)/6_final.odb
+
+eco-scan-shift-top: release-top
+	SCAN_WORK=$(BUILD)/scan_shift_top_eco scripts/scan_shift.sh ofdmrx $(RELEASE_TOP_DIR)/6_final.odb \
+	  $(RELEASE_BAND_DIR)/6_final.odb
+
+# CI's chain on release 1.2, with its configurations; placement runs without setup repair, since CI
+# needs the placed database only for its constraint, tap and floorplan checks.
+.PHONY: release-ci
+release-ci: eco-copy
+	$(RELEASE_MAKE) BAND_CONFIG=ofdmrx_band_eco TOP_CONFIG=ofdmrx_eco BAND_PLACE_REPAIR_SETUP=0 \
+	  BAND_CHECK_LISTED="$(RELEASE_BAND_LISTED)" ci-level

@@ -1,0 +1,299 @@
+Release 1.2
+===========
+
+Release 1.2 repairs eight faults of releases 1.0 and 1.1 that were seen at the
+top-level ports with legal input, and the faults that a review of the
+repaired rules then found in the same places (specification, "Release 1.2",
+and the review table, "Review of the release 1.2 rules"). The changes are
+patches under eco/, applied after those of 1.1, and the patched RTL is laid
+out anew. This record covers the RTL, the benches and the first layout of the
+partition. No level of release 1.2 is signed off yet.
+
+Repairs
+-------
+
+Each row is one cause, mended where it occurs. The flop counts are from the
+RTL; no area or timing figure below is a synthesis result unless it names the
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Fault
+     - Cause found
+     - Mend
+   * - rejoining band opens a group alone and becomes the active set
+     - every admitted window close replaced the active set with its members
+       in sync, and a joining band's sums, taken with c = 0, entered the next
+       estimates
+     - a window that no active band joined leaves the set as it was; a
+       joining band enters when the window of its symbol n + 2 closes
+       (``joint_phase``, 12 flops)
+   * - wrong framing kept on clean data
+     - p was decided once, from six symbols
+     - the correlator keeps running in sync on samples 0 and 1 of each word;
+       early, on-time and late sums over 32 symbols, a loss on word 13 of the
+       next symbol when early or late exceeds O + (O >> 4) (``cp_sync``,
+       ``cp_correlator``, 5 flops)
+   * - detector steps walk the converter
+     - the metric from sample differences averages to zero on a signal with
+       data on every subcarrier
+     - E from the pilot pairs 16 subcarriers apart, e = E >>> 7, decided 27
+       cycles after the last kept pop (``phase_detector``, ``ofdmrx_band``)
+   * - two corrections after a symbol lost in a gap
+     - each band numbered symbols by its starts only
+     - the derotator passes a symbol after 10 idle cycles and every 40 after,
+       taking its number and table entries; output numbers come from the
+       derotator's starts (``nco_derotator``, ``band_backend``, 13 flops)
+   * - two step pulses closer than a symbol after a ``STEP_LEAD`` write
+     - a pending decision issued at the first pop of the new position
+     - an issue waits for ``SYMBOL_WORDS`` words since the last one
+   * - one more step after ``SPD_WINDOW`` = 0 meets a metric update
+     - the decision used the window of the cycle before
+     - the decision needs a nonzero window in its own cycle
+   * - latency assertions fire after a core reset of two to eight cycles
+     - their ``$past`` terms reached values from before a reset shorter than
+       the pipeline
+     - each multi-cycle look-back applies only with ``rst_n`` high over all of
+       it (assertions only, no logic)
+   * - ring read near a core reset returns a mix of bits
+     - the core reset cleared ``read_data`` at an edge unrelated to
+       ``ring_clk``
+     - the read data change only with the acknowledge toggle, and a reset
+       leaves a loaded value in place (``register_file``, no flop added)
+
+The review of the repaired rules, from the documents alone, found eleven
+faults (review table, numbers 28 to 38). The four serious ones were mended
+in the RTL: a write-side count of each gap modulo ``SYMBOL_WORDS`` and a bit
+in the FIFO word, so that only a gap of whole symbols keeps a band in sync
+(``input_fifo``, ``cp_sync``, 21 flops); symbol 0 one symbol later, at the
+first word with w >= 160 and w mod 20 = p, so that a rejoining band starts on
+its converter's time (``cp_sync``, 1 flop); a passed symbol advancing the NCO
+by 80f and restarting the frequency estimator (``nco_derotator``,
+``band_backend``, ``freq_estimator``, about 29 flops); and the active set of
+an estimate, which the RTL already took at the window's open and which the
+specification now states. A window of 0 now also drops a pending decision.
+The rest were corrections of the text. A correction now also reaches every
+band in sync whose numbering the top knows, so a band in a gap of two or more
+symbols takes the corrections made while it is away (``joint_phase``, 14
+flops).
+
+Tests that fail before the mend
+-------------------------------
+
+Every test is stimulus added to an existing case, since both benches already
+have the twelve runs that sign-off allows. Each was run on the RTL before its
+mend with the new bench, model and cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 44
+
+   * - Case
+     - Stimulus
+     - Before the mend
+   * - ``skew``
+     - band 0 at 16 cycles, ``smp_rst_n0`` pulsed, rejoins with p = 0 and
+       opens a group alone
+     - ``MISMATCH symbol 40 beat 0 ... band 0 subcarriers 0/1: expected
+       faef70f6f052, seen ff7f5cf59007``, 26 mismatches; with symbol 0 at
+       w >= 140 the generator refuses the case (``window margin 1``)
+   * - ``resync``
+     - an ordinary rejoin of band 1 after ``smp_rst_n1``
+     - ``MISMATCH symbol 63 beat 0``, all four lanes turned, 19 mismatches
+   * - ``band_steady``, ``band_tie``
+     - first acquisitions that frame one word early and one word late
+     - ``BENCH FAIL: 41 mismatches`` and ``BENCH FAIL: 36 mismatches``,
+       ``0 stat_sync_loss pulses, expected 1``
+   * - ``steps``
+     - bands 0 and 1 sampled 0.26 sample late, 2 and 3 early, window 1,
+       threshold 0
+     - ``band 0 step 2 was bwd, expected fwd`` and the same in every band
+   * - ``band_track``
+     - reset settings, converter 0.3 sample late and applying every step,
+       noise of 6 rms per axis, 120 symbols
+     - ``0 stat_step pulses, expected 10``, ``sampling phase 0.300 sample
+       from the right one, limit 0.125``
+   * - ``band_steps``
+     - lead from 3 to 6 with a decision on its way; window 0 written at 34
+       phases of the symbol period; window 0 written between a decision and
+       its issue
+     - ``step pulses 34 cycles apart``; ``34 stat_step pulses, expected
+       29``; ``34 stat_step pulses, expected 30``
+   * - ``stop_gap``
+     - converter 3 loses a whole symbol, later converters 3 and 0 lose two and
+       three, on a drifting carrier
+     - ``MISMATCH symbol 64 beat 2 ... band 3``, 28 mismatches; then
+       ``BENCH FAIL: 53 mismatches`` for the longer gaps
+   * - ``band_gap``
+     - a whole symbol lost with the estimator on, and seven words lost at a
+       symbol boundary
+     - ``MISMATCH symbol 7 pilot sum``, 38 mismatches; ``MISMATCH symbol 30:
+       sc_sym_num 2, expected 1``, 52 mismatches
+   * - ``reset_core``
+     - eleven core resets of 2 to 8 cycles across the group period, and a
+       read whose data the node takes just after a 2-cycle reset falls
+     - ``joint_phase.sv:232: Assertion failed``, then ``MISMATCH ring timed
+       frame 1 ... data 0000, expected 0fd4``; with the new assertion on the
+       old register file, ``register_file.sv:296`` fires
+
+The same holds as a sign-off check: each configuration has a ``[[fault]]``
+entry for every repair, a patch under tests/faults/ that takes the mend out
+again in a copy, and the ``faults`` check passes only if the bench then
+fails. ``signoff run signoff/ofdmrx_band_eco.toml --only faults`` and the
+same at ``ofdmrx_eco`` passed, 9 of 9 and 5 of 5:
+
+.. code-block:: text
+
+   framing_kept         caught by bench:run/test=steady: BENCH FAIL: 38 mismatches
+   gap_any_length       caught by bench:run/test=gap: BENCH FAIL: 52 mismatches
+   metric_sign          caught by bench:run/test=steps: BENCH FAIL: 4 mismatches
+   step_spacing         caught by bench:run/test=steps: BENCH FAIL: 4 mismatches
+   window_zero          caught by bench:run/test=steps: BENCH FAIL: 3 mismatches
+   window_zero_pending  caught by bench:run/test=steps: BENCH FAIL: 2 mismatches
+   no_pass              caught by bench:run/test=gap: BENCH FAIL: 57 mismatches
+   pass_phase           caught by bench:run/test=gap: BENCH FAIL: 38 mismatches
+   estimate_across_gap  caught by bench:run/test=gap: BENCH FAIL: 32 mismatches
+   active_set           caught by bench:run/test=reset_smp: BENCH FAIL: 32 mismatches
+   members_only         caught by bench:run/test=stop_gap: BENCH FAIL: 51 mismatches
+   no_pass (top)        caught by bench:run/test=stop_gap: BENCH FAIL: 53 mismatches
+   assertion_guard      caught by bench:run/test=reset_core: joint_phase.sv:331: Assertion failed
+   read_data_reset      caught by bench:run/test=reset_core: register_file.sv:299: Assertion failed
+
+The move of symbol 0 has no fault entry of its own, since every case
+fails without it.
+
+The window rule is held twice in the RTL, by the decision's gate and by the
+pending decision's drop when the window is 0. Taking out either alone changes
+no output, so the fault patch takes out both, and a second one takes out only
+the drop, which the case with window 0 between decision and issue sees.
+
+Measurements made with probes
+-----------------------------
+
+Some figures that verification needs were measured in throw-away copies of
+the benches that read signals inside the design, which the project's benches
+may not do. None of these probes is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Figure
+     - Value
+     - Where it stands
+   * - pop of word 139 to entry into SYNC
+     - 12 cycles (word 140 at 13)
+     - specification, "Acquisition"
+   * - pop of a symbol's first prefix word to its last pilot product (D)
+     - 60 cycles (8, 49 and 3)
+     - "Why corrections apply at symbol n + 3"
+   * - last kept pop to output cycle 3, and to the detector's decision
+     - 22 and 27 cycles
+     - "Sampling-phase detector and phase steps"
+   * - ring node's action on a write to the new value at every band's
+       ``cfg_*`` pins
+     - third ``core_clk`` edge after the ``ring_clk`` edge
+     - ports and registers, "Register ring"
+
+Function checks
+---------------
+
+``make eco-check`` (lock, design and bench of both ECO configurations) passes:
+the partition bench 17 of 17 items, the top bench 21 of 21, all twelve runs
+of each. The reference model's self-checks pass, among them the framing check
+on 10,240 symbols of random QPSK (no correct framing left, at most 0.971 of
+the on-time sum against the limit of 1.0625) and the pilot metric against
+3 p\ :sup:`2` sin(pi t / 2) for t from -0.75 to 0.75 sample.
+
+Mutants on the patched RTL, before and after the new tests for the
+survivors (runs/mutants.rst, "Release 1.2"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - First run
+     - After the new tests
+   * - partition
+     - 27 of 30, 16 of 20 in control logic
+     - 27 of 30, 19 of 20
+   * - top
+     - 26 of 30, 14 of 20
+     - 27 of 30, 15 of 20
+
+Coverage on the patched RTL before the tests for the survivors: the partition
+99.1% of lines and 98.1% of branches, the top 99.3% and 98.1%. It was not
+run again after them.
+
+The floorplan check gained a list of items that stand in signoff/pending as
+misses (``CHECK_LISTED``). Such an item is judged and printed as MISS, and a
+listed item that passes fails, so that its row is removed. On the release 1.2
+partition with ``utilization floorplan`` listed it gave ``MISS utilization
+floorplan 60.6% of the core in 4_scan.odb (target 58 +- 1%)`` and exit status
+0; with ``pins south`` listed instead, an item that passes, it failed with
+``listed as a miss in signoff/pending, whose row must go``.
+
+First layout of the partition (band-18)
+---------------------------------------
+
+The repairs add about 4% to the partition's cell area: synthesis of the
+RTL before the review's last repairs gave 8,167 um\ :sup:`2` against 7,811
+for the 1.1 RTL by the same flow (the detector 487 against 290, the
+correlator 1,443 against 1,386, the rest within a few percent), and the
+floorplan's cell area with scan is 8,825 um\ :sup:`2` for the final RTL
+against 8,429 for 1.0. At the plan's 58% the core grows to 122.9 x 123.1 um,
+and the top's floorplan then needs about 270.5 um of height against the fixed
+267.3, and 348.3 um of width against 342.144. The top's outline was fixed
+at RTL freeze with no room in width and under 2 um in height. So the
+partition keeps the 1.0 core (``BAND_CORE_SIZE``, 120.582 x 120.690 um, die
+122.742 x 122.850 um), with the same pins, and starts at 60.6%. That misses
+the plan's 58% and stands in signoff/pending as ``band_utilization``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Stage
+     - band-18 (RTL before the last review repairs)
+     - band-19 (final RTL)
+     - 1.0, band-17
+   * - placement, SS setup
+     - -13.1 ps, 61.1% of the core
+     - -12.5 ps, 61.6%
+     - \-
+   * - after the tree, setup / hold
+     - +10.2 / +8.8 ps
+     - +9.6 / +6.2 ps
+     - \-
+   * - global route, setup / hold, overflow
+     - +3.8 / +8.3 ps, 0
+     - +1.7 / +4.7 ps, 0
+     - \-
+   * - detailed route violations
+     - 0
+     - 0
+     - 0
+   * - final, extracted, setup SS / hold FF
+     - not reported
+     - +18.8 / +5.3 ps (func and shift)
+     - +15.0 / +1.7 ps (sign-off)
+
+band-19's final figures are the flow's own report (``make
+release-band-report``), not sign-off's. The worst paths at placement are in
+the FFT twiddle multipliers, as in 1.0, and the detector's new product stage
+came in at -5.7 ps at placement in band-18 before repair. band-18 was laid
+out in a scratch checkout, and a later mistake there rebuilt its early stages
+from the 1.0 RTL, so only its routed and filled database and its stage
+reports before that are its own.
+
+Not run yet
+-----------
+
+The top of release 1.2 was started from band-19's views at the end of this
+work and has no result here. No sign-off run of either ECO configuration has
+been made on a release 1.2 database. Gate-level
+simulation, equivalence, crossings and every layout check of release 1.2 are
+therefore still to come, as are the own checks on its databases.

@@ -19,9 +19,42 @@ final database by `make images`.
 
 ## State
 
+Release 1.2 repairs eight faults that were seen at the top-level ports of releases 1.0 and 1.1 with
+legal input, and the faults that a review of the repaired rules then found (specification, "Release
+1.2"; review table, "Review of the release 1.2 rules"). It is not signed off. Its RTL, model, benches,
+cases and specification are complete, as patches under eco/ applied after 1.1's. Its layout has begun
+with the partition, and the top of release 1.2 has not been laid out, so no sign-off run exists on a
+release 1.2 database. The figures of this part come from the commit that adds this paragraph and the
+runs that they name (runs/release_1_2.rst). What stands:
+
+- Both benches pass on the patched RTL (`make eco-check`, which CI runs), and every new test fails on
+  the release 1.1 RTL. The ECO configurations, which now sign off release 1.2, carry a `[[fault]]`
+  entry for each repair, a patch under tests/faults/ that takes it out again, and sign-off's `faults`
+  check passes on them: 9 of 9 at the partition, 5 of 5 at the top.
+- Mutants on the patched RTL: partition 27 of 30 and 19 of 20 in control logic, top 27 of 30 and 15
+  of 20; the new survivors got five new tests and two recorded equivalents (runs/mutants.rst). Line and
+  branch coverage 99.1% and 98.1% at the partition, 99.3% and 98.1% at the top, before those tests.
+- The partition keeps the 1.0 core (120.582 x 120.690 um) and pins, because the top's fixed outline
+  leaves no room for a larger one. The patched partition therefore starts at 60.6% of its core against
+  the plan's 58%, which stands in signoff/pending as `band_utilization`, the only row there.
+- Partition layout, by the 1.0 flow at 8 threads: band-18, from the RTL before the last review repairs,
+  routed with 0 violations (setup +3.8 ps and hold +8.3 ps at global route, no overflow); band-19, from
+  the final RTL, placed at -12.5 ps at SS (61.6% of the core), +9.6 ps and +6.2 ps after the tree,
+  +1.7 ps and +4.7 ps at global route with no overflow, routed with 0 violations, and setup
+  +18.8 ps at SS and hold +5.3 ps at FF in both modes in the flow's own report on extracted
+  parasitics (`make release-band-report`; sign-off has not run on it).
+
+Open in release 1.2: the layout of the top, every sign-off run and own check on the release 1.2
+databases, their hand-off views, and the partition's utilization. `make signoff` now builds release
+1.0 and release 1.2 and signs off all four configurations, 1.2 under the two ECO configurations; it
+has not yet run to its end on release 1.2. Release 1.0 and release 1.1 keep every fault that release
+1.2 repairs.
+
 Release 1.1 (a gap flag on a word popped in acquisition restarts the acquisition, made as an ECO on
-the routed 1.0 databases) is signed off at commit `4edb8ba`, whose `make signoff` on a clean checkout
-gave SIGNOFF PASS at all four configurations; its databases are those of commit `d83470f`, unchanged
+the routed 1.0 databases) is signed off at commit `4edb8ba`. Its netlist ECO is no longer part of the
+build. Its make stages and scripts are kept in eco/release_1_1/ and run, with `make eco-images` for
+the picture below, at commit `b43456a`, whose `make signoff` is recorded below.
+Its databases are those of commit `d83470f`, unchanged
 since. Its figures come from the sign-off runs band-eco-2 and top-eco-2, repeated by that `make
 signoff` as band-eco-3 and top-eco-4 with the same figures, and from the project's own checks on the
 same databases (runs/release_1_1.rst holds every figure and run of 1.1; later commits change
@@ -44,7 +77,7 @@ documents and records only). What stands:
   hold and SLVT shares, n-well taps, the four-state run, scan shift at both levels and the hand-off
   read-back all pass. The partition's clock-arrival comparison fails its own 0.5 ps bar (92 sinks,
   worst +0.91 ps), from coupling of the new wires onto held clock wires; sign-off's slack includes it.
-  It stands in signoff/pending as `eco_clock_compare`, the only row there.
+  It stood in signoff/pending as `eco_clock_compare` until release 1.2 took the ECO out of the build.
 - Also on the closed route: a record run of the top on the final partition views (top-eco-3, SIGNOFF
   PASS, the same figures as recorded), two more draws of the partition's drc windows (`--seed`
   11 and 12) and one of the top's (`--seed` 11), all with 0 markers.
@@ -55,17 +88,13 @@ documents and records only). What stands:
   1.0 and the ECO databases passed, the two hand-off read-backs included (runs/release_1_1.rst, "One
   command from an empty build/"). An earlier build on a clean checkout had run the same in three parts.
 
-Open in release 1.1: the partition's clock-arrival comparison (signoff/pending), and the items below
+Open in release 1.1: the partition's clock-arrival comparison, and the items below
 that stay open after release 1.0. The 1.0 hand-off keeps its doubled partition cells and layer 31/0,
 which the 1.1 stream removes (integration notes, "GDS merge").
 
-`make signoff` builds release 1.1 and signs off all four configurations, the 1.0 ones on the rebuilt
-1.0 databases, in two chains that make runs side by side; `make signoff-1.0` and `make signoff-eco`
-run one chain alone.
-
 ![Partition ECO: the 39 new cells (green) and the 79 nets routed again (yellow) in cp_sync](doc/images/ofdmrx_band_eco.png)
 
-The picture is the partition's ECO database of run band-eco-2, drawn by `make eco-images`.
+The picture is the partition's ECO database of run band-eco-2, drawn by `make eco-images` at commit `b43456a`.
 
 Release 1.1 targets, from the release runs band-eco-3 and top-eco-4 of `make signoff` on a clean checkout
 and the own checks that it ran on their databases (the same figures as band-eco-2 and top-eco-2):
@@ -85,7 +114,7 @@ and the own checks that it ran on their databases (the same figures as band-eco-
 | ECO size (partition / top) | set from the patch | 39 added, 1 removed, 1 resized, 79 nets / 1 resized, 0 nets | met |
 
 
-Release 1.0, commit `17903c8`, stays signed off at both levels, and `make` still rebuilds it. One `make -j3 signoff SIGNOFF_JOBS=12
+Release 1.0, commit `17903c8`, stays signed off at both levels, and `make` still rebuilds it; it keeps every fault that release 1.2 repairs. One `make -j3 signoff SIGNOFF_JOBS=12
 SIGNOFF_RUN_ARGS=--release` on a fresh clone of `17903c8`, with build/ empty, ran through without a change
 in 4 h 17 min (partition run band-15, top run top-17). Its release runs gave SIGNOFF PASS at
 `ofdmrx_band` (26 checks) and at `ofdmrx` (29 checks), and every one of the project's own scripts
@@ -145,7 +174,7 @@ Icarus Verilog, KLayout, GNU make and Python 3 with NumPy (for the model and cas
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench` (on the 1.0 and the ECO configurations), coverage and mutants at both levels, the partition through placement (without setup repair), the floorplan check, and `signoff run --early` at both levels (CI on the landing of commit `f41889f`: 14 min 13 s) |
+| `make ci` | the test command: `signoff run --only lock,design,bench` on the 1.0 and the ECO configurations, then for release 1.2 coverage and mutants at both levels, the partition through placement (without setup repair), the floorplan check (with the listed utilization miss) and `signoff run --early` at both levels (CI_TIME) |
 | `make place` | both levels through placement (synthesis, floorplan, power grid, scan swap, placement) |
 | `make check` | `signoff run --only lock,design,bench` at both levels |
 | `make cases` | regenerates tests/cases/ from the reference model (model/gen_cases.py) |
@@ -153,12 +182,11 @@ Icarus Verilog, KLayout, GNU make and Python 3 with NumPy (for the model and cas
 | `make check-floorplan-band`, `make check-floorplan-top` | the floorplan and scan targets on the placed databases |
 | `make xcheck`, `make scan-shift-band`, `make scan-shift-top` | the four-state reset run and the scan shift runs of each level (the top's in Verilator, about 7 minutes) |
 | `make band-gds`, `make top-gds` | the partition and the top to GDS |
-| `make signoff`, `make handoff` | release 1.1: every 1.0 level rebuilt with its two sign-off runs, own checks and 1.0 hand-off, both ECOs applied, the two ECO sign-off runs with the own checks on the ECO databases, and the 1.1 hand-off views under build/handoff. `make -j3 signoff` runs the partitions' sign-off beside the top's flow and the 1.0 and ECO top sign-off runs side by side (`SIGNOFF_JOBS=7` each on 15 cores), and `SIGNOFF_RUN_ARGS=--release` makes every sign-off run a release run. The partition's stages run at 8 threads and the top's at 12 (`BAND_THREADS`, `TOP_THREADS`), the counts of the recorded runs |
+| `make signoff`, `make handoff` | release 1.0 rebuilt with its two sign-off runs, own checks and 1.0 hand-off, and release 1.2 laid out in build/release_1_2/ with the two ECO sign-off runs, the own checks on its databases and its hand-off views under build/handoff. `make -j3 signoff` runs the partitions' sign-off beside the top's flow and the 1.0 and ECO top sign-off runs side by side (`SIGNOFF_JOBS=7` each on 15 cores), and `SIGNOFF_RUN_ARGS=--release` makes every sign-off run a release run. The partition's stages run at 8 threads and the top's at 12 (`BAND_THREADS`, `TOP_THREADS`), the counts of the recorded runs |
 | `make signoff-1.0`, `make handoff HANDOFF_RELEASE=1.0` | the 1.0 part of `make signoff` alone: the 1.0 sign-off runs and own checks on the rebuilt 1.0 databases, and the 1.0 hand-off under build/handoff_1_0 |
 | `make eco-copy`, `make eco-check`, `make eco-cases` | the patched copies of RTL, model, benches and cases under build/eco; lock, design and bench of both ECO configurations; the ECO cases written again from the patched generator |
-| `make band-eco-gds`, `make top-eco-gds` | the partition ECO (netlist edit, held-wiring route in a scratch window, GDS) and the top ECO (ECO partition views, the offset trim as a threshold-voltage swap, merged GDS) |
-| `make eco-images` | doc/images/ofdmrx_band_eco.png, the partition ECO's new cells and rerouted nets |
-| `make eco-clock-compare`, `make eco-reports`, `make eco-xcheck`, `make eco-scan-shift-band`, `make eco-scan-shift-top` | the partition's clock arrivals at every sink against 1.0, and the own checks on the ECO databases |
+| `make release-band`, `make release-top`, `make release-band-report` | release 1.2's partition and top to GDS by the 1.0 flow, and the partition's timing on extracted parasitics |
+| `make eco-reports`, `make eco-xcheck`, `make eco-scan-shift-band`, `make eco-scan-shift-top` | the own checks on the release 1.2 databases |
 | `make report-targets` | the own checks of insertion, skew, offsets, hold share and SLVT share across the hierarchy, n-well taps of the top GDS and flat timing |
 | `make handoff-check`, `make handoff-check-bad` | every hand-off view read back in fresh sessions, and the same check failing on five spoiled views |
 | `make well-taps-bad` | the bad inputs of the n-well tap check (a missing GDS, taps taken out of the top and of the partition), each of which must fail it |
@@ -173,10 +201,12 @@ outside the checkout, made by hand, so that a release run starts empty.
 | rtl/ | SystemVerilog, one module per file; rtl/ofdmrx_pkg.sv holds the sizes |
 | tb/ | the top and partition testbenches and the buffer macro model |
 | model/ | the bit-true reference model and the case generator |
-| tests/cases/ | generated bench inputs and expected outputs |
+| tests/cases/ | generated bench inputs and expected outputs (release 1.0) |
+| tests/faults/ | patches that take each repair of release 1.2 out again, for sign-off's faults check |
 | constraints/ | SDC for func and shift at both levels |
 | flow/ | ORFS settings, our own stage scripts and the Make fragments |
 | scripts/ | the project's own checks |
 | signoff/ | the sign-off configurations, the locked limits and signoff/pending |
+| eco/ | the patches of releases 1.1 and 1.2, their cases, and the 1.1 netlist ECO that is no longer built |
 | doc/ | the specification, ports and registers, the review table, integration notes |
 | runs/ | the table of runs and a record of each run that decided something |
