@@ -974,6 +974,15 @@ held in both bands' tables at 16 + D + 16 = 92 cycles (D = 60).
 
 With the n + 3 rule any arrival before cycle 120 gives the same result.
 
+Beyond the skew limit, with band 3 at 19 cycles for example, band 3 opens a
+window of its own at every symbol, and both groups of each symbol are
+discarded and counted. After reset the window of bands 0 to 2 closes first
+and makes them the active set, and each window that band 3 opens alone leaves
+the set as it was, so the estimates go on with bands 0 to 2. Band 3 never
+shares a window with them, so the top does not know its numbering, and it
+receives no correction. The case ``skew_over`` (band 3 at 20 cycles) runs
+this.
+
 Clocks, resets and modes
 ------------------------
 

@@ -24,8 +24,8 @@ legal input, and the faults that a review of the repaired rules then found (spec
 1.2"; review table, "Review of the release 1.2 rules"). It is not signed off. Its RTL, model, benches,
 cases and specification are complete, as patches under eco/ applied after 1.1's. Its layout has begun
 with the partition, and the top of release 1.2 has not been laid out, so no sign-off run exists on a
-release 1.2 database. The figures of this part come from the commit that adds this paragraph and the
-runs that they name (runs/release_1_2.rst). What stands:
+release 1.2 database. The figures of this part come from commit `cb7b947` and the runs that they name
+(runs/release_1_2.rst). What stands:
 
 - Both benches pass on the patched RTL (`make eco-check`, which CI runs), and every new test fails on
   the release 1.1 RTL. The ECO configurations, which now sign off release 1.2, carry a `[[fault]]`
@@ -174,7 +174,7 @@ Icarus Verilog, KLayout, GNU make and Python 3 with NumPy (for the model and cas
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench` on the 1.0 and the ECO configurations, then for release 1.2 coverage and mutants at both levels, the partition through placement (without setup repair), the floorplan check (with the listed utilization miss) and `signoff run --early` at both levels (CI_TIME) |
+| `make ci` | the test command: `signoff run --only lock,design,bench` on the 1.0 and the ECO configurations, then for release 1.2 coverage and mutants at both levels, the partition through placement (without setup repair), the floorplan check (with the listed utilization miss) and `signoff run --early` at both levels (`.ci/run` on a fresh clone of commit `cb7b947` with no HOME: exit 0 in 9 min 4 s) |
 | `make place` | both levels through placement (synthesis, floorplan, power grid, scan swap, placement) |
 | `make check` | `signoff run --only lock,design,bench` at both levels |
 | `make cases` | regenerates tests/cases/ from the reference model (model/gen_cases.py) |
