@@ -52,7 +52,8 @@ signoff-eco: signoff-eco-run
 	@exit $$(cat $(BUILD)/signoff_eco.status)
 
 # Release 1.2, laid out anew from the patched RTL, under the two ECO configurations
-signoff-eco-run: signoff-band-eco-run release-top eco-xcheck eco-scan-shift-top
+# The [frozen] tables compare each level with its 1.0 database, so each run also waits for that.
+signoff-eco-run: signoff-band-eco-run release-top top-route eco-xcheck eco-scan-shift-top
 	@rm -f $(BUILD)/signoff_eco.status
 	@status=$$(cat $(BUILD)/signoff_band_eco.status); \
 	  $(SIGNOFF) run signoff/ofdmrx_eco.toml $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_JOBS) || status=1; \
@@ -61,7 +62,7 @@ signoff-eco-run: signoff-band-eco-run release-top eco-xcheck eco-scan-shift-top
 	  $(MAKE) --no-print-directory handoff-check || status=1; \
 	  echo $$status > $(BUILD)/signoff_eco.status
 
-signoff-band-eco-run: release-band eco-scan-shift-band
+signoff-band-eco-run: release-band band-route eco-scan-shift-band
 	@rm -f $(BUILD)/signoff_band_eco.status
 	@status=0; $(SIGNOFF) run signoff/ofdmrx_band_eco.toml $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_BAND_JOBS) || status=1; \
 	  echo $$status > $(BUILD)/signoff_band_eco.status

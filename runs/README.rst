@@ -609,7 +609,7 @@ recorded in runs/release_1_2.rst.
      - release_1_2.rst
    * - band-19
      - partition
-     - release 1.2 RTL as released, 1.0 core kept (60.6% at the floorplan); routed and filled, 0 violations; figures from the flow's report on extracted parasitics
+     - release 1.2 RTL as released, 1.0 core kept (60.6% at the floorplan); routed and filled, 0 violations; figures from the flow's report on extracted parasitics; ``signoff run --record``: SIGNOFF PASS, 28 checks, setup +18.8 ps, hold +4.3 ps
      - +18.8
      - 0
      - +5.3
@@ -617,6 +617,17 @@ recorded in runs/release_1_2.rst.
      - 0
      - 8,958
      - 63,723
+     - release_1_2.rst
+   * - top-20
+     - top
+     - release 1.2 top from band-19's views, routed, three repair rounds, filled; sign-off: FAIL, 29 checks passed, clock slew at TT 91.4 ps at 10 pins, levels and record open
+     - +19.9
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 4,110
+     - 32,346
      - release_1_2.rst
 
 WNS and TNS are for ``core_clk``. Hold is the worst hold slack at the fast
@@ -649,7 +660,7 @@ left by the second route pass. top-15's, top-16's and top-17's WNS and hold are
 sign-off's, worst over both modes and all corners, and their area and cells
 sign-off's.
 
-band-18's WNS and hold are its global-route stage's, with estimated parasitics, and band-19's
+top-20's figures are sign-off's. band-18's WNS and hold are its global-route stage's, with estimated parasitics, and band-19's
 the flow's final report on extracted parasitics (SS and FF, both modes); their area and cells are
 placed figures. The WNS and hold of band-16, band-17, top-18, top-19 and every band-eco and top-eco run are sign-off's, worst over both modes and all corners, and
 their area and cells sign-off's; band-eco's DRC count is sign-off's routing markers.

@@ -6,8 +6,8 @@ top-level ports with legal input, and the faults that a review of the
 repaired rules then found in the same places (specification, "Release 1.2",
 and the review table, "Review of the release 1.2 rules"). The changes are
 patches under eco/, applied after those of 1.1, and the patched RTL is laid
-out anew. This record covers the RTL, the benches and the first layout of the
-partition. No level of release 1.2 is signed off yet.
+out anew. This record covers the RTL, the benches and the first layout of both
+levels. The partition of release 1.2 passes sign-off; the top does not yet.
 
 Repairs
 -------
@@ -281,7 +281,17 @@ the plan's 58% and stands in signoff/pending as ``band_utilization``.
      - +18.8 / +5.3 ps (func and shift)
      - +15.0 / +1.7 ps (sign-off)
 
-band-19's final figures are the flow's own report (``make
+``signoff run signoff/ofdmrx_band_eco.toml --record`` on band-19 then gave
+SIGNOFF PASS (28 checks, record written to runs/signoff.csv): setup +18.8 ps,
+hold +4.3 ps, power 20.43 mW at SS (1.1: 18.10 mW), cell area 9,598 um\ :sup:`2`,
+with frozen (ports, pins, pin order and outline against the 1.0 partition),
+equivalence, gatesim, mutants, faults, drc and lvs among the passed checks. A
+run before it had failed only its record check, on the moved figures. The
+1.0 databases that the ``[frozen]`` tables read were copied into the working
+build from the release build of ``b43456a``; ``make signoff`` now waits for
+them.
+
+band-19's figures in the table above are the flow's own report (``make
 release-band-report``), not sign-off's. The worst paths at placement are in
 the FFT twiddle multipliers, as in 1.0, and the detector's new product stage
 came in at -5.7 ps at placement in band-18 before repair. band-18 was laid
@@ -289,11 +299,34 @@ out in a scratch checkout, and a later mistake there rebuilt its early stages
 from the 1.0 RTL, so only its routed and filled database and its stage
 reports before that are its own.
 
+First layout of the top
+-----------------------
+
+``make release-top`` laid out the top from band-19's views (top-20), 06:55 to
+08:02: global route setup -1.4 ps and hold -4.6 ps at one endpoint each (1.0:
+-2.6 and -3.3 ps), then the three repair rounds (shift hold -29.6 to +7.9 ps
+in the first, +5.1 to +5.4 ps in the second). ``signoff run
+signoff/ofdmrx_eco.toml`` on it gave SIGNOFF FAIL with 29 checks passed,
+setup +19.9 ps, hold +5.4 ps and power 126.02 mW:
+
+.. code-block:: text
+
+   FAIL  clocks       11 of 13 items passed
+         fail slew/func/TT: 91.447 ps (at most 60), g_write[3].u_buffer_write/waddr[6]$_DFF_P_/CLK; 10 of 2985 pins over
+   FAIL  levels       0 of 1 items passed
+         fail ofdmrx_band: build/signoff/ofdmrx_band_eco/report.json says FAIL
+   FAIL  record       16 of 20 items passed
+
+The clock slew at TT on ten write-register pins of band 3's SRAM pair is a
+real miss of the new layout and has not been looked into. The levels item read
+the partition's report before its record run passed, and the record item
+compares with release 1.1's figures. All three stand in signoff/pending.
+
 Not run yet
 -----------
 
-The top of release 1.2 was started from band-19's views at the end of this
-work and has no result here. No sign-off run of either ECO configuration has
-been made on a release 1.2 database. Gate-level
+The own checks on the release 1.2 databases (flat timing, insertion and skew,
+offsets, shares, taps, scan shift, four-state runs), the hand-off views of
+release 1.2 and a release run of either ECO configuration. Gate-level
 simulation, equivalence, crossings and every layout check of release 1.2 are
 therefore still to come, as are the own checks on its databases.

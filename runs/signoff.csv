@@ -30,19 +30,19 @@ ofdmrx_band,setup_slack_ns,0.015019
 ofdmrx_band,synth_cells,60007
 ofdmrx_band,timed_endpoints,32919
 ofdmrx_band,wire_length_um,248873
-ofdmrx_band_eco,cell_area_um2,9189.44
+ofdmrx_band_eco,cell_area_um2,9598.38
 ofdmrx_band_eco,core_area_um2,14553
 ofdmrx_band_eco,die_area_um2,15078.9
-ofdmrx_band_eco,excepted_endpoints,380
+ofdmrx_band_eco,excepted_endpoints,372
 ofdmrx_band_eco,exceptions,18
-ofdmrx_band_eco,hold_slack_ns,0.001029
+ofdmrx_band_eco,hold_slack_ns,0.004328
 ofdmrx_band_eco,max_delays_ns,0.941
 ofdmrx_band_eco,period_ns,0.941
-ofdmrx_band_eco,power_mw,18.0976
-ofdmrx_band_eco,setup_slack_ns,0.015015
-ofdmrx_band_eco,synth_cells,59790
-ofdmrx_band_eco,timed_endpoints,32919
-ofdmrx_band_eco,wire_length_um,249093
+ofdmrx_band_eco,power_mw,20.4283
+ofdmrx_band_eco,setup_slack_ns,0.01881
+ofdmrx_band_eco,synth_cells,63346
+ofdmrx_band_eco,timed_endpoints,33133
+ofdmrx_band_eco,wire_length_um,263155
 ofdmrx_eco,bench_fft_points,64
 ofdmrx_eco,bench_steady_from_ns,1127.8
 ofdmrx_eco,bench_steady_to_ns,4553.1

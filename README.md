@@ -22,9 +22,9 @@ final database by `make images`.
 Release 1.2 repairs eight faults that were seen at the top-level ports of releases 1.0 and 1.1 with
 legal input, and the faults that a review of the repaired rules then found (specification, "Release
 1.2"; review table, "Review of the release 1.2 rules"). It is not signed off. Its RTL, model, benches,
-cases and specification are complete, as patches under eco/ applied after 1.1's. Its layout has begun
-with the partition, and the top of release 1.2 has not been laid out, so no sign-off run exists on a
-release 1.2 database. The figures of this part come from commit `cb7b947` and the runs that they name
+cases and specification are complete, as patches under eco/ applied after 1.1's. Both levels are laid
+out: the partition passes sign-off, and the top does not yet. The figures of this part come from
+commits `cb7b947` and the one that records the sign-off runs below, and the runs that they name
 (runs/release_1_2.rst). What stands:
 
 - Both benches pass on the patched RTL (`make eco-check`, which CI runs), and every new test fails on
@@ -36,16 +36,21 @@ release 1.2 database. The figures of this part come from commit `cb7b947` and th
   branch coverage 99.1% and 98.1% at the partition, 99.3% and 98.1% at the top, before those tests.
 - The partition keeps the 1.0 core (120.582 x 120.690 um) and pins, because the top's fixed outline
   leaves no room for a larger one. The patched partition therefore starts at 60.6% of its core against
-  the plan's 58%, which stands in signoff/pending as `band_utilization`, the only row there.
+  the plan's 58%, which stands in signoff/pending as `band_utilization`.
 - Partition layout, by the 1.0 flow at 8 threads: band-18, from the RTL before the last review repairs,
   routed with 0 violations (setup +3.8 ps and hold +8.3 ps at global route, no overflow); band-19, from
   the final RTL, placed at -12.5 ps at SS (61.6% of the core), +9.6 ps and +6.2 ps after the tree,
   +1.7 ps and +4.7 ps at global route with no overflow, routed with 0 violations, and setup
   +18.8 ps at SS and hold +5.3 ps at FF in both modes in the flow's own report on extracted
-  parasitics (`make release-band-report`; sign-off has not run on it).
+  parasitics (`make release-band-report`). `signoff run signoff/ofdmrx_band_eco.toml --record` on
+  band-19: SIGNOFF PASS, 28 checks, setup +18.8 ps, hold +4.3 ps, 20.43 mW.
+- Top, first layout (top-20, `make release-top`): SIGNOFF FAIL with 29 checks passed (setup +19.9 ps,
+  hold +5.4 ps, 126.02 mW). It misses the clock slew at TT (91.4 ps against 60 ps at 10 write-register
+  pins of band 3's SRAM pair), and its levels and record items read the partition's report before its
+  record run and release 1.1's figures. All three stand in signoff/pending.
 
-Open in release 1.2: the layout of the top, every sign-off run and own check on the release 1.2
-databases, their hand-off views, and the partition's utilization. `make signoff` now builds release
+Open in release 1.2: the top's clock slew and its sign-off, the own checks on the release 1.2
+databases, their hand-off views and release runs, and the partition's utilization. `make signoff` now builds release
 1.0 and release 1.2 and signs off all four configurations, 1.2 under the two ECO configurations; it
 has not yet run to its end on release 1.2. Release 1.0 and release 1.1 keep every fault that release
 1.2 repairs.
