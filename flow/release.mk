@@ -10,7 +10,8 @@ RELEASE_BAND_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(op
 RELEASE_TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ofdmrx_eco.json"))["files"]))')
 
 # The same stages, scripts and thread counts as 1.0. Only the RTL, the build folder, the partition's
-# kept core and the top's GDS merge differ; sign-off reports stay where the own checks look for them.
+# kept core, the top's clock slew repair and its GDS merge differ. Sign-off reports stay where the own
+# checks look for them.
 # The kept core holds the patched partition at 60.2% where the plan asks 58%, which stands in
 # signoff/pending as band_utilization.
 RELEASE_BAND_LISTED = utilization floorplan
@@ -18,8 +19,12 @@ RELEASE_BAND_LISTED = utilization floorplan
 # The partition keeps the 1.0 core, because the top's fixed outline has no room for a larger one (see
 # the specification, "Building release 1.2").
 RELEASE_BAND_CORE = 120.582 120.690
+# The top's second repair round buffers clock leaves whose register pins exceed 50 ps of slew at SS,
+# which keeps them under sign-off's 60 ps at TT (top-20 left ten pins of one leaf at 91 ps).
+RELEASE_CLOCK_SLEW = 50
 RELEASE_MAKE = $(MAKE) --no-print-directory BUILD=$(RELEASE_BUILD) SIGNOFF_OUT=$(SIGNOFF_OUT) \
-  BAND_RTL="$(RELEASE_BAND_RTL)" TOP_RTL="$(RELEASE_TOP_RTL)" TOP_GDS_MERGE=1 BAND_CORE_SIZE="$(RELEASE_BAND_CORE)"
+  BAND_RTL="$(RELEASE_BAND_RTL)" TOP_RTL="$(RELEASE_TOP_RTL)" TOP_GDS_MERGE=1 BAND_CORE_SIZE="$(RELEASE_BAND_CORE)" \
+  TOP_CLOCK_SLEW=$(RELEASE_CLOCK_SLEW)
 
 .PHONY: release-band release-top release-band-place release-top-place release-band-report release-images
 release-band-place: eco-copy

@@ -44,20 +44,20 @@ ofdmrx_band_eco,synth_cells,63346
 ofdmrx_band_eco,timed_endpoints,33133
 ofdmrx_band_eco,wire_length_um,263155
 ofdmrx_eco,bench_fft_points,64
-ofdmrx_eco,bench_steady_from_ns,1127.8
+ofdmrx_eco,bench_steady_from_ns,1165.5
 ofdmrx_eco,bench_steady_to_ns,4553.1
 ofdmrx_eco,bench_symbol_cycles,40
-ofdmrx_eco,cell_area_um2,4129.52
+ofdmrx_eco,cell_area_um2,4110.92
 ofdmrx_eco,core_area_um2,90143.4
 ofdmrx_eco,cycles_per_256_subcarriers,40
 ofdmrx_eco,die_area_um2,91455.1
 ofdmrx_eco,excepted_endpoints,930
 ofdmrx_eco,exceptions,13
-ofdmrx_eco,hold_slack_ns,0.01074
+ofdmrx_eco,hold_slack_ns,0.005413
 ofdmrx_eco,max_delays_ns,0.941
 ofdmrx_eco,period_ns,0.941
-ofdmrx_eco,power_mw,116.626
-ofdmrx_eco,setup_slack_ns,0.018275
-ofdmrx_eco,synth_cells,27103
-ofdmrx_eco,timed_endpoints,15276
-ofdmrx_eco,wire_length_um,331192
+ofdmrx_eco,power_mw,126.031
+ofdmrx_eco,setup_slack_ns,0.018317
+ofdmrx_eco,synth_cells,27657
+ofdmrx_eco,timed_endpoints,15380
+ofdmrx_eco,wire_length_um,315801

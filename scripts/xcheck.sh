@@ -37,16 +37,49 @@ done
 mkdir -p "$work"
 
 # design files, with any replacement swapped in by name
+# Icarus 13 cannot parse a size cast inside a concurrent assertion (release 1.2's cp_sync), although
+# -gno-assertions drops every concurrent assertion once parsed. A file that holds one is therefore
+# compiled from a run-time copy without its concurrent assertions, and each one left out is counted
+# in the log.
 design_files() {
-  python3 - "$1" "${replacements[@]}" <<'EOF'
-import json, os, sys
+  python3 - "$1" "$work/rtl" "${replacements[@]}" <<'EOF'
+import json, os, re, sys
 files = json.load(open(sys.argv[1]))["files"]
-for replacement in sys.argv[2:]:
+copies = sys.argv[2]
+for replacement in sys.argv[3:]:
     hits = [i for i, f in enumerate(files) if os.path.basename(f) == os.path.basename(replacement)]
     if not hits:
         sys.exit(f"xcheck: {replacement} replaces no design file")
     for i in hits:
         files[i] = replacement
+start = re.compile(r"(\b\w+\s*:\s*)?\b(assert|assume|cover)\s+property\b")
+for i, path in enumerate(files):
+    text = open(path).read()
+    kept, removed, position = [], 0, 0
+    for match in start.finditer(text):
+        line_start = text.rfind("\n", 0, match.start()) + 1
+        if match.start() < position or "//" in text[line_start:match.start()]:
+            continue
+        depth, end = 0, None
+        for index in range(match.end(), len(text)):
+            if text[index] == "(":
+                depth += 1
+            elif text[index] == ")":
+                depth -= 1
+            elif text[index] == ";" and depth == 0:
+                end = index + 1
+                break
+        if end is None:
+            sys.exit(f"xcheck: unterminated concurrent assertion in {path}")
+        kept.append(text[position:match.start()])
+        kept.append("\n" * text.count("\n", match.start(), end))
+        position, removed = end, removed + 1
+    if removed:
+        kept.append(text[position:])
+        os.makedirs(copies, exist_ok=True)
+        files[i] = os.path.join(copies, os.path.basename(path))
+        open(files[i], "w").write("".join(kept))
+        print(f"xcheck: {removed} concurrent assertions left out of {path}", file=sys.stderr)
 print(" ".join(files))
 EOF
 }

@@ -111,6 +111,65 @@ if {!$route} {
   }
 }
 
+# long clock leaves
+# A leaf of the register tree can reach a group of its registers over a long wire on thin layers. In
+# top-20, one leaf of band 3's write buffer ran about 80 um through M2 and M3 to ten registers, and
+# their clock pins reached 91 ps of slew at TT against sign-off's 60 ps. When ECO_CLOCK_SLEW is set,
+# the func run gives every group of register clock pins over that slew (slow corner, ps) a buffer of
+# its own at the group's centre, fed from the same leaf. Pins within 12 um of each other form a group.
+proc pin_location {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list $x $y]
+}
+
+if {!$route && [info exists ::env(ECO_CLOCK_SLEW)]} {
+  set reach [expr {round(12.0 * [$block getDbUnitsPerMicron])}]
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    if {[get_property $pin slew_max_rise] <= $::env(ECO_CLOCK_SLEW)} continue
+    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+  }
+  set slew_buffers 0
+  dict for {net_name pins} $leaves {
+    set groups {}
+    foreach pin $pins {
+      lassign [pin_location $pin] x y
+      set joined -1
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        foreach other [lindex $groups $index] {
+          lassign [pin_location $other] other_x other_y
+          if {abs($x - $other_x) + abs($y - $other_y) <= $reach} { set joined $index }
+        }
+      }
+      if {$joined < 0} {
+        lappend groups [list $pin]
+      } else {
+        lset groups $joined [concat [lindex $groups $joined] [list $pin]]
+      }
+    }
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach pin $group {
+        lassign [pin_location $pin] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
+        [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
+      set before [tcl::mathfunc::max {*}[lmap pin $group { get_property $pin slew_max_rise }]]
+      incr slew_buffers
+      insert_buffer -net [get_nets -of_objects [lindex $group 0]] -load_pins $group \
+        -buffer_cell BUFx4_ASAP7_75t_SL -buffer_name clock_slew_$slew_buffers -location $location
+      [[sta::sta_to_db_pin [lindex $group 0]] getNet] setSigType CLOCK
+      utl::info FLW 919 [format "%s: %d clock pins up to %.1f ps of slew get a buffer at %s um" $net_name \
+        [llength $group] $before $location]
+    }
+  }
+  utl::info FLW 920 "$slew_buffers clock slew buffers for clock pins over $::env(ECO_CLOCK_SLEW) ps"
+}
+
 # Nets that the func run changed are marked by taking one pin off and putting it back.
 if {$route} {
   set marked 0
