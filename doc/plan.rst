@@ -1613,4 +1613,7 @@ ports, pins, pin order and outline of each level to the 1.0 database. The
 partition keeps the 1.0 core too, because the top's fixed outline leaves no
 room for a larger one (none in width and under 2 um in height), so the
 patched partition starts at about 60% utilization against the 58% of the
-plan. The netlist ECO of release 1.1 is no longer built.
+plan. The top's second repair round also buffers clock leaves that are too
+long for sign-off's clock slew limit, which release 1.0 did not need: a group
+of register clock pins over 50 ps of slew at SS gets a buffer of its own at
+its centre. The netlist ECO of release 1.1 is no longer built.

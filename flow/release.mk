@@ -22,9 +22,14 @@ RELEASE_BAND_CORE = 120.582 120.690
 # The top's second repair round buffers clock leaves whose register pins exceed 50 ps of slew at SS,
 # which keeps them under sign-off's 60 ps at TT (top-20 left ten pins of one leaf at 91 ps).
 RELEASE_CLOCK_SLEW = 50
+
+# Flat timing of top-21 read the converter reset removal at band 1's synchronizers at -5.6 ps at FF in
+# shift, where the top read +37.8 ps through the partition's view, against the 20 ps that the shift
+# rounds allow for (load_timing.tcl). The last round of the top allows 35 ps.
+RELEASE_RESET_ALLOWANCE = 35
 RELEASE_MAKE = $(MAKE) --no-print-directory BUILD=$(RELEASE_BUILD) SIGNOFF_OUT=$(SIGNOFF_OUT) \
   BAND_RTL="$(RELEASE_BAND_RTL)" TOP_RTL="$(RELEASE_TOP_RTL)" TOP_GDS_MERGE=1 BAND_CORE_SIZE="$(RELEASE_BAND_CORE)" \
-  TOP_CLOCK_SLEW=$(RELEASE_CLOCK_SLEW)
+  TOP_CLOCK_SLEW=$(RELEASE_CLOCK_SLEW) TOP_FINAL_RESET_ALLOWANCE=$(RELEASE_RESET_ALLOWANCE)
 
 .PHONY: release-band release-top release-band-place release-top-place release-band-report release-images
 release-band-place: eco-copy

@@ -110,15 +110,19 @@ $(TOP_DIR)/6_8_eco_patch_shift.odb: $(TOP_DIR)/6_7_eco_patch_func.odb $(TOP_DIR)
 # so the same script runs once more on its result with a wider hold margin. No func run precedes it,
 # so its list of nets to mark is empty.
 TOP_HOLD_ENV = $(TOP_REPAIR_ENV) ECO_HOLD_MARGIN=15 ECO_SLEW_MARGIN=25 ECO_SPEF=$(TOP_DIR)/6_8_eco_patch_shift.spef
+# TOP_FINAL_RESET_ALLOWANCE replaces the converter resets' hold allowance of TOP_SHIFT_ENV in this round
+# only. Release 1.0 leaves it empty.
+TOP_FINAL_RESET_ALLOWANCE ?=
+TOP_FINAL_SHIFT_ENV = $(strip $(TOP_SHIFT_ENV) $(if $(TOP_FINAL_RESET_ALLOWANCE),RESET_HOLD_ALLOWANCE=$(TOP_FINAL_RESET_ALLOWANCE)))
 
 $(TOP_DIR)/6_9_eco_hold_shift.key: $(TOP_DIR)/6_8_eco_patch_shift.odb top-force
 	$(call top_key,$(TOP_DIR)/6_8_eco_patch_shift.key flow/scripts/eco_patch_top.tcl $(TOP_ECO_FILES) \
-	  $(TOP_SHIFT_SDC),echo "$(TOP_HOLD_ENV) $(TOP_SHIFT_ENV)")
+	  $(TOP_SHIFT_SDC),echo "$(TOP_HOLD_ENV) $(TOP_FINAL_SHIFT_ENV)")
 
 $(TOP_DIR)/6_9_eco_hold_shift.odb: $(TOP_DIR)/6_8_eco_patch_shift.odb $(TOP_DIR)/6_9_eco_hold_shift.key
 	@: > $(TOP_DIR)/6_9_eco_hold_shift.nets
 	$(call top_route_stage,flow/scripts/eco_patch_top.tcl,$(TOP_HOLD_ENV) ECO_MODE=shift ECO_ROUTE=1 \
-	  $(TOP_SHIFT_ENV) ECO_NETS=$(TOP_DIR)/6_9_eco_hold_shift.nets)
+	  $(TOP_FINAL_SHIFT_ENV) ECO_NETS=$(TOP_DIR)/6_9_eco_hold_shift.nets)
 
 # fill and final views; the final names are the ones that sign-off reads
 $(TOP_DIR)/6_final.key: $(TOP_DIR)/6_9_eco_hold_shift.odb top-force

@@ -16,8 +16,8 @@ are estimates. From top-3 on the top is built with views of the partition
 (placed for top-3, routed from top-4), and the SRAM has only its typical view
 throughout. The release 1.1 runs (band-eco and top-eco) are ECOs on the
 release 1.0 databases and are recorded in runs/release_1_1.rst. band-18 and
-band-19 lay out the patched RTL of release 1.2 by the same flow and are
-recorded in runs/release_1_2.rst.
+band-19 lay out the patched RTL of release 1.2 by the same flow, with top-20
+to top-22, and are recorded in runs/release_1_2.rst.
 
 .. list-table::
    :header-rows: 1
@@ -629,6 +629,28 @@ recorded in runs/release_1_2.rst.
      - 4,110
      - 32,346
      - release_1_2.rst
+   * - top-21
+     - top
+     - top-20 again from the second repair round, with five clock slew buffers on two leaves of band 3's write buffer; sign-off (``--record``): every check passed, clock slew at TT 48.8 ps at worst; flat hold in shift at FF -5.6 ps (own check)
+     - +18.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 4,111
+     - 32,357
+     - release_1_2.rst
+   * - top-22
+     - top
+     - top-21 again from the last repair round, converter reset hold allowance 35 ps; routed and filled, not yet signed off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_1_2.rst
 
 WNS and TNS are for ``core_clk``. Hold is the worst hold slack at the fast
 corner with ideal clocks, before any hold repair. Overflow is global-route
@@ -660,7 +682,7 @@ left by the second route pass. top-15's, top-16's and top-17's WNS and hold are
 sign-off's, worst over both modes and all corners, and their area and cells
 sign-off's.
 
-top-20's figures are sign-off's. band-18's WNS and hold are its global-route stage's, with estimated parasitics, and band-19's
+top-20's and top-21's figures are sign-off's. band-18's WNS and hold are its global-route stage's, with estimated parasitics, and band-19's
 the flow's final report on extracted parasitics (SS and FF, both modes); their area and cells are
 placed figures. The WNS and hold of band-16, band-17, top-18, top-19 and every band-eco and top-eco run are sign-off's, worst over both modes and all corners, and
 their area and cells sign-off's; band-eco's DRC count is sign-off's routing markers.

@@ -6,8 +6,10 @@ top-level ports with legal input, and the faults that a review of the
 repaired rules then found in the same places (specification, "Release 1.2",
 and the review table, "Review of the release 1.2 rules"). The changes are
 patches under eco/, applied after those of 1.1, and the patched RTL is laid
-out anew. This record covers the RTL, the benches and the first layout of both
-levels. The partition of release 1.2 passes sign-off; the top does not yet.
+out anew. This record covers the RTL, the benches, the layouts of both levels
+and their sign-off runs. The partition passes a release run. The top's
+top-21 passes every check of sign-off, and the flat timing of the own checks
+misses hold in shift by 5.6 ps; its repair (top-22) is not yet signed off.
 
 Repairs
 -------
@@ -317,16 +319,150 @@ setup +19.9 ps, hold +5.4 ps and power 126.02 mW:
          fail ofdmrx_band: build/signoff/ofdmrx_band_eco/report.json says FAIL
    FAIL  record       16 of 20 items passed
 
-The clock slew at TT on ten write-register pins of band 3's SRAM pair is a
-real miss of the new layout and has not been looked into. The levels item read
-the partition's report before its record run passed, and the record item
-compares with release 1.1's figures. All three stand in signoff/pending.
+The levels item read the partition's report before its record run passed, and
+the record item compared with release 1.1's figures.
+
+Clock slew at the top (top-21)
+------------------------------
+
+The ten pins over the limit were every register on one leaf of band 3's
+write-buffer clock (``clknet_2_0_0`` below the gate of ``g_write[3]``). The
+tree builder had clustered seven data registers at y = 152 to 163 um with the
+three upper write-address registers at y = 127 um, and the router took the
+leaf from its buffer at (295, 157) north on M3, west on M4, down through a
+chain of M2 and M3 pieces and on M5 to the address registers, about 80 um of
+wire for a 63 um bounding box. The buffer's output edge was 13.8 ps at TT;
+the pins saw 64 to 91 ps, the address registers the worst. In the flow's own
+extraction at SS the same pins read 72 to 83 ps, in sign-off's SS 73 to 95 ps.
+
+The tree stage estimates clock wires on M5, so a leaf that the router spreads
+over M2 and M3 is only seen once routed. We repair it where the routed
+wires are known, in the func run of the second repair round
+(``eco_patch_top.tcl``). With ``ECO_CLOCK_SLEW`` set, every register clock pin
+over that slew at SS is collected by leaf, pins within 12 um of each other form
+a group, and each group gets a BUFx4 in SLVT at its centre, fed from the
+same leaf. Release 1.2 sets it to 50 ps (``RELEASE_CLOCK_SLEW`` in
+flow/release.mk), which leaves room for sign-off's extraction reading up to
+14% more than the flow's. Release 1.0 leaves it unset, so its stages are
+unchanged. top-21 reran the top from that stage (6_7 to the GDS, 10:00 to
+10:22 at 12 threads):
+
+.. code-block:: text
+
+   [INFO FLW-0919] clknet_2_0_0_g_write\[3\]...: 1 clock pins up to 72.5 ps of slew get a buffer at 268.531 159.159 um
+   [INFO FLW-0919] clknet_2_0_0_g_write\[3\]...: 6 clock pins up to 81.2 ps of slew get a buffer at 282.238 156.505 um
+   [INFO FLW-0919] clknet_2_0_0_g_write\[3\]...: 3 clock pins up to 82.9 ps of slew get a buffer at 289.843 129.02 um
+   [INFO FLW-0919] clknet_2_1_0_g_write\[3\]...: 1 clock pins up to 53.4 ps of slew get a buffer at 297.529 187.779 um
+   [INFO FLW-0919] clknet_2_1_0_g_write\[3\]...: 2 clock pins up to 50.3 ps of slew get a buffer at 279.277 187.919 um
+   [INFO FLW-0920] 5 clock slew buffers for clock pins over 50 ps
+
+No hold miss followed in that run. The shift rounds then added 21 and 630
+cells (shift hold -3.2 ps before the last round, +5.4 ps after it, 0 route
+markers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off figure
+     - top-20
+     - top-21
+   * - clock slew at TT, worst register pin
+     - 91.4 ps, 10 pins over 60 ps
+     - 48.8 ps, none over
+   * - setup / hold, worst over modes and corners
+     - +19.9 / +5.4 ps
+     - +18.3 / +5.4 ps
+   * - power at SS
+     - 126.02 mW
+     - 126.03 mW
+   * - placed cells / cell area
+     - 32,346 / 4,110.0 um\ :sup:`2`
+     - 32,357 / 4,110.9 um\ :sup:`2`
+
+``signoff run signoff/ofdmrx_eco.toml --record`` on top-21 passed every check
+except the three pending rows, which now had nothing under them, and wrote
+the figures to runs/signoff.csv. The rows were removed.
+
+Release run of the partition, and own checks (top-21)
+-----------------------------------------------------
+
+``signoff run signoff/ofdmrx_band_eco.toml --release`` on band-19 gave
+SIGNOFF PASS with 29 checks (setup +18.8 ps, hold +4.3 ps, 20.43 mW, 69,964
+placed cells). The row ``band_utilization`` is the floorplan check's own and
+no check of sign-off stands under it.
+
+The own checks ran on band-19 and top-21, the flat ones on sign-off's
+netlists and SPEF of both levels (copied aside first, so that the release
+runs could start):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Check
+     - Result
+     - State
+   * - four-state run, top RTL, partition RTL, partition netlist
+     - 0 unknown samples in each (after the fix below)
+     - pass
+   * - scan shift, partition (2 chains) and top (10 chains)
+     - 0 wrong bits
+     - pass
+   * - partition clocks, SS extracted
+     - core_clk 256.5 ps insertion, 43.8 ps skew; smp_clk 188.3 ps and 13.6 ps
+     - pass
+   * - core_clk across the hierarchy, flat
+     - 547.0 ps insertion, 75.3 ps skew
+     - pass
+   * - joint phase offset, flat
+     - +68.5 to +73.5 ps for +75 ps, 6.5 ps from the target at worst
+     - pass
+   * - hold buffers / SLVT
+     - partition 3.27% / 5.6%, top 6.18% / 21.9%
+     - pass
+   * - n-well taps of the top GDS
+     - 0 of 1,498 untapped
+     - pass
+   * - flat setup / hold, func
+     - +18.3 ps at SS / +3.8 ps at FF
+     - pass
+   * - flat setup / hold, shift
+     - met / +16.1 ps at SS, **-5.6 ps at FF** (total -13.0 ps)
+     - fail
+   * - hand-off views read back (``make handoff``, ``make handoff-check``)
+     - 23 of 23
+     - pass
+
+The four-state run first failed to compile the patched RTL: Icarus 13 cannot
+parse a size cast inside a concurrent assertion (``check_in_time`` in
+cp_sync). ``-gno-assertions`` drops every concurrent assertion after parsing,
+so xcheck.sh now compiles each file that holds one from a run-time copy
+without them and counts them in its log. With a copy of cp_sync whose
+assertion never ends it stops with ``unterminated concurrent assertion`` and
+exit status 1. Release 1.0's RTL still passes it.
+
+The flat shift hold miss is the removal check of band 1's converter reset
+synchronizers (``u_smp_reset_sync``, and ``u_smp_reset_to_core`` at
+-1.0 ps). Through the partition's view the top reads the same port at
++37.8 ps. Two things differ. The view's hold arc at the pin is 133.2 ps, where
+the flat clock and data paths inside the partition give 152.9 ps, and the
+input delay, set at the mean register arrival, counts from 284.3 ps at the top
+and from 260.1 ps in the flat design, whose mean takes in the partitions'
+registers. The shift rounds allow 20 ps for this (``RESET_HOLD_ALLOWANCE``),
+which covered release 1.0 (flat +3.2 ps) and now falls short by about 6 ps.
+
+Release 1.2 now gives the top's last repair round an allowance of 35 ps
+(``RELEASE_RESET_ALLOWANCE``, top-22, from stage 6_9, 14:38 to 14:47). With
+its margin of 15 ps it should raise the top's slack at that port to about
+50 ps and the flat one to about +7 ps. The round added 632 cells where top-21's
+added 630 (shift hold -3.2 ps before it and +5.4 ps after it in both, 0 route
+markers). top-22 has not been signed off.
 
 Not run yet
 -----------
 
-The own checks on the release 1.2 databases (flat timing, insertion and skew,
-offsets, shares, taps, scan shift, four-state runs), the hand-off views of
-release 1.2 and a release run of either ECO configuration. Gate-level
-simulation, equivalence, crossings and every layout check of release 1.2 are
-therefore still to come, as are the own checks on its databases.
+Sign-off of top-22, its own checks and a release run of the top. A release
+run of top-21 was started and stopped when the flat miss was found. One
+``make signoff`` from an empty build/ has not run on release 1.2. The
+partition's utilization stays a listed miss.

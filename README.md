@@ -21,39 +21,55 @@ final database by `make images`.
 
 Release 1.2 repairs eight faults that were seen at the top-level ports of releases 1.0 and 1.1 with
 legal input, and the faults that a review of the repaired rules then found (specification, "Release
-1.2"; review table, "Review of the release 1.2 rules"). It is not signed off. Its RTL, model, benches,
-cases and specification are complete, as patches under eco/ applied after 1.1's. Both levels are laid
-out: the partition passes sign-off, and the top does not yet. The figures of this part come from
-commits `cb7b947` and the one that records the sign-off runs below, and the runs that they name
-(runs/release_1_2.rst). What stands:
+1.2"; review table, "Review of the release 1.2 rules"). It is not yet signed off at the top. Its RTL,
+model, benches, cases and specification are complete, as patches under eco/ applied after 1.1's, and
+both levels are laid out anew by the 1.0 flow. The figures of this part come from commit `3918b60`
+(partition band-19, top top-21) and the runs that runs/release_1_2.rst names. What stands:
 
 - Both benches pass on the patched RTL (`make eco-check`, which CI runs), and every new test fails on
   the release 1.1 RTL. The ECO configurations, which now sign off release 1.2, carry a `[[fault]]`
-  entry for each repair, a patch under tests/faults/ that takes it out again, and sign-off's `faults`
-  check passes on them: 9 of 9 at the partition, 5 of 5 at the top.
+  entry for each repair, and sign-off's `faults` check passes on them: 9 of 9 at the partition, 5 of 5
+  at the top.
 - Mutants on the patched RTL: partition 27 of 30 and 19 of 20 in control logic, top 27 of 30 and 15
-  of 20; the new survivors got five new tests and two recorded equivalents (runs/mutants.rst). Line and
-  branch coverage 99.1% and 98.1% at the partition, 99.3% and 98.1% at the top, before those tests.
-- The partition keeps the 1.0 core (120.582 x 120.690 um) and pins, because the top's fixed outline
-  leaves no room for a larger one. The patched partition therefore starts at 60.6% of its core against
-  the plan's 58%, which stands in signoff/pending as `band_utilization`.
-- Partition layout, by the 1.0 flow at 8 threads: band-18, from the RTL before the last review repairs,
-  routed with 0 violations (setup +3.8 ps and hold +8.3 ps at global route, no overflow); band-19, from
-  the final RTL, placed at -12.5 ps at SS (61.6% of the core), +9.6 ps and +6.2 ps after the tree,
-  +1.7 ps and +4.7 ps at global route with no overflow, routed with 0 violations, and setup
-  +18.8 ps at SS and hold +5.3 ps at FF in both modes in the flow's own report on extracted
-  parasitics (`make release-band-report`). `signoff run signoff/ofdmrx_band_eco.toml --record` on
-  band-19: SIGNOFF PASS, 28 checks, setup +18.8 ps, hold +4.3 ps, 20.43 mW.
-- Top, first layout (top-20, `make release-top`): SIGNOFF FAIL with 29 checks passed (setup +19.9 ps,
-  hold +5.4 ps, 126.02 mW). It misses the clock slew at TT (91.4 ps against 60 ps at 10 write-register
-  pins of band 3's SRAM pair), and its levels and record items read the partition's report before its
-  record run and release 1.1's figures. All three stand in signoff/pending.
+  of 20 (runs/mutants.rst). Line and branch coverage 99.1% and 98.1% at the partition, 99.3% and
+  98.1% at the top.
+- Partition (band-19): `signoff run signoff/ofdmrx_band_eco.toml --release` gives SIGNOFF PASS with
+  29 checks, setup +18.8 ps, hold +4.3 ps, 20.43 mW. It keeps the 1.0 core (120.582 x 120.690 um) and
+  pins, because the top's fixed outline leaves no room for a larger one, so it starts at 60.6% of its
+  core against the plan's 58%. That miss stands in signoff/pending as `band_utilization`.
+- Top (top-21): the second repair round now buffers clock leaves over 50 ps of slew at SS, which
+  mended top-20's clock slew miss at TT (91.4 ps, now 48.8 ps against 60). `signoff run
+  signoff/ofdmrx_eco.toml --record` passed every check (setup +18.3 ps, hold +5.4 ps, 126.03 mW); a
+  release run was started and stopped when the flat timing below failed.
+- Own checks on band-19 and top-21 pass (four-state runs, scan shift at both levels, clocks, offsets,
+  shares, taps, hand-off read-back), except flat timing: hold in shift at FF misses by 5.6 ps at band
+  1's converter reset synchronizers, where the top reads +37.8 ps through the partition's view.
+- HEAD gives the top's last repair round a converter reset allowance of 35 ps in place of 20 (top-22),
+  to mend that miss. top-22 is routed and not yet signed off, and no own check has run on it.
 
-Open in release 1.2: the top's clock slew and its sign-off, the own checks on the release 1.2
-databases, their hand-off views and release runs, and the partition's utilization. `make signoff` now builds release
-1.0 and release 1.2 and signs off all four configurations, 1.2 under the two ECO configurations; it
-has not yet run to its end on release 1.2. Release 1.0 and release 1.1 keep every fault that release
-1.2 repairs.
+Open in release 1.2: sign-off and the own checks of top-22, release runs of the top, one `make
+signoff` from an empty build/, and the partition's utilization. `make signoff` builds release 1.0
+and release 1.2 and signs off all four configurations, 1.2 under the two ECO configurations.
+Release 1.0 and release 1.1 keep every fault that release 1.2 repairs.
+
+![Release 1.2 top after routing and fill (top-21)](doc/images/ofdmrx_release_1_2.png)
+
+Release 1.2 targets, from band-19 and top-21:
+
+| Target (specification) | Limit | Measured | State |
+|---|---|---|---|
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run, 29 checks (band-19) | met |
+| Top sign-off | SIGNOFF PASS | every check passed in a record run (top-21); no release run | open |
+| Partition setup / hold, extracted | no negative slack | +18.8 ps / +4.3 ps | met |
+| Top setup / hold, extracted | no negative slack | +18.3 ps / +5.4 ps | met |
+| Flat timing across the hierarchy | no negative slack | setup +18.3 ps (func, SS); hold +3.8 ps (func, FF), -5.6 ps (shift, FF) | missed in shift |
+| core_clk insertion / skew across the hierarchy | 600 ps / 100 ps | 547.0 ps / 75.3 ps | met |
+| smp_clk insertion / skew in the partition | 350 ps / 80 ps | 188.3 ps / 13.6 ps | met |
+| Joint phase offset, flat | every sink within 15 ps of +75 ps | +68.5 to +73.5 ps, 6.5 ps at worst | met |
+| Clock slew at TT (sign-off) | 60 ps | 48.8 ps | met |
+| Hold buffers / SLVT share | under 8% / at most 28% | 3.27% and 6.18% / 5.6% and 21.9% | met |
+| Partition utilization at the floorplan | 58% | 60.6% | missed, listed |
+| Power at SS, sustained workload | none | 126.03 mW (partitions 20.43 mW each) | estimate |
 
 Release 1.1 (a gap flag on a word popped in acquisition restarts the acquisition, made as an ECO on
 the routed 1.0 databases) is signed off at commit `4edb8ba`. Its netlist ECO is no longer part of the
