@@ -642,12 +642,12 @@ to top-22, and are recorded in runs/release_1_2.rst.
      - release_1_2.rst
    * - top-22
      - top
-     - top-21 again from the last repair round, converter reset hold allowance 35 ps; routed and filled, not yet signed off
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
+     - top-21 again from the last repair round, converter reset hold allowance 35 ps; routed and filled; ``signoff run --only timing``: 8 of 8 passed; flat hold at FF +3.8 ps in both modes; no full sign-off run
+     - +18.3
+     - 0
+     - +5.4
+     - 0
+     - 0
      - \-
      - \-
      - release_1_2.rst
@@ -682,7 +682,7 @@ left by the second route pass. top-15's, top-16's and top-17's WNS and hold are
 sign-off's, worst over both modes and all corners, and their area and cells
 sign-off's.
 
-top-20's and top-21's figures are sign-off's. band-18's WNS and hold are its global-route stage's, with estimated parasitics, and band-19's
+top-20's, top-21's and top-22's figures are sign-off's (top-22's from its timing checks alone). band-18's WNS and hold are its global-route stage's, with estimated parasitics, and band-19's
 the flow's final report on extracted parasitics (SS and FF, both modes); their area and cells are
 placed figures. The WNS and hold of band-16, band-17, top-18, top-19 and every band-eco and top-eco run are sign-off's, worst over both modes and all corners, and
 their area and cells sign-off's; band-eco's DRC count is sign-off's routing markers.

@@ -9,7 +9,8 @@ patches under eco/, applied after those of 1.1, and the patched RTL is laid
 out anew. This record covers the RTL, the benches, the layouts of both levels
 and their sign-off runs. The partition passes a release run. The top's
 top-21 passes every check of sign-off, and the flat timing of the own checks
-misses hold in shift by 5.6 ps; its repair (top-22) is not yet signed off.
+misses hold in shift by 5.6 ps. Its repair (top-22) passes sign-off's timing
+and the flat hold check, and has no full sign-off run yet.
 
 Repairs
 -------
@@ -457,12 +458,18 @@ Release 1.2 now gives the top's last repair round an allowance of 35 ps
 its margin of 15 ps it should raise the top's slack at that port to about
 50 ps and the flat one to about +7 ps. The round added 632 cells where top-21's
 added 630 (shift hold -3.2 ps before it and +5.4 ps after it in both, 0 route
-markers). top-22 has not been signed off.
+markers). ``signoff run signoff/ofdmrx_eco.toml --only timing`` on top-22
+(its own ``--out``) passed all eight timing checks, setup +18.3 ps and hold
++5.4 ps, and flat timing on that run's SPEF then gave hold +3.8 ps at FF in
+both func and shift (``u_band3/sc_data[1]``), the reset synchronizers no
+longer among the worst. The other flat runs and own checks were not repeated
+on top-22, and it has no full sign-off run yet.
 
 Not run yet
 -----------
 
-Sign-off of top-22, its own checks and a release run of the top. A release
-run of top-21 was started and stopped when the flat miss was found. One
+A full sign-off run and a release run of top-22, and the own checks on it
+other than flat hold at FF. A release run of top-21 was started and stopped
+when the flat miss was found. One
 ``make signoff`` from an empty build/ has not run on release 1.2. The
 partition's utilization stays a listed miss.

@@ -23,8 +23,8 @@ Release 1.2 repairs eight faults that were seen at the top-level ports of releas
 legal input, and the faults that a review of the repaired rules then found (specification, "Release
 1.2"; review table, "Review of the release 1.2 rules"). It is not yet signed off at the top. Its RTL,
 model, benches, cases and specification are complete, as patches under eco/ applied after 1.1's, and
-both levels are laid out anew by the 1.0 flow. The figures of this part come from commit `3918b60`
-(partition band-19, top top-21) and the runs that runs/release_1_2.rst names. What stands:
+both levels are laid out anew by the 1.0 flow. The figures of this part come from commits `3918b60`
+(partition band-19, top top-21) and `667d9fa` (top-22), and the runs that runs/release_1_2.rst names. What stands:
 
 - Both benches pass on the patched RTL (`make eco-check`, which CI runs), and every new test fails on
   the release 1.1 RTL. The ECO configurations, which now sign off release 1.2, carry a `[[fault]]`
@@ -44,11 +44,14 @@ both levels are laid out anew by the 1.0 flow. The figures of this part come fro
 - Own checks on band-19 and top-21 pass (four-state runs, scan shift at both levels, clocks, offsets,
   shares, taps, hand-off read-back), except flat timing: hold in shift at FF misses by 5.6 ps at band
   1's converter reset synchronizers, where the top reads +37.8 ps through the partition's view.
-- HEAD gives the top's last repair round a converter reset allowance of 35 ps in place of 20 (top-22),
-  to mend that miss. top-22 is routed and not yet signed off, and no own check has run on it.
+- Commit `667d9fa` gives the top's last repair round a converter reset allowance of 35 ps in place of
+  20 (top-22), which mends that miss: `signoff run --only timing` on top-22 passes its eight timing
+  checks (setup +18.3 ps, hold +5.4 ps), and flat hold at FF is +3.8 ps in both modes. top-22 has no
+  full sign-off run, and the other own checks have not run on it.
 
-Open in release 1.2: sign-off and the own checks of top-22, release runs of the top, one `make
-signoff` from an empty build/, and the partition's utilization. `make signoff` builds release 1.0
+Open in release 1.2: a full sign-off run and a release run of the top (top-22), the own checks on
+top-22 other than flat hold, one `make signoff` from an empty build/, and the partition's
+utilization. `make signoff` builds release 1.0
 and release 1.2 and signs off all four configurations, 1.2 under the two ECO configurations.
 Release 1.0 and release 1.1 keep every fault that release 1.2 repairs.
 
@@ -59,10 +62,10 @@ Release 1.2 targets, from band-19 and top-21:
 | Target (specification) | Limit | Measured | State |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run, 29 checks (band-19) | met |
-| Top sign-off | SIGNOFF PASS | every check passed in a record run (top-21); no release run | open |
+| Top sign-off | SIGNOFF PASS | every check passed in a record run (top-21); top-22's timing checks pass; no release run | open |
 | Partition setup / hold, extracted | no negative slack | +18.8 ps / +4.3 ps | met |
 | Top setup / hold, extracted | no negative slack | +18.3 ps / +5.4 ps | met |
-| Flat timing across the hierarchy | no negative slack | setup +18.3 ps (func, SS); hold +3.8 ps (func, FF), -5.6 ps (shift, FF) | missed in shift |
+| Flat timing across the hierarchy | no negative slack | setup +18.3 ps (func, SS); hold +3.8 ps (func, FF), -5.6 ps (shift, FF) in top-21, +3.8 ps (shift, FF) in top-22 | met in top-22 |
 | core_clk insertion / skew across the hierarchy | 600 ps / 100 ps | 547.0 ps / 75.3 ps | met |
 | smp_clk insertion / skew in the partition | 350 ps / 80 ps | 188.3 ps / 13.6 ps | met |
 | Joint phase offset, flat | every sink within 15 ps of +75 ps | +68.5 to +73.5 ps, 6.5 ps at worst | met |
