@@ -522,13 +522,16 @@ layout.
        with an older c on its symbols n' to n' + 2. The set that the next
        window then forms takes that band and the bands that acquired again
        as one phase, though their NCOs started at different samples.
-     - minor
-     - None. A set that forms while it is empty takes its members as aligned,
-       which holds after a core reset, when every band acquires at once. Taking
-       only one member and measuring the others costs every start-up the
-       time each band's frequency estimate needs to settle (31 groups in
-       ``workload``, whose bands have offsets of their own and no preset).
-     - none, found by reasoning; the start-up cost measured with the model
+     - serious
+     - A set that forms while it is empty takes only its lowest member as
+       aligned, and it is the new reference. Every other band, aligned
+       before or not, is measured against it, measurements in flight end,
+       and the group that refills the set is discarded. Every start-up now
+       waits until each band's frequency estimate has settled within
+       ``ALIGN_LIMIT`` (32 groups in ``workload``, whose bands have offsets of
+       their own and no preset).
+     - ``one_carrier``, in which converter 1 stops for 30 symbols while bands
+       0, 2 and 3 are reset together; every run's start-up against the model
    * - 41
      - A loss of sync on a gap about 18 cycles after a symbol's last pop lets
        that symbol's first output beat leave the partition after
@@ -552,8 +555,9 @@ correction, the discard at the window's last cycle against the entry one
 cycle later, the shared CORDIC, the 16-edge loop count, the 16-bit wrap of the
 offset and of the limit, core and band resets during a measurement, a dropped
 estimate, a refused group, the frequency estimator across an offset step, and
-a band in a valid gap. Every finding was a statement that the text lacked or
-got wrong, and the specification now states the rule as the RTL has it.
+a band in a valid gap. Rows 42 and 43 were statements that the text lacked
+or got wrong, and the specification states the rule as the RTL has it. The
+RTL repairs rows 44 to 46 together with row 40.
 
 .. list-table::
    :header-rows: 1
@@ -587,24 +591,29 @@ got wrong, and the specification now states the rule as the RTL has it.
        their offsets, by half their difference each, which the text did not
        say.
      - minor
-     - Stated. The moves bring the two bands towards each other, so the RTL
-       stays as it is.
+     - A refill now ends every measurement, and a result that arrives after
+       it is dropped (row 40).
      - none, a bench of the two units
    * - 45
      - A first measurement within ``ALIGN_LIMIT`` admits a band at once, so
        nothing checks that its phase holds while its frequency estimate
-       settles, where the text said it did.
-     - minor
-     - The text now says so. The drift after entry is listed in the run
-       record (8.5 degrees in a trial without ``FREQ_INIT``).
-     - the run record "Release 1.2"
+       settles. A band that entered on 1.8 degrees drifted to 64 degrees.
+     - serious
+     - While no band is measuring, each estimate checks one active band in
+       turn against the joint angle. The difference goes into the band's
+       offset, and a band off by more than ``ALIGN_LIMIT`` leaves the active
+       set and is measured again. A band's offset is 0 while it is out of
+       sync.
+     - ``one_carrier``, whose band 1 acquires last from a ``FREQ_INIT`` 8.1e-5
+       cycles a sample off, at ``FREQ_SHIFT`` 4
    * - 46
      - Bands that refill an empty set after a core reset are taken as
-       aligned, but their first samples differ by up to 36 samples, so at a
-       ``FREQ_INIT`` of 2e-3 cycles a sample they differ by 26 degrees.
-     - minor
-     - The specification states the bound, 36 samples times ``FREQ_INIT``,
-       which reaches ``ALIGN_LIMIT`` at 2.2e-4 cycles a sample. Measuring
-       every band but one at start-up costs the time each band's frequency
-       estimate needs to settle.
-     - none; ``one_carrier`` runs at 8.25e-5 (1.1 degrees)
+       aligned, but their first samples can differ by up to 76 samples (a
+       converter 19 words late still reaches the first symbol), so at
+       2.94e-3 cycles a sample they differ by 80 degrees.
+     - serious
+     - The refill of row 40: one member is the reference and the others are
+       measured against it.
+     - every run's start-up against the model. No run has a converter that
+       starts late at a large frequency offset, so the lane check does not
+       see this case itself.

@@ -615,9 +615,13 @@ Where requests meet
        gap of whole symbols is not a member of the groups that it misses, but
        it receives their corrections for its own symbols, so every symbol
        carries the same c in all four bands. It stays aligned and rejoins as
-       a joining member with that c, and its groups are released. Its NCO
-       advances over the lost symbols, and its first symbol after the gap
-       gives no frequency estimate.
+       a joining member with that c, and its groups are released. If the
+       active set has emptied and refilled without it during the gap, the
+       refill's reference is a new NCO, so the band is no longer aligned: it
+       is measured as after an acquisition, and its groups are discarded
+       until it enters the active set again. Its NCO advances over the lost
+       symbols, and its first symbol after the gap gives no frequency
+       estimate.
    * - Pilot sum of an active member after the window has closed, with a
        joining band entering the active set at that close
      - The estimate sums over the bands that were active when the group's

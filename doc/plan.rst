@@ -695,11 +695,11 @@ lose a symbol to a valid gap or a reset. The top watches each band's
   bands are members and each has written its 32 beats), and FREE again once
   it has been read.
 * A WRITING slot is discarded (set FREE, ``DISCARD_COUNT`` increments) when
-  its window closes with fewer than four members, or with a member that is not
-  aligned while another band is (see "Joint phase loop"), or when a member's
-  symbol is incomplete. A member that is not aligned carries another phase
-  than the aligned bands, so its symbol would turn its lane of the aligned
-  symbol. A member's symbol is incomplete when its next ``sc_sym_start``
+  its window closes with fewer than four members, with a member that is not
+  aligned while another band is, or while the active set is empty (see
+  "Joint phase loop"), or when a member's symbol is incomplete. A member that
+  is not aligned carries another phase than the aligned bands, so its symbol
+  would turn its lane of the aligned symbol. A member's symbol is incomplete when its next ``sc_sym_start``
   or a fall of its ``stat_sync`` comes before its 32nd beat, or when its 32nd
   beat is not in the top's input register by cycle s + 59, where s is the
   cycle in which its ``sc_sym_start`` is there (``COMPLETE_TIMEOUT``, 60). The
@@ -803,9 +803,11 @@ Joint phase loop
 The joint estimator removes the phase that all four bands share. It keeps an
 active set, the bands whose pilot sums enter the joint sum, which is empty
 after reset. It also keeps a phase offset for each band, 16 bits and 0 after a
-core reset, and every correction that it sends to a band is c plus that
-band's offset, in 16 bits with wrap. The offsets let a band whose NCO started
-at another sample than the others' carry the same carrier phase as they do.
+core reset and while the band's ``stat_sync`` is low, and every correction
+that it sends to a band is c plus that band's offset, in 16 bits with wrap.
+The offsets let a band whose NCO started at another sample than the others'
+carry the same carrier phase as they do, and they follow a band whose phase
+drifts away from the others' while its frequency estimate settles.
 
 * The estimate for an admitted group g sums over the active set as it stood
   when g's window opened, less any band whose ``stat_sync`` has fallen since.
@@ -839,7 +841,8 @@ at another sample than the others' carry the same carrier phase as they do.
   came as a member or not. A joining band that misses a window which an
   active band joined waits for a new first correction.
 * A band is aligned from its entry into the active set until its
-  ``stat_sync`` falls. When the first correction that an aligned joining band
+  ``stat_sync`` falls, a check finds it off (see below), or an empty active
+  set refills without it. When the first correction that an aligned joining band
   receives is for its symbol n + 3, the band enters the active set as the
   window of its symbol n + 2 closes, so its pilot sums enter the joint sum
   from symbol n + 3 on. This is how a band that stays in sync through a valid
@@ -860,8 +863,24 @@ at another sample than the others' carry the same carrier phase as they do.
   closes and is aligned from then on. Otherwise it is measured again at that
   close. A band whose frequency estimate is still settling is therefore held
   out while it turns by more than the limit from one measurement to the
-  next. A first measurement within the limit admits a band at once, and
-  nothing checks the drift of its estimate after it has entered.
+  next, and the checks below follow the drift that remains after it enters.
+* While no band is measuring, each group that the top takes as its current
+  estimate checks one band: band 1 for the first such group after a core
+  reset, then bands 2, 3, 0 and so on, one step for each group. If that band
+  is in the group's estimate, its pilot sum is held and turned into an angle
+  a as a measuring band's is, and its offset grows by e = a - theta in the
+  same way. If e is outside ``ALIGN_LIMIT`` either way, the band leaves the
+  active set and is no longer aligned when the next group opens, and it is
+  measured again as a joining band. The result comes at most about 33 cycles
+  after the checked group opened and the next group opens 36 cycles after it
+  at the earliest, so the checked group is released or discarded as if the
+  check had not been made, and the next group is discarded. With k active bands of equal
+  pilot power the joint sum holds the checked band's own pilot, so e is
+  (k - 1)/k of its turn from the others, and the offset takes that part of
+  the turn every four groups. A band that turns by r between two of its
+  checks therefore stays within about r k/(k - 1) of the others, and one
+  that turns by more than the limit in that time is held out. With one
+  active band e is 0.
 * The top holds one measuring band's pilot sum at a time: the first measuring
   member of the group to deliver, the lowest if two deliver in one cycle. It
   goes into the CORDIC in the cycle after it is held or after the estimate is
@@ -874,20 +893,20 @@ at another sample than the others' carry the same carrier phase as they do.
   starts, which still carried the old c, never counts. A group whose
   estimate is dropped measures no band.
 * A measuring band stays measuring through a window that it misses in a
-  valid gap, since it goes on carrying c plus its offset, and through an
-  entry into the active set when an empty set refills, in which case the
-  measurement still adds to its offset. Only a fall of its ``stat_sync``
-  ends a measurement early.
+  valid gap, since it goes on carrying c plus its offset. A fall of its
+  ``stat_sync`` or a refill of an empty active set ends a measurement early,
+  and a result that arrives after that is dropped.
 * A window that no active band joined leaves the active set as it was. This
   is the case of a rejoining band that opens a group alone. While the active
-  set is empty, the members of a window that are in sync become the active set
-  when it closes, and they are aligned. After a core reset they have acquired
-  together. Their first accepted samples then differ by at most the skew
-  limit (32 samples) and one word of the reset synchronizers, and their NCOs
-  start at ``FREQ_INIT``, so their phases differ by at most 36 samples times
-  ``FREQ_INIT``: 1.1 degrees at 8.25e-5 cycles a sample, and
-  ``ALIGN_LIMIT`` at 2.2e-4. The review table gives the case in which the
-  members have not acquired together.
+  set is empty, the lowest member of a window that is in sync becomes the
+  active set when the window closes, and it alone is aligned. Its NCO is the
+  new reference. Every other band, whether it was aligned before or not, now
+  joins as after an acquisition and is measured against that band, pending
+  measurements end, and the group is discarded. The members of such a window
+  need not have acquired together: a converter may start up to 19 words
+  after the others and still reach the same first symbol, and a refill after
+  every band has dropped out takes bands from acquisitions that began at
+  other samples.
 * No estimate is made for a group that opens while the active set is empty,
   nor for a refused group, which leaves the active set as it was. The group
   whose close refills an empty set is one of the former, so the first
@@ -901,10 +920,11 @@ at another sample than the others' carry the same carrier phase as they do.
 * A group that opens while the estimate of an earlier group still waits for
   pilot sums gets no estimate. A waiting estimate is dropped when one of its
   members starts its next symbol.
-* c and the offsets are 0 after a core reset, and nothing else clears them.
+* c and the offsets are 0 after a core reset, and a band's offset is also
+  held at 0 while its ``stat_sync`` is low, because its next acquisition
+  clears the accumulator that the offset belonged to. Nothing else clears c.
   When every band has dropped out and acquired again, the next estimate adds
-  to the old c. A measurement adds to a band's old offset, so the offset that
-  it leaves does not depend on the one before.
+  to the old c.
 
 ``MU_SHIFT`` must be at least 1. Because a correction takes effect three
 symbols after the symbol that it was measured on, the residual phase follows
@@ -1519,11 +1539,13 @@ every run.
    * - ``one_carrier``
      - the four bands on one carrier with a frequency offset that
        ``FREQ_INIT`` presets. Converter 0 starts 532 words after the others,
-       and band 3 is reset twice while its converter goes on sending. The
-       case generator turns every released symbol's lanes back against the
-       sent subcarriers and requires the four lanes within 6 degrees of each
-       other in every symbol, and of the sent phase from the 20th released
-       symbol on
+       and band 3 is reset twice while its converter goes on sending. Then
+       converter 1 stops for 30 symbols while bands 0, 2 and 3 are reset
+       together, and last band 1 is reset and acquires from a ``FREQ_INIT``
+       8.1e-5 cycles a sample off, at ``FREQ_SHIFT`` 4. The case generator
+       turns every released symbol's lanes back against the sent subcarriers
+       and requires the four lanes within 6 degrees of each other in every
+       symbol, and of the sent phase from the 20th released symbol on
 
 Release 1.1
 -----------
@@ -1602,7 +1624,7 @@ Release 1.2
 Changes in release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 repairs ten faults of releases 1.0 and 1.1, each seen at the
+Release 1.2 repairs thirteen faults of releases 1.0 and 1.1, each seen at the
 ports with legal input. Every repaired rule stands where the rule is written
 in this specification and in the ports and registers document. Release 1.0
 keeps every one of these faults, and release 1.1 as well.
@@ -1658,6 +1680,18 @@ keeps every one of these faults, and release 1.1 as well.
      - discard of a group with a member that is not aligned in "Symbol
        groups"
      - ``one_carrier``, ``resync``, ``skew``
+   * - A band that stayed aligned through a valid gap came back unmeasured
+       after the other bands had refilled the active set with a new reference
+     - refill of an empty set in "Joint phase loop"
+     - ``one_carrier``
+   * - Bands whose NCOs started apart refilled an empty set together and
+       were taken as one phase
+     - refill of an empty set in "Joint phase loop"
+     - every run's start-up
+   * - A band admitted on one measurement within ``ALIGN_LIMIT`` drifted
+       while its frequency estimate settled
+     - checks of active bands in "Joint phase loop"
+     - ``one_carrier``, ``ppm``
 
 Each case fails on the RTL without the repair and passes on release 1.2 (run
 record "Release 1.2").

@@ -615,6 +615,126 @@ whose frequency estimate still settles when it enters keeps turning against
 the others by what the estimate still lacks: without the preset, converter 0
 starting late left its lane 8.5 degrees from the others at worst.
 
+Refills and checks of the band offsets
+--------------------------------------
+
+Three cases of the same cause were then seen at the ports with legal input.
+In each a band carried a carrier phase of its own that nothing measured: a
+band that stayed aligned through a valid gap while the other three were reset
+and refilled the empty active set with a new reference; bands whose NCOs
+started up to 72 samples apart and refilled the set together at start-up
+(60 degrees at 2.94e-3 cycles a sample); and a band admitted on one
+measurement within the limit that then drifted to 64 degrees while its
+frequency estimate, at ``FREQ_SHIFT`` 5, still settled.
+
+The mend is again in ``joint_phase`` and ``group_tracker`` only:
+
+- A window that closes on an empty active set makes only its lowest member
+  active and aligned. Every other band, aligned before or not, is measured
+  against it, measurements in flight end, and the group is discarded.
+- While no band is measuring, each estimate checks one band in turn (band 1,
+  2, 3, 0 and so on, one step a group). Its pilot sum is measured as a
+  joining band's, the difference goes into its offset, and a band off by more
+  than 512 leaves the active set at the next group's open and is measured
+  again. Its symbols are discarded until it enters again.
+- A band's offset is held at 0 while its ``stat_sync`` is low.
+
+Two details came out of the first bench runs against the model. With the
+checks moving offsets, a check that landed just before a band reset counted
+in some timing variants and not in others, so the generator stopped on
+``one_carrier: symbol (207, 207, 207, 207) differs between timing variants``.
+Clearing the offset of a band out of sync removed that, since the offset
+belonged to the accumulator that the next acquisition clears. The first RTL
+took a checked band out two cycles after the CORDIC result, which in ``ppm``
+came one cycle before a window's last cycle in the RTL and one after it in
+the model, so ``ppm`` and ``one_carrier`` failed with 30 and 87 mismatches
+on a group that the RTL released. The band now leaves at the next group's
+open, which comes at least 3 cycles after any result, and both pass.
+
+Test. ``one_carrier`` runs 330 symbols instead of 130. After the earlier
+parts, converter 1 stops for 30 whole symbols and bands 0, 2 and 3 are reset
+together while it is stopped, so that they refill the set 75 degrees of
+carrier away from the reference that band 1 kept. Last, band 1 is reset and
+acquires from a ``FREQ_INIT`` 8.1e-5 cycles a sample above the carrier, and
+the run has ``FREQ_SHIFT`` 4, so its estimate settles over many symbols. On
+the model without the mend the generator's lane check fails on every one of
+the 116 released symbols, the first of them at start-up (``+5.0, -3.8, -4.9,
++0.1`` degrees, since ``FREQ_SHIFT`` 4 leaves the bands' estimates settling
+apart), and it drifts to 18 degrees in the first part alone. With the mend
+the 86 released symbols hold a lane spread of 5.2 degrees at worst and 3.89
+degrees from the sent phase after the 20th. The case of converters that start
+up to 19 words apart at a large offset is not in the bench, since every part
+of ``one_carrier`` runs at 8.25e-5, where 76 samples make 2.3 degrees; the
+refill rule that mends it is the one that every run's start-up now uses.
+
+Every case was written again, since every start-up and every check changes
+which groups are released. All twelve runs pass on the repaired RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Case
+     - Released symbols / discards before
+     - After
+   * - ``workload``
+     - 95 / 0
+     - 63 / 32
+   * - ``reset_core``
+     - 69 / 0 to 26
+     - 10 / 14 to 16
+   * - ``reset_smp``
+     - 32 / 138 to 142
+     - 14 / 156 to 160
+   * - ``reset_ring``
+     - 51 / 0
+     - 19 / 32
+   * - ``ppm``
+     - 36 / 28
+     - 29 / 35
+   * - ``stop_gap``
+     - 56 / 75
+     - 53 / 78
+   * - ``skew``
+     - 65 / 22 to 24
+     - 55 / 32 to 34
+   * - ``skew_over``
+     - 0 / 62
+     - 0 / 62
+   * - ``steps``
+     - 33 / 30
+     - 3 / 60
+   * - ``ring``
+     - 39 / 0
+     - 0 / 39
+   * - ``resync``
+     - 68 / 63 to 65
+     - 34 / 97
+   * - ``one_carrier`` (330 symbols, was 130)
+     - 40 / 81 to 85
+     - 86 / 225 to 231
+
+The standard cases' bands have frequency offsets and carrier phases of their
+own and start from ``FREQ_INIT`` 0, so the first measurement of a band that
+refilled with another was up to 166 degrees off (``workload``), and the
+release 1.2 RTL released those start-up symbols with the bands that far
+apart. They are now discarded until every band's estimate has settled within
+the limit, about 32 groups. ``ring`` starts its traffic after the register
+sweep and ends before that, so it releases no symbol now, and in ``steps``
+the forced sampling-phase steps turn the bands' pilots often enough that
+checks keep taking them out (3 released). Neither run is about the released
+data, and both still check their own items against the model, but they no
+longer exercise the reader and guard recovery.
+
+``[[fault]]`` entries take each part out again, and each fails the bench of
+the repaired RTL: every refill member taken as aligned (11 runs), a band
+aligned before a refill kept aligned (``one_carrier``), the refill's group
+released (8 runs), a checked band never taken out (``ppm`` and
+``one_carrier``), a check that does not move the offset (12 runs) and the
+offset kept through a loss of sync (5 runs). ``active_set`` and
+``unaligned_release`` were written again against the new code. The other
+top entries fail as before.
+
 Layout of the top with the band offsets (top-23, top-24)
 --------------------------------------------------------
 

@@ -150,3 +150,27 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/unaligned_release.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/refill_all_aligned.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/refill_keeps_aligned.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/refill_released.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/check_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/check_untracked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/offset_kept.patch"
+fails = "bench"

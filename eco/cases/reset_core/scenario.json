@@ -263,7 +263,7 @@
     "addr": 64,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 5217
+    "expect_data": 3200
    }
   ]
  }

@@ -1,199 +1,7 @@
 {
- "symbols": 51,
+ "symbols": 19,
  "optional_symbols": [],
  "transmitted_symbols": [
-  [
-   9,
-   9,
-   9,
-   9
-  ],
-  [
-   10,
-   10,
-   10,
-   10
-  ],
-  [
-   11,
-   11,
-   11,
-   11
-  ],
-  [
-   12,
-   12,
-   12,
-   12
-  ],
-  [
-   13,
-   13,
-   13,
-   13
-  ],
-  [
-   14,
-   14,
-   14,
-   14
-  ],
-  [
-   15,
-   15,
-   15,
-   15
-  ],
-  [
-   16,
-   16,
-   16,
-   16
-  ],
-  [
-   17,
-   17,
-   17,
-   17
-  ],
-  [
-   18,
-   18,
-   18,
-   18
-  ],
-  [
-   19,
-   19,
-   19,
-   19
-  ],
-  [
-   20,
-   20,
-   20,
-   20
-  ],
-  [
-   21,
-   21,
-   21,
-   21
-  ],
-  [
-   22,
-   22,
-   22,
-   22
-  ],
-  [
-   23,
-   23,
-   23,
-   23
-  ],
-  [
-   24,
-   24,
-   24,
-   24
-  ],
-  [
-   25,
-   25,
-   25,
-   25
-  ],
-  [
-   26,
-   26,
-   26,
-   26
-  ],
-  [
-   27,
-   27,
-   27,
-   27
-  ],
-  [
-   28,
-   28,
-   28,
-   28
-  ],
-  [
-   29,
-   29,
-   29,
-   29
-  ],
-  [
-   30,
-   30,
-   30,
-   30
-  ],
-  [
-   31,
-   31,
-   31,
-   31
-  ],
-  [
-   32,
-   32,
-   32,
-   32
-  ],
-  [
-   33,
-   33,
-   33,
-   33
-  ],
-  [
-   34,
-   34,
-   34,
-   34
-  ],
-  [
-   35,
-   35,
-   35,
-   35
-  ],
-  [
-   36,
-   36,
-   36,
-   36
-  ],
-  [
-   37,
-   37,
-   37,
-   37
-  ],
-  [
-   38,
-   38,
-   38,
-   38
-  ],
-  [
-   39,
-   39,
-   39,
-   39
-  ],
-  [
-   40,
-   40,
-   40,
-   40
-  ],
   [
    41,
    41,
@@ -310,8 +118,8 @@
   ]
  ],
  "discards": [
-  0,
-  0
+  32,
+  32
  ],
  "refused": 0,
  "sync_losses": [
@@ -363,7 +171,7 @@
   "3": []
  },
  "figures": {},
- "final_phase": 22270,
+ "final_phase": 15401,
  "window_margin_cycles": 16,
  "corrections_out_of_sync": [
   0,

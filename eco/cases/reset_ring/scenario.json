@@ -165,7 +165,7 @@
     "addr": 49,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 0
+    "expect_data": 32
    },
    {
     "cmd": 128,
@@ -263,7 +263,7 @@
     "addr": 64,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 22270
+    "expect_data": 15401
    }
   ]
  }

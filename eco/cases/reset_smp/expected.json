@@ -1,95 +1,11 @@
 {
- "symbols": 32,
+ "symbols": 14,
  "optional_symbols": [
-  20,
-  21,
-  22
+  6,
+  7,
+  8
  ],
  "transmitted_symbols": [
-  [
-   9,
-   9,
-   9,
-   9
-  ],
-  [
-   10,
-   10,
-   10,
-   10
-  ],
-  [
-   11,
-   11,
-   11,
-   11
-  ],
-  [
-   12,
-   12,
-   12,
-   12
-  ],
-  [
-   13,
-   13,
-   13,
-   13
-  ],
-  [
-   14,
-   14,
-   14,
-   14
-  ],
-  [
-   15,
-   15,
-   15,
-   15
-  ],
-  [
-   16,
-   16,
-   16,
-   16
-  ],
-  [
-   17,
-   17,
-   17,
-   17
-  ],
-  [
-   18,
-   18,
-   18,
-   18
-  ],
-  [
-   19,
-   19,
-   19,
-   19
-  ],
-  [
-   20,
-   20,
-   20,
-   20
-  ],
-  [
-   21,
-   21,
-   21,
-   21
-  ],
-  [
-   22,
-   22,
-   22,
-   22
-  ],
   [
    23,
    23,
@@ -139,30 +55,6 @@
    139
   ],
   [
-   169,
-   169,
-   169,
-   169
-  ],
-  [
-   170,
-   170,
-   170,
-   170
-  ],
-  [
-   171,
-   171,
-   171,
-   171
-  ],
-  [
-   172,
-   172,
-   172,
-   172
-  ],
-  [
    173,
    173,
    173,
@@ -200,8 +92,8 @@
   ]
  ],
  "discards": [
-  138,
-  142
+  156,
+  160
  ],
  "refused": 0,
  "sync_losses": [
@@ -253,7 +145,7 @@
   "3": []
  },
  "figures": {},
- "final_phase": 14880,
+ "final_phase": 3739,
  "window_margin_cycles": 16,
  "corrections_out_of_sync": [
   1,

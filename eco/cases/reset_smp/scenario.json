@@ -249,7 +249,7 @@
     "addr": 64,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 14880
+    "expect_data": 3739
    }
   ]
  }

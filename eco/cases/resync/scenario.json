@@ -159,7 +159,7 @@
     "addr": 49,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": null
+    "expect_data": 97
    },
    {
     "cmd": 128,
@@ -257,7 +257,7 @@
     "addr": 64,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 13395
+    "expect_data": 18126
    }
   ]
  }

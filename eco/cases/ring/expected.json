@@ -1,245 +1,10 @@
 {
- "symbols": 39,
+ "symbols": 0,
  "optional_symbols": [],
- "transmitted_symbols": [
-  [
-   9,
-   9,
-   9,
-   9
-  ],
-  [
-   10,
-   10,
-   10,
-   10
-  ],
-  [
-   11,
-   11,
-   11,
-   11
-  ],
-  [
-   12,
-   12,
-   12,
-   12
-  ],
-  [
-   13,
-   13,
-   13,
-   13
-  ],
-  [
-   14,
-   14,
-   14,
-   14
-  ],
-  [
-   15,
-   15,
-   15,
-   15
-  ],
-  [
-   16,
-   16,
-   16,
-   16
-  ],
-  [
-   17,
-   17,
-   17,
-   17
-  ],
-  [
-   18,
-   18,
-   18,
-   18
-  ],
-  [
-   19,
-   19,
-   19,
-   19
-  ],
-  [
-   20,
-   20,
-   20,
-   20
-  ],
-  [
-   21,
-   21,
-   21,
-   21
-  ],
-  [
-   22,
-   22,
-   22,
-   22
-  ],
-  [
-   23,
-   23,
-   23,
-   23
-  ],
-  [
-   24,
-   24,
-   24,
-   24
-  ],
-  [
-   25,
-   25,
-   25,
-   25
-  ],
-  [
-   26,
-   26,
-   26,
-   26
-  ],
-  [
-   27,
-   27,
-   27,
-   27
-  ],
-  [
-   28,
-   28,
-   28,
-   28
-  ],
-  [
-   29,
-   29,
-   29,
-   29
-  ],
-  [
-   30,
-   30,
-   30,
-   30
-  ],
-  [
-   31,
-   31,
-   31,
-   31
-  ],
-  [
-   32,
-   32,
-   32,
-   32
-  ],
-  [
-   33,
-   33,
-   33,
-   33
-  ],
-  [
-   34,
-   34,
-   34,
-   34
-  ],
-  [
-   35,
-   35,
-   35,
-   35
-  ],
-  [
-   36,
-   36,
-   36,
-   36
-  ],
-  [
-   37,
-   37,
-   37,
-   37
-  ],
-  [
-   38,
-   38,
-   38,
-   38
-  ],
-  [
-   39,
-   39,
-   39,
-   39
-  ],
-  [
-   40,
-   40,
-   40,
-   40
-  ],
-  [
-   41,
-   41,
-   41,
-   41
-  ],
-  [
-   42,
-   42,
-   42,
-   42
-  ],
-  [
-   43,
-   43,
-   43,
-   43
-  ],
-  [
-   44,
-   44,
-   44,
-   44
-  ],
-  [
-   45,
-   45,
-   45,
-   45
-  ],
-  [
-   46,
-   46,
-   46,
-   46
-  ],
-  [
-   47,
-   47,
-   47,
-   47
-  ]
- ],
+ "transmitted_symbols": [],
  "discards": [
-  0,
-  0
+  39,
+  39
  ],
  "refused": 0,
  "sync_losses": [
@@ -281,8 +46,10 @@
  "steps": {
   "0": [
    "fwd",
+   "fwd",
    "bwd",
    "bwd",
+   "fwd",
    "bwd",
    "fwd",
    "bwd",
@@ -295,22 +62,22 @@
    "bwd",
    "bwd",
    "bwd",
+   "bwd",
+   "fwd",
    "fwd",
    "bwd",
-   "bwd",
+   "fwd",
    "bwd",
    "bwd"
   ],
   "2": [
    "bwd",
    "bwd",
-   "fwd",
    "bwd",
    "bwd",
    "bwd",
    "bwd",
    "fwd",
-   "bwd",
    "bwd"
   ],
   "3": [
@@ -322,6 +89,7 @@
    "fwd",
    "fwd",
    "bwd",
+   "bwd",
    "bwd"
   ]
  },
@@ -332,12 +100,20 @@
     12
    ],
    [
+    14,
+    15
+   ],
+   [
     17,
     18
    ],
    [
     20,
     21
+   ],
+   [
+    23,
+    24
    ],
    [
     26,
@@ -374,12 +150,20 @@
     15
    ],
    [
+    17,
+    18
+   ],
+   [
     20,
     21
    ],
    [
     23,
     24
+   ],
+   [
+    26,
+    27
    ],
    [
     29,
@@ -390,8 +174,8 @@
     33
    ],
    [
-    35,
-    36
+    38,
+    39
    ],
    [
     41,
@@ -412,10 +196,6 @@
     15
    ],
    [
-    20,
-    21
-   ],
-   [
     23,
     24
    ],
@@ -434,10 +214,6 @@
    [
     38,
     39
-   ],
-   [
-    41,
-    42
    ],
    [
     44,
@@ -474,6 +250,10 @@
     30
    ],
    [
+    32,
+    33
+   ],
+   [
     35,
     36
    ],
@@ -484,7 +264,7 @@
   ]
  },
  "figures": {},
- "final_phase": 26817,
+ "final_phase": 20192,
  "window_margin_cycles": 16,
  "corrections_out_of_sync": [
   0,

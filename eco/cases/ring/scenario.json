@@ -1510,14 +1510,14 @@
     "addr": 48,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 255
+    "expect_data": 223
    },
    {
     "cmd": 128,
     "addr": 49,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 0
+    "expect_data": 39
    },
    {
     "cmd": 128,
@@ -1587,35 +1587,35 @@
     "addr": 60,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 10
+    "expect_data": 12
    },
    {
     "cmd": 128,
     "addr": 61,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 8
+    "expect_data": 10
    },
    {
     "cmd": 128,
     "addr": 62,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 10
+    "expect_data": 8
    },
    {
     "cmd": 128,
     "addr": 63,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 9
+    "expect_data": 10
    },
    {
     "cmd": 128,
     "addr": 64,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 26817
+    "expect_data": 20192
    },
    {
     "cmd": 192,

@@ -1,94 +1,10 @@
 {
- "symbols": 65,
+ "symbols": 55,
  "optional_symbols": [
-  35,
-  36
+  21,
+  22
  ],
  "transmitted_symbols": [
-  [
-   9,
-   9,
-   9,
-   9
-  ],
-  [
-   10,
-   10,
-   10,
-   10
-  ],
-  [
-   11,
-   11,
-   11,
-   11
-  ],
-  [
-   12,
-   12,
-   12,
-   12
-  ],
-  [
-   13,
-   13,
-   13,
-   13
-  ],
-  [
-   14,
-   14,
-   14,
-   14
-  ],
-  [
-   15,
-   15,
-   15,
-   15
-  ],
-  [
-   16,
-   16,
-   16,
-   16
-  ],
-  [
-   17,
-   17,
-   17,
-   17
-  ],
-  [
-   18,
-   18,
-   18,
-   18
-  ],
-  [
-   19,
-   19,
-   19,
-   19
-  ],
-  [
-   20,
-   20,
-   20,
-   20
-  ],
-  [
-   21,
-   21,
-   21,
-   21
-  ],
-  [
-   22,
-   22,
-   22,
-   22
-  ],
   [
    23,
    23,
@@ -220,6 +136,30 @@
    44,
    44,
    44
+  ],
+  [
+   63,
+   63,
+   63,
+   63
+  ],
+  [
+   64,
+   64,
+   64,
+   64
+  ],
+  [
+   65,
+   65,
+   65,
+   65
+  ],
+  [
+   66,
+   66,
+   66,
+   66
   ],
   [
    67,
@@ -397,8 +337,8 @@
   ]
  ],
  "discards": [
-  22,
-  24
+  32,
+  34
  ],
  "refused": 0,
  "sync_losses": [
@@ -450,7 +390,7 @@
   "3": []
  },
  "figures": {},
- "final_phase": 36676,
+ "final_phase": 32518,
  "window_margin_cycles": 2,
  "corrections_out_of_sync": [
   0,

@@ -241,7 +241,7 @@
     "addr": 64,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 36676
+    "expect_data": 32518
    }
   ]
  }

@@ -56,7 +56,7 @@
   "3": []
  },
  "figures": {},
- "final_phase": 3326,
+ "final_phase": 3365,
  "window_margin_cycles": 18,
  "corrections_out_of_sync": [
   0,

@@ -222,7 +222,7 @@
     "addr": 64,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 3326
+    "expect_data": 3365
    }
   ]
  }

@@ -1,187 +1,7 @@
 {
- "symbols": 33,
+ "symbols": 3,
  "optional_symbols": [],
  "transmitted_symbols": [
-  [
-   9,
-   9,
-   9,
-   9
-  ],
-  [
-   10,
-   10,
-   10,
-   10
-  ],
-  [
-   11,
-   11,
-   11,
-   11
-  ],
-  [
-   12,
-   12,
-   12,
-   12
-  ],
-  [
-   13,
-   13,
-   13,
-   13
-  ],
-  [
-   14,
-   14,
-   14,
-   14
-  ],
-  [
-   15,
-   15,
-   15,
-   15
-  ],
-  [
-   16,
-   16,
-   16,
-   16
-  ],
-  [
-   17,
-   17,
-   17,
-   17
-  ],
-  [
-   18,
-   18,
-   18,
-   18
-  ],
-  [
-   19,
-   19,
-   19,
-   19
-  ],
-  [
-   20,
-   20,
-   20,
-   20
-  ],
-  [
-   21,
-   21,
-   21,
-   21
-  ],
-  [
-   22,
-   22,
-   22,
-   22
-  ],
-  [
-   23,
-   23,
-   23,
-   23
-  ],
-  [
-   24,
-   24,
-   24,
-   24
-  ],
-  [
-   25,
-   25,
-   25,
-   25
-  ],
-  [
-   26,
-   26,
-   26,
-   26
-  ],
-  [
-   27,
-   27,
-   27,
-   27
-  ],
-  [
-   28,
-   28,
-   28,
-   28
-  ],
-  [
-   29,
-   29,
-   29,
-   29
-  ],
-  [
-   31,
-   31,
-   31,
-   31
-  ],
-  [
-   32,
-   32,
-   32,
-   32
-  ],
-  [
-   33,
-   33,
-   33,
-   33
-  ],
-  [
-   34,
-   34,
-   34,
-   34
-  ],
-  [
-   35,
-   35,
-   35,
-   35
-  ],
-  [
-   36,
-   36,
-   36,
-   36
-  ],
-  [
-   37,
-   37,
-   37,
-   37
-  ],
-  [
-   38,
-   38,
-   38,
-   38
-  ],
-  [
-   39,
-   39,
-   39,
-   39
-  ],
   [
    40,
    40,
@@ -202,8 +22,8 @@
   ]
  ],
  "discards": [
-  30,
-  30
+  60,
+  60
  ],
  "refused": 0,
  "sync_losses": [
@@ -1443,7 +1263,7 @@
   ]
  },
  "figures": {},
- "final_phase": 16530,
+ "final_phase": 15572,
  "window_margin_cycles": 16,
  "corrections_out_of_sync": [
   0,

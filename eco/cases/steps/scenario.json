@@ -148,7 +148,7 @@
     "addr": 49,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 30
+    "expect_data": 60
    },
    {
     "cmd": 128,
@@ -246,7 +246,7 @@
     "addr": 64,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 16530
+    "expect_data": 15572
    }
   ]
  }

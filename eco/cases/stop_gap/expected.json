@@ -1,7 +1,13 @@
 {
- "symbols": 56,
+ "symbols": 53,
  "optional_symbols": [],
  "transmitted_symbols": [
+  [
+   44,
+   44,
+   44,
+   44
+  ],
   [
    45,
    45,
@@ -31,30 +37,6 @@
    49,
    49,
    49
-  ],
-  [
-   83,
-   83,
-   83,
-   83
-  ],
-  [
-   84,
-   84,
-   84,
-   84
-  ],
-  [
-   85,
-   85,
-   85,
-   85
-  ],
-  [
-   86,
-   86,
-   86,
-   86
   ],
   [
    87,
@@ -340,8 +322,8 @@
   ]
  ],
  "discards": [
-  75,
-  75
+  78,
+  78
  ],
  "refused": 0,
  "sync_losses": [
@@ -393,7 +375,7 @@
   "3": []
  },
  "figures": {},
- "final_phase": 16830,
+ "final_phase": 16148,
  "window_margin_cycles": 16,
  "corrections_out_of_sync": [
   0,

@@ -152,7 +152,7 @@
     "addr": 49,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 75
+    "expect_data": 78
    },
    {
     "cmd": 128,
@@ -250,7 +250,7 @@
     "addr": 64,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 16830
+    "expect_data": 16148
    }
   ]
  }

@@ -19,25 +19,29 @@ final database by `make images`.
 
 ## State
 
-Release 1.2 repairs ten faults that were seen at the top-level ports of releases 1.0 and 1.1 with
-legal input, and the faults that reviews of the repaired rules then found (specification, "Release
-1.2"; review table, "Review of the release 1.2 rules" and "Review of the band phase offsets"). It is
-not yet signed off at the top. Its RTL, model, benches, cases and specification are patches under
-eco/ applied after 1.1's, and both levels are laid out anew by the 1.0 flow. The last two repairs
-give each band a phase offset that the top measures against the joint sum when the band joins after
-an acquisition, and discard the groups of a band that does not yet carry the loop's phase. They
-change the top only, so the partition's layout stands. The top with them does not yet route: its
-global route ends with 3 overflows on one clock net at the east end of the row channel (top-24), so
-it has no sign-off run. The layout figures below come from commits `3918b60` (band-19) and `eecbcca`
-(top-22, before the band offsets), the bench figures from commit `7b6b0f9`. What stands:
+Release 1.2 repairs thirteen faults that were seen at the top-level ports of releases 1.0 and 1.1
+with legal input, and the faults that reviews of the repaired rules then found (specification,
+"Release 1.2"; review table, "Review of the release 1.2 rules" and "Review of the band phase
+offsets"). It is not yet signed off at the top. Its RTL, model, benches, cases and specification are
+patches under eco/ applied after 1.1's, and both levels are laid out anew by the 1.0 flow. The last
+repairs give each band a phase offset that the top measures against the joint sum when the band
+joins after an acquisition or after a refill of an empty active set, which now takes one band as the
+reference, check every active band in turn so that its offset follows its drift, and discard the
+groups of a band that does not carry the loop's phase. They change the top only, so the partition's
+layout stands. The top with them is not laid out yet: with the band offsets alone its global route
+ended with 3 overflows on one clock net at the east end of the row channel (top-24), so it has no
+sign-off run. The layout figures below come from commits `3918b60` (band-19) and `eecbcca` (top-22,
+before the band offsets), the bench figures from the commit that added the refill and the checks.
+What stands:
 
 - Both benches pass on the patched RTL (`make eco-check`, which CI runs), and every new test fails on
-  the RTL without its repair. The top bench keeps twelve runs: `ppm` now holds both rates, and
+  the RTL without its repair. The top bench keeps twelve runs: `ppm` holds both rates, and
   `one_carrier` puts the four bands on one carrier and checks every released lane against the sent
-  phase (3.9 degrees between lanes at worst). The ECO configurations carry a `[[fault]]` entry for
-  each repair, and sign-off's `faults` check passes on them: 9 of 9 at the partition, 9 of 9 at the
-  top. Mutants at the top: 26 of 30, 15 of 20 in control logic; line and branch coverage 99.4% and
-  98.7% (runs/mutants.rst).
+  phase (5.2 degrees between lanes at worst, 3.9 from the sent phase). The ECO configurations carry a
+  `[[fault]]` entry for each repair, and sign-off's `faults` check passes on them: 9 of 9 at the
+  partition, 15 of 15 at the top. Mutants at the top, before the refill and the checks: 26 of 30, 15
+  of 20 in control logic; line and branch coverage 99.4% and 98.7% (runs/mutants.rst); neither has
+  been run again on the present RTL.
 - Partition (band-19): `signoff run signoff/ofdmrx_band_eco.toml --release` gives SIGNOFF PASS with
   29 checks, setup +18.8 ps, hold +4.3 ps, 20.43 mW. It keeps the 1.0 core (120.582 x 120.690 um) and
   pins, because the top's fixed outline leaves no room for a larger one, so it starts at 60.6% of its
@@ -51,8 +55,8 @@ it has no sign-off run. The layout figures below come from commits `3918b60` (ba
   because the row channel's east end has no horizontal track left for it. It stands in signoff/pending
   as `top_global_route`.
 
-Open in release 1.2: the top's global route with the band offsets, and then its sign-off, own checks
-and hand-off views; one `make signoff` from an empty build/, which stops at that global route now;
+Open in release 1.2: the top's layout with the band offsets, the refill and the checks, and then its
+sign-off, own checks and hand-off views; mutants and coverage on the present RTL; one `make signoff` from an empty build/, which stops at that global route now;
 and the partition's utilization. `make signoff` builds
 release 1.0 and release 1.2 and signs off all four configurations, 1.2 under the two ECO
 configurations. Release 1.0 and release 1.1 keep every fault that release 1.2 repairs.
@@ -73,7 +77,7 @@ Release 1.2 targets, from band-19 and top-22 (before the band offsets):
 | Joint phase offset, flat | every sink within 15 ps of +75 ps | +68.5 to +73.5 ps, 6.5 ps at worst (top-22) | met on top-22 |
 | Clock slew at TT (sign-off) | 60 ps | 48.8 ps (top-21, top-22) | met on top-22 |
 | Hold buffers / SLVT share | under 8% / at most 28% | 3.27% and 6.19% / 5.6% and 21.9% | met on top-22 |
-| Released lanes on one carrier (`one_carrier`) | within 6 degrees of each other | 3.92 degrees at worst, 2.47 from the sent phase | met |
+| Released lanes on one carrier (`one_carrier`) | within 6 degrees of each other | 5.2 degrees at worst, 3.89 from the sent phase | met |
 | Partition utilization at the floorplan | 58% | 60.6% | missed, listed |
 | Power at SS, sustained workload | none | 126.03 mW (partitions 20.43 mW each) (top-22) | estimate |
 
