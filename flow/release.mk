@@ -33,10 +33,18 @@ RELEASE_RESET_ALLOWANCE = 35
 # of band 1 and band 3, which have no track below M7 (routing_layers_top.tcl). The rows beside the
 # partitions keep 3 um east of them free.
 RELEASE_EAST_CORRIDOR = 3.0
+
+# Every core-side net of the partitions enters the top column through the mouth of the row channel or
+# of the north strip, and with four phase buses in place of one shared bus both mouths were full at
+# the 25% routing reserve: top-24 ended with overflows where nets turned through the partitions'
+# margins, while the die as a whole used 19% of its tracks. A 20% reserve gives the mouths 7% more
+# tracks, about the 16 nets that each mouth gained, and global route of top-24's tree stage then
+# ended with no overflow.
+RELEASE_ROUTE_ADJUSTMENT = 0.20
 RELEASE_MAKE = $(MAKE) --no-print-directory BUILD=$(RELEASE_BUILD) SIGNOFF_OUT=$(SIGNOFF_OUT) \
   BAND_RTL="$(RELEASE_BAND_RTL)" TOP_RTL="$(RELEASE_TOP_RTL)" TOP_GDS_MERGE=1 BAND_CORE_SIZE="$(RELEASE_BAND_CORE)" \
   TOP_CLOCK_SLEW=$(RELEASE_CLOCK_SLEW) TOP_FINAL_RESET_ALLOWANCE=$(RELEASE_RESET_ALLOWANCE) \
-  TOP_EAST_CORRIDOR=$(RELEASE_EAST_CORRIDOR)
+  TOP_EAST_CORRIDOR=$(RELEASE_EAST_CORRIDOR) TOP_ROUTE_ADJUSTMENT=$(RELEASE_ROUTE_ADJUSTMENT)
 
 .PHONY: release-band release-top release-band-place release-top-place release-band-report release-images
 release-band-place: eco-copy

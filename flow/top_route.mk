@@ -5,7 +5,8 @@ TOP_OFFSETS = constraints/offsets.csv
 TOP_BAND_GDS ?= $(BAND_DIR)/6_final.gds
 
 # Settings of the stages after placement, as in the partition
-TOP_REPAIR_ENV = SETUP_MARGIN=10 HOLD_MARGIN=10 ROUTE_ADJUSTMENT=0.25 CLOCK_OFFSETS=$(TOP_OFFSETS) \
+TOP_ROUTE_ADJUSTMENT ?= 0.25
+TOP_REPAIR_ENV = SETUP_MARGIN=10 HOLD_MARGIN=10 ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) CLOCK_OFFSETS=$(TOP_OFFSETS) \
   SETUP_REPAIR_CELLS="$(FLOW_SLVT_CELLS)"
 TOP_TIMING_FILES = flow/scripts/load_timing.tcl flow/scripts/slack_band.tcl flow/scripts/clock_tree_top.tcl /opt/signoff/sdc.tcl
 TOP_ROUTE_FILES = flow/scripts/routing_layers_top.tcl

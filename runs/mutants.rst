@@ -406,6 +406,19 @@ caught. 14 and 106 are new to the list:
   kind of top 29 (extra reads of the A SRAMs): the capture registers load
   only on their own enables, and the B side is selected in those beats.
 
+The refill of an empty active set and the checks of active bands changed
+``joint_phase`` and ``group_tracker`` again. ``signoff run
+signoff/ofdmrx_eco.toml --only coverage,mutants -j 6`` on that RTL and its
+cases passed coverage (3 of 3 items, 83 s) and both mutants items (437 s).
+The survivors are 11, 25 and 29, and 91, 100, 105, 106 and 108 in control
+logic, so 27 of 30 (one of them equivalent by the tool's own proof) and 15
+of 20 are caught. Each is of a kind in the table above, under the draw's new
+numbers: 11 is the pilot capture of band 1 always enabled (top 10), 100 a
+band that joins a window twice (top 103), 105 ``window_admitted`` stuck at 1
+(top 106 there), 106 and 29 extra reads of the A SRAMs, 91 and 108 the lost
+resets of ``drop_word`` and ``word_check``, and 25 band 0's overflow
+synchronizer. We did not look at them again in the new RTL.
+
 Equivalent in release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

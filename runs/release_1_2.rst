@@ -799,6 +799,48 @@ trial on top-24's tree stage set the routing reserve over the channel's last
 and ended with 1,735 overflows, so a region adjustment there is no way out as
 written.
 
+Mouths of the row channel and the north strip (top-25)
+------------------------------------------------------
+
+A global route of top-24's tree stage that was let finish despite the
+overflows (``-allow_congestion``, 8 threads) ended with 4 overflows, on
+``cfg_freq_init[16]`` (band 0's, from the register file at the channel's
+mouth to band 0's pin 235 um west) across band 3's east margin at y = 181 um,
+and on a repair net across band 1's margin just above the keep-out. Neither
+net needed to go there: both cut round the mouth of the row channel. Its
+route guides, counted where they cross x = 255 um, the column's west edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Strip
+     - M2
+     - M4
+     - M6
+     - per um of height
+   * - row channel, 10.0 um
+     - 182
+     - 134
+     - 71
+     - 18.2 / 13.4 / 7.1
+   * - north strip, 7.8 um
+     - 144
+     - 102
+     - 60
+     - 18.4 / 13.0 / 7.7
+
+Both mouths are filled alike, so widening the row channel to the 12 um that
+the plan allows would only move the shortage to the north strip, which it
+narrows. Every core-side net of the four partitions enters the column
+through one of these two mouths, and the band offsets added a second set of
+phase buses to each. The die as a whole used 19% of its tracks, while the
+routing reserve of 25% applied everywhere. Trial G ran global route on
+top-24's tree stage with a reserve of 20% on M2 to M7: no overflow, in
+1 min 58 s against about 20 min, and 413 mm of wire against 451. Release
+1.2 takes that reserve at the top (``RELEASE_ROUTE_ADJUSTMENT``); release
+1.0 keeps 25%.
+
 Not run yet
 -----------
 
