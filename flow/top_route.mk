@@ -52,12 +52,14 @@ $(TOP_DIR)/6_2_shift.odb: $(TOP_DIR)/6_1_cts.odb $(TOP_DIR)/6_2_shift.key
 	$(call top_route_stage,flow/scripts/shift_top.tcl,$(TOP_REPAIR_ENV) $(TOP_SHIFT_ENV))
 
 # global route
+TOP_KEEPOUT_CLEARANCE ?=
+TOP_GROUTE_ENV = $(TOP_REPAIR_ENV)$(if $(TOP_KEEPOUT_CLEARANCE), KEEPOUT_CLEARANCE=$(TOP_KEEPOUT_CLEARANCE))
 $(TOP_DIR)/6_3_groute.key: $(TOP_DIR)/6_2_shift.odb top-force
 	$(call top_key,$(TOP_DIR)/6_2_shift.key flow/scripts/global_route_top.tcl $(TOP_TIMING_FILES) \
-	  $(TOP_ROUTE_FILES) $(TOP_SDC),echo "$(TOP_REPAIR_ENV)")
+	  $(TOP_ROUTE_FILES) $(TOP_SDC),echo "$(TOP_GROUTE_ENV)")
 
 $(TOP_DIR)/6_3_groute.odb: $(TOP_DIR)/6_2_shift.odb $(TOP_DIR)/6_3_groute.key
-	$(call top_route_stage,flow/scripts/global_route_top.tcl,$(TOP_REPAIR_ENV))
+	$(call top_route_stage,flow/scripts/global_route_top.tcl,$(TOP_GROUTE_ENV))
 
 # detailed route
 $(TOP_DIR)/6_4_droute.key: $(TOP_DIR)/6_3_groute.odb top-force

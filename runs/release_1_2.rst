@@ -841,6 +841,29 @@ top-24's tree stage with a reserve of 20% on M2 to M7: no overflow, in
 1.2 takes that reserve at the top (``RELEASE_ROUTE_ADJUSTMENT``); release
 1.0 keeps 25%.
 
+top-25 laid out the RTL with the refill and the checks from synthesis
+(29,810 cells in Yosys's statistics) with that reserve. The tree stage read
++8.4 ps setup and +7.4 ps hold at FF, and global route ended with no
+overflow and -12.9 ps setup after its repair, on route estimates. Detailed
+route then kept one marker through its last 60 passes:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: obstruction: ... net:net10711
+     bbox = (256.5950, 1.8360) - (256.6080, 1.8540) on Layer M2
+
+``net10711`` is band 3's ``adc_step_bwd``, which global route's repair had
+buffered twice, with two buffers at the south strip's east end (x = 255.6 to
+256.2 um). Their wire came down over band 1's east edge and met M2 13 nm
+short of the keep-out's obstruction, which starts 44 nm east of band 1. The
+route stage keeps only a clean route, so top-25 stopped there. top-26 took
+the same tree stage and put a placement blockage over the last 1.2 um of the
+strip before the row-end taps from global route on (``KEEPOUT_CLEARANCE``,
+release 1.2 only): the port buffers there already ended at 255.2 um, and
+repair now legalizes its buffers west of 255.4 um. Global route again ended
+with no overflow (-3.6 ps after repair), and detailed route with no marker.
+
 Not run yet
 -----------
 

@@ -11,6 +11,7 @@ set_wire_rc -clock -layer M5
 # routing
 # global_route stops on any overflow that its congestion iterations leave.
 top_routing_layers
+clear_keepout_edge
 global_route -congestion_iterations 50 -congestion_report_file $reports/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 

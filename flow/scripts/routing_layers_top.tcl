@@ -59,3 +59,43 @@ proc top_routing_layers {} {
     error "expected eight partition side margins, found $closed"
   }
 }
+
+# Cells against the keep-out
+# The south strip's rows run up to the keep-out, whose obstructions start at its west edge on M1 to M7.
+# In top-25 two repair buffers at the strip's east end had a pin wire 13 nm from that edge, and the
+# detailed router left an M2 spacing marker there after 60 passes. With KEEPOUT_CLEARANCE (um) set, a
+# placement blockage keeps that far west of the edge free of cells below the keep-out's top, up to
+# the row-end taps, so that later repairs legalize their cells outside it as well.
+proc clear_keepout_edge {} {
+  if {![info exists ::env(KEEPOUT_CLEARANCE)] || $::env(KEEPOUT_CLEARANCE) eq ""} return
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set keepout ""
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMin] == [$die yMin]} { set keepout $box }
+  }
+  if {$keepout eq ""} {
+    error "no placement blockage at the die's south-east corner"
+  }
+  set limit [expr {[$keepout xMin] - round($::env(KEEPOUT_CLEARANCE) * [$block getDbUnitsPerMicron])}]
+  set taps [$keepout xMin]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock] && [$box xMax] == [$keepout xMin]} {
+      set taps [expr {min($taps, [$box xMin])}]
+    }
+  }
+  set region [list [ord::dbu_to_microns $limit] [ord::dbu_to_microns [$die yMin]] \
+    [ord::dbu_to_microns $taps] [ord::dbu_to_microns [$keepout yMax]]]
+  create_blockage -region $region
+  detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > $limit && [$box yMin] < [$keepout yMax]} {
+      error "[$inst getName] lies within $::env(KEEPOUT_CLEARANCE) um of the keep-out"
+    }
+  }
+  utl::info FLW 705 "cells kept [expr {$::env(KEEPOUT_CLEARANCE)}] um off the keep-out's edge: $region"
+}
