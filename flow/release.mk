@@ -45,11 +45,15 @@ RELEASE_ROUTE_ADJUSTMENT = 0.20
 # top-25's detailed route left one M2 spacing marker against the keep-out, on the wire of a repair
 # buffer that global route's repair had put at the south strip's east end (routing_layers_top.tcl).
 RELEASE_KEEPOUT_CLEARANCE = 1.2
+
+# top-26 signed off its func setup at -57.7 ps on the joint sum into the CORDIC inputs, which carried
+# four hold buffers from the shift rounds, against +3.5 ps after the first func round.
+RELEASE_SETUP_ROUND = 1
 RELEASE_MAKE = $(MAKE) --no-print-directory BUILD=$(RELEASE_BUILD) SIGNOFF_OUT=$(SIGNOFF_OUT) \
   BAND_RTL="$(RELEASE_BAND_RTL)" TOP_RTL="$(RELEASE_TOP_RTL)" TOP_GDS_MERGE=1 BAND_CORE_SIZE="$(RELEASE_BAND_CORE)" \
   TOP_CLOCK_SLEW=$(RELEASE_CLOCK_SLEW) TOP_FINAL_RESET_ALLOWANCE=$(RELEASE_RESET_ALLOWANCE) \
   TOP_EAST_CORRIDOR=$(RELEASE_EAST_CORRIDOR) TOP_ROUTE_ADJUSTMENT=$(RELEASE_ROUTE_ADJUSTMENT) \
-  TOP_KEEPOUT_CLEARANCE=$(RELEASE_KEEPOUT_CLEARANCE)
+  TOP_KEEPOUT_CLEARANCE=$(RELEASE_KEEPOUT_CLEARANCE) TOP_SETUP_ROUND=$(RELEASE_SETUP_ROUND)
 
 .PHONY: release-band release-top release-band-place release-top-place release-band-report release-images
 release-band-place: eco-copy

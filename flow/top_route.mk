@@ -127,11 +127,43 @@ $(TOP_DIR)/6_9_eco_hold_shift.odb: $(TOP_DIR)/6_8_eco_patch_shift.odb $(TOP_DIR)
 	$(call top_route_stage,flow/scripts/eco_patch_top.tcl,$(TOP_HOLD_ENV) ECO_MODE=shift ECO_ROUTE=1 \
 	  $(TOP_FINAL_SHIFT_ENV) ECO_NETS=$(TOP_DIR)/6_9_eco_hold_shift.nets)
 
-# fill and final views; the final names are the ones that sign-off reads
-$(TOP_DIR)/6_final.key: $(TOP_DIR)/6_9_eco_hold_shift.odb top-force
-	$(call top_key,$(TOP_DIR)/6_9_eco_hold_shift.key flow/scripts/fill_top.tcl,true)
+# fourth round, with TOP_SETUP_ROUND set: setup and hold in func, then hold and slew in shift, routed
+# The shift rounds put their hold buffers on paths whose func setup they cannot see. Release 1.0 was
+# laid out without this round and leaves the setting empty.
+TOP_SETUP_ROUND ?=
+TOP_LAST_ECO = $(if $(TOP_SETUP_ROUND),6_12_setup_swap,6_9_eco_hold_shift)
+TOP_SETUP_ENV = $(TOP_REPAIR_ENV) ECO_HOLD_MARGIN=10
+TOP_SETUP_SHIFT_ENV = $(TOP_REPAIR_ENV) ECO_HOLD_MARGIN=15
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_9_eco_hold_shift.odb $(TOP_DIR)/6_final.key
+$(TOP_DIR)/6_10_eco_setup_func.key: $(TOP_DIR)/6_9_eco_hold_shift.odb top-force
+	$(call top_key,$(TOP_DIR)/6_9_eco_hold_shift.key flow/scripts/eco_top.tcl $(TOP_ECO_FILES) $(TOP_SDC), \
+	  echo "$(TOP_SETUP_ENV)")
+
+$(TOP_DIR)/6_10_eco_setup_func.odb: $(TOP_DIR)/6_9_eco_hold_shift.odb $(TOP_DIR)/6_10_eco_setup_func.key
+	$(call top_route_stage,flow/scripts/eco_top.tcl,$(TOP_SETUP_ENV) ECO_MODE=func ECO_ROUTE=0)
+
+$(TOP_DIR)/6_11_eco_setup_shift.key: $(TOP_DIR)/6_10_eco_setup_func.odb top-force
+	$(call top_key,$(TOP_DIR)/6_10_eco_setup_func.key flow/scripts/eco_top.tcl $(TOP_ECO_FILES) \
+	  $(TOP_SHIFT_SDC),echo "$(TOP_SETUP_SHIFT_ENV) $(TOP_FINAL_SHIFT_ENV)")
+
+$(TOP_DIR)/6_11_eco_setup_shift.odb: $(TOP_DIR)/6_10_eco_setup_func.odb $(TOP_DIR)/6_11_eco_setup_shift.key
+	$(call top_route_stage,flow/scripts/eco_top.tcl,$(TOP_SETUP_SHIFT_ENV) ECO_MODE=shift ECO_ROUTE=1 \
+	  $(TOP_FINAL_SHIFT_ENV))
+
+# The shift run's hold buffers can still cost func setup a few ps, which SLVT flavours of the cells on
+# those paths win back without moving a wire (setup_swap_top.tcl).
+$(TOP_DIR)/6_12_setup_swap.key: $(TOP_DIR)/6_11_eco_setup_shift.odb top-force
+	$(call top_key,$(TOP_DIR)/6_11_eco_setup_shift.key flow/scripts/setup_swap_top.tcl $(TOP_TIMING_FILES) \
+	  $(TOP_SDC),echo "SWAP_MARGIN=5")
+
+$(TOP_DIR)/6_12_setup_swap.odb: $(TOP_DIR)/6_11_eco_setup_shift.odb $(TOP_DIR)/6_12_setup_swap.key
+	$(call top_route_stage,flow/scripts/setup_swap_top.tcl,SWAP_MARGIN=5)
+
+# fill and final views; the final names are the ones that sign-off reads
+$(TOP_DIR)/6_final.key: $(TOP_DIR)/$(TOP_LAST_ECO).odb top-force
+	$(call top_key,$(TOP_DIR)/$(TOP_LAST_ECO).key flow/scripts/fill_top.tcl,true)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/$(TOP_LAST_ECO).odb $(TOP_DIR)/6_final.key
 	$(call top_route_stage,flow/scripts/fill_top.tcl)
 
 # layout picture of the final database

@@ -654,7 +654,8 @@ open, which comes at least 3 cycles after any result, and both pass.
 Test. ``one_carrier`` runs 330 symbols instead of 130. After the earlier
 parts, converter 1 stops for 30 whole symbols and bands 0, 2 and 3 are reset
 together while it is stopped, so that they refill the set 75 degrees of
-carrier away from the reference that band 1 kept. Last, band 1 is reset and
+carrier away from the reference that band 1 kept (band 1's first measurement
+on its return reads -13,650, or -75 degrees). Last, band 1 is reset and
 acquires from a ``FREQ_INIT`` 8.1e-5 cycles a sample above the carrier, and
 the run has ``FREQ_SHIFT`` 4, so its estimate settles over many symbols. On
 the model without the mend the generator's lane check fails on every one of
@@ -863,6 +864,37 @@ strip before the row-end taps from global route on (``KEEPOUT_CLEARANCE``,
 release 1.2 only): the port buffers there already ended at 255.2 um, and
 repair now legalizes its buffers west of 255.4 um. Global route again ended
 with no overflow (-3.6 ps after repair), and detailed route with no marker.
+
+Sign-off of the refilled top (top-26, top-27)
+---------------------------------------------
+
+top-26 went on through the three repair rounds to GDS. ``signoff run
+signoff/ofdmrx_eco.toml --record --only`` with the checks that give the
+recorded figures (bench, size, placement, parasitics, slack, corners, power,
+routing, exceptions, goals) passed all but one:
+
+.. code-block:: text
+
+   FAIL  slack  44 of 45 items passed
+     fail setup/func/SS: -0.057712 ns (at least 0),
+       g_band_input[1].pilot_q_held[0]$_DFF_P_/QN to u_joint_phase/u_cordic/sampled_y[15]$_DFF_P_/D;
+       3 of 7921 endpoints miss, by 0.09878 ns in all
+
+The path is the joint sum into the CORDIC inputs, 988 ps from the clock pin
+to D on the offset's late capture clock, and it carried four hold buffers
+(``hold11849`` to ``hold11852``, 25 to 40 ps each) from the shift rounds. The
+first func round had left +3.5 ps, the second read -37.0 ps before its run,
+so the shift rounds had taken the setup that they cannot see in shift mode.
+top-27 adds a fourth round to release 1.2 (``TOP_SETUP_ROUND``): the func
+repair of the first round on the final database, then the shift hold repair
+of the second, routed. Func setup went from -57.7 to +11.7 ps by 79 resized
+cells and 15 pin swaps with no new buffer, and the shift run added 26 hold
+buffers (shift hold -0.5 to +12.5 ps). Sign-off then read one endpoint at
+-1.2 ps (``correction[0]`` into ``phase_value[10]``). A last scripted stage,
+``setup_swap_top.tcl``, puts the combinational cells of every func path
+within 5 ps of a miss into SLVT, which shares footprint and pins, so no wire
+moves: 7 cells, func setup +6.5 ps and func hold unchanged at +12.5 ps in
+the flow's own extraction.
 
 Not run yet
 -----------
