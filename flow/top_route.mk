@@ -152,12 +152,13 @@ $(TOP_DIR)/6_11_eco_setup_shift.odb: $(TOP_DIR)/6_10_eco_setup_func.odb $(TOP_DI
 
 # The shift run's hold buffers can still cost func setup a few ps, which SLVT flavours of the cells on
 # those paths win back without moving a wire (setup_swap_top.tcl).
+TOP_SWAP_ENV = SWAP_MARGIN=5 SWAP_SPEF=$(TOP_DIR)/6_11_eco_setup_shift.spef
 $(TOP_DIR)/6_12_setup_swap.key: $(TOP_DIR)/6_11_eco_setup_shift.odb top-force
 	$(call top_key,$(TOP_DIR)/6_11_eco_setup_shift.key flow/scripts/setup_swap_top.tcl $(TOP_TIMING_FILES) \
-	  $(TOP_SDC),echo "SWAP_MARGIN=5")
+	  $(TOP_SDC),echo "$(TOP_SWAP_ENV)")
 
 $(TOP_DIR)/6_12_setup_swap.odb: $(TOP_DIR)/6_11_eco_setup_shift.odb $(TOP_DIR)/6_12_setup_swap.key
-	$(call top_route_stage,flow/scripts/setup_swap_top.tcl,SWAP_MARGIN=5)
+	$(call top_route_stage,flow/scripts/setup_swap_top.tcl,$(TOP_SWAP_ENV))
 
 # fill and final views; the final names are the ones that sign-off reads
 $(TOP_DIR)/6_final.key: $(TOP_DIR)/$(TOP_LAST_ECO).odb top-force

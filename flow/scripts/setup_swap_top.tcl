@@ -9,12 +9,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # parasitics
+# The previous round's SPEF is read rather than extracted here, because extraction drops the router's
+# patches from the database (eco_top.tcl).
 set_propagated_clock [all_clocks]
-set spef [file rootname [file rootname $::env(STAGE_OUTPUT)]].spef
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(SWAP_SPEF)
 }
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
