@@ -699,7 +699,8 @@ lose a symbol to a valid gap or a reset. The top watches each band's
   aligned while another band is, or while the active set is empty (see
   "Joint phase loop"), or when a member's symbol is incomplete. A member that
   is not aligned carries another phase than the aligned bands, so its symbol
-  would turn its lane of the aligned symbol. A member's symbol is incomplete when its next ``sc_sym_start``
+  would turn its lane of the aligned symbol. A member's symbol is incomplete
+  when its next ``sc_sym_start``
   or a fall of its ``stat_sync`` comes before its 32nd beat, or when its 32nd
   beat is not in the top's input register by cycle s + 59, where s is the
   cycle in which its ``sc_sym_start`` is there (``COMPLETE_TIMEOUT``, 60). The
@@ -870,12 +871,12 @@ drifts away from the others' while its frequency estimate settles.
   is in the group's estimate, its pilot sum is held and turned into an angle
   a as a measuring band's is, and its offset grows by e = a - theta in the
   same way. If e is outside ``ALIGN_LIMIT`` either way, the band leaves the
-  active set and is no longer aligned when the next group opens, and it is
-  measured again as a joining band. The result comes at most about 33 cycles
-  after the checked group opened and the next group opens 36 cycles after it
-  at the earliest, so the checked group is released or discarded as if the
-  check had not been made, and the next group is discarded. With k active bands of equal
-  pilot power the joint sum holds the checked band's own pilot, so e is
+  active set and is no longer aligned at the first group open after the
+  result, and it is measured again as a joining band. That open comes after
+  the checked group's window has closed, so the checked group is released or
+  discarded as if the check had not been made, and the group that opens is
+  discarded. With k active bands of equal pilot power the joint sum holds
+  the checked band's own pilot, so e is
   (k - 1)/k of its turn from the others, and the offset takes that part of
   the turn every four groups. A band that turns by r between two of its
   checks therefore stays within about r k/(k - 1) of the others, and one
@@ -1728,4 +1729,13 @@ of register clock pins over 50 ps of slew at SS gets a buffer of its own at
 its centre. With the band phase offsets the rows beside the partitions also
 keep 3 um east of the partitions free, so that the buses that leave the row
 channel for the SRAM pairs of band 0 and band 1 do not turn through the
-partitions' margins. The netlist ECO of release 1.1 is no longer built.
+partitions' margins. Every core-side net of the partitions enters the top's
+column through the mouth of the row channel or of the north strip, and with
+a phase bus for each band both mouths fill up, so the top's global route
+keeps a routing reserve of 20% in place of 25%. The south strip keeps its
+last 1.2 um before the keep-out free of cells, so that no pin wire comes
+within spacing of the keep-out's obstruction. After the three repair rounds
+a fourth repairs func setup and then shift hold again, because the shift
+rounds put hold buffers on func paths whose setup they cannot see, and a
+last stage moves the combinational cells of func paths within 5 ps of a miss
+to SLVT, which moves no wire. The netlist ECO of release 1.1 is no longer built.

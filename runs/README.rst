@@ -17,7 +17,7 @@ are estimates. From top-3 on the top is built with views of the partition
 throughout. The release 1.1 runs (band-eco and top-eco) are ECOs on the
 release 1.0 databases and are recorded in runs/release_1_1.rst. band-18 and
 band-19 lay out the patched RTL of release 1.2 by the same flow, with top-20
-to top-24, and are recorded in runs/release_1_2.rst.
+to top-27, and are recorded in runs/release_1_2.rst.
 
 .. list-table::
    :header-rows: 1
@@ -673,6 +673,39 @@ to top-24, and are recorded in runs/release_1_2.rst.
      - \-
      - 29,330 (s)
      - release_1_2.rst
+   * - top-25
+     - top
+     - refill and checks of the band offsets, from synthesis, routing reserve 20%; detailed route stopped with one marker against the keep-out
+     - +8.4 (t)
+     - 0 (t)
+     - +7.4 (t)
+     - 0
+     - 1
+     - \-
+     - 29,810 (s)
+     - release_1_2.rst
+   * - top-26
+     - top
+     - top-25 from global route, with the south strip's last 1.2 um kept free of cells; routed and filled; ``signoff run --record --only`` (ten checks): func setup missed on 3 endpoints
+     - -57.7
+     - -98.8
+     - +9.6
+     - 0
+     - 0
+     - 4,517
+     - \-
+     - release_1_2.rst
+   * - top-27
+     - top
+     - top-26 with a fourth repair round and an SLVT swap of 7 cells; routed and filled; ``signoff run --release``
+     - +6.5
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 4,519
+     - \-
+     - release_1_2.rst
 
 WNS and TNS are for ``core_clk``. Hold is the worst hold slack at the fast
 corner with ideal clocks, before any hold repair. Overflow is global-route
@@ -706,7 +739,9 @@ sign-off's.
 
 top-20's, top-21's and top-22's figures are sign-off's (top-22's from its release run). top-23's and
 top-24's WNS, TNS and hold, marked (t), are the tree stage's summary at SS and FF with placement
-parasitics, and their overflow is global route's after 50 congestion iterations. band-18's WNS and hold are its global-route stage's, with estimated parasitics, and band-19's
+parasitics, and their overflow is global route's after 50 congestion iterations, as are top-25's.
+top-25's DRC count is the detailed router's markers. top-26's and top-27's figures are sign-off's, the
+area its cell area. band-18's WNS and hold are its global-route stage's, with estimated parasitics, and band-19's
 the flow's final report on extracted parasitics (SS and FF, both modes); their area and cells are
 placed figures. The WNS and hold of band-16, band-17, top-18, top-19 and every band-eco and top-eco run are sign-off's, worst over both modes and all corners, and
 their area and cells sign-off's; band-eco's DRC count is sign-off's routing markers.

@@ -894,12 +894,54 @@ buffers (shift hold -0.5 to +12.5 ps). Sign-off then read one endpoint at
 ``setup_swap_top.tcl``, puts the combinational cells of every func path
 within 5 ps of a miss into SLVT, which shares footprint and pins, so no wire
 moves: 7 cells, func setup +6.5 ps and func hold unchanged at +12.5 ps in
-the flow's own extraction.
+the flow's own extraction. Its first version extracted the parasitics itself
+and then wrote the database, and sign-off's routing check found 13,976 M2
+minimum-area markers and about 3,300 corner-spacing markers: extraction
+reorders the wires and drops the detailed router's patches, which is why
+``eco_top.tcl`` writes its database before it extracts. The stage now reads
+the SPEF that the routed shift run writes after its route.
+
+The first ``signoff run signoff/ofdmrx_eco.toml --release`` of top-27
+passed 31 checks (setup +6.5 ps, hold +12.5 ps, 127.2 mW, drc in 1,163 s)
+and failed only ``record``: ``timed_endpoints: 16288, recorded as 15380``,
+since the checks of the record run above do not give that figure. ``signoff
+run --record --only constrained,clocks`` renewed it, and the release run was
+repeated: ``SIGNOFF PASS ofdmrx_eco: 32 passed; not applicable: antenna,
+rebuilt``, with the same figures and ``record`` 20 of 20.
+
+Own checks on top-27
+~~~~~~~~~~~~~~~~~~~~
+
+``make eco-reports`` on sign-off's netlists and SPEF of top-27 and band-19,
+the scan shift and the four-state run:
+
+.. code-block:: text
+
+   PASS  setup func slow        worst 6.5 ps, at u_joint_phase/u_cordic/g_stage[5].y_q[12]
+   PASS  hold func fast         worst 3.6 ps, at u_band3/sc_data[1]$_DFF_P_/SI
+   PASS  hold shift fast        worst 0.8 ps, at u_band1/u_smp_reset_sync/meta$_DFF_P_
+   FAIL  insertion core_clk     604.6 ps at u_joint_phase/u_cordic/sampled_x[2]$_DFF_P_/CLK (at most 600 ps)
+   PASS  skew core_clk          63.8 ps over 31268 sinks with 32 offset sinks left out (at most 100 ps)
+   FAIL  arrival joint_phase_cordic_input 45.2 ps from its target +75.0 ps at worst (at most 15 ps)
+   PASS  ofdmrx       4159 hold buffers, 303.4 of 4518.7 um2, 6.71% (under 8%)
+   PASS  ofdmrx       7800 of 35855 cells SLVT, 21.8% (at most 28%)
+   SCAN PASS (ten top chains, 35,972 scan flops)
+
+The two misses have one cause. The second repair round
+(``eco_patch_top.tcl``) first trims the offset, which it read at +89.9 ps
+with no delay cell to take out, and then gives long clock leaves a buffer
+of their own (``TOP_CLOCK_SLEW``). In top-26, which top-27 continues, it put
+5 and 16 of the offset leaf's 32 sinks (``net8050``) behind two such buffers
+(``clock_slew_8`` and ``clock_slew_9``), so they arrive about 40 ps after the
+other 11. No set of delay cells on the leaf brings a 42 ps spread into the
+30 ps window. The repair is to give the leaf its slew buffers before the
+trim, or every sink one, and to trim after; that changes the second round,
+so the top's rounds from there on run again, which did not fit in this
+session. Both stand in signoff/pending.
 
 Not run yet
 -----------
 
-The top with the band offsets is not routed (top-24, above), so it has no
-sign-off run, no own checks and no hand-off views, and one ``make signoff``
-from an empty build/ would stop at its global route. The partition's
-utilization stays a listed miss.
+One ``make signoff`` from an empty build/ on this flow. ``make handoff`` and
+``make handoff-check`` ran on top-27 and band-19 and passed. The partition's
+utilization, the offset arrival and the flat insertion stay listed misses.

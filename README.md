@@ -22,64 +22,65 @@ final database by `make images`.
 Release 1.2 repairs thirteen faults that were seen at the top-level ports of releases 1.0 and 1.1
 with legal input, and the faults that reviews of the repaired rules then found (specification,
 "Release 1.2"; review table, "Review of the release 1.2 rules" and "Review of the band phase
-offsets"). It is not yet signed off at the top. Its RTL, model, benches, cases and specification are
-patches under eco/ applied after 1.1's, and both levels are laid out anew by the 1.0 flow. The last
-repairs give each band a phase offset that the top measures against the joint sum when the band
-joins after an acquisition or after a refill of an empty active set, which now takes one band as the
-reference, check every active band in turn so that its offset follows its drift, and discard the
-groups of a band that does not carry the loop's phase. They change the top only, so the partition's
-layout stands. The top with them is not laid out yet: with the band offsets alone its global route
-ended with 3 overflows on one clock net at the east end of the row channel (top-24), so it has no
-sign-off run. The layout figures below come from commits `3918b60` (band-19) and `eecbcca` (top-22,
-before the band offsets), the bench figures from the commit that added the refill and the checks.
-What stands:
+offsets"). Its RTL, model, benches, cases and specification are patches under eco/ applied after
+1.1's, and both levels are laid out anew by the 1.0 flow. The last repairs give each band a phase
+offset that the top measures against the joint sum when the band joins after an acquisition or after
+a refill of an empty active set, which takes one band as the reference, check every active band in
+turn so that its offset follows its drift, and discard the groups of a band that does not carry the
+loop's phase. They change the top only, so the partition's layout stands. Release 1.2 is signed off
+by the command at both levels, but two of the project's own checks miss at the top, so it is not
+signed off as a whole. The layout figures below come from band-19 (commit `3918b60`) and top-27
+(commit `c23c62d`), the bench figures from the same commit. What stands:
 
 - Both benches pass on the patched RTL (`make eco-check`, which CI runs), and every new test fails on
   the RTL without its repair. The top bench keeps twelve runs: `ppm` holds both rates, and
   `one_carrier` puts the four bands on one carrier and checks every released lane against the sent
   phase (5.2 degrees between lanes at worst, 3.9 from the sent phase). The ECO configurations carry a
   `[[fault]]` entry for each repair, and sign-off's `faults` check passes on them: 9 of 9 at the
-  partition, 15 of 15 at the top. Mutants at the top, before the refill and the checks: 26 of 30, 15
-  of 20 in control logic; line and branch coverage 99.4% and 98.7% (runs/mutants.rst); neither has
-  been run again on the present RTL.
+  partition, 15 of 15 at the top. Mutants at the top: 27 of 30, 15 of 20 in control logic, each
+  survivor of a kind recorded as equivalent (runs/mutants.rst).
 - Partition (band-19): `signoff run signoff/ofdmrx_band_eco.toml --release` gives SIGNOFF PASS with
   29 checks, setup +18.8 ps, hold +4.3 ps, 20.43 mW. It keeps the 1.0 core (120.582 x 120.690 um) and
   pins, because the top's fixed outline leaves no room for a larger one, so it starts at 60.6% of its
   core against the plan's 58%. That miss stands in signoff/pending as `band_utilization`.
-- Top before the last two repairs (top-22, commit `eecbcca`): `signoff run signoff/ofdmrx_eco.toml
-  --release` gave SIGNOFF PASS with 32 checks (setup +18.3 ps, hold +5.4 ps, 126.03 mW), and the own
-  checks passed on it (flat hold +3.8 ps at FF in both modes). It is kept as a record only.
-- Top with the band offsets: top-23's global route stopped with 5 overflows in the partitions' east
-  margins, where band 0's input registers sat against band 1's edge. A 3 um corridor east of the
-  partitions (release 1.2 only) left 3 overflows on the clock net `delaynet_40_core_clk` in top-24,
-  because the row channel's east end has no horizontal track left for it. It stands in signoff/pending
-  as `top_global_route`.
+- Top (top-27): `signoff run signoff/ofdmrx_eco.toml --release` gives SIGNOFF PASS with 32 checks
+  (setup +6.5 ps, hold +12.5 ps, 127.2 mW). Release 1.2 lays the top out with a 3 um corridor east of the partitions, a 20% routing reserve (the mouths of
+  the row channel and the north strip were full at 25% with four phase buses), the south strip's last
+  1.2 um kept free of cells, a fourth repair round for func setup and an SLVT swap of the last 7 cells
+  on paths within 5 ps of a miss (runs/release_1_2.rst).
+- Own checks on top-27 and band-19: flat timing passes in both modes (func setup +6.5 ps at SS, hold
+  +3.6 ps at FF; shift hold +0.8 ps at FF), scan shift through all ten top chains, the four-state run,
+  hold-buffer and SLVT shares and n-well taps. Two miss, both on the joint phase offset: its sinks
+  arrive +78.5 to +120.2 ps from nominal against +75 +/- 15 ps, and the latest of them puts core_clk
+  insertion at 604.6 ps against 600. The second repair round buffered 21 of the offset leaf's 32 sinks
+  for clock slew after it had trimmed the offset. Both stand in signoff/pending. `make handoff` wrote
+  the hand-off views of top-27 and band-19, and `make handoff-check` read them back with every item
+  passing.
 
-Open in release 1.2: the top's layout with the band offsets, the refill and the checks, and then its
-sign-off, own checks and hand-off views; mutants and coverage on the present RTL; one `make signoff` from an empty build/, which stops at that global route now;
-and the partition's utilization. `make signoff` builds
-release 1.0 and release 1.2 and signs off all four configurations, 1.2 under the two ECO
-configurations. Release 1.0 and release 1.1 keep every fault that release 1.2 repairs.
+Open in release 1.2: the joint phase offset and the insertion that follows from it, which need the
+trim to follow the clock slew buffers and the top's rounds from the second one on; one `make signoff` from an empty build/, which has not been run on this flow; and the
+partition's utilization. `make signoff` builds release 1.0 and release 1.2 and signs off all four
+configurations, 1.2 under the two ECO configurations. Release 1.0 and release 1.1 keep every fault
+that release 1.2 repairs.
 
-![Release 1.2 top after routing and fill (top-21)](doc/images/ofdmrx_release_1_2.png)
+![Release 1.2 top after routing and fill (top-27)](doc/images/ofdmrx_release_1_2.png)
 
-Release 1.2 targets, from band-19 and top-22 (before the band offsets):
+Release 1.2 targets, from band-19 and top-27:
 
 | Target (specification) | Limit | Measured | State |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run, 29 checks (band-19) | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run, 32 checks (top-22); the top with the band offsets does not route (3 overflows, top-24) | open |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run, 32 checks (top-27) | met |
 | Partition setup / hold, extracted | no negative slack | +18.8 ps / +4.3 ps | met |
-| Top setup / hold, extracted | no negative slack | +18.3 ps / +5.4 ps (top-22) | met on top-22 |
-| Flat timing across the hierarchy | no negative slack | setup +18.3 ps (func, SS); hold +3.8 ps (func and shift, FF) (top-22) | met on top-22 |
-| core_clk insertion / skew across the hierarchy | 600 ps / 100 ps | 547.0 ps / 75.3 ps (top-22) | met on top-22 |
+| Top setup / hold, extracted | no negative slack | +6.5 ps / +12.5 ps | met |
+| Flat timing across the hierarchy | no negative slack | setup +6.5 ps (func, SS); hold +3.6 ps (func, FF), +0.8 ps (shift, FF) | met |
+| core_clk insertion / skew across the hierarchy | 600 ps / 100 ps | 604.6 ps / 63.8 ps | insertion missed, listed |
 | smp_clk insertion / skew in the partition | 350 ps / 80 ps | 188.3 ps / 13.6 ps | met |
-| Joint phase offset, flat | every sink within 15 ps of +75 ps | +68.5 to +73.5 ps, 6.5 ps at worst (top-22) | met on top-22 |
-| Clock slew at TT (sign-off) | 60 ps | 48.8 ps (top-21, top-22) | met on top-22 |
-| Hold buffers / SLVT share | under 8% / at most 28% | 3.27% and 6.19% / 5.6% and 21.9% | met on top-22 |
+| Joint phase offset, flat | every sink within 15 ps of +75 ps | +78.5 to +120.2 ps, 45.2 ps at worst | missed, listed |
+| Hold buffers / SLVT share | under 8% / at most 28% | 3.27% and 6.71% / 5.6% and 21.8% | met |
 | Released lanes on one carrier (`one_carrier`) | within 6 degrees of each other | 5.2 degrees at worst, 3.89 from the sent phase | met |
 | Partition utilization at the floorplan | 58% | 60.6% | missed, listed |
-| Power at SS, sustained workload | none | 126.03 mW (partitions 20.43 mW each) (top-22) | estimate |
+| Power at SS, sustained workload | none | 127.2 mW (partitions 20.43 mW each) | estimate |
 
 Release 1.1 (a gap flag on a word popped in acquisition restarts the acquisition, made as an ECO on
 the routed 1.0 databases) is signed off at commit `4edb8ba`. Its netlist ECO is no longer part of the
