@@ -528,7 +528,7 @@ layout.
        before or not, is measured against it, measurements in flight end,
        and the group that refills the set is discarded. Every start-up now
        waits until each band's frequency estimate has settled within
-       ``ALIGN_LIMIT`` (32 groups in ``workload``, whose bands have offsets of
+       ``ALIGN_LIMIT`` (24 groups in ``workload``, whose bands have offsets of
        their own and no preset).
      - ``one_carrier``, in which converter 1 stops for 30 symbols while bands
        0, 2 and 3 are reset together; every run's start-up against the model
@@ -601,11 +601,16 @@ RTL repairs rows 44 to 46 together with row 40.
      - serious
      - While no band is measuring, each estimate checks one active band in
        turn against the joint angle. The difference goes into the band's
-       offset, and a band off by more than ``ALIGN_LIMIT`` leaves the active
-       set and is measured again. A band's offset is 0 while it is out of
-       sync.
+       offset. Because one difference carries the noise of two pilot angles,
+       a band leaves the active set to be measured again only when two
+       checks in a row find it beyond ``CHECK_LIMIT`` (11.25 degrees) on the
+       same side, and a joining band enters on one difference within
+       ``ALIGN_LIMIT`` or on two in a row whose sum is within twice that. A
+       band's offset is 0 while it is out of sync.
      - ``one_carrier``, whose band 1 acquires last from a ``FREQ_INIT`` 8.1e-5
-       cycles a sample off, at ``FREQ_SHIFT`` 4
+       cycles a sample off, at ``FREQ_SHIFT`` 4; ``workload`` and
+       ``stop_gap`` with noise 20 and 10 dB below the signal; ``resync``,
+       whose band 3 turns away from the others
    * - 46
      - Bands that refill an empty set after a core reset are taken as
        aligned, but their first samples can differ by up to 76 samples (a

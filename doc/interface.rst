@@ -622,6 +622,16 @@ Where requests meet
        until it enters the active set again. Its NCO advances over the lost
        symbols, and its first symbol after the gap gives no frequency
        estimate.
+   * - An aligned band whose phase turns away from the other bands
+     - The active bands are checked in turn against the joint sum (see
+       "Joint phase loop" in the specification). When two checks of a band in
+       a row find it more than 11.25 degrees off on the same side, the band
+       leaves the active set at the next group's open, and every group that
+       holds one of its symbols is discarded and counted until it has been
+       measured again and has entered. Noise on the converter samples alone
+       does not take a band out: with the four bands on one carrier and noise
+       20 or 10 dB below the signal, the reference model releases every
+       symbol after the start-up.
    * - Pilot sum of an active member after the window has closed, with a
        joining band entering the active set at that close
      - The estimate sums over the bands that were active when the group's

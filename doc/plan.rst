@@ -860,28 +860,48 @@ drifts away from the others' while its frequency estimate settles.
   angle of that group's joint sum, in 16 bits with wrap. The band next waits
   for the first correction that leaves after the new offset, for its symbol
   m + 3. If e was within ``ALIGN_LIMIT`` (512, about 2.8 degrees) either
-  way, the band enters the active set as the window of its symbol m + 2
-  closes and is aligned from then on. Otherwise it is measured again at that
-  close. A band whose frequency estimate is still settling is therefore held
-  out while it turns by more than the limit from one measurement to the
-  next, and the checks below follow the drift that remains after it enters.
+  way, or if this is not the band's first measurement and the sum of e and
+  its previous e is within twice ``ALIGN_LIMIT`` either way, the band enters
+  the active set as the window of its symbol m + 2 closes and is aligned from
+  then on. Otherwise it is measured again at that close. Since the offset
+  takes each e whole, e holds the noise of two pilot angles, this one's and
+  the previous one's with the opposite sign, and in the sum of two successive
+  e the noise of the measurement between them cancels. A band whose
+  frequency estimate is still settling is therefore held out while it turns
+  by more than the limit from one measurement to the next, or on average
+  over two, and the checks below follow the drift that remains after it
+  enters. Noise on the converters only delays an entry: in the reference
+  model, with noise 10 dB below the signal on every sample, the four bands
+  were aligned 3 to 11 groups later than at 20 dB.
 * While no band is measuring, each group that the top takes as its current
   estimate checks one band: band 1 for the first such group after a core
   reset, then bands 2, 3, 0 and so on, one step for each group. If that band
   is in the group's estimate, its pilot sum is held and turned into an angle
   a as a measuring band's is, and its offset grows by e = a - theta in the
-  same way. If e is outside ``ALIGN_LIMIT`` either way, the band leaves the
-  active set and is no longer aligned at the first group open after the
-  result, and it is measured again as a joining band. That open comes after
-  the checked group's window has closed, so the checked group is released or
-  discarded as if the check had not been made, and the group that opens is
-  discarded. With k active bands of equal pilot power the joint sum holds
-  the checked band's own pilot, so e is
-  (k - 1)/k of its turn from the others, and the offset takes that part of
-  the turn every four groups. A band that turns by r between two of its
-  checks therefore stays within about r k/(k - 1) of the others, and one
-  that turns by more than the limit in that time is held out. With one
-  active band e is 0.
+  same way. A check whose e is outside ``CHECK_LIMIT`` (2048, 11.25 degrees)
+  either way is a miss. When two checks of a band in a row are misses on the
+  same side (e of the same sign), the band leaves the active set and is no
+  longer aligned at the first group open after the second result, and it is
+  measured again as a joining band. A check within the limit, the band's
+  entry into the active set or its leaving, a refill of an empty set and a
+  fall of its ``stat_sync`` clear its miss. That open comes after the checked
+  group's window has closed, so the checked group is released or discarded
+  as if the check had not been made, and the group that opens is discarded.
+  With k active bands of equal pilot power the joint sum holds the checked
+  band's own pilot, so e is (k - 1)/k of its turn from the others, and the
+  offset takes that part of the turn every four groups. A band that turns by
+  r between two of its checks therefore stays within about r k/(k - 1) of
+  the others, and one that turns by more than the limit in each of two such
+  intervals leaves. With one active band e is 0.
+* The offset takes a check's whole e, so that it follows a band whose
+  estimate still settles. In ``one_carrier`` such a band turns by up to 2.9
+  degrees between its checks, and with an offset that took a quarter of e
+  the lanes of its released symbols spread by 8.5 degrees, against the 6
+  that the run allows. The noise of that check then stays in the offset and
+  comes back in the next e with the opposite sign, so noise makes misses on
+  opposite sides and a real turn makes them on one side. At 20 dB signal to
+  noise per sample e has about 1.3 degrees rms and at 10 dB about 4.3, and
+  the noise alone does not take an aligned band out.
 * The top holds one measuring band's pilot sum at a time: the first measuring
   member of the group to deliver, the lowest if two deliver in one cycle. It
   goes into the CORDIC in the cycle after it is held or after the estimate is
@@ -1497,7 +1517,9 @@ every run.
    * - ``workload``
      - all converters at full rate with ``smp_clk`` at exactly twice the core
        period, prints ``FIGURE symbol_cycles`` and ``FIGURE fft_points`` and
-       gives the activity for power
+       gives the activity for power. In release 1.2 every sample carries white
+       noise 20 dB below the signal, and the case generator requires every
+       symbol after the first released one to be released
    * - ``reset_core``
      - ``core_rst_n`` alone in mid-traffic, with a transfer in the first cycle
        after it ends, then core resets of 2 to 8 cycles at several points of
@@ -1520,7 +1542,8 @@ every run.
    * - ``stop_gap``
      - one converter stopped for 12 symbols, a valid gap inside a symbol, and
        whole symbols lost in two bands, every released symbol carrying one
-       correction in all bands
+       correction in all bands. In release 1.2 every sample carries white
+       noise 10 dB below the signal
    * - ``skew``
      - bands skewed by up to the skew limit, with a phase ramp, every symbol
        carrying one phase in all bands
@@ -1536,7 +1559,10 @@ every run.
      - band 2 loses sync just after its pilot sum has reached the joint
        estimate, so the correction for that symbol reaches a band that is out
        of sync. The band acquires again from its preset frequency and rejoins
-       the symbol groups
+       the symbol groups. In release 1.2 band 3's carrier then turns 6.9
+       degrees a symbol faster than before, faster than its estimate follows,
+       so that two checks in a row find it off on one side and it leaves the
+       active set until it has been measured again
    * - ``one_carrier``
      - the four bands on one carrier with a frequency offset that
        ``FREQ_INIT`` presets. Converter 0 starts 532 words after the others,

@@ -49,11 +49,17 @@ RELEASE_KEEPOUT_CLEARANCE = 1.2
 # top-26 signed off its func setup at -57.7 ps on the joint sum into the CORDIC inputs, which carried
 # four hold buffers from the shift rounds, against +3.5 ps after the first func round.
 RELEASE_SETUP_ROUND = 1
+
+# top-27's trim found the joint phase offset at +89.9 ps against +75 and could only add delay, and the
+# clock slew step after it split the offset's leaf. The trim now comes after that step, keeps the
+# offset's sinks on one leaf, and may take delay out of the offset's chain.
+RELEASE_OFFSET_RETRIM = 1
 RELEASE_MAKE = $(MAKE) --no-print-directory BUILD=$(RELEASE_BUILD) SIGNOFF_OUT=$(SIGNOFF_OUT) \
   BAND_RTL="$(RELEASE_BAND_RTL)" TOP_RTL="$(RELEASE_TOP_RTL)" TOP_GDS_MERGE=1 BAND_CORE_SIZE="$(RELEASE_BAND_CORE)" \
   TOP_CLOCK_SLEW=$(RELEASE_CLOCK_SLEW) TOP_FINAL_RESET_ALLOWANCE=$(RELEASE_RESET_ALLOWANCE) \
   TOP_EAST_CORRIDOR=$(RELEASE_EAST_CORRIDOR) TOP_ROUTE_ADJUSTMENT=$(RELEASE_ROUTE_ADJUSTMENT) \
-  TOP_KEEPOUT_CLEARANCE=$(RELEASE_KEEPOUT_CLEARANCE) TOP_SETUP_ROUND=$(RELEASE_SETUP_ROUND)
+  TOP_KEEPOUT_CLEARANCE=$(RELEASE_KEEPOUT_CLEARANCE) TOP_SETUP_ROUND=$(RELEASE_SETUP_ROUND) \
+  TOP_OFFSET_RETRIM=$(RELEASE_OFFSET_RETRIM)
 
 .PHONY: release-band release-top release-band-place release-top-place release-band-report release-images
 release-band-place: eco-copy

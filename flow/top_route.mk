@@ -87,10 +87,12 @@ $(TOP_DIR)/6_6_eco_shift.odb: $(TOP_DIR)/6_5_eco_func.odb $(TOP_DIR)/6_6_eco_shi
 
 # second repair round, routed incrementally: hold in func, then hold and slew in shift
 # TOP_CLOCK_SLEW (ps at the slow corner) gives long clock leaves a buffer in the func run. Release 1.0
-# was laid out without it and leaves it empty.
+# was laid out without it and leaves it empty, as it does TOP_OFFSET_RETRIM, which lets the offset trim
+# take delay out as well as add it.
 TOP_CLOCK_SLEW ?=
+TOP_OFFSET_RETRIM ?=
 TOP_PATCH_ENV = $(TOP_REPAIR_ENV) ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=25 ECO_SPEF=$(TOP_DIR)/6_6_eco_shift.spef \
-  $(if $(TOP_CLOCK_SLEW),ECO_CLOCK_SLEW=$(TOP_CLOCK_SLEW))
+  $(if $(TOP_CLOCK_SLEW),ECO_CLOCK_SLEW=$(TOP_CLOCK_SLEW)) $(if $(TOP_OFFSET_RETRIM),ECO_OFFSET_RETRIM=1)
 
 $(TOP_DIR)/6_7_eco_patch_func.key: $(TOP_DIR)/6_6_eco_shift.odb top-force
 	$(call top_key,$(TOP_DIR)/6_6_eco_shift.key flow/scripts/eco_patch_top.tcl $(TOP_ECO_FILES) $(TOP_SDC), \

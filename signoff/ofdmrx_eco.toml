@@ -172,5 +172,13 @@ patch = "tests/faults/check_untracked.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/check_single.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pair_missing.patch"
+fails = "bench"
+
+[[fault]]
 patch = "tests/faults/offset_kept.patch"
 fails = "bench"

@@ -52,6 +52,30 @@ proc offset_sink_patterns {} {
   return $patterns
 }
 
+# Register clock pins of a clock that match an offset's patterns, and the others, clock gates and
+# partitions left out
+proc offset_sinks {clock_name patterns} {
+  set sinks {}
+  set others {}
+  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $cell] || $cell eq "ofdmrx_band"} continue
+    set pin_name [string map {\\/ /} [get_full_name $pin]]
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $pin_name]} { set matched 1 }
+    }
+    if {$matched} { lappend sinks $pin } else { lappend others $pin }
+  }
+  return [list $sinks $others]
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+  return [expr {$total / [llength $pins]}]
+}
+
 proc write_clock_summary {path} {
   set summary [open $path w]
   set offsets [offset_sink_patterns]

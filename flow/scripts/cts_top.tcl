@@ -476,30 +476,13 @@ proc gate_above {net} {
   }
 }
 
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
-  return [expr {$total / [llength $pins]}]
-}
-
 estimate_parasitics -placement
 set channel [open $::env(CLOCK_OFFSETS)]
 set offset_rows [lrange [split [string trim [read $channel]] \n] 1 end]
 close $channel
 foreach line $offset_rows {
   if {![regexp {^([^,]*),ofdmrx,([^,]*),([^,]*),([^,]*),built,} $line -> name clock_name patterns target]} continue
-  set sinks {}
-  set others {}
-  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match ICG* $cell] || $cell eq "ofdmrx_band"} continue
-    set pin_name [string map {\\/ /} [get_full_name $pin]]
-    set matched 0
-    foreach pattern $patterns {
-      if {[string match $pattern $pin_name]} { set matched 1 }
-    }
-    if {$matched} { lappend sinks $pin } else { lappend others $pin }
-  }
+  lassign [offset_sinks $clock_name $patterns] sinks others
   if {![llength $sinks]} {
     utl::error FLW 617 "offset $name: $patterns matches no clock pin of $clock_name"
   }

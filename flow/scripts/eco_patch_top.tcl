@@ -17,12 +17,6 @@ set mode $::env(ECO_MODE)
 set route $::env(ECO_ROUTE)
 set output_base [file rootname [file rootname $::env(STAGE_OUTPUT)]]
 
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
-  return [expr {$total / [llength $pins]}]
-}
-
 proc read_extraction {spef} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
@@ -66,57 +60,15 @@ if {$mode eq "func"} {
   set trim_nets [trim_partition_branches core_clk [top_register_mean core_clk]]
 }
 
-# scheduled offsets on the routed tree
-# The tree stage builds each offset to its target at placement estimates, and the routed tree can
-# land it further off than the 15 ps that the offset check allows (top-12's joint phase offset came
-# out at +56.5 to +63.6 ps for +75 ps at detailed route). The func run therefore adds delay cells ahead
-# of the offset's leaf buffer while the sinks' mean arrival on the extracted wires lies more than 8 ps
-# short of the target. A BUFx2 in SLVT adds about 15 ps there (BUFx4 in LVT about 25 ps, too much for
-# the sinks' 7 ps spread). Their nets are routed with the rest in the shift run.
-if {!$route} {
-  set channel [open $::env(CLOCK_OFFSETS)]
-  set offset_rows [lrange [split [string trim [read $channel]] \n] 1 end]
-  close $channel
-  foreach line $offset_rows {
-    if {![regexp {^([^,]*),ofdmrx,([^,]*),([^,]*),([^,]*),built,} $line -> name clock_name patterns target]} continue
-    set sinks {}
-    set others {}
-    foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
-      set cell [get_property [get_cells -of_objects $pin] ref_name]
-      if {[string match ICG* $cell] || $cell eq "ofdmrx_band"} continue
-      set pin_name [string map {\\/ /} [get_full_name $pin]]
-      set matched 0
-      foreach pattern $patterns {
-        if {[string match $pattern $pin_name]} { set matched 1 }
-      }
-      if {$matched} { lappend sinks $pin } else { lappend others $pin }
-    }
-    if {![llength $sinks]} {
-      utl::error FLW 916 "offset $name: $patterns matches no clock pin of $clock_name"
-    }
-    set leaf [[[sta::sta_to_db_pin [lindex $sinks 0]] getNet] getFirstOutput]
-    set leaf_input [get_pins [[$leaf getInst] getName]/A]
-    lassign [$leaf getAvgXY] found x y
-    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    set nominal [mean_arrival $others]
-    set before [expr {[mean_arrival $sinks] - $nominal}]
-    set added_delay 0
-    while {[mean_arrival $sinks] - $nominal < $target - 8.0 && $added_delay < 3} {
-      insert_buffer -net [get_nets -of_objects $leaf_input] -load_pins $leaf_input \
-        -buffer_cell BUFx2_ASAP7_75t_SL -buffer_name offset_${name}_trim -location $location
-      incr added_delay
-    }
-    utl::info FLW 917 [format "offset %s: %+.1f ps from nominal %.1f ps before, %+.1f ps after %d delay cells, target %+.1f ps" \
-      $name $before $nominal [expr {[mean_arrival $sinks] - $nominal}] $added_delay $target]
-  }
-}
-
 # long clock leaves
 # A leaf of the register tree can reach a group of its registers over a long wire on thin layers. In
 # top-20, one leaf of band 3's write buffer ran about 80 um through M2 and M3 to ten registers, and
 # their clock pins reached 91 ps of slew at TT against sign-off's 60 ps. When ECO_CLOCK_SLEW is set,
 # the func run gives every group of register clock pins over that slew (slow corner, ps) a buffer of
 # its own at the group's centre, fed from the same leaf. Pins within 12 um of each other form a group.
+# The sinks of a scheduled offset are left to the offset trim below, which keeps them on one leaf: in
+# top-27 this step put 21 of the joint phase offset's 32 sinks behind two such buffers after the trim,
+# and they arrived from +78.5 to +120.2 ps against +75.
 proc pin_location {pin} {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   return [list $x $y]
@@ -124,10 +76,13 @@ proc pin_location {pin} {
 
 if {!$route && [info exists ::env(ECO_CLOCK_SLEW)]} {
   set reach [expr {round(12.0 * [$block getDbUnitsPerMicron])}]
+  set offset_patterns [offset_sink_patterns]
   set leaves [dict create]
   foreach pin [all_registers -clock_pins] {
     if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
     if {[get_property $pin slew_max_rise] <= $::env(ECO_CLOCK_SLEW)} continue
+    set pin_name [string map {\\/ /} [get_full_name $pin]]
+    if {[lsearch -exact [lmap pattern $offset_patterns { string match $pattern $pin_name }] 1] >= 0} continue
     dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
   }
   set slew_buffers 0
@@ -168,6 +123,78 @@ if {!$route && [info exists ::env(ECO_CLOCK_SLEW)]} {
     }
   }
   utl::info FLW 920 "$slew_buffers clock slew buffers for clock pins over $::env(ECO_CLOCK_SLEW) ps"
+}
+
+# scheduled offsets on the routed tree
+# The tree stage builds each offset to its target at placement estimates, and the routed tree can
+# land it further off than the 15 ps that the offset check allows (top-12's joint phase offset came
+# out at +56.5 to +63.6 ps for +75 ps at detailed route, top-27's at +89.9 ps on average). On the
+# extracted wires the func run first gives the offset's leaf buffer a stronger one when its sinks
+# exceed ECO_CLOCK_SLEW, so that they stay on one leaf. It then adds SLVT BUFx2 delay cells (about
+# 15 ps) ahead of the leaf while the sinks' mean arrival is more than 8 ps early. With ECO_OFFSET_RETRIM
+# set, it also takes LVT delay buffers (about 25 ps each at SS) out of the offset's chain while the
+# mean is more than half a buffer late, and makes them SLVT ones (about 8 ps less) while it is more
+# than 4 ps late. Their nets are routed with the rest in the shift run.
+if {!$route} {
+  set retrim [expr {[info exists ::env(ECO_OFFSET_RETRIM)] && $::env(ECO_OFFSET_RETRIM)}]
+  set channel [open $::env(CLOCK_OFFSETS)]
+  set offset_rows [lrange [split [string trim [read $channel]] \n] 1 end]
+  close $channel
+  set slvt_delay [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+  foreach line $offset_rows {
+    if {![regexp {^([^,]*),ofdmrx,([^,]*),([^,]*),([^,]*),built,} $line -> name clock_name patterns target]} continue
+    lassign [offset_sinks $clock_name $patterns] sinks others
+    if {![llength $sinks]} {
+      utl::error FLW 916 "offset $name: $patterns matches no clock pin of $clock_name"
+    }
+    set leaf [[[sta::sta_to_db_pin [lindex $sinks 0]] getNet] getFirstOutput]
+    set leaf_inst [$leaf getInst]
+    set leaf_input [get_pins [$leaf_inst getName]/A]
+    lassign [$leaf getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set nominal [mean_arrival $others]
+    set before [expr {[mean_arrival $sinks] - $nominal}]
+
+    set slew [tcl::mathfunc::max {*}[lmap pin $sinks { get_property $pin slew_max_rise }]]
+    set leaf_master [[$leaf_inst getMaster] getName]
+    if {[info exists ::env(ECO_CLOCK_SLEW)] && $slew > $::env(ECO_CLOCK_SLEW)} {
+      $leaf_inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+      utl::info FLW 921 [format "offset %s: sinks up to %.1f ps of slew, leaf %s becomes BUFx12f, %.1f ps after" \
+        $name $slew $leaf_master [tcl::mathfunc::max {*}[lmap pin $sinks { get_property $pin slew_max_rise }]]]
+    }
+
+    set removed 0
+    set added_delay 0
+    set swapped 0
+    for {set step 0} {$step < 8} {incr step} {
+      set late [expr {[mean_arrival $sinks] - $nominal - $target}]
+      set chain {}
+      set driver [[[$leaf_inst findITerm A] getNet] getFirstOutput]
+      while {$driver ne "NULL" && [string match offset_${name}_delay* [[$driver getInst] getName]]} {
+        lappend chain [$driver getInst]
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+      }
+      set lvt_cells [lmap inst $chain {
+        if {[[$inst getMaster] getName] ne "BUFx4_ASAP7_75t_L"} continue
+        set inst
+      }]
+      if {$retrim && $late > 12.5 && [llength $chain]} {
+        lappend trim_nets [bypass_buffer [lindex $chain 0]]
+        incr removed
+      } elseif {$late < -8.0 && $added_delay < 3} {
+        insert_buffer -net [get_nets -of_objects $leaf_input] -load_pins $leaf_input \
+          -buffer_cell BUFx2_ASAP7_75t_SL -buffer_name offset_${name}_trim -location $location
+        incr added_delay
+      } elseif {$retrim && $late > 4.0 && [llength $lvt_cells]} {
+        [lindex $lvt_cells 0] swapMaster $slvt_delay
+        incr swapped
+      } else {
+        break
+      }
+    }
+    utl::info FLW 917 [format "offset %s: %+.1f ps from nominal %.1f ps before, %+.1f ps after (%d delay buffers out, %d delay cells in, %d to SLVT), target %+.1f ps" \
+      $name $before $nominal [expr {[mean_arrival $sinks] - $nominal}] $removed $added_delay $swapped $target]
+  }
 }
 
 # Nets that the func run changed are marked by taking one pin off and putting it back.

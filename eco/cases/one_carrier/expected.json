@@ -1,12 +1,12 @@
 {
- "symbols": 86,
+ "symbols": 93,
  "optional_symbols": [
-  0,
-  1,
-  44,
-  45,
-  62,
-  63
+  7,
+  8,
+  51,
+  52,
+  69,
+  70
  ],
  "transmitted_symbols": [
   [
@@ -14,6 +14,48 @@
    92,
    92,
    92
+  ],
+  [
+   93,
+   93,
+   93,
+   93
+  ],
+  [
+   94,
+   94,
+   94,
+   94
+  ],
+  [
+   95,
+   95,
+   95,
+   95
+  ],
+  [
+   96,
+   96,
+   96,
+   96
+  ],
+  [
+   97,
+   97,
+   97,
+   97
+  ],
+  [
+   98,
+   98,
+   98,
+   98
+  ],
+  [
+   99,
+   99,
+   99,
+   99
   ],
   [
    122,
@@ -527,8 +569,8 @@
   ]
  ],
  "discards": [
-  225,
-  231
+  218,
+  224
  ],
  "refused": 0,
  "sync_losses": [
@@ -580,7 +622,7 @@
   "3": []
  },
  "figures": {},
- "final_phase": 34788,
+ "final_phase": 34764,
  "window_margin_cycles": 17,
  "corrections_out_of_sync": [
   0,
@@ -592,7 +634,7 @@
  "lane_phase": {
   "limit_degrees": 6.0,
   "from_symbol": 20,
-  "spread_degrees": 5.2,
-  "error_degrees": 3.89
+  "spread_degrees": 5.28,
+  "error_degrees": 3.81
  }
 }

@@ -318,7 +318,7 @@
     "addr": 64,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 34788
+    "expect_data": 34764
    }
   ]
  }

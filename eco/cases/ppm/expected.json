@@ -1,5 +1,5 @@
 {
- "symbols": 29,
+ "symbols": 36,
  "optional_symbols": [],
  "transmitted_symbols": [
   [
@@ -7,6 +7,48 @@
    36,
    36,
    36
+  ],
+  [
+   37,
+   37,
+   37,
+   37
+  ],
+  [
+   38,
+   38,
+   38,
+   38
+  ],
+  [
+   39,
+   39,
+   39,
+   39
+  ],
+  [
+   40,
+   40,
+   40,
+   40
+  ],
+  [
+   41,
+   41,
+   41,
+   41
+  ],
+  [
+   42,
+   42,
+   42,
+   42
+  ],
+  [
+   43,
+   43,
+   43,
+   43
   ],
   [
    44,
@@ -178,8 +220,8 @@
   ]
  ],
  "discards": [
-  35,
-  35
+  28,
+  28
  ],
  "refused": 0,
  "sync_losses": [
@@ -231,7 +273,7 @@
   "3": []
  },
  "figures": {},
- "final_phase": 6199,
+ "final_phase": 6033,
  "window_margin_cycles": 17,
  "corrections_out_of_sync": [
   0,

@@ -124,7 +124,7 @@
     "addr": 49,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 35
+    "expect_data": 28
    },
    {
     "cmd": 128,
@@ -222,7 +222,7 @@
     "addr": 64,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 6199
+    "expect_data": 6033
    }
   ]
  }

@@ -1,6 +1,9 @@
 {
- "symbols": 34,
- "optional_symbols": [],
+ "symbols": 47,
+ "optional_symbols": [
+  21,
+  22
+ ],
  "transmitted_symbols": [
   [
    106,
@@ -135,81 +138,159 @@
    127
   ],
   [
-   128,
-   128,
-   128,
-   128
+   155,
+   155,
+   155,
+   155
   ],
   [
-   129,
-   129,
-   129,
-   129
+   156,
+   156,
+   156,
+   156
   ],
   [
-   130,
-   130,
-   130,
-   130
+   157,
+   157,
+   157,
+   157
   ],
   [
-   131,
-   131,
-   131,
-   131
+   158,
+   158,
+   158,
+   158
   ],
   [
-   132,
-   132,
-   132,
-   132
+   159,
+   159,
+   159,
+   159
   ],
   [
-   133,
-   133,
-   133,
-   133
+   160,
+   160,
+   160,
+   160
   ],
   [
-   134,
-   134,
-   134,
-   134
+   161,
+   161,
+   161,
+   161
   ],
   [
-   135,
-   135,
-   135,
-   135
+   162,
+   162,
+   162,
+   162
   ],
   [
-   136,
-   136,
-   136,
-   136
+   163,
+   163,
+   163,
+   163
   ],
   [
-   137,
-   137,
-   137,
-   137
+   164,
+   164,
+   164,
+   164
   ],
   [
-   138,
-   138,
-   138,
-   138
+   165,
+   165,
+   165,
+   165
   ],
   [
-   139,
-   139,
-   139,
-   139
+   166,
+   166,
+   166,
+   166
+  ],
+  [
+   167,
+   167,
+   167,
+   167
+  ],
+  [
+   168,
+   168,
+   168,
+   168
+  ],
+  [
+   169,
+   169,
+   169,
+   169
+  ],
+  [
+   170,
+   170,
+   170,
+   170
+  ],
+  [
+   171,
+   171,
+   171,
+   171
+  ],
+  [
+   172,
+   172,
+   172,
+   172
+  ],
+  [
+   173,
+   173,
+   173,
+   173
+  ],
+  [
+   174,
+   174,
+   174,
+   174
+  ],
+  [
+   175,
+   175,
+   175,
+   175
+  ],
+  [
+   176,
+   176,
+   176,
+   176
+  ],
+  [
+   177,
+   177,
+   177,
+   177
+  ],
+  [
+   178,
+   178,
+   178,
+   178
+  ],
+  [
+   179,
+   179,
+   179,
+   179
   ]
  ],
  "discards": [
-  97,
-  97
+  124,
+  126
  ],
  "refused": 0,
  "sync_losses": [
@@ -261,7 +342,7 @@
   "3": []
  },
  "figures": {},
- "final_phase": 18126,
+ "final_phase": 20440,
  "window_margin_cycles": 16,
  "corrections_out_of_sync": [
   0,

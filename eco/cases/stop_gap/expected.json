@@ -1,7 +1,31 @@
 {
- "symbols": 53,
+ "symbols": 73,
  "optional_symbols": [],
  "transmitted_symbols": [
+  [
+   40,
+   40,
+   40,
+   40
+  ],
+  [
+   41,
+   41,
+   41,
+   41
+  ],
+  [
+   42,
+   42,
+   42,
+   42
+  ],
+  [
+   43,
+   43,
+   43,
+   43
+  ],
   [
    44,
    44,
@@ -37,6 +61,102 @@
    49,
    49,
    49
+  ],
+  [
+   71,
+   71,
+   71,
+   71
+  ],
+  [
+   72,
+   72,
+   72,
+   72
+  ],
+  [
+   73,
+   73,
+   73,
+   73
+  ],
+  [
+   74,
+   74,
+   74,
+   74
+  ],
+  [
+   75,
+   75,
+   75,
+   75
+  ],
+  [
+   76,
+   76,
+   76,
+   76
+  ],
+  [
+   77,
+   77,
+   77,
+   77
+  ],
+  [
+   78,
+   78,
+   78,
+   78
+  ],
+  [
+   79,
+   79,
+   79,
+   79
+  ],
+  [
+   80,
+   80,
+   80,
+   80
+  ],
+  [
+   81,
+   81,
+   81,
+   81
+  ],
+  [
+   82,
+   82,
+   82,
+   82
+  ],
+  [
+   83,
+   83,
+   83,
+   83
+  ],
+  [
+   84,
+   84,
+   84,
+   84
+  ],
+  [
+   85,
+   85,
+   85,
+   85
+  ],
+  [
+   86,
+   86,
+   86,
+   86
   ],
   [
    87,
@@ -322,8 +442,8 @@
   ]
  ],
  "discards": [
-  78,
-  78
+  58,
+  58
  ],
  "refused": 0,
  "sync_losses": [
@@ -375,7 +495,7 @@
   "3": []
  },
  "figures": {},
- "final_phase": 16148,
+ "final_phase": 16499,
  "window_margin_cycles": 16,
  "corrections_out_of_sync": [
   0,

@@ -1,6 +1,6 @@
 {
  "name": "stop_gap",
- "description": "Converter 2 holds adc_valid low for 12 symbols from a symbol boundary, band 1 loses a symbol's worth of words before its symbol 0 and later a valid gap of 24 smp cycles inside a symbol (each a loss of sync and new acquisition). Once band 1 has rejoined, converter 3 loses symbol 112 and symbols 118 and 119 whole, and converter 0 loses symbols 126 to 128, while the common phase drifts. Each band stays in sync through its gaps, and every released symbol carries one correction in all four lanes.",
+ "description": "Converter 2 holds adc_valid low for 12 symbols from a symbol boundary, band 1 loses a symbol's worth of words before its symbol 0 and later a valid gap of 24 smp cycles inside a symbol (each a loss of sync and new acquisition). Once band 1 has rejoined, converter 3 loses symbol 112 and symbols 118 and 119 whole, and converter 0 loses symbols 126 to 128, while the common phase drifts and every sample carries white noise 10 dB below the signal. Each band stays in sync through its gaps, and every released symbol carries one correction in all four lanes.",
  "seed": 7,
  "core_period_ps": 941.0,
  "core_first_edge_ps": 500.0,
@@ -152,7 +152,7 @@
     "addr": 49,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 78
+    "expect_data": 58
    },
    {
     "cmd": 128,
@@ -250,7 +250,7 @@
     "addr": 64,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 16148
+    "expect_data": 16499
    }
   ]
  }

@@ -1,7 +1,55 @@
 {
- "symbols": 63,
+ "symbols": 71,
  "optional_symbols": [],
  "transmitted_symbols": [
+  [
+   33,
+   33,
+   33,
+   33
+  ],
+  [
+   34,
+   34,
+   34,
+   34
+  ],
+  [
+   35,
+   35,
+   35,
+   35
+  ],
+  [
+   36,
+   36,
+   36,
+   36
+  ],
+  [
+   37,
+   37,
+   37,
+   37
+  ],
+  [
+   38,
+   38,
+   38,
+   38
+  ],
+  [
+   39,
+   39,
+   39,
+   39
+  ],
+  [
+   40,
+   40,
+   40,
+   40
+  ],
   [
    41,
    41,
@@ -382,8 +430,8 @@
   ]
  ],
  "discards": [
-  32,
-  32
+  24,
+  24
  ],
  "refused": 0,
  "sync_losses": [
@@ -438,7 +486,7 @@
   "symbol_cycles": 40,
   "fft_points": 64
  },
- "final_phase": 15614,
+ "final_phase": 15352,
  "window_margin_cycles": 16,
  "corrections_out_of_sync": [
   0,

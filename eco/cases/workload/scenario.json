@@ -1,6 +1,6 @@
 {
  "name": "workload",
- "description": "All four converters at full rate (smp_clk exactly twice the core period), band frequency offsets, a common phase ramp and attenuated inner band edges.",
+ "description": "All four converters at full rate (smp_clk exactly twice the core period), band frequency offsets, a common phase ramp, attenuated inner band edges and white noise 20 dB below the signal on every sample. Once the four bands are aligned, every symbol must be released.",
  "seed": 1001,
  "core_period_ps": 941.0,
  "core_first_edge_ps": 500.0,
@@ -124,7 +124,7 @@
     "addr": 49,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 32
+    "expect_data": 24
    },
    {
     "cmd": 128,
@@ -222,7 +222,7 @@
     "addr": 64,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 15614
+    "expect_data": 15352
    }
   ]
  }
