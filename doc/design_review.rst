@@ -604,13 +604,14 @@ RTL repairs rows 44 to 46 together with row 40.
        offset. Because one difference carries the noise of two pilot angles,
        a band leaves the active set to be measured again only when two
        checks in a row find it beyond ``CHECK_LIMIT`` (11.25 degrees) on the
-       same side, and a joining band enters on one difference within
-       ``ALIGN_LIMIT`` or on two in a row whose sum is within twice that. A
+       same side or one finds it beyond 45 degrees, and a joining band enters
+       on one difference within ``ALIGN_LIMIT`` or on two in a row, each
+       within ``CHECK_LIMIT``, whose sum is within twice ``ALIGN_LIMIT``. A
        band's offset is 0 while it is out of sync.
      - ``one_carrier``, whose band 1 acquires last from a ``FREQ_INIT`` 8.1e-5
        cycles a sample off, at ``FREQ_SHIFT`` 4; ``workload`` and
        ``stop_gap`` with noise 20 and 10 dB below the signal; ``resync``,
-       whose band 3 turns away from the others
+       whose band 3 and later band 2 turn away from the others
    * - 46
      - Bands that refill an empty set after a core reset are taken as
        aligned, but their first samples can differ by up to 76 samples (a
@@ -622,3 +623,63 @@ RTL repairs rows 44 to 46 together with row 40.
      - every run's start-up against the model. No run has a converter that
        starts late at a large frequency offset, so the lane check does not
        see this case itself.
+
+Review of the checks under noise
+--------------------------------
+
+The decisions on noisy measurements (row 45 as it now stands) were reviewed
+from the requirements, "Joint phase loop", the ports and registers document,
+the patched ``joint_phase`` and the reference model, with model runs and the
+top bench on cases written for the review. These cases held: the new registers
+against the model in every event order that was run, slow turns of 2.6 and 4
+degrees a symbol with frequency tracking off, a 30-degree phase jump, noise at
+20, 15 and 10 dB over 2,000 to 3,000 symbols with no band taken out, a start-up
+that finishes at every level down to 7 dB, the sign of a difference of exactly
+half a turn, and one active band alone. Event orders with a core reset, a band
+in a valid gap and a check in flight across a refill were reasoned through and
+not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 47
+     - With frequency tracking off and band 2 turning 45 degrees a symbol,
+       two measurements of -177.8 and +178.7 degrees summed to 0.9 degrees
+       and admitted the band, and checks of +178.1 and -177.8 degrees
+       counted as opposite sides. 38 of 45 released symbols had band 2 more
+       than 45 degrees off.
+     - serious
+     - The sum counts only when both differences are within
+       ``CHECK_LIMIT``, and one check beyond 45 degrees takes a band out.
+       The model then releases none of these symbols at 44.5, 45.5 and 135
+       degrees a symbol.
+     - the model probe of the review. No bench run spins a band near half a
+       turn between measurements, since the bench holds its limit of twelve
+       runs, and no run has a previous difference of 11.25 to 16.9 degrees,
+       the only range in which the bound on it changes a decision
+   * - 48
+     - A jump of 90 or 170 degrees in one band's carrier phase: the first
+       check takes most of it into the offset, the band's frequency
+       estimator reads the jump as a frequency step and turns the band back,
+       and the misses fall on opposite sides, so the band was released more
+       than 45 degrees off in 7 and 10 symbols.
+     - serious
+     - The single check beyond 45 degrees of row 47 takes the band out at
+       once (3 symbols in both cases, those before its first check).
+     - ``resync``, whose band 2 turns 20.6 degrees a symbol from symbol 170
+       and leaves on one check; ``far_missing`` fault
+   * - 49
+     - At 7 dB signal to noise per sample the checks have about 6 degrees
+       rms, and two misses on one side took a band out about once in 6,000
+       symbols.
+     - minor
+     - Stated in "Joint phase loop". The requirements give no noise floor,
+       and 10 dB is the lowest level at which the claim of the ports and
+       registers document holds.
+     - the model probe of the review

@@ -625,8 +625,9 @@ Where requests meet
    * - An aligned band whose phase turns away from the other bands
      - The active bands are checked in turn against the joint sum (see
        "Joint phase loop" in the specification). When two checks of a band in
-       a row find it more than 11.25 degrees off on the same side, the band
-       leaves the active set at the next group's open, and every group that
+       a row find it more than 11.25 degrees off on the same side, or one
+       check finds it more than 45 degrees off, the band leaves the active set
+       at the next group's open, and every group that
        holds one of its symbols is discarded and counted until it has been
        measured again and has entered. Noise on the converter samples alone
        does not take a band out: with the four bands on one carrier and noise

@@ -860,28 +860,32 @@ drifts away from the others' while its frequency estimate settles.
   angle of that group's joint sum, in 16 bits with wrap. The band next waits
   for the first correction that leaves after the new offset, for its symbol
   m + 3. If e was within ``ALIGN_LIMIT`` (512, about 2.8 degrees) either
-  way, or if this is not the band's first measurement and the sum of e and
-  its previous e is within twice ``ALIGN_LIMIT`` either way, the band enters
+  way, or if e and the band's previous e are both within ``CHECK_LIMIT``
+  (2048, 11.25 degrees) and their sum is within twice ``ALIGN_LIMIT``, the
+  band enters
   the active set as the window of its symbol m + 2 closes and is aligned from
   then on. Otherwise it is measured again at that close. Since the offset
   takes each e whole, e holds the noise of two pilot angles, this one's and
   the previous one's with the opposite sign, and in the sum of two successive
-  e the noise of the measurement between them cancels. A band whose
+  e the noise of the measurement between them cancels. The bound on each e
+  keeps two results near half a turn, such as -177.8 and +178.7 degrees,
+  from cancelling as well. A band whose
   frequency estimate is still settling is therefore held out while it turns
   by more than the limit from one measurement to the next, or on average
   over two, and the checks below follow the drift that remains after it
   enters. Noise on the converters only delays an entry: in the reference
   model, with noise 10 dB below the signal on every sample, the four bands
-  were aligned 3 to 11 groups later than at 20 dB.
+  were aligned 3 to 15 groups later than at 20 dB.
 * While no band is measuring, each group that the top takes as its current
   estimate checks one band: band 1 for the first such group after a core
   reset, then bands 2, 3, 0 and so on, one step for each group. If that band
   is in the group's estimate, its pilot sum is held and turned into an angle
   a as a measuring band's is, and its offset grows by e = a - theta in the
-  same way. A check whose e is outside ``CHECK_LIMIT`` (2048, 11.25 degrees)
-  either way is a miss. When two checks of a band in a row are misses on the
-  same side (e of the same sign), the band leaves the active set and is no
-  longer aligned at the first group open after the second result, and it is
+  same way. A check whose e is outside ``CHECK_LIMIT`` either way is a miss.
+  When two checks of a band in a row are misses on the same side (e of the
+  same sign), or one check finds e outside ``FAR_LIMIT`` (8192, 45 degrees,
+  where QPSK decisions fail), the band leaves the active set and is no
+  longer aligned at the first group open after that result, and it is
   measured again as a joining band. A check within the limit, the band's
   entry into the active set or its leaving, a refill of an empty set and a
   fall of its ``stat_sync`` clear its miss. That open comes after the checked
@@ -901,7 +905,9 @@ drifts away from the others' while its frequency estimate settles.
   comes back in the next e with the opposite sign, so noise makes misses on
   opposite sides and a real turn makes them on one side. At 20 dB signal to
   noise per sample e has about 1.3 degrees rms and at 10 dB about 4.3, and
-  the noise alone does not take an aligned band out.
+  the noise alone does not take an aligned band out. At 7 dB e has about 6
+  degrees rms, and two misses on one side took a band out about once in
+  6,000 symbols in the reference model.
 * The top holds one measuring band's pilot sum at a time: the first measuring
   member of the group to deliver, the lowest if two deliver in one cycle. It
   goes into the CORDIC in the cycle after it is held or after the estimate is
@@ -1562,7 +1568,9 @@ every run.
        the symbol groups. In release 1.2 band 3's carrier then turns 6.9
        degrees a symbol faster than before, faster than its estimate follows,
        so that two checks in a row find it off on one side and it leaves the
-       active set until it has been measured again
+       active set until it has been measured again. Later band 2's carrier
+       turns 20.6 degrees a symbol faster, and one check beyond 45 degrees
+       takes it out
    * - ``one_carrier``
      - the four bands on one carrier with a frequency offset that
        ``FREQ_INIT`` presets. Converter 0 starts 532 words after the others,

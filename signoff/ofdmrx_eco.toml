@@ -180,5 +180,9 @@ patch = "tests/faults/pair_missing.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/far_missing.patch"
+fails = "bench"
+
+[[fault]]
 patch = "tests/faults/offset_kept.patch"
 fails = "bench"

@@ -1,10 +1,38 @@
 {
- "symbols": 47,
+ "symbols": 56,
  "optional_symbols": [
-  21,
-  22
+  3,
+  4,
+  25,
+  26,
+  49,
+  50
  ],
  "transmitted_symbols": [
+  [
+   35,
+   35,
+   35,
+   35
+  ],
+  [
+   36,
+   36,
+   36,
+   36
+  ],
+  [
+   37,
+   37,
+   37,
+   37
+  ],
+  [
+   38,
+   38,
+   38,
+   38
+  ],
   [
    106,
    106,
@@ -138,6 +166,30 @@
    127
   ],
   [
+   151,
+   151,
+   151,
+   151
+  ],
+  [
+   152,
+   152,
+   152,
+   152
+  ],
+  [
+   153,
+   153,
+   153,
+   153
+  ],
+  [
+   154,
+   154,
+   154,
+   154
+  ],
+  [
    155,
    155,
    155,
@@ -258,39 +310,45 @@
    174
   ],
   [
-   175,
-   175,
-   175,
-   175
+   214,
+   214,
+   214,
+   214
   ],
   [
-   176,
-   176,
-   176,
-   176
+   215,
+   215,
+   215,
+   215
   ],
   [
-   177,
-   177,
-   177,
-   177
+   216,
+   216,
+   216,
+   216
   ],
   [
-   178,
-   178,
-   178,
-   178
+   217,
+   217,
+   217,
+   217
   ],
   [
-   179,
-   179,
-   179,
-   179
+   218,
+   218,
+   218,
+   218
+  ],
+  [
+   219,
+   219,
+   219,
+   219
   ]
  ],
  "discards": [
-  124,
-  126
+  155,
+  161
  ],
  "refused": 0,
  "sync_losses": [
@@ -342,7 +400,7 @@
   "3": []
  },
  "figures": {},
- "final_phase": 20440,
+ "final_phase": 22038,
  "window_margin_cycles": 16,
  "corrections_out_of_sync": [
   0,

@@ -1,7 +1,7 @@
 {
  "name": "resync",
- "description": "Band 2 loses sync just after its pilot sum reached the joint estimate, so the correction for that symbol reaches a band that is out of sync. A gap of three words in the middle of its next acquisition restarts it while the other three bands stay in sync, and it acquires again from its preset frequency and rejoins. Later smp_rst_n1 is pulsed and band 1 rejoins with its first symbol in the other bands' group, and the bands in sync keep their correction while band 1 is measured and its groups are discarded. From symbol 120 on, band 3's carrier is 4,000 NCO units higher (6.9 degrees a symbol). Two checks of band 3 in a row find it beyond the limit on the same side, so it leaves the active set and its groups are discarded until it has been measured again.",
- "seed": 1012,
+ "description": "Band 2 loses sync just after its pilot sum reached the joint estimate, so the correction for that symbol reaches a band that is out of sync. A gap of three words in the middle of its next acquisition restarts it while the other three bands stay in sync, and it acquires again from its preset frequency and rejoins. Later smp_rst_n1 is pulsed and band 1 rejoins with its first symbol in the other bands' group, and the bands in sync keep their correction while band 1 is measured and its groups are discarded. From symbol 120 on, band 3's carrier is 4,000 NCO units higher (6.9 degrees a symbol). Two checks of band 3 in a row find it beyond the limit on the same side, so it leaves the active set and its groups are discarded until it has been measured again. From symbol 170 on, band 2's carrier is 12,000 NCO units higher (20.6 degrees a symbol), and band 2 leaves on its first check beyond 45 degrees.",
+ "seed": 12,
  "core_period_ps": 941.0,
  "core_first_edge_ps": 500.0,
  "ring_period_ps": 10000.0,
@@ -14,7 +14,7 @@
   {
    "band": 0,
    "words_file": "adc0.hex",
-   "words": 3595,
+   "words": 4395,
    "ppm": 0.0,
    "smp_period_ps": 1882.0,
    "smp_first_edge_ps": 0.0,
@@ -27,7 +27,7 @@
   {
    "band": 1,
    "words_file": "adc1.hex",
-   "words": 3591,
+   "words": 4391,
    "ppm": 0.0,
    "smp_period_ps": 1882.0,
    "smp_first_edge_ps": 610.0,
@@ -45,7 +45,7 @@
   {
    "band": 2,
    "words_file": "adc2.hex",
-   "words": 3582,
+   "words": 4382,
    "ppm": 0.0,
    "smp_period_ps": 1882.0,
    "smp_first_edge_ps": 1230.0,
@@ -67,7 +67,7 @@
   {
    "band": 3,
    "words_file": "adc3.hex",
-   "words": 3595,
+   "words": 4395,
    "ppm": 0.0,
    "smp_period_ps": 1882.0,
    "smp_first_edge_ps": 1570.0,
@@ -257,7 +257,7 @@
     "addr": 64,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 20440
+    "expect_data": 22038
    }
   ]
  }

@@ -1,5 +1,5 @@
 {
- "symbols": 73,
+ "symbols": 49,
  "optional_symbols": [],
  "transmitted_symbols": [
   [
@@ -61,150 +61,6 @@
    49,
    49,
    49
-  ],
-  [
-   71,
-   71,
-   71,
-   71
-  ],
-  [
-   72,
-   72,
-   72,
-   72
-  ],
-  [
-   73,
-   73,
-   73,
-   73
-  ],
-  [
-   74,
-   74,
-   74,
-   74
-  ],
-  [
-   75,
-   75,
-   75,
-   75
-  ],
-  [
-   76,
-   76,
-   76,
-   76
-  ],
-  [
-   77,
-   77,
-   77,
-   77
-  ],
-  [
-   78,
-   78,
-   78,
-   78
-  ],
-  [
-   79,
-   79,
-   79,
-   79
-  ],
-  [
-   80,
-   80,
-   80,
-   80
-  ],
-  [
-   81,
-   81,
-   81,
-   81
-  ],
-  [
-   82,
-   82,
-   82,
-   82
-  ],
-  [
-   83,
-   83,
-   83,
-   83
-  ],
-  [
-   84,
-   84,
-   84,
-   84
-  ],
-  [
-   85,
-   85,
-   85,
-   85
-  ],
-  [
-   86,
-   86,
-   86,
-   86
-  ],
-  [
-   87,
-   87,
-   87,
-   87
-  ],
-  [
-   88,
-   88,
-   88,
-   88
-  ],
-  [
-   89,
-   89,
-   89,
-   89
-  ],
-  [
-   90,
-   90,
-   90,
-   90
-  ],
-  [
-   91,
-   91,
-   91,
-   91
-  ],
-  [
-   92,
-   92,
-   92,
-   92
-  ],
-  [
-   93,
-   93,
-   93,
-   93
-  ],
-  [
-   94,
-   94,
-   94,
-   94
   ],
   [
    95,
@@ -442,8 +298,8 @@
   ]
  ],
  "discards": [
-  58,
-  58
+  82,
+  82
  ],
  "refused": 0,
  "sync_losses": [
@@ -495,7 +351,7 @@
   "3": []
  },
  "figures": {},
- "final_phase": 16499,
+ "final_phase": 17963,
  "window_margin_cycles": 16,
  "corrections_out_of_sync": [
   0,

@@ -152,7 +152,7 @@
     "addr": 49,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 58
+    "expect_data": 82
    },
    {
     "cmd": 128,
@@ -250,7 +250,7 @@
     "addr": 64,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 16499
+    "expect_data": 17963
    }
   ]
  }
