@@ -1565,12 +1565,12 @@ every run.
      - band 2 loses sync just after its pilot sum has reached the joint
        estimate, so the correction for that symbol reaches a band that is out
        of sync. The band acquires again from its preset frequency and rejoins
-       the symbol groups. In release 1.2 band 3's carrier then turns 6.9
-       degrees a symbol faster than before, faster than its estimate follows,
-       so that two checks in a row find it off on one side and it leaves the
-       active set until it has been measured again. Later band 2's carrier
-       turns 20.6 degrees a symbol faster, and one check beyond 45 degrees
-       takes it out
+       the symbol groups. In release 1.2 the carriers of bands 1 and 2 then
+       turn 6.9 degrees a symbol, one down and one up, faster than their
+       estimates follow, so that two checks in a row find each off on one
+       side and it leaves the active set until it has been measured again.
+       Later band 3's carrier turns 20.6 degrees a symbol faster, and one
+       check beyond 45 degrees takes it out
    * - ``one_carrier``
      - the four bands on one carrier with a frequency offset that
        ``FREQ_INIT`` presets. Converter 0 starts 532 words after the others,

@@ -47,8 +47,14 @@ foreach inst [$block getInsts] {
 # while the repairs run. The router's layers are those of the global route stage.
 top_routing_layers
 global_route -start_incremental
+# A buffer move needs the net's tree from the global route. On top-28 one net in the joint phase loop
+# (u_joint_phase/_0182_) had guides that reached only one of its two pins, and the repair stopped with
+# RSZ-0074, so the repair is then run again without buffering.
 if {$setup_before < 0} {
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning
+  if {[catch {repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning} message]} {
+    utl::warn FLW 903 "setup repair stopped ($message), repeated without buffering"
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning -skip_buffering
+  }
 }
 if {$::env(ECO_ROUTE)} {
   set test_mode [get_ports test_mode]

@@ -1,12 +1,12 @@
 {
- "symbols": 56,
+ "symbols": 55,
  "optional_symbols": [
   3,
   4,
-  25,
-  26,
-  49,
-  50
+  23,
+  24,
+  45,
+  46
  ],
  "transmitted_symbols": [
   [
@@ -154,36 +154,6 @@
    125
   ],
   [
-   126,
-   126,
-   126,
-   126
-  ],
-  [
-   127,
-   127,
-   127,
-   127
-  ],
-  [
-   151,
-   151,
-   151,
-   151
-  ],
-  [
-   152,
-   152,
-   152,
-   152
-  ],
-  [
-   153,
-   153,
-   153,
-   153
-  ],
-  [
    154,
    154,
    154,
@@ -310,6 +280,30 @@
    174
   ],
   [
+   175,
+   175,
+   175,
+   175
+  ],
+  [
+   211,
+   211,
+   211,
+   211
+  ],
+  [
+   212,
+   212,
+   212,
+   212
+  ],
+  [
+   213,
+   213,
+   213,
+   213
+  ],
+  [
    214,
    214,
    214,
@@ -347,8 +341,8 @@
   ]
  ],
  "discards": [
-  155,
-  161
+  156,
+  162
  ],
  "refused": 0,
  "sync_losses": [
@@ -400,7 +394,7 @@
   "3": []
  },
  "figures": {},
- "final_phase": 22038,
+ "final_phase": 20938,
  "window_margin_cycles": 16,
  "corrections_out_of_sync": [
   0,
