@@ -611,7 +611,7 @@ RTL repairs rows 44 to 46 together with row 40.
      - ``one_carrier``, whose band 1 acquires last from a ``FREQ_INIT`` 8.1e-5
        cycles a sample off, at ``FREQ_SHIFT`` 4; ``workload`` and
        ``stop_gap`` with noise 20 and 10 dB below the signal; ``resync``,
-       whose bands 1 and 2 and later band 3 turn away from the others
+       whose bands 1 and 2 and later bands 3 and 0 turn away from the others
    * - 46
      - Bands that refill an empty set after a core reset are taken as
        aligned, but their first samples can differ by up to 76 samples (a
@@ -672,7 +672,7 @@ not run.
      - serious
      - The single check beyond 45 degrees of row 47 takes the band out at
        once (3 symbols in both cases, those before its first check).
-     - ``resync``, whose band 3 turns 20.6 degrees a symbol from symbol 170
+     - ``resync``, whose band 0 turns 20.6 degrees a symbol from symbol 172
        and leaves on one check; ``far_missing`` fault
    * - 49
      - At 7 dB signal to noise per sample the checks have about 6 degrees

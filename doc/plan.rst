@@ -1569,8 +1569,9 @@ every run.
        turn 6.9 degrees a symbol, one down and one up, faster than their
        estimates follow, so that two checks in a row find each off on one
        side and it leaves the active set until it has been measured again.
-       Later band 3's carrier turns 20.6 degrees a symbol faster, and one
-       check beyond 45 degrees takes it out
+       Later band 3 turns down in the same way while band 0's carrier turns
+       20.6 degrees a symbol faster, and one check beyond 45 degrees takes
+       band 0 out
    * - ``one_carrier``
      - the four bands on one carrier with a frequency offset that
        ``FREQ_INIT`` presets. Converter 0 starts 532 words after the others,

@@ -419,6 +419,18 @@ band that joins a window twice (top 103), 105 ``window_admitted`` stuck at 1
 resets of ``drop_word`` and ``word_check``, and 25 band 0's overflow
 synchronizer. We did not look at them again in the new RTL.
 
+The decisions on noisy measurements changed ``joint_phase`` again. On its
+first version the run left a new survivor, 2 (``missed[2]`` stuck at 1, so
+that band 2 leaves on one miss), because only band 3 left on two checks in the
+bench. ``resync`` now turns bands 1, 2 and 3 away on two checks and band 0 on
+one check beyond 45 degrees, and ``signoff run signoff/ofdmrx_eco.toml --only
+coverage,mutants -j 3`` on the final RTL and cases passed coverage (3 of 3
+items, 82 s) and both mutants items (787 s) with the survivors 11, 25 and 29,
+and 91, 100, 105, 106 and 108 in control logic, the kinds listed above (27 of
+30, 15 of 20). With ``missed`` stuck at 1 put into the model for each band in
+turn, ``resync`` changes for bands 1, 2 and 3 and not for band 0, so that
+mutant on band 0 would survive.
+
 Equivalent in release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

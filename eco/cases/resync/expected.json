@@ -5,8 +5,8 @@
   4,
   23,
   24,
-  45,
-  46
+  46,
+  47
  ],
  "transmitted_symbols": [
   [
@@ -286,10 +286,10 @@
    175
   ],
   [
-   211,
-   211,
-   211,
-   211
+   176,
+   176,
+   176,
+   176
   ],
   [
    212,
@@ -394,7 +394,7 @@
   "3": []
  },
  "figures": {},
- "final_phase": 20938,
+ "final_phase": 17491,
  "window_margin_cycles": 16,
  "corrections_out_of_sync": [
   0,

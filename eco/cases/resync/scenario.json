@@ -1,6 +1,6 @@
 {
  "name": "resync",
- "description": "Band 2 loses sync just after its pilot sum reached the joint estimate, so the correction for that symbol reaches a band that is out of sync. A gap of three words in the middle of its next acquisition restarts it while the other three bands stay in sync, and it acquires again from its preset frequency and rejoins. Later smp_rst_n1 is pulsed and band 1 rejoins with its first symbol in the other bands' group, and the bands in sync keep their correction while band 1 is measured and its groups are discarded. From symbol 120 on, band 1's carrier is 4,000 NCO units lower and band 2's 4,000 higher (6.9 degrees a symbol). Two checks of each in a row find it beyond the limit on the same side, so it leaves the active set and its groups are discarded until it has been measured again. From symbol 170 on, band 3's carrier is 12,000 NCO units higher (20.6 degrees a symbol), and band 3 leaves on its first check beyond 45 degrees.",
+ "description": "Band 2 loses sync just after its pilot sum reached the joint estimate, so the correction for that symbol reaches a band that is out of sync. A gap of three words in the middle of its next acquisition restarts it while the other three bands stay in sync, and it acquires again from its preset frequency and rejoins. Later smp_rst_n1 is pulsed and band 1 rejoins with its first symbol in the other bands' group, and the bands in sync keep their correction while band 1 is measured and its groups are discarded. From symbol 120 on, band 1's carrier is 4,000 NCO units lower and band 2's 4,000 higher (6.9 degrees a symbol). Two checks of each in a row find it beyond the limit on the same side, so it leaves the active set and its groups are discarded until it has been measured again. From symbol 172 on, band 3's carrier is 4,000 NCO units lower and band 0's 12,000 higher (20.6 degrees a symbol), and band 0 leaves on its first check beyond 45 degrees.",
  "seed": 12,
  "core_period_ps": 941.0,
  "core_first_edge_ps": 500.0,
@@ -257,7 +257,7 @@
     "addr": 64,
     "data": 0,
     "expect_cmd": 160,
-    "expect_data": 20938
+    "expect_data": 17491
    }
   ]
  }
