@@ -54,12 +54,16 @@ RELEASE_SETUP_ROUND = 1
 # clock slew step after it split the offset's leaf. The trim now comes after that step, keeps the
 # offset's sinks on one leaf, and may take delay out of the offset's chain.
 RELEASE_OFFSET_RETRIM = 1
+
+# top-28's second and third rounds stopped in their incremental routes with DRT-1231 at pins whose
+# cells had not moved, so their routed runs route every signal net again from the kept guides.
+RELEASE_PATCH_REROUTE = 1
 RELEASE_MAKE = $(MAKE) --no-print-directory BUILD=$(RELEASE_BUILD) SIGNOFF_OUT=$(SIGNOFF_OUT) \
   BAND_RTL="$(RELEASE_BAND_RTL)" TOP_RTL="$(RELEASE_TOP_RTL)" TOP_GDS_MERGE=1 BAND_CORE_SIZE="$(RELEASE_BAND_CORE)" \
   TOP_CLOCK_SLEW=$(RELEASE_CLOCK_SLEW) TOP_FINAL_RESET_ALLOWANCE=$(RELEASE_RESET_ALLOWANCE) \
   TOP_EAST_CORRIDOR=$(RELEASE_EAST_CORRIDOR) TOP_ROUTE_ADJUSTMENT=$(RELEASE_ROUTE_ADJUSTMENT) \
   TOP_KEEPOUT_CLEARANCE=$(RELEASE_KEEPOUT_CLEARANCE) TOP_SETUP_ROUND=$(RELEASE_SETUP_ROUND) \
-  TOP_OFFSET_RETRIM=$(RELEASE_OFFSET_RETRIM)
+  TOP_OFFSET_RETRIM=$(RELEASE_OFFSET_RETRIM) TOP_PATCH_REROUTE=$(RELEASE_PATCH_REROUTE)
 
 .PHONY: release-band release-top release-band-place release-top-place release-band-report release-images
 release-band-place: eco-copy

@@ -91,6 +91,10 @@ $(TOP_DIR)/6_6_eco_shift.odb: $(TOP_DIR)/6_5_eco_func.odb $(TOP_DIR)/6_6_eco_shi
 # take delay out as well as add it.
 TOP_CLOCK_SLEW ?=
 TOP_OFFSET_RETRIM ?=
+# TOP_PATCH_REROUTE gives the routed runs of the second and third rounds every signal net to route
+# again.
+TOP_PATCH_REROUTE ?=
+TOP_PATCH_SHIFT_ENV = $(if $(TOP_PATCH_REROUTE),ECO_REROUTE_SIGNALS=1)
 TOP_PATCH_ENV = $(TOP_REPAIR_ENV) ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=25 ECO_SPEF=$(TOP_DIR)/6_6_eco_shift.spef \
   $(if $(TOP_CLOCK_SLEW),ECO_CLOCK_SLEW=$(TOP_CLOCK_SLEW)) $(if $(TOP_OFFSET_RETRIM),ECO_OFFSET_RETRIM=1)
 
@@ -103,11 +107,11 @@ $(TOP_DIR)/6_7_eco_patch_func.odb: $(TOP_DIR)/6_6_eco_shift.odb $(TOP_DIR)/6_7_e
 
 $(TOP_DIR)/6_8_eco_patch_shift.key: $(TOP_DIR)/6_7_eco_patch_func.odb top-force
 	$(call top_key,$(TOP_DIR)/6_7_eco_patch_func.key flow/scripts/eco_patch_top.tcl $(TOP_ECO_FILES) \
-	  $(TOP_SHIFT_SDC),echo "$(TOP_PATCH_ENV) $(TOP_SHIFT_ENV)")
+	  $(TOP_SHIFT_SDC),echo "$(TOP_PATCH_ENV) $(TOP_SHIFT_ENV) $(TOP_PATCH_SHIFT_ENV)")
 
 $(TOP_DIR)/6_8_eco_patch_shift.odb: $(TOP_DIR)/6_7_eco_patch_func.odb $(TOP_DIR)/6_8_eco_patch_shift.key
 	$(call top_route_stage,flow/scripts/eco_patch_top.tcl,$(TOP_PATCH_ENV) ECO_MODE=shift ECO_ROUTE=1 \
-	  $(TOP_SHIFT_ENV) ECO_NETS=$(TOP_DIR)/6_7_eco_patch_func.nets)
+	  $(TOP_SHIFT_ENV) ECO_NETS=$(TOP_DIR)/6_7_eco_patch_func.nets $(TOP_PATCH_SHIFT_ENV))
 
 # third round: hold in shift again, routed incrementally
 # top-12's second round left shift hold at -9.6 ps at FF after its incremental route (ring node
@@ -122,12 +126,12 @@ TOP_FINAL_SHIFT_ENV = $(strip $(TOP_SHIFT_ENV) $(if $(TOP_FINAL_RESET_ALLOWANCE)
 
 $(TOP_DIR)/6_9_eco_hold_shift.key: $(TOP_DIR)/6_8_eco_patch_shift.odb top-force
 	$(call top_key,$(TOP_DIR)/6_8_eco_patch_shift.key flow/scripts/eco_patch_top.tcl $(TOP_ECO_FILES) \
-	  $(TOP_SHIFT_SDC),echo "$(TOP_HOLD_ENV) $(TOP_FINAL_SHIFT_ENV)")
+	  $(TOP_SHIFT_SDC),echo "$(TOP_HOLD_ENV) $(TOP_FINAL_SHIFT_ENV) $(TOP_PATCH_SHIFT_ENV)")
 
 $(TOP_DIR)/6_9_eco_hold_shift.odb: $(TOP_DIR)/6_8_eco_patch_shift.odb $(TOP_DIR)/6_9_eco_hold_shift.key
 	@: > $(TOP_DIR)/6_9_eco_hold_shift.nets
 	$(call top_route_stage,flow/scripts/eco_patch_top.tcl,$(TOP_HOLD_ENV) ECO_MODE=shift ECO_ROUTE=1 \
-	  $(TOP_FINAL_SHIFT_ENV) ECO_NETS=$(TOP_DIR)/6_9_eco_hold_shift.nets)
+	  $(TOP_FINAL_SHIFT_ENV) ECO_NETS=$(TOP_DIR)/6_9_eco_hold_shift.nets $(TOP_PATCH_SHIFT_ENV))
 
 # fourth round, with TOP_SETUP_ROUND set: setup and hold in func, then hold and slew in shift, routed
 # The shift rounds put their hold buffers on paths whose func setup they cannot see. Release 1.0 was
@@ -153,8 +157,10 @@ $(TOP_DIR)/6_11_eco_setup_shift.odb: $(TOP_DIR)/6_10_eco_setup_func.odb $(TOP_DI
 	  $(TOP_FINAL_SHIFT_ENV))
 
 # The shift run's hold buffers can still cost func setup a few ps, which SLVT flavours of the cells on
-# those paths win back without moving a wire (setup_swap_top.tcl).
-TOP_SWAP_ENV = SWAP_MARGIN=5 SWAP_SPEF=$(TOP_DIR)/6_11_eco_setup_shift.spef
+# those paths win back without moving a wire (setup_swap_top.tcl). The margin covers the gap between
+# the flow's extraction and sign-off's: top-28 swapped every path within 5 ps, and sign-off still read
+# -12.6 ps on the port path of adc2_step_bwd, whose long wire over band 0 is driven by an LVT BUFx2.
+TOP_SWAP_ENV = SWAP_MARGIN=20 SWAP_SPEF=$(TOP_DIR)/6_11_eco_setup_shift.spef
 $(TOP_DIR)/6_12_setup_swap.key: $(TOP_DIR)/6_11_eco_setup_shift.odb top-force
 	$(call top_key,$(TOP_DIR)/6_11_eco_setup_shift.key flow/scripts/setup_swap_top.tcl $(TOP_TIMING_FILES) \
 	  $(TOP_SDC),echo "$(TOP_SWAP_ENV)")

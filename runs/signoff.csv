@@ -44,20 +44,20 @@ ofdmrx_band_eco,synth_cells,63346
 ofdmrx_band_eco,timed_endpoints,33133
 ofdmrx_band_eco,wire_length_um,263155
 ofdmrx_eco,bench_fft_points,64
-ofdmrx_eco,bench_steady_from_ns,2369.9
+ofdmrx_eco,bench_steady_from_ns,2068.8
 ofdmrx_eco,bench_steady_to_ns,4553.1
 ofdmrx_eco,bench_symbol_cycles,40
-ofdmrx_eco,cell_area_um2,4518.71
+ofdmrx_eco,cell_area_um2,4600.75
 ofdmrx_eco,core_area_um2,90143.4
 ofdmrx_eco,cycles_per_256_subcarriers,40
 ofdmrx_eco,die_area_um2,91455.1
 ofdmrx_eco,excepted_endpoints,930
 ofdmrx_eco,exceptions,13
-ofdmrx_eco,hold_slack_ns,0.012546
+ofdmrx_eco,hold_slack_ns,0.013842
 ofdmrx_eco,max_delays_ns,0.941
 ofdmrx_eco,period_ns,0.941
-ofdmrx_eco,power_mw,127.195
-ofdmrx_eco,setup_slack_ns,-0.001189
-ofdmrx_eco,synth_cells,29798
-ofdmrx_eco,timed_endpoints,16288
-ofdmrx_eco,wire_length_um,356134
+ofdmrx_eco,power_mw,127.506
+ofdmrx_eco,setup_slack_ns,-0.012592
+ofdmrx_eco,synth_cells,30414
+ofdmrx_eco,timed_endpoints,16604
+ofdmrx_eco,wire_length_um,354818

@@ -259,6 +259,21 @@ foreach inst [$block getInsts] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
 }
+
+# With ECO_REROUTE_SIGNALS set, the run that routes takes the wires of every signal net out and keeps
+# the clock wires and every net's guides. On top-28 the incremental routes of the second and third
+# rounds stopped with DRT-1231 (a pin without access point) at cells that had not moved, such as the
+# scan enable of g_band_input[3].pilot_q_held[13], also with the wires of every cell beside the new
+# ones taken out, and the error ends the session.
+if {$route && [info exists ::env(ECO_REROUTE_SIGNALS)] && $::env(ECO_REROUTE_SIGNALS)} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $touched [$net getName]]} continue
+    dict set touched [$net getName] 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+
 # A net that a trim joined by taking a buffer out loses its old wire too.
 foreach name $trim_nets {
   set net [$block findNet $name]

@@ -21,66 +21,79 @@ final database by `make images`.
 
 Release 1.2 repairs thirteen faults that were seen at the top-level ports of releases 1.0 and 1.1
 with legal input, and the faults that reviews of the repaired rules then found (specification,
-"Release 1.2"; review table, "Review of the release 1.2 rules" and "Review of the band phase
-offsets"). Its RTL, model, benches, cases and specification are patches under eco/ applied after
-1.1's, and both levels are laid out anew by the 1.0 flow. The last repairs give each band a phase
-offset that the top measures against the joint sum when the band joins after an acquisition or after
-a refill of an empty active set, which takes one band as the reference, check every active band in
-turn so that its offset follows its drift, and discard the groups of a band that does not carry the
-loop's phase. They change the top only, so the partition's layout stands. Release 1.2 is signed off
-by the command at both levels, but two of the project's own checks miss at the top, so it is not
-signed off as a whole. The layout figures below come from band-19 (commit `3918b60`) and top-27
-(commit `c23c62d`), the bench figures from the same commit. What stands:
+"Release 1.2"; review table, "Review of the release 1.2 rules", "Review of the band phase offsets"
+and "Review of the checks under noise"). Its RTL, model, benches, cases and specification are patches
+under eco/ applied after 1.1's, and both levels are laid out anew by the 1.0 flow. The top gives each
+band a phase offset that it measures against the joint sum when the band joins, and checks every
+active band in turn so that its offset follows its drift. The latest repair makes those decisions
+robust to noise on the converters: a band leaves the active set after two checks in a row beyond
+11.25 degrees on one side, or one beyond 45 degrees, and a joining band may also enter on the sum of
+two measurements. The repairs change the top only, so the partition's layout stands.
+
+Release 1.2 is not signed off. The partition passes (band-19, rebuilt here from an empty build/ with
+the same figures). The top was laid out again as top-28 (the flow of this README's commit with the swap stage's margin
+at 5 ps), and its sign-off
+record run failed on one output budget, 12.6 ps short at `adc2_step_bwd`. top-29, the same layout
+with the SLVT swap stage widened from 5 to 20 ps, was built at the commit of this README and has not
+been through sign-off yet. The figures below come from band-19 and top-28 unless a row says
+otherwise. What stands:
 
 - Both benches pass on the patched RTL (`make eco-check`, which CI runs), and every new test fails on
-  the RTL without its repair. The top bench keeps twelve runs: `ppm` holds both rates, and
-  `one_carrier` puts the four bands on one carrier and checks every released lane against the sent
-  phase (5.2 degrees between lanes at worst, 3.9 from the sent phase). The ECO configurations carry a
-  `[[fault]]` entry for each repair, and sign-off's `faults` check passes on them: 9 of 9 at the
-  partition, 15 of 15 at the top. Mutants at the top: 27 of 30, 15 of 20 in control logic, each
-  survivor of a kind recorded as equivalent (runs/mutants.rst).
+  the RTL without its repair. The top bench keeps twelve runs, the most that its configuration
+  allows. `workload` carries noise 20 dB below the signal and must release every symbol after its
+  start-up, `stop_gap` carries noise 10 dB below, and `resync` turns bands away from the others on
+  their carriers. On the release 1.2 `joint_phase` before the noise repair, five runs fail. `[[fault]]`
+  entries: 9 of 9 at the partition, 18 of 18 at the top. Mutants at the top: 27 of 30, 15 of 20 in
+  control logic, each survivor of a kind recorded as equivalent (runs/mutants.rst).
+- In the reference model, four bands on one carrier release every symbol after the start-up at 20,
+  15, 10 and 7 dB signal to noise per sample (962 to 982 of 1,000); before the repair, 699 to 772 at
+  20 dB and 3 to 17 at 10 dB (runs/release_1_2.rst, "Noise on the converters and the checks").
 - Partition (band-19): `signoff run signoff/ofdmrx_band_eco.toml --release` gives SIGNOFF PASS with
-  29 checks, setup +18.8 ps, hold +4.3 ps, 20.43 mW. It keeps the 1.0 core (120.582 x 120.690 um) and
-  pins, because the top's fixed outline leaves no room for a larger one, so it starts at 60.6% of its
-  core against the plan's 58%. That miss stands in signoff/pending as `band_utilization`.
-- Top (top-27): `signoff run signoff/ofdmrx_eco.toml --release` gives SIGNOFF PASS with 32 checks
-  (setup +6.5 ps, hold +12.5 ps, 127.2 mW). Release 1.2 lays the top out with a 3 um corridor east of the partitions, a 20% routing reserve (the mouths of
-  the row channel and the north strip were full at 25% with four phase buses), the south strip's last
-  1.2 um kept free of cells, a fourth repair round for func setup and an SLVT swap of the last 7 cells
-  on paths within 5 ps of a miss (runs/release_1_2.rst).
-- Own checks on top-27 and band-19: flat timing passes in both modes (func setup +6.5 ps at SS, hold
-  +3.6 ps at FF; shift hold +0.8 ps at FF), scan shift through all ten top chains, the four-state run,
-  hold-buffer and SLVT shares and n-well taps. Two miss, both on the joint phase offset: its sinks
-  arrive +78.5 to +120.2 ps from nominal against +75 +/- 15 ps, and the latest of them puts core_clk
-  insertion at 604.6 ps against 600. The second repair round buffered 21 of the offset leaf's 32 sinks
-  for clock slew after it had trimmed the offset. Both stand in signoff/pending. `make handoff` wrote
-  the hand-off views of top-27 and band-19, and `make handoff-check` read them back with every item
-  passing.
+  29 checks, setup +18.8 ps, hold +4.3 ps, 20.43 mW, here on a build from an empty build/. It keeps
+  the 1.0 core (120.582 x 120.690 um) and pins, so it starts at 60.6% of its core against the plan's
+  58%, listed in signoff/pending as `band_utilization`.
+- Top (top-28): the second repair round now trims the joint phase offset after the clock slew
+  buffers, keeps the offset's sinks on one leaf and may take delay out, the routed runs of the second
+  and third rounds route every signal net again (their incremental routes stopped with DRT-1231), and
+  the first round falls back to sizing when a buffer move meets a broken route tree (RSZ-0074).
+  `signoff run --record --only bench,size,placement,routing,power,slack,...` passed every check but
+  `slack`: output setup at SS -12.6 ps, `u_band2/adc_step_bwd` to `adc2_step_bwd`, 1 of 220 endpoints
+  (hold +13.8 ps, 127.5 mW, routing passed).
+- Own checks on top-28 and band-19: the joint phase offset's 32 sinks arrive +79.8 to +86.2 ps from
+  nominal, 11.2 ps from the +75 ps target at worst (at most 15), and core_clk insertion is 561.8 ps
+  (at most 600), skew 86.4 ps, so both misses of top-27 are closed. Flat timing passes in shift and in
+  func hold, and func setup at SS fails at -16.5 ps on the same port path, listed in signoff/pending.
+  Scan shift through all ten top chains, the four-state run, the hold-buffer share (6.55%), the SLVT
+  share (21.2%) and n-well taps pass.
 
-Open in release 1.2: the joint phase offset and the insertion that follows from it, which need the
-trim to follow the clock slew buffers and the top's rounds from the second one on; one `make signoff` from an empty build/, which has not been run on this flow; and the
-partition's utilization. `make signoff` builds release 1.0 and release 1.2 and signs off all four
-configurations, 1.2 under the two ECO configurations. Release 1.0 and release 1.1 keep every fault
-that release 1.2 repairs.
+Open in release 1.2: sign-off of top-29 at the top (a release run and the own checks on it); the
+partition's utilization; `make handoff` on the new top; one `make signoff` from an empty build/, which
+has not been run on this flow. `make signoff` builds release 1.0 and release 1.2 and signs off all
+four configurations, 1.2 under the two ECO configurations. Release 1.0 and release 1.1 keep every
+fault that release 1.2 repairs.
 
-![Release 1.2 top after routing and fill (top-27)](doc/images/ofdmrx_release_1_2.png)
+![Release 1.2 top after routing and fill (top-28)](doc/images/ofdmrx_release_1_2.png)
 
-Release 1.2 targets, from band-19 and top-27:
+Release 1.2 targets, from band-19 and top-28:
 
 | Target (specification) | Limit | Measured | State |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run, 29 checks (band-19) | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run, 32 checks (top-27) | met |
+| Top sign-off | SIGNOFF PASS | record run: slack fails, output setup -12.6 ps at `adc2_step_bwd` (top-28); top-29 not yet run | missed |
 | Partition setup / hold, extracted | no negative slack | +18.8 ps / +4.3 ps | met |
-| Top setup / hold, extracted | no negative slack | +6.5 ps / +12.5 ps | met |
-| Flat timing across the hierarchy | no negative slack | setup +6.5 ps (func, SS); hold +3.6 ps (func, FF), +0.8 ps (shift, FF) | met |
-| core_clk insertion / skew across the hierarchy | 600 ps / 100 ps | 604.6 ps / 63.8 ps | insertion missed, listed |
+| Top setup / hold, extracted | no negative slack | -12.6 ps / +13.8 ps (sign-off record run) | setup missed |
+| Flat timing across the hierarchy | no negative slack | setup -16.5 ps (func, SS); hold +3.9 ps (func and shift, FF) | setup missed, listed |
+| core_clk insertion / skew across the hierarchy | 600 ps / 100 ps | 561.8 ps / 86.4 ps | met |
 | smp_clk insertion / skew in the partition | 350 ps / 80 ps | 188.3 ps / 13.6 ps | met |
-| Joint phase offset, flat | every sink within 15 ps of +75 ps | +78.5 to +120.2 ps, 45.2 ps at worst | missed, listed |
-| Hold buffers / SLVT share | under 8% / at most 28% | 3.27% and 6.71% / 5.6% and 21.8% | met |
-| Released lanes on one carrier (`one_carrier`) | within 6 degrees of each other | 5.2 degrees at worst, 3.89 from the sent phase | met |
+| Joint phase offset, flat | every sink within 15 ps of +75 ps | +79.8 to +86.2 ps, 11.2 ps at worst | met |
+| Hold buffers / SLVT share | under 8% / at most 28% | 3.27% and 6.55% / 5.6% and 21.2% | met |
+| Released lanes on one carrier (`one_carrier`) | within 6 degrees of each other | 5.28 degrees at worst, 3.81 from the sent phase | met |
+| Released symbols with noise on the converters (`workload`, 20 dB) | every symbol after the start-up | every symbol after the start-up | met |
 | Partition utilization at the floorplan | 58% | 60.6% | missed, listed |
-| Power at SS, sustained workload | none | 127.2 mW (partitions 20.43 mW each) | estimate |
+| Power at SS, sustained workload | none | 127.5 mW (partitions 20.43 mW each) | estimate |
+
+The last finished layout that sign-off passed at the top is top-27 (commit `158166c`, layout figures
+from `c23c62d`), on the RTL before the noise repair.
 
 Release 1.1 (a gap flag on a word popped in acquisition restarts the acquisition, made as an ECO on
 the routed 1.0 databases) is signed off at commit `4edb8ba`. Its netlist ECO is no longer part of the
