@@ -719,13 +719,13 @@ to top-27, and are recorded in runs/release_1_2.rst.
      - release_1_2.rst
    * - top-29
      - top
-     - top-28 with the SLVT swap margin at 20 ps (53 swaps); not signed off yet
-     - +12.1 (f)
+     - top-28 with the SLVT swap margin at 20 ps (53 swaps); ``signoff run --release``: electrical fails on one pin's slew
+     - +9.1
      - 0
-     - +13.8 (f)
+     - +13.8
      - 0
      - 0
-     - \-
+     - 4,601
      - \-
      - release_1_2.rst
 
@@ -762,9 +762,8 @@ sign-off's.
 top-20's, top-21's and top-22's figures are sign-off's (top-22's from its release run). top-23's and
 top-24's WNS, TNS and hold, marked (t), are the tree stage's summary at SS and FF with placement
 parasitics, and their overflow is global route's after 50 congestion iterations, as are top-25's.
-top-25's DRC count is the detailed router's markers. top-26's, top-27's and top-28's figures are sign-off's, the
-area its cell area; top-28's WNS is the output setup miss. top-29's, marked (f), are the swap stage's
-on the flow's own extraction. band-18's WNS and hold are its global-route stage's, with estimated parasitics, and band-19's
+top-25's DRC count is the detailed router's markers. top-26's to top-29's figures are sign-off's, the
+area its cell area; top-28's WNS is the output setup miss. band-18's WNS and hold are its global-route stage's, with estimated parasitics, and band-19's
 the flow's final report on extracted parasitics (SS and FF, both modes); their area and cells are
 placed figures. The WNS and hold of band-16, band-17, top-18, top-19 and every band-eco and top-eco run are sign-off's, worst over both modes and all corners, and
 their area and cells sign-off's; band-eco's DRC count is sign-off's routing markers.

@@ -56,8 +56,8 @@ ofdmrx_eco,exceptions,13
 ofdmrx_eco,hold_slack_ns,0.013842
 ofdmrx_eco,max_delays_ns,0.941
 ofdmrx_eco,period_ns,0.941
-ofdmrx_eco,power_mw,127.506
-ofdmrx_eco,setup_slack_ns,-0.012592
+ofdmrx_eco,power_mw,127.51
+ofdmrx_eco,setup_slack_ns,0.009082
 ofdmrx_eco,synth_cells,30414
 ofdmrx_eco,timed_endpoints,16604
 ofdmrx_eco,wire_length_um,354818
