@@ -58,12 +58,17 @@ RELEASE_OFFSET_RETRIM = 1
 # top-28's second and third rounds stopped in their incremental routes with DRT-1231 at pins whose
 # cells had not moved, so their routed runs route every signal net again from the kept guides.
 RELEASE_PATCH_REROUTE = 1
+
+# The last full route of the repair rounds can leave a long wire's far pin just over the slew limit
+# (adc2_step_bwd's wire over band 0), so a last round gives such nets wider drivers.
+RELEASE_SLEW_ROUND = 1
 RELEASE_MAKE = $(MAKE) --no-print-directory BUILD=$(RELEASE_BUILD) SIGNOFF_OUT=$(SIGNOFF_OUT) \
   BAND_RTL="$(RELEASE_BAND_RTL)" TOP_RTL="$(RELEASE_TOP_RTL)" TOP_GDS_MERGE=1 BAND_CORE_SIZE="$(RELEASE_BAND_CORE)" \
   TOP_CLOCK_SLEW=$(RELEASE_CLOCK_SLEW) TOP_FINAL_RESET_ALLOWANCE=$(RELEASE_RESET_ALLOWANCE) \
   TOP_EAST_CORRIDOR=$(RELEASE_EAST_CORRIDOR) TOP_ROUTE_ADJUSTMENT=$(RELEASE_ROUTE_ADJUSTMENT) \
   TOP_KEEPOUT_CLEARANCE=$(RELEASE_KEEPOUT_CLEARANCE) TOP_SETUP_ROUND=$(RELEASE_SETUP_ROUND) \
-  TOP_OFFSET_RETRIM=$(RELEASE_OFFSET_RETRIM) TOP_PATCH_REROUTE=$(RELEASE_PATCH_REROUTE)
+  TOP_OFFSET_RETRIM=$(RELEASE_OFFSET_RETRIM) TOP_PATCH_REROUTE=$(RELEASE_PATCH_REROUTE) \
+  TOP_SLEW_ROUND=$(RELEASE_SLEW_ROUND)
 
 .PHONY: release-band release-top release-band-place release-top-place release-band-report release-images
 release-band-place: eco-copy

@@ -137,7 +137,8 @@ $(TOP_DIR)/6_9_eco_hold_shift.odb: $(TOP_DIR)/6_8_eco_patch_shift.odb $(TOP_DIR)
 # The shift rounds put their hold buffers on paths whose func setup they cannot see. Release 1.0 was
 # laid out without this round and leaves the setting empty.
 TOP_SETUP_ROUND ?=
-TOP_LAST_ECO = $(if $(TOP_SETUP_ROUND),6_12_setup_swap,6_9_eco_hold_shift)
+TOP_REPAIRED = $(if $(TOP_SETUP_ROUND),6_12_setup_swap,6_9_eco_hold_shift)
+TOP_LAST_ECO = $(if $(TOP_SLEW_ROUND),6_13_slew,$(TOP_REPAIRED))
 TOP_SETUP_ENV = $(TOP_REPAIR_ENV) ECO_HOLD_MARGIN=10
 TOP_SETUP_SHIFT_ENV = $(TOP_REPAIR_ENV) ECO_HOLD_MARGIN=15
 
@@ -167,6 +168,31 @@ $(TOP_DIR)/6_12_setup_swap.key: $(TOP_DIR)/6_11_eco_setup_shift.odb top-force
 
 $(TOP_DIR)/6_12_setup_swap.odb: $(TOP_DIR)/6_11_eco_setup_shift.odb $(TOP_DIR)/6_12_setup_swap.key
 	$(call top_route_stage,flow/scripts/setup_swap_top.tcl,$(TOP_SWAP_ENV))
+
+# last slew round, with TOP_SLEW_ROUND set: wider drivers for nets with a load pin over SLEW_TARGET (ps
+# at SS), legalized among locked cells and routed incrementally. The 30 ps under the limit allow for the
+# new wires of the resized cells. When the incremental route stops with DRT-1231, which ends the session, the
+# stage runs once more and routes every signal net again from the kept guides. Release 1.0 leaves the
+# setting empty.
+TOP_SLEW_ROUND ?=
+TOP_ROUTED_SPEF = $(TOP_DIR)/$(if $(TOP_SETUP_ROUND),6_11_eco_setup_shift,6_9_eco_hold_shift).spef
+TOP_SLEW_ENV = $(TOP_REPAIR_ENV) SLEW_TARGET=290 SLEW_SPEF=$(TOP_ROUTED_SPEF)
+TOP_SLEW_LOG = $(TOP_DIR)/logs/6_13_slew.log
+
+$(TOP_DIR)/6_13_slew.key: $(TOP_DIR)/$(TOP_REPAIRED).odb top-force
+	$(call top_key,$(TOP_DIR)/$(TOP_REPAIRED).key flow/scripts/slew_top.tcl $(TOP_ECO_FILES) $(TOP_SDC), \
+	  echo "$(TOP_SLEW_ENV)")
+
+$(TOP_DIR)/6_13_slew.odb: $(TOP_DIR)/$(TOP_REPAIRED).odb $(TOP_DIR)/6_13_slew.key
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@rm -f $(TOP_DIR)/logs/6_13_slew_reroute.log
+	$(TOP_STAGE_ENV) $(TOP_SLEW_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@.partial \
+	  $(TOP_OPENROAD) -log $(TOP_SLEW_LOG) flow/scripts/slew_top.tcl > /dev/null \
+	  || { grep -q DRT-1231 $(TOP_SLEW_LOG) && $(TOP_STAGE_ENV) $(TOP_SLEW_ENV) SLEW_REROUTE_SIGNALS=1 \
+	    STAGE_INPUT=$< STAGE_OUTPUT=$@.partial $(TOP_OPENROAD) -log $(TOP_DIR)/logs/6_13_slew_reroute.log \
+	    flow/scripts/slew_top.tcl > /dev/null; } \
+	  || { tail -n 25 $(TOP_SLEW_LOG) $(TOP_DIR)/logs/6_13_slew_reroute.log 2>/dev/null; exit 1; }
+	@mv -f $@.partial $@
 
 # fill and final views; the final names are the ones that sign-off reads
 $(TOP_DIR)/6_final.key: $(TOP_DIR)/$(TOP_LAST_ECO).odb top-force

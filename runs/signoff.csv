@@ -47,7 +47,7 @@ ofdmrx_eco,bench_fft_points,64
 ofdmrx_eco,bench_steady_from_ns,2068.8
 ofdmrx_eco,bench_steady_to_ns,4553.1
 ofdmrx_eco,bench_symbol_cycles,40
-ofdmrx_eco,cell_area_um2,4600.75
+ofdmrx_eco,cell_area_um2,4600.78
 ofdmrx_eco,core_area_um2,90143.4
 ofdmrx_eco,cycles_per_256_subcarriers,40
 ofdmrx_eco,die_area_um2,91455.1
@@ -57,7 +57,7 @@ ofdmrx_eco,hold_slack_ns,0.013842
 ofdmrx_eco,max_delays_ns,0.941
 ofdmrx_eco,period_ns,0.941
 ofdmrx_eco,power_mw,127.51
-ofdmrx_eco,setup_slack_ns,0.009082
+ofdmrx_eco,setup_slack_ns,0.012139
 ofdmrx_eco,synth_cells,30414
 ofdmrx_eco,timed_endpoints,16604
-ofdmrx_eco,wire_length_um,354818
+ofdmrx_eco,wire_length_um,354817
