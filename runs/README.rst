@@ -728,6 +728,17 @@ to top-27, and are recorded in runs/release_1_2.rst.
      - 4,601
      - \-
      - release_1_2.rst
+   * - top-30
+     - top
+     - top-29's flow from an empty build/ with a last slew round (one driver widened); ``signoff run --release``: SIGNOFF PASS, 32 checks
+     - +12.1
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 4,601
+     - \-
+     - release_1_2.rst
 
 WNS and TNS are for ``core_clk``. Hold is the worst hold slack at the fast
 corner with ideal clocks, before any hold repair. Overflow is global-route

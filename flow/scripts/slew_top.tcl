@@ -40,7 +40,8 @@ proc worst_load_slew {net} {
 }
 
 # nets over the target
-# Clock nets are left to the tree stages, which hold their own and tighter limit.
+# Clock nets are left as they are, because a wider cell on the built tree would move the arrivals that
+# the tree stages balanced. The check at the end still holds their pins to the limit.
 set over {}
 foreach net [get_nets -hierarchical *] {
   set db_net [sta::sta_to_db_net $net]

@@ -30,13 +30,14 @@ robust to noise on the converters: a band leaves the active set after two checks
 11.25 degrees on one side, or one beyond 45 degrees, and a joining band may also enter on the sum of
 two measurements. The repairs change the top only, so the partition's layout stands.
 
-Release 1.2 is not signed off. The partition passes (band-19, rebuilt here from an empty build/ with
-the same figures). The top was laid out again as top-28, whose sign-off record run failed on one
-output budget, 12.6 ps short at `adc2_step_bwd`, and then as top-29, the same layout with the SLVT
-swap stage widened from 5 to 20 ps, by the flow of this README's commit. top-29's release run passes
-every check but one: a single pin, `wire10668/A` at the far end of that port's long wire over band 0,
-reaches 320.7 ps of slew at SS against 320. The figures below come from band-19 and top-29, the bench
-figures from the same commit. What stands:
+Release 1.2 gives SIGNOFF PASS in both of its configurations, on builds made here from an empty
+build/ by the flow of commit `4c84254` (top-30 and band-19). Later commits change documents and one
+comment in that flow. top-29, the layout before, failed
+sign-off's slew limit at one pin, `wire10668/A` at the far end of `adc2_step_bwd`'s wire over band 0
+(320.7 ps at SS against 320). The top flow now ends with a slew round that gives a wider driver to
+each net whose load pins exceed 290 ps at SS, and on top-30 that took the pin to 276.3 ps. `make
+signoff` as one command, which also signs off release 1.0, has not been run on this commit. The
+figures below come from band-19 and top-30, the bench figures from the same commit. What stands:
 
 - Both benches pass on the patched RTL (`make eco-check`, which CI runs), and every new test fails on
   the RTL without its repair. The top bench keeps twelve runs, the most that its configuration
@@ -52,39 +53,38 @@ figures from the same commit. What stands:
   29 checks, setup +18.8 ps, hold +4.3 ps, 20.43 mW, here on a build from an empty build/. It keeps
   the 1.0 core (120.582 x 120.690 um) and pins, so it starts at 60.6% of its core against the plan's
   58%, listed in signoff/pending as `band_utilization`.
-- Top (top-29): the second repair round now trims the joint phase offset after the clock slew
-  buffers, keeps the offset's sinks on one leaf and may take delay out; the routed runs of the second
-  and third rounds route every signal net again, since their incremental routes stopped with
-  DRT-1231; the first round falls back to sizing when a buffer move meets a broken route tree
-  (RSZ-0074); the SLVT swap covers func paths within 20 ps. `signoff run signoff/ofdmrx_eco.toml
-  --release` (after a record run for the new figures): 31 checks pass, setup +9.1 ps, hold +13.8 ps,
-  127.5 mW, drc, lvs, faults, mutants and levels among them; `electrical` fails on the one slew pin
-  above.
-- Own checks on top-29 and band-19: the joint phase offset's 32 sinks arrive +79.8 to +86.2 ps from
+- Top (top-30): the second repair round trims the joint phase offset after the clock slew buffers,
+  keeps the offset's sinks on one leaf and may take delay out; the routed runs of the second and
+  third rounds route every signal net again, since their incremental routes stopped with DRT-1231;
+  the first round falls back to sizing when a buffer move meets a broken route tree (RSZ-0074); the
+  SLVT swap covers func paths within 20 ps; the last round widens drivers against slew.
+  `signoff run signoff/ofdmrx_eco.toml --release` (after a record run for the new figures) gives
+  SIGNOFF PASS with 32 checks, setup +12.1 ps, hold +13.8 ps, 127.5 mW. The worst slew is 319.8 ps at
+  `wire10072/A`, 0.2 ps under the limit, at the end of band 2's scan_clk branch, whose wire across
+  the partition beside it carries almost all of that slew.
+- Own checks on top-30 and band-19: the joint phase offset's 32 sinks arrive +79.8 to +86.2 ps from
   nominal, 11.2 ps from the +75 ps target at worst (at most 15), and core_clk insertion is 561.8 ps
-  (at most 600), skew 86.4 ps, so both misses of top-27 are closed. Flat timing passes (func setup
-  +5.2 ps at SS, hold +3.9 ps at FF in both modes). Scan shift through all ten top chains, the four-state run, the
-  hold-buffer share (6.55%), the SLVT share (21.3%) and n-well taps pass. `make handoff` wrote the
-  hand-off views of top-29 and band-19, and `make handoff-check` read them back with every item
-  passing.
+  (at most 600), skew 86.4 ps. Flat timing passes (func setup +12.1 ps at SS, hold +3.9 ps at FF in
+  both modes). Scan shift through all ten top chains, the four-state run, the hold-buffer share
+  (6.55%), the SLVT share (21.3%) and n-well taps pass. `make handoff` wrote the hand-off views of
+  top-30 and band-19, and `make handoff-check` read them back with every item passing.
 
-Open in release 1.2: the slew of `wire10668/A` (320.7 ps against 320), which needs a stronger driver
-on that port's wire and so a placed and routed change; the partition's utilization; one
-`make signoff` from an empty build/, which has not been run on this flow. `make signoff` builds release 1.0 and release 1.2 and signs off all
-four configurations, 1.2 under the two ECO configurations. Release 1.0 and release 1.1 keep every
-fault that release 1.2 repairs.
+Open in release 1.2: the partition's utilization, and one `make signoff` as a single command on this
+commit. `make signoff` builds release 1.0 and release 1.2 and signs off all four configurations, 1.2
+under the two ECO configurations. Release 1.0 and release 1.1 keep every fault that release 1.2
+repairs.
 
-![Release 1.2 top after routing and fill (top-29)](doc/images/ofdmrx_release_1_2.png)
+![Release 1.2 top after routing and fill (top-30)](doc/images/ofdmrx_release_1_2.png)
 
-Release 1.2 targets, from band-19 and top-29:
+Release 1.2 targets, from band-19 and top-30:
 
 | Target (specification) | Limit | Measured | State |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run, 29 checks (band-19) | met |
-| Top sign-off | SIGNOFF PASS | release run: 31 checks pass, `electrical` fails (slew 320.7 ps at one pin, at most 320) | missed |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS in a release run, 32 checks (top-30) | met |
 | Partition setup / hold, extracted | no negative slack | +18.8 ps / +4.3 ps | met |
-| Top setup / hold, extracted | no negative slack | +9.1 ps / +13.8 ps | met |
-| Flat timing across the hierarchy | no negative slack | setup +5.2 ps (func, SS); hold +3.9 ps (func and shift, FF) | met |
+| Top setup / hold, extracted | no negative slack | +12.1 ps / +13.8 ps | met |
+| Flat timing across the hierarchy | no negative slack | setup +12.1 ps (func, SS); hold +3.9 ps (func and shift, FF) | met |
 | core_clk insertion / skew across the hierarchy | 600 ps / 100 ps | 561.8 ps / 86.4 ps | met |
 | smp_clk insertion / skew in the partition | 350 ps / 80 ps | 188.3 ps / 13.6 ps | met |
 | Joint phase offset, flat | every sink within 15 ps of +75 ps | +79.8 to +86.2 ps, 11.2 ps at worst | met |
@@ -93,9 +93,6 @@ Release 1.2 targets, from band-19 and top-29:
 | Released symbols with noise on the converters (`workload`, 20 dB) | every symbol after the start-up | every symbol after the start-up | met |
 | Partition utilization at the floorplan | 58% | 60.6% | missed, listed |
 | Power at SS, sustained workload | none | 127.5 mW (partitions 20.43 mW each) | estimate |
-
-The last finished layout that sign-off passed at the top is top-27 (commit `158166c`, layout figures
-from `c23c62d`), on the RTL before the noise repair.
 
 Release 1.1 (a gap flag on a word popped in acquisition restarts the acquisition, made as an ECO on
 the routed 1.0 databases) is signed off at commit `4edb8ba`. Its netlist ECO is no longer part of the
